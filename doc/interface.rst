@@ -1,0 +1,419 @@
+Tain-PWO interface
+==================
+
+Tain-PWO takes posted writes from the two root ports of one PCIe root
+complex and writes them to eight last-level-cache (LLC) banks in one global
+order. This document gives everything that can be seen at the ports of the
+top level ``tain_pwo`` and of the home slice ``pwo_slice``, and the ring
+registers, so that a testbench can be written from it alone. Cycle numbers
+count rising edges of ``clk`` unless ``ring_clk`` is named.
+
+Parameters
+----------
+
+=================  =======  ==================================================
+name               value    meaning
+=================  =======  ==================================================
+``WINDOW_DEPTH``   256      release window entries; 128 is the only other
+                            value accepted
+``SEQ_W``          9        sequence number width, log2(WINDOW_DEPTH) + 1
+``TAG_W``          8        LLC tag width, log2(WINDOW_DEPTH)
+``QUEUE_DEPTH``    5        entries in each of the two input queue banks of a
+                            slice
+``REQ_CREDITS``    8        ownership request credits of each LLC link
+``WR_CREDITS``     4        write credits of each LLC link
+``SLOTS``          64       data buffer slots of a slice
+=================  =======  ==================================================
+
+With ``WINDOW_DEPTH`` at 128 the widths shrink by one bit and every rule below
+holds with 128 in place of 256.
+
+Clocks and resets
+-----------------
+
+==============  ====  ========================================================
+port            dir   description
+==============  ====  ========================================================
+``clk``         in    core clock, 850 MHz (1.176 ns)
+``ring_clk``    in    register ring clock, 100 MHz, asynchronous to ``clk``
+``rst_n``       in    core reset, active low, asynchronous at the port
+``ring_rst_n``  in    ring reset, active low, asynchronous at the port
+``scan_en``     in    scan shift enable, 0 in functional mode
+``scan_in``     in    8 bits, one per scan chain
+``scan_out``    out   8 bits, one per scan chain
+==============  ====  ========================================================
+
+``rst_n`` must be held low for at least 16 ``clk`` cycles and ``ring_rst_n``
+for at least 4 ``ring_clk`` cycles. Both clocks run during reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``rst_n`` resets the whole core clock domain. The link state of both root
+ports and of all eight LLC banks leaves reset together with the unit, so the
+root ports and home agents on these links must be reset by the same signal.
+Every write that has not been written back when ``rst_n`` falls is discarded.
+
+* Within 6 cycles of ``rst_n`` falling, ``rpN_ready``, ``llcK_req_valid``,
+  ``llcK_rtn_valid`` and ``llcK_wr_valid`` are low, and they stay low while
+  ``rst_n`` is low.
+* While ``rst_n`` is low the unit ignores ``llcK_req_credit``,
+  ``llcK_gnt_valid``, ``llcK_rcl_valid`` and ``llcK_wr_credit``. The home
+  agents must send none of them.
+* After ``rst_n`` rises every LLC link restarts with ``REQ_CREDITS`` request
+  credits and ``WR_CREDITS`` write credits, and the sequence counter and the
+  release pointer restart at 0.
+* The ring registers keep their values. The ring resends the whole
+  configuration to the core (see `Configuration crossing`_), and
+  ``rpN_ready`` stays low until the core has applied it. If the ring is in
+  reset at that time, the core applies the defaults instead.
+* A write offered in the first cycle after ``rst_n`` rises is held by its root
+  port until ``rpN_ready`` is seen high, and is then accepted normally. It
+  takes sequence 0 (or 1 if both ports offer and it is on ``rp1``).
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+``ring_rst_n`` resets the ring clock domain only. Every ring register returns
+to its default, and a frame in flight on the ring is lost. The core keeps the
+configuration it last applied and keeps running without a pause. ``ring_out``
+is 0 while the ring is in reset.
+
+The ring ignores ``ring_in`` until the fourth ``ring_clk`` edge after
+``ring_rst_n`` rises. A frame whose first byte arrives earlier is dropped
+whole: it has no effect and no byte of it appears at ``ring_out``. A frame
+whose first byte arrives on the fourth edge or later is served normally.
+
+Root-port links
+---------------
+
+Each of the two root ports (N = 0, 1) offers one write per cycle.
+
+================  ====  =====  ================================================
+port              dir   bits   description
+================  ====  =====  ================================================
+``rpN_valid``     in    1      a write is offered
+``rpN_addr``      in    46     byte address of the 64-byte line; bits 5:0 are
+                               carried but take no part in hashing
+``rpN_attr``      in    12     PCIe attributes, carried to the LLC unchanged
+``rpN_mask``      in    64     byte enables, bit i for byte i of the line
+``rpN_data``      in    512    line data, byte i in bits 8i+7:8i
+``rpN_ecc``       in    64     check bits, bits 8k+7:8k for data word k
+                               (data bits 64k+63:64k)
+``rpN_ready``     out   1      the port accepts a write in this cycle
+================  ====  =====  ================================================
+
+A write is transferred in a cycle in which ``rpN_valid`` and ``rpN_ready`` are
+both high. The root port keeps ``rpN_valid`` and every field stable from the
+cycle it raises ``rpN_valid`` until the transfer. ``rpN_ready`` is a register
+output and never depends on the inputs of the same cycle. It is low in reset,
+until the configuration is applied after a core reset, and while the port is
+disabled in the top's ``CTRL`` register. When a port is disabled while a write
+is offered, that write waits until the port is enabled again.
+
+Arrival order
+~~~~~~~~~~~~~
+
+Writes are ordered by the cycle of their transfer. Two writes transferred in
+the same cycle are ordered ``rp0`` first. This arrival order is the global
+order of the unit: sequence numbers are given in it, every write is released
+in it, and two writes to the same line reach the LLC in it.
+
+Check bits
+~~~~~~~~~~
+
+Each 64-bit data word carries 8 check bits of a Hsiao (72,64) code. Data bit i
+of a word (0 to 63) has the 8-bit column ``H[i]``. The list ``H`` is every
+8-bit value with exactly three bits set, in increasing order (56 values, from
+0x07 to 0xE0), followed by the eight smallest values with exactly five bits
+set, in increasing order (0x1F, 0x2F, 0x37, 0x3B, 0x3D, 0x3E, 0x4F, 0x57).
+Check bit j is the XOR of the data bits i whose ``H[i]`` has bit j set.
+
+At write-back the slice computes the syndrome, the check bits of the stored
+data XOR the stored check bits, for each word:
+
+==========================================  ==================================
+syndrome                                    result
+==========================================  ==================================
+0                                           word is correct
+equal to ``H[i]``                           single error in data bit i; the
+                                            bit is inverted (corrected)
+exactly one bit set                         single error in a check bit; the
+                                            data is correct
+anything else                               uncorrectable; the word is sent
+                                            as stored and its poison bit is set
+==========================================  ==================================
+
+A corrected word counts in the slice's ``CE_COUNT`` and an uncorrectable one in
+``UE_COUNT``. With ``CORRECT`` cleared in the slice's ``CTRL`` register a
+single data-bit error is sent as stored (and still counted), without poison.
+
+Home slice and hashing
+----------------------
+
+Each write has a home slice k, and slice k writes to LLC bank k. k is the XOR
+of the 3-bit fields of the line address:
+
+``k = addr[8:6] ^ addr[11:9] ^ addr[14:12] ^ ... ^ addr[44:42] ^ {2'b00, addr[45]}``
+
+that is, the XOR over i = 0 to 12 of ``addr[6+3i+2 : 6+3i]``, and then of
+``addr[45]`` into bit 0. Two writes to the same line always have the same home
+slice.
+
+LLC links
+---------
+
+Bank K (K = 0 to 7) has one link, and ``pwo_slice`` has the same ports without
+the index (``llc_req_valid`` and so on).
+
+=====================  ====  =====  ==========================================
+port                   dir   bits   description
+=====================  ====  =====  ==========================================
+``llcK_req_valid``     out   1      ownership request
+``llcK_req_addr``      out   46     address of the write
+``llcK_req_tag``       out   8      request tag, the write's sequence number
+                                    modulo 256
+``llcK_req_credit``    in    1      returns one request credit
+``llcK_gnt_valid``     in    1      ownership grant
+``llcK_gnt_tag``       in    8      tag of the granted request
+``llcK_rcl_valid``     in    1      recall of a granted line
+``llcK_rcl_tag``       in    8      tag of the recalled grant
+``llcK_rtn_valid``     out   1      a recalled line is returned
+``llcK_rtn_tag``       out   8      tag of the returned grant
+``llcK_wr_credit``     in    1      returns one write credit
+``llcK_wr_valid``      out   1      write-back of one line
+``llcK_wr_tag``        out   8      tag of the written line
+``llcK_wr_addr``       out   46     address
+``llcK_wr_attr``       out   12     attributes as received
+``llcK_wr_mask``       out   64     byte enables as received
+``llcK_wr_data``       out   512    data after correction
+``llcK_wr_poison``     out   8      bit k set: data word k is uncorrectable
+=====================  ====  =====  ==========================================
+
+Every valid and credit is a single-cycle pulse, and each pulse is one message.
+
+Requests
+~~~~~~~~
+
+The slice sends at most one request a cycle, and only while it holds a request
+credit. Each request uses one credit, and each ``llcK_req_credit`` pulse
+returns one. The agent must take every request it has given credit for. The
+slice sends the requests of its writes in sequence order, each as soon as the
+write has reached the slice, whether or not the write waits in the slice's
+queue.
+
+A tag is open from its request until its write-back or its return. At most one
+tag of a value is open on a link at a time. The request of write s + 256 would
+reuse the tag of write s, so when s has the same home slice and has not yet
+been written back, the request of s + 256 (and every younger request of that
+slice) waits until the write-back of s has been sent. The agent can therefore
+match every grant, recall, return and write-back to one write by its tag.
+
+Grants and ownership
+~~~~~~~~~~~~~~~~~~~~
+
+A grant gives the unit ownership of the line of the request with the same tag.
+Grants for different tags may come in any order and at any time after their
+requests, including while the write still waits in the slice's queue. A write
+is committed when its grant has arrived. The unit holds ownership from the
+grant until it sends the write-back with that tag, or until it returns the line
+after a recall.
+
+For two open requests to the same line, the home agent must grant them in
+request order, and may grant the younger one only while the older is granted
+or after the older one's write-back. Each grant lasts until the write-back with
+its own tag. With this rule two writes to one line can never wait for each
+other.
+
+Recall
+~~~~~~
+
+A home agent may recall a granted line whose write-back it has not yet seen,
+for instance because another requester, such as another root complex's unit,
+waits for that line. It sends ``llcK_rcl_valid`` with the grant's tag, at most
+one recall at a time per link: the next recall may be sent only after the
+answer to the previous one. A recall must not be sent in the same cycle as the
+grant it recalls or earlier. The unit answers each recall exactly once:
+
+* if the write has already been released, with its write-back, which comes as
+  usual;
+* otherwise with ``llcK_rtn_valid`` and the tag, at least 8 and at most 64
+  cycles after the recall. The grant is then cancelled, the write is no
+  longer committed, and the slice later sends a new request with the same tag
+  and address. That request needs a request credit like any other.
+
+A recall stops the release pointer at the recalled write until the new grant
+arrives, so every younger write waits too. This lets two units that each hold
+a line that the other's oldest write needs both make progress: the agent
+recalls one line, the other unit releases and writes back, and the recalled
+unit is granted again.
+
+Write-back
+~~~~~~~~~~
+
+The slice sends at most one write-back every other cycle, and only while it
+holds a write credit. Each write-back uses one credit, and each
+``llcK_wr_credit`` pulse returns one. A write-back carries the write's tag,
+address, attributes and mask as received and its data corrected as in
+`Check bits`_.
+
+A write is released when it and every write with a lower sequence number are
+committed. A slice sends a write-back only for a released write, and a slice
+sends its write-backs in sequence order. Write-backs of different slices come in
+any order. Since two writes to one line have the same home slice, they reach
+the LLC in arrival order.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+With both ports offering a write every cycle, addresses uniform, and every
+grant arriving at most 112 cycles after its request and every credit at most
+3 cycles after its request or write-back, the unit accepts at least 1,990
+writes per 1,000 cycles. The home agent's bound of 112 cycles is set by the
+reference model. Beyond it the unit stays correct but slows down, because the
+256-entry window fills.
+
+Order when requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================================  =======================
+case                                                   outcome
+=====================================================  =======================
+both ports offer in one cycle                          ``rp0`` is older
+two writes to one line, any ports                      LLC writes in arrival
+                                                       order, each with its
+                                                       own mask
+writes to different lines                              write-backs of one
+                                                       slice in sequence
+                                                       order, of different
+                                                       slices in any order
+grants for one slice                                   any order; release
+                                                       stays in sequence order
+the home slice's queue is full                         that write and every
+                                                       younger one wait
+a recall and the pointer passing the write meet        if released, answered
+                                                       by write-back, else by
+                                                       return
+register write and read on the ring in one frame       not possible; one
+                                                       access per frame
+=====================================================  =======================
+
+Register ring
+-------------
+
+The ring is eight bits wide and runs on ``ring_clk``. Each of its nine nodes
+delays every byte by exactly one ``ring_clk`` cycle, so a byte at ``ring_in``
+leaves ``ring_out`` nine cycles later. The nodes are the top (hop 0) and then
+slices 0 to 7 (hops 1 to 8). ``ring_in`` carries 0 when idle.
+
+A frame is four bytes on consecutive cycles. Frames may follow each other with
+no idle byte between them.
+
+======  =====================================================================
+byte    contents
+======  =====================================================================
+B0      bit 7 start (1), bit 6 write, bit 5 done, bit 4 zero, bits 3:0 hop
+B1      register address, 0 to 3
+B2      write data, or 0 for a read
+B3      status: bit 0 ack, bit 1 error; 0 when sent
+======  =====================================================================
+
+A node that is not inside a frame and sees a byte with bit 7 set takes it as
+B0, and counts the next three bytes as B1 to B3. If done is 0 and hop is not
+0, it passes B0 on with hop decreased by one. If done is 0 and hop is 0, the
+node is the target: it sets done in B0, performs the access, replaces B2 with
+the register's value after the access, and sets ack in B3, or sets error in B3
+and leaves B2 and the register unchanged for an address above 3 or a write to
+a read-only register. Every other byte is passed on unchanged. A frame that
+comes back with done still 0 named a hop above 8.
+
+Registers of the top (hop 0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======  ==========  ====  =======  =========================================
+address  name        type  default  description
+=======  ==========  ====  =======  =========================================
+0        ``ID``      RO    0xA1     identifies the top node
+1        ``CTRL``    RW    0x03     bit 0 enables ``rp0``, bit 1 enables
+                                    ``rp1``; bits 7:2 read as written
+2        ``SEQ``     RO    0x00     low byte of the next sequence number
+3        ``STATE``   RO    0x00     bit 0 configuration applied, bit 1
+                                    window full, bits 7:2 zero
+=======  ==========  ====  =======  =========================================
+
+Registers of each slice (hops 1 to 8)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======  ============  ====  =======  =======================================
+address  name          type  default  description
+=======  ============  ====  =======  =======================================
+0        ``ID``        RO    0x51     identifies a slice node
+1        ``CTRL``      RW    0x01     bit 0 ``CORRECT``; bits 7:1 read as
+                                      written
+2        ``CE_COUNT``  RO    0x00     corrected words, stops at 255, cleared
+                                      by core reset
+3        ``UE_COUNT``  RO    0x00     poisoned words, stops at 255, cleared
+                                      by core reset
+=======  ============  ====  =======  =======================================
+
+Configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each node copies its ``CTRL`` register to the core by a four-phase request
+and acknowledge handshake, once after every write to ``CTRL`` and once after
+every core reset, when the core asks for it. The core applies the new value
+at most 12 ``ring_clk`` cycles after the frame's last byte has passed the node.
+Read-only status crosses back the same way and is refreshed continuously, so
+a read returns a value at most 12 ``ring_clk`` cycles old. After a core reset
+a slice sends no write-back until its node has applied the configuration, and
+the top keeps ``rpN_ready`` low until the top node has applied its own.
+
+Ports of the home slice
+-----------------------
+
+Besides the LLC link, ``pwo_slice`` has these ports. All are synchronous to
+``clk`` except the ring ports, which are synchronous to ``ring_clk``.
+
+==================  ====  ====  ==============================================
+port                dir   bits  description
+==================  ====  ====  ==============================================
+``clk``             in    1     core clock
+``rst_n``           in    1     core reset, active low, synchronous, from a
+                                register of the top
+``ring_clk``        in    1     ring clock
+``ring_rst_n``      in    1     ring reset, active low, synchronous to
+                                ``ring_clk``, from a register of the top
+``busB_valid``      in    1     bus B (0, 1) carries a write for this slice
+``busB_seq``        in    9     its sequence number
+``busB_addr``       in    46    address
+``busB_attr``       in    12    attributes
+``busB_mask``       in    64    byte enables
+``busB_data``       in    512   data
+``busB_ecc``        in    64    check bits
+``rel_ptr``         in    9     release pointer, the oldest unreleased
+                                sequence
+``ack_vec``         out   32    commit acknowledge vector
+``queue_credit``    out   2     bit B returns one entry of queue bank B
+``ring_in``         in    8     ring bytes from the previous node
+``ring_out``        out   8     ring bytes to the next node
+``scan_en``         in    1     scan shift enable
+``scan_in``         in    8     scan chain inputs
+``scan_out``        out   8     scan chain outputs
+==================  ====  ====  ==============================================
+
+The bus fields other than valid are broadcast to all eight slices. A write on
+bus B enters queue bank B. The top sends a write on bus B only while it holds a
+credit for that bank (``QUEUE_DEPTH`` after reset), and in one cycle the top
+sends at most one write on each bus. When both buses carry a write in one
+cycle, the write on bus 0 is the older.
+
+Bit j of ``ack_vec`` describes the sequence number s in [P, P + 32) with
+s mod 32 = j, where P is the ``rel_ptr`` value that the slice received one cycle
+before ``ack_vec`` is valid: it is 1 when s is held by this slice, committed
+and not yet released. The top's release sequencer ORs the eight vectors and
+moves the pointer past every committed sequence from its current value, at
+most 32 a cycle. The commit loop is four register stages: the slice's
+``ack_vec`` register, the sequencer's input register, the pointer register and
+the slice's pointer register. When the oldest unreleased write's committed bit
+is set at edge c, every slice's pointer register holds the new pointer from
+edge c + 4.
