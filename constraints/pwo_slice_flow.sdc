@@ -1,0 +1,9 @@
+# Home slice, implementation flow: functional mode with scan_en left free (ps, fF)
+source [file join [file dirname [info script]] pwo_slice_func.sdc]
+
+# Scan enable free
+# The flow then sees the shift paths at the core clock and repairs their hold. Sign-off
+# holds scan_en in each of its modes instead.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}$core -max 588 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]

@@ -1,0 +1,15 @@
+# Tain-PWO top level, implementation flow: functional mode with scan_en left free (ps, fF)
+source [file join [file dirname [info script]] tain_pwo_func.sdc]
+
+# Scan enable free
+# The flow then sees the shift paths at the core clock and repairs their hold. Sign-off
+# holds scan_en in each of its modes instead.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}$core -max 588 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+
+# Reset inputs
+# OpenROAD's check_setup counts an input with no delay as unconstrained, so the resets get
+# a zero delay here. The bound and the hold exception of the functional file still apply.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]

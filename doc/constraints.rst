@@ -1,0 +1,277 @@
+Tain-PWO timing constraints
+===========================
+
+Tain-PWO is timed at two levels, the home slice ``pwo_slice`` and the top
+``tain_pwo``, each in two modes: functional (``func``) and scan shift
+(``shift``). Each level also has a flow file, which is the functional file with
+``scan_en`` left free. All SDC files are in ps and fF, the units of the ASAP7
+Liberty.
+
+=============================  =====================================================
+file                           use
+=============================  =====================================================
+``pwo_slice_func.sdc``         slice, sign-off in functional mode
+``pwo_slice_shift.sdc``        slice, sign-off in shift mode
+``pwo_slice_flow.sdc``         slice, synthesis and place and route
+``tain_pwo_func.sdc``          top, sign-off in functional mode
+``tain_pwo_shift.sdc``         top, sign-off in shift mode
+``tain_pwo_flow.sdc``          top, synthesis and place and route
+=============================  =====================================================
+
+Clocks
+------
+
+==============  =====  ===========  =============================================
+clock           mode   period (ps)  source
+==============  =====  ===========  =============================================
+``clk``         func   1176         port ``clk``, 850 MHz core clock
+``ring_clk``    func   10000        port ``ring_clk``, asynchronous to ``clk``
+``clk``         shift  10000        ports ``clk`` and ``ring_clk`` together
+==============  =====  ===========  =============================================
+
+Every clock has 35 ps of setup and 8 ps of hold uncertainty. In shift mode a
+single clock is declared on both clock ports, because every chain runs through
+core and ring registers alike. The lockup latches at each change of clock tree
+take care of hold between the two trees.
+
+Cell and net delays are derated by 5 % early and late. The three SRAMs
+(``fakeram7_64x256``, ``fakeregfile_64x64`` and ``fakeram_256x128``) have only a
+typical view, so their cell delays are derated by 10 % instead. Every slack
+that rests on these views is an estimate. The top holds no SRAM of its own, so
+its files have no memory derate.
+
+Once the clock tree is built, the flow must set ``::clock_tree_built`` to 1 and
+read its flow file again before timing repair. The clocks then become
+propagated and every port delay gets a reference pin (see below).
+
+Port budgets
+------------
+
+Every budget is an external delay counted from the mean clock arrival at the
+port registers of the level, as ``at_mean_arrival`` in the sign-off's
+``sdc.tcl`` gives it. Before the clock tree this is the ideal clock edge. Each
+input is driven by ``BUFx4_ASAP7_75t_R`` and each output carries 5 fF. Minimum
+delays are 0 throughout, so every port keeps a hold check against the clock
+edge itself. The sign-off configuration of each level must give every budget
+below, in both modes, as a ``[[timing.port]]`` entry with the same driver and
+load, or its SDC check fails on the unlisted ports.
+
+Top level, functional mode. The root-port, LLC and ring budgets are the
+specification's, and the scan ports are explained with the slice's below.
+
+======================================  =====  ============  ==========
+ports                                   dir    clock         max (ps)
+======================================  =====  ============  ==========
+``rp0_*``, ``rp1_*`` (all inputs)       in     ``clk``       590
+``rp0_ready``, ``rp1_ready``            out    ``clk``       530
+``llc0_*`` to ``llc7_*``                in     ``clk``       420
+``llc0_*`` to ``llc7_*``                out    ``clk``       420
+``ring_in``                             in     ``ring_clk``  4000
+``ring_out``                            out    ``ring_clk``  4000
+``scan_in``                             in     ``clk``       588
+``scan_out``                            out    ``clk``       588
+``rst_n``, ``ring_rst_n``               in     none          asynchronous
+======================================  =====  ============  ==========
+
+Home slice, functional mode. These budgets are derived below.
+
+=================================================  =====  ============  ==========
+ports                                              dir    clock         max (ps)
+=================================================  =====  ============  ==========
+``bus0_*``, ``bus1_*``, ``rel_ptr``, ``rst_n``     in     ``clk``       650
+``ack_vec``, ``queue_credit``                      out    ``clk``       530
+``llc_*``                                          in     ``clk``       450
+``llc_*``                                          out    ``clk``       450
+``ring_rst_n``                                     in     ``ring_clk``  650
+``ring_in``                                        in     ``ring_clk``  4000
+``ring_out``                                       out    ``ring_clk``  4000
+``scan_in``                                        in     ``clk``       588
+``scan_out``                                       out    ``clk``       588
+=================================================  =====  ============  ==========
+
+In shift mode every port at both levels has 4000 ps in and out against the
+shift clock, except the slice's ``scan_in``, which has 6000 ps. ``scan_en`` is
+held by case analysis in both sign-off modes, so it has no delay there. In the
+flow files it has 588 ps. The top's flow file also gives ``rst_n`` and
+``ring_rst_n`` a zero delay, because OpenROAD's ``check_setup`` counts an input
+with no delay as unconstrained. Their bound and hold exception stay in force.
+
+Spine budget
+~~~~~~~~~~~~
+
+The slice's spine-side inputs come from the top's broadcast register at the
+west end of the spine, which drives about 700 um of M4 and M6 to the eight
+slices in one cycle. We split the cycle by estimating the top's share at the
+slow corner:
+
+* clock to output of a ``DFFHQNx2``, about 100 ps;
+* 700 um of wire with ``BUFx12f`` repeaters every 150 um. With the platform's
+  RC for M4 and M6 (about 16 ohm and 0.18 fF per um) each stage is about 46 ps
+  of buffer and 38 ps of wire, so 390 ps in all;
+* the branch from the spine down to the slice pin, about 30 ps;
+* the 5 % late derate on the above, about 26 ps;
+* 50 ps for the broadcast register being clocked later than the slice's
+  registers, half the 100 ps skew allowed across the die.
+
+That is about 600 ps, and we round it up to 650 ps (55 % of the cycle). The
+slice keeps 1176 - 650 - 35 = 491 ps from its pin to the first register. This
+covers the pin buffer, the short way to the queue along the spine-side edge
+and the enable of a queue entry's clock gate. ``rel_ptr`` comes from the
+sequencer at the middle of the spine and ``rst_n`` from a reset register of
+the top. Both travel less far, and take the same budget.
+
+The outputs run the other way. ``queue_credit`` goes back to the allocator at
+the west end (up to 700 um) and ``ack_vec`` to the sequencer (up to 350 um).
+The top's share is then 30 ps of branch, 390 ps of wire, about 21 ps of
+derate, about 30 ps of setup and the same 50 ps of skew, so 521 ps. We take
+530 ps (45 %), which leaves the slice 611 ps for its clock-to-output and its
+output buffer. Both are register outputs.
+
+Other slice budgets
+~~~~~~~~~~~~~~~~~~~
+
+The LLC banks abut the slice's outer edge through a buffer of the top in the
+5 um edge band. The slice gets the top's 420 ps plus 30 ps for that buffer and
+its wire, so 450 ps in and out. Ring bytes travel from node to node once per
+ring cycle, so the slice takes the top's 4000 ps on both sides.
+
+``ring_rst_n`` is a registered copy that the top spreads along the spine like
+``rst_n``, so it takes the spine budget of 650 ps, against ``ring_clk``. The
+smaller budget matters because the ring node also passes ``ring_rst_n`` into
+the core through a ``pwo_sync``, and the 1176 ps crossing bound (see
+`Exceptions`_) counts from the top's register. With the ring budget of 4000 ps
+that path would miss its bound by about 2.9 ns.
+
+Scan ports carry nothing in functional mode. They get half a core cycle
+(588 ps) so that the paths through them stay timed. In shift mode the top's
+lockup latch in front of each slice opens at the falling edge of the shift
+clock, 5000 ps into the cycle. With about 1 ns for the latch and its wire the
+chain reaches the slice's ``scan_in`` by 6000 ps.
+
+Design rules
+------------
+
+============================  ========  ==========================================
+rule                          value     note
+============================  ========  ==========================================
+data transition               320 ps    the kit's Liberty limit
+clock path transition         90 ps     60 ps at the typical corner, see below
+fanout                        32
+============================  ========  ==========================================
+
+Sign-off holds the clock pin slew to 60 ps at the typical corner. The flow
+works at the slow corner, where a ``BUFx8`` stage has about 1.5 times the
+transition of the typical one (37 ps against 25 ps with 18 fF), so the SDC
+asks for 90 ps on clock paths.
+
+Exceptions
+----------
+
+The constraints have no multicycle path and no false path inside one clock.
+
+=========================================  ===========  ==========================================
+exception                                  files        reason
+=========================================  ===========  ==========================================
+``set_case_analysis 0 scan_en``            func         scan muxes and clock gate test pins are
+                                                        held in their functional state
+``set_case_analysis 1 scan_en``            shift        every scan flop takes SI
+``unset_case_analysis scan_en``            flow         the flow sees shift paths and repairs
+                                                        their hold
+``set_max_delay 1176`` between ``clk``     func         configuration and status handshakes
+and ``ring_clk``, both ways                             through ``pwo_sync``
+``set_false_path -hold`` between ``clk``   func         the clocks have no phase relation
+and ``ring_clk``, both ways
+``set_max_delay 1176`` from ``rst_n``,     top func,    asynchronous reset into its
+``ring_rst_n``                             top shift    ``pwo_sync``
+``set_false_path -hold`` from ``rst_n``,   top func,    asynchronous reset
+``ring_rst_n``                             top shift
+=========================================  ===========  ==========================================
+
+Every ``set_max_delay`` has ``-ignore_clock_latency``, so the bound is a wire
+and logic delay and does not move with the clock trees.
+
+Crossings between the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring node of each level copies ``CTRL`` to the core and the core sends its
+status back by a four-phase handshake (the Tain-PWO interface, section
+Configuration crossing). The request and acknowledge each cross through a
+``pwo_sync``, and the data crosses as a held register. The bound covers every
+path between the two clocks, so each such path must be either a ``pwo_sync``
+first stage (``stage1``) or a register that takes held data. The crossing check
+of sign-off proves this from the netlist, given a synchroniser entry for the
+request and acknowledge and a qualified entry for the data.
+
+The bound of one core period is enough when the data register changes no later
+than the request and stays unchanged until the acknowledge. The data has then
+settled 1176 ps after the request leaves its register. The destination takes
+the data only after its ``stage2`` has seen the request, which is at least two
+of its own periods (2352 ps or more) after ``stage1`` first sampled it. For
+example, a ``CTRL`` write whose request reaches the core's ``stage1`` at edge c
+is taken by the core at edge c + 2 at the earliest, and the data was stable
+from 1176 ps after the request left the ring register.
+
+Asynchronous resets
+~~~~~~~~~~~~~~~~~~~
+
+At the top, ``rst_n`` and ``ring_rst_n`` reach only the first stage of their
+``pwo_sync``. Their bound of 1176 ps keeps that wire short, and they have no
+hold check because they may change at any time. In the slice both resets are
+registered copies from the top, so they are ordinary inputs with the budgets
+above.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` holds a placed database to the floorplan and
+scan targets. It is run by OpenROAD on the database after global placement:
+
+.. code-block:: sh
+
+   MAX_ROUTING_LAYER=M6 openroad -exit -no_init -no_splash \
+       -db <placed database> scripts/check_floorplan.tcl
+
+It prints one ``PASS`` or ``FAIL`` line per item and exits with 1 on any
+failure, on a missing database and on a script error. ``MAX_ROUTING_LAYER`` is
+the flow's setting. The routing layer stored in the database is checked as
+well, and at least one of the two must be present. Before the chains are
+stitched, ``CHECK_SCAN=0`` skips the scan items with a ``SKIP`` line.
+
+=========================  ================================================  ==============
+item                       target                                            tolerance
+=========================  ================================================  ==============
+slice utilization          54 % of the core, cells and macros, without taps  3 points
+slice aspect               core width to height 1.4                          0.05
+data RAMs                  two ``fakeram7_64x256``, pins facing west, east   10 um
+                           edge of the core
+window RAM                 ``fakeram_256x128``, MY, pins facing east, west   10 um
+                           edge of the core
+keep-out                   no row within 1 um of a slice macro, or a halo
+slice spine pins           ``bus*``, ``rel_ptr``, ``ack_vec``,
+                           ``queue_credit``, ``clk`` on the north edge, on
+                           M3 or M5
+slice clock pin            middle of the north edge                          10 um
+slice LLC pins             ``llc_*`` on the south edge
+routing layers             highest M6 (slice), M7 (top), no pin above it
+slices                     ``u_slice0`` to ``u_slice3`` west to east in the
+                           south row (R0), ``u_slice4`` to ``u_slice7`` in
+                           the north row (MX)
+channels                   between neighbouring slices                       0 to 12 um
+edge bands                 top rows between the core edge and each row       4 to 7 um
+top pins                   ``rp*`` west, ``llc0`` to ``llc3`` south,         6 um beyond
+                           ``llc4`` to ``llc7`` north, beside their slice    the slice
+scan                       8 chains from ``scan_in[k]`` to ``scan_out[k]``,  1 flop
+                           at the top through slices 0 to 7 in order,
+                           balanced
+=========================  ================================================  ==============
+
+The top has no keep-out rule, because the LLC port buffers stand in the edge
+bands right against the slices.
+
+``tests/cases/floorplan_flipped_window.tcl`` turns the window RAM of a good
+slice database to R0 and expects the check to reject it:
+
+.. code-block:: sh
+
+   FLOORPLAN_DB=<placed slice database> \
+       openroad -exit -no_init -no_splash tests/cases/floorplan_flipped_window.tcl

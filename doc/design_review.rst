@@ -1,0 +1,133 @@
+Tain-PWO design review
+======================
+
+The plan was reviewed against the requirements before design work began
+(rows R1 to R8), and the architecture changes that followed were reviewed the
+same way (rows S1 to S5). Each row is a concrete case that broke the plan,
+with its fix and the test that covers it. The Tain-PWO plan carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - Bank 3 holds its write credits for about 130 cycles at full load, so
+       the released write s keeps its window index and commit bit. When the
+       pointer reaches s + 225 the slice reports the bit of s + 256 from the
+       stale commit bit of s, and s + 256 is released without ownership (or,
+       if s + 256 lives in another slice, a 9-bit compare reads s as
+       unreleased and the unit deadlocks).
+     - high
+     - Each window index keeps its stamp's wrap bit, committed and released in
+       flops. The passing pointer clears committed and sets released, and
+       write-back tests released.
+     - run ``backpressure``, model ``pwo_commit_loop`` with a held index
+   * - R2
+     - An isolated write is written back at cycle w and the slice's root gate
+       closes at w + 1, so the credit pulse at w + 4 is lost. After four such
+       writes the slice can never write back, and an idle slice also misses
+       ring writes and the synchronous reset.
+     - high
+     - The LLC input registers, credit counters, grant capture, pointer
+       register, ring synchronizers with their handshake and reset registers
+       stay on the ungated clock.
+     - run ``sparse``
+   * - R3
+     - With the home agent at 114 cycles and the queue wait (a tail of 8 to
+       15 cycles) inside the round trip, the review's cycle models gave
+       1.961 to 1.981 writes a cycle against 1.990. At a window of 128 the unit's own cycles
+       do not halve.
+     - high
+     - Requests leave as writes arrive, the round trip is read from stamp to
+       release, and the home agent bound is specified in the Tain-PWO
+       interface.
+     - run ``sustained`` at the bound, run ``wrap``
+   * - R4
+     - Slice 3 has no queue credit. In cycle 10 rp0 offers A (slice 3) and
+       rp1 offers B, which is stamped first, and in cycle 11 rp1 offers C to
+       the line of A, which is stamped ahead of A. The LLC keeps the data of
+       A where arrival order puts C.
+     - medium
+     - Stamps follow arrival order across both ports, a waiting write holds
+       every younger one, and rp0 is older on a tie. The planning cycle model
+       lost 0.003 writes a cycle.
+     - run ``collide``, checked on the final line value
+   * - R5
+     - Each slice has about 25 requests open when ``rst_n`` is asserted for
+       16 cycles. Grants for old tags then commit new writes that reuse the
+       indices, and credits returned after the reset overrun the bank.
+     - high
+     - ``rst_n`` resets the whole core clock domain, link partners included,
+       and no grant or credit may arrive during reset. A separate link reset
+       was not chosen because tags would have to survive the core reset.
+     - run ``core_reset``
+   * - R6
+     - With the LLC edges of the slices on the block edge, the top owns only
+       M7 above a slice. The 5,672 LLC ports (5,880 after S1 and S4) need a
+       buffer each at the top, and there is no top row to hold it.
+     - high
+     - A band of top rows about 5 um deep along the north and south edges.
+     - CI floorplan check, sign-off electrical checks of the top
+   * - R7
+     - 9,300 scan flops at 0.3645 um2 take 3,390 of the 4,000 um2 first
+       planned for slice cells, which leaves 0.048 um2 for each of the other
+       12,700 instances, less than the smallest gate.
+     - medium
+     - Cells are taken as about 4,900 um2 and the slice sized near
+       158 x 113 um, to be fixed at the first synthesis.
+     - first synthesis cell area, CI floorplan check (utilization)
+   * - R8
+     - The top's flops (about 6,000 with two-entry skids) and 7,110 port
+       buffers come to 13,100 before any logic or spine repeaters, against
+       14,000 instances.
+     - low
+     - One skid entry a port, and an expected count of about 20,000 inside
+       the sign-off ceiling of 28,000.
+     - first synthesis count
+   * - S1
+     - Units A and B of two root complexes share lines. The oldest write of A
+       needs line X, granted to B, and the oldest write of B needs line Y,
+       granted to A. Each grant lasts until its write-back, which waits for
+       release, so neither unit moves.
+     - high
+     - Recall and return are added to the LLC link. A recalled write that is
+       not yet released returns the line and asks again.
+     - model ``pwo_messages`` with two units, run ``recall``
+   * - S2
+     - A grant arrives while its write still waits in the queue behind a
+       write-credit stall, and its window index still holds the write 256
+       earlier. The grant has no entry to mark and is lost, so the write never
+       commits.
+     - high
+     - A per-index early bit keeps the grant until the write drains into the
+       window, where it becomes committed.
+     - run ``backpressure``, model ``pwo_commit_loop``
+   * - S3
+     - A slice is idle with its root gate closed when ``rst_n`` is asserted.
+       The synchronous reset never reaches the flops behind the gate, and the
+       queue valid bits keep their old values after reset.
+     - high
+     - Every clock gate enable ORs the registered reset.
+     - run ``core_reset``, four-state reset simulation
+   * - S4
+     - Two open writes A and B (A older) go to one line. The agent grants B
+       first and holds A until the write-back of B, which cannot come before
+       A is released. The agent also cannot tell which write-back ends which
+       grant.
+     - high
+     - The agent grants same-line requests in request order, each grant lasts
+       until its own write-back, and the write-back carries ``llcK_wr_tag``.
+     - run ``collide``, model ``pwo_messages``
+   * - S5
+     - The core is reset alone while the ring is up with rp1 disabled in the
+       top's ``CTRL``. The core restarts on defaults with rp1 enabled while
+       the register still reads disabled.
+     - medium
+     - The ring resends the configuration after a core reset, and
+       ``rpN_ready`` stays low until it is applied.
+     - run ``core_reset``

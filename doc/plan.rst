@@ -1,0 +1,541 @@
+Tain-PWO plan
+=============
+
+Tain-PWO sits behind the two root ports of one PCIe root complex and puts
+their posted writes into one global order before they reach the eight
+last-level-cache (LLC) banks. A write gets a sequence number at the top, waits
+in the home slice that its address hashes to until the LLC home agent of that
+slice grants ownership of the line, and is released once every older write has
+its grant too. Released writes go to the bank in sequence order, with their
+data corrected. Because ownership is requested for many lines at once and only
+the release is serial, the unit keeps up with two Gen5 x16 ports offering a
+64-byte write each every cycle, and every write is still strongly ordered. The
+I/O die has four root complexes, and each has its own Tain-PWO.
+
+The block is built in two levels in ASAP7 at 850 MHz. The home slice is
+hardened once and placed eight times. The top contains the root-port
+registers, the sequence allocator, the release sequencer and the spine that
+joins them to the slices. What can be seen at the ports and registers is
+specified in the Tain-PWO interface. This document explains how the unit is
+built and where its sizes and margins come from.
+
+=========================  ===================================================
+item                       name
+=========================  ===================================================
+top level                  ``tain_pwo``
+home slice                 ``pwo_slice``, placed as ``u_slice0`` to
+                           ``u_slice7``
+core clock                 ``clk``, 850 MHz (1.176 ns)
+ring clock                 ``ring_clk``, 100 MHz, asynchronous to ``clk``
+resets                     ``rst_n`` (core) and ``ring_rst_n`` (ring), active
+                           low, asynchronous at the top ports
+modes                      ``func``, and ``shift`` (one 10 ns clock on both
+                           clock ports, ``scan_en`` high)
+window depth               ``WINDOW_DEPTH``, 256 (128 is also accepted)
+sustained-run figure       ``FIGURE writes_per_kcycle N``, read by sign-off as
+                           ``bench_writes_per_kcycle``
+=========================  ===================================================
+
+
+Top pipeline
+------------
+
+A write passes four steps at the top.
+
+1. Each root port lands in an input register at the west edge, with a
+   one-entry skid register behind it. ``rpN_ready`` comes straight from a flop,
+   so it never depends on the address that is being offered.
+2. The allocator stamps up to two writes a cycle in arrival order. A write is
+   stamped when the window has room (its sequence number is below
+   ``rel_ptr + WINDOW_DEPTH``) and the top holds a credit for the queue bank
+   it will enter in its home slice. If a write cannot be stamped, every younger
+   write waits behind it.
+3. The stamp hashes the line address to a slice (the XOR fold given in the
+   Tain-PWO interface, section Home slice and hashing) and loads the broadcast
+   register. The data bits of both buses go to all eight slices, and each slice
+   gets its own valid bit, so only the home slice takes the write.
+4. The release sequencer at the centre of the spine registers the eight
+   ``ack_vec`` words, ORs them and moves ``rel_ptr`` past the run of committed
+   entries, at most 32 a cycle.
+
+Arrival order is strict across both ports, and ``rp0`` is older when both
+offer in one cycle. Take rp0 offering A (home slice 3) and rp1 offering B in
+cycle 10, with slice 3 out of queue credits. B is younger than A, so B waits
+even though its own slice has room. If B were stamped first and a later write
+C from rp1 to the line of A slipped ahead of A, the LLC would end up with the
+data of A where arrival order puts C. Holding the younger writes cost 0.003
+writes a cycle in the cycle model that we wrote for the plan.
+
+
+Home slice
+----------
+
+The slice holds each of its writes from arrival to write-back.
+
+1. The input queue has two banks of ``QUEUE_DEPTH`` (5) entries, one bank for
+   each bus, in flops behind per-entry clock gates. It drains the older of the
+   two heads, one write every other cycle, and returns one ``queue_credit``
+   for each write drained. Draining the oldest first means that the oldest
+   unreleased write can always reach a buffer slot, so slots taken by younger
+   writes cannot block release.
+2. The ownership request leaves as the write arrives, one a cycle in stamp
+   order, whether or not the write then waits in the queue. This keeps the
+   queue wait out of the round trip.
+3. On an even cycle the drained write takes a free slot. Its data (512 bits)
+   and check bits (64) go into the data buffer, and its header (address,
+   attributes, mask and slot number, 128 bits) goes into the window at its
+   sequence index. If that index is still held by the write 256 sequence
+   numbers earlier, the write waits at the head of the queue until the older
+   one has been written back.
+4. Each window index keeps four bits in flops: the wrap bit of its stamp,
+   committed, released and early. A grant sets committed. A grant whose write
+   is still in the queue sets early instead, and early turns into committed
+   when the write reaches the window. As the slice's pointer passes an entry,
+   committed is cleared and released is set. ``ack_vec`` reports only entries
+   whose wrap bit matches, and write-back tests released, so we never compare
+   sequence numbers that are more than half the sequence space apart.
+5. An order FIFO of the slice's own sequence numbers gives the next write to
+   write back once its entry is released. On odd cycles the slice reads the
+   header and then the slot, corrects each 64-bit word (Hsiao (72,64), a
+   double error sets the poison bit of that word) and sends the line on
+   ``llc_wr_*`` when it holds a write credit. The slot and the window index
+   are then freed.
+
+A slice accepts at most one write every other cycle because the single-port
+SRAMs alternate write and read cycles. At two writes a cycle spread over eight
+slices each slice sees a quarter of a write a cycle on average, and the queue
+takes up the bursts. The planning cycle model (strict arrival order, credits
+back after three cycles) gave 1.989 writes a cycle with four entries a bank
+and 1.999 with five. The reference model will settle the depth and the credit
+return.
+
+A recall of a write that is not yet released clears its committed (or early)
+bit, so the release pointer stops at that write and every younger one waits.
+The slice sends the return no earlier than 8 cycles after the recall, which is
+longer than the commit loop, so a commit bit that was already on its way to
+the sequencer has either moved the pointer past the write or been dropped from
+the next ``ack_vec``. If the pointer did pass, the write is released and the
+recall is answered by its write-back instead. After a return the request goes
+out again with the same tag, and the write commits when the new grant comes.
+
+
+Commit loop
+-----------
+
+The commit loop carries a grant to every slice as a new pointer. It has four
+register stages:
+
+=====  =====================================================================
+edge   what happens
+=====  =====================================================================
+c      the committed bit of the oldest unreleased write is set in its slice
+c + 1  the slice's ``ack_vec`` register holds the bit
+c + 2  the sequencer's input register holds the eight words
+c + 3  the pointer register holds the new ``rel_ptr``
+c + 4  every slice's pointer register holds the new pointer
+=====  =====================================================================
+
+The limit is six cycles from a slice registering a commit to every slice
+holding the new pointer. We use four and keep two for the floorplan, because
+256 ack wires converge on the centre of the spine and the pointer fans out to
+all eight slices. If a leg turns out too long, one stage can be added on each
+leg without reaching the limit. Every stage in the loop is one cycle of the
+round trip, so an extra stage costs the home agent one cycle of its bound.
+The OR and the pointer advance get a full cycle between the input register
+and the pointer register.
+
+Bit j of a slice's ``ack_vec`` stands for the sequence s in [P, P + 32) with
+s mod 32 = j, where P is the pointer that the slice holds. With P = 37, bit 5
+stands for sequence 37 and bit 4 for sequence 68. The pointer reaches every
+slice through the same number of stages, so all slices hold the same P in the
+same cycle, and the sequencer knows which P each arriving word was built on.
+It trusts only the bits inside that range.
+
+
+Round trip and window
+---------------------
+
+At two writes a cycle the 256 window entries are used up in 128 cycles, so a
+write must be released within 128 cycles of its stamp or the allocator stalls
+on a full window. We read the requirement's ownership round trip this way,
+from stamp to release. Read as request-to-grant alone, a 127-cycle home agent
+plus our own cycles would need about 290 entries.
+
+The unit's own share of the round trip is about 10 cycles:
+
+========================================  ======
+step                                      cycles
+========================================  ======
+stamp                                     1
+broadcast to the slice                    1
+request out of the slice                  1
+grant capture                             1
+commit loop                               4
+pointer back to the allocator             1
+request wait tail                         about 1
+total                                     about 10
+========================================  ======
+
+This leaves the home agent about 118 cycles from request to grant at 256
+entries. At 128 entries it gets about 54, because our share does not halve.
+The Tain-PWO interface, section Throughput and latency, specifies 112 cycles,
+six below this estimate, to leave room for the tails that the sum above only
+averages. The reference model sets the final bound and the sustained run
+applies it. Beyond the bound the unit stays correct and slows down, because
+the window fills.
+
+
+Memories
+--------
+
+Every slice holds four SRAM macros of the kit, 32 in the unit. Each one sits
+behind a wrapper.
+
+=====================  ==========  =====  =====  =====  =============  ================================
+macro                  words x     ports  per    total  size (um)      use
+                       bits               slice
+=====================  ==========  =====  =====  =====  =============  ================================
+``fakeram7_64x256``    64 x 256    1RW    2      16     33.25 x 46.80  data buffer, low and high halves
+                                                                       of each slot
+``fakeregfile_64x64``  64 x 64     1R1W   1      8      8.36 x 28.00   check bits of each slot
+``fakeram_256x128``    256 x 128   1RW    1      8      16.72 x 84.00  window headers, indexed by
+                                                                       sequence
+=====================  ==========  =====  =====  =====  =============  ================================
+
+The macros of one slice take 4,750 um2. The kit ships an empty stub as the
+model of ``fakeram7_64x256`` and a model of ``fakeregfile_64x64`` whose ports
+do not match the macro, so we write our own simulation models for both. The
+kit's SRAM views are typical-only. Every figure that rests on them, timing
+through a macro, SRAM power and the IR drop among them, is an estimate, and
+their timing arcs get a 10% derate.
+
+
+Clocks
+------
+
+The core clock enters on the south edge at the centre of the block, runs up
+the channel between slices 1 and 2 to the centre of the spine, and from there
+as a balanced tree to the registers of the top and to the clock pin of each
+slice, which sits at the middle of its spine-side edge. We plan about 250 ps
+to the slice pins and 200 ps inside a slice, 450 ps in all against the limit
+of 590 ps from the top clock port to every flop and SRAM. The root clock gate
+of each slice sits near its clock pin and counts in the 200 ps. Skew is at most
+100 ps. Both limits match the root ports and LLC banks.
+
+Timing is closed at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF. Setup
+uncertainty is 35 ps and hold uncertainty 8 ps. In ``shift`` mode one 10 ns
+clock is declared on both clock ports.
+
+The ring clock has its own small tree. Every crossing between ``ring_clk`` and
+``clk`` goes through a synchronizer wrapper and a four-phase request and
+acknowledge handshake, for configuration into the core and for status out.
+
+
+Resets
+------
+
+Every register of the core has a synchronous reset, because the ASAP7 scan
+flops have no asynchronous one. The top synchronizes ``rst_n`` to ``clk`` and
+``ring_rst_n`` to ``ring_clk``, and sends every slice registered copies of
+both.
+
+Each domain can be reset alone, and the exact behaviour is in the Tain-PWO
+interface, sections Core reset alone and Ring reset alone. ``rst_n`` is the
+reset of the whole core clock domain, so the root ports and home agents on our
+links must be reset with it. We chose this over a separate link reset because
+tags would then have to survive a core reset. A core reset in mid-traffic
+discards every write that has not been written back, ``rpN_ready`` is low and
+no grant or credit may arrive while it lasts, and both ends of every credit
+link restart from their initial credits. The ring registers keep their values
+through a core reset. The ring resends the whole configuration afterwards, and
+``rpN_ready`` stays low until the top has applied it, so the core never runs
+on defaults that the registers do not show. A ring reset alone returns the
+ring registers to their defaults and loses any frame in flight, while the core
+keeps the configuration it last applied and keeps running.
+
+
+Clock gating
+------------
+
+Each slice has a root clock gate near its clock pin, opened by either bus
+valid or by pending work, and below it a gate for each queue entry and each
+pipeline stage. Every gate is an ``ICGx1`` behind our clock gate wrapper, with
+its SE pin tied to ``scan_en`` so that every gate is open in shift.
+
+The slice's boundary receivers stay on the ungated clock, because a pulse that
+arrives while the slice is idle must not be lost:
+
+* the LLC input registers,
+* the request and write credit counters,
+* the grant and recall capture,
+* the pointer register,
+* the ring synchronizers and their handshake,
+* the reset registers.
+
+For example, an isolated write is written back at cycle w and the root gate
+closes at w + 1. The write credit comes back as a pulse at w + 4. A gated
+counter would miss it, and after four such writes the slice could never write
+back again.
+
+Every gate enable is ORed with the registered reset. The flops reset
+synchronously, so without this a slice that is idle when ``rst_n`` falls would
+keep its queue valid bits and other state behind a closed gate through the
+whole reset.
+
+
+Scan
+----
+
+Each level has eight scan chains (``scan_in[7:0]``, ``scan_out[7:0]``),
+balanced to within one flop. At the top, chain k runs through the top's own
+segment k and then through chain k of slices 0 to 7 in spine order. A lockup
+latch (``DLLx1``) is placed wherever the chain changes clock tree, at the step
+from the top segment to slice 0 and between slices.
+
+The scan flop ``SDFHx1`` has only a QN output, so each flop inverts the bit it
+passes on and the chains are inverting. The scan shift simulation takes the
+inversion count of each chain into account. Our own script swaps the flops for
+scan flops and stitches the chains, because the stock scan replacement fails
+on the ASAP7 cells.
+
+With about 10,700 flops a slice and about 4,600 at the top, a top chain is
+about 575 + 8 x 1,340 = 11,300 flops long, and one load at 100 MHz takes
+about 113 us. These are estimates from the flop counts until the first
+synthesis.
+
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+We describe the slice in its own orientation, with the spine side north. The
+outline comes from the cell and macro area at the 54% starting utilization and
+an aspect of about 1.4 to 1:
+
+* macros: 2 x 1,556 + 234 + 1,404 = 4,750 um2,
+* cells: 9,300 scan flops at 0.3645 um2 make 3,390 um2, and the other 15,700
+  instances, port and hold buffers included, about 1,500 um2, so about
+  4,900 um2,
+* core: 9,650 / 0.54 = 17,870 um2, which at 1.4 to 1 is about 158 x 113 um.
+
+These figures assume four queue entries a bank. At five entries the queue adds
+about 1,400 flops and their read multiplexers, about 600 um2 in all, and the
+core at 54% becomes about 163 x 116 um. The first synthesis fixes the outline.
+
+The two data SRAMs stand in a column at the east edge with their pins facing
+west. The window SRAM stands at the west edge, mirrored (MY) so that its pins
+face east, and the register file sits beside the ECC logic with its pins
+toward it. The queue is placed along the spine-side edge, and the ECC and LLC
+staging along the LLC edge. Signals use M1 to M6, and M7 carries the power
+straps that the top reaches from M8.
+
+Top
+~~~
+
+Slices 0 to 3 form the south row from west to east, and slices 4 to 7 the
+north row, mirrored (MX) so that every spine side faces the spine. Channels
+between slices are at most 12 um. The spine runs west to east between the
+rows, with the allocator and the root-port registers at its west end and the
+sequencer at its centre. Root ports are on the west edge. The LLC ports of
+each slice are on the outer edge beside it, and a band of top rows about 5 um
+deep along the north and south edges holds their port buffers. The band has
+18 rows, and one bank's 735 buffers fill less than a tenth of the band beside
+their slice. Signals use M1 to M7.
+
+The spine carries about 1,750 horizontal wires on M4 and M6: two broadcast
+buses of 707 bits, 16 slice valids, 256 ack wires, the pointer both ways, the
+queue credits, and the ring, scan and reset nets. M4 (0.048 um pitch) and M6
+(0.064 um) give 36.5 tracks per um, so the wires alone fill 48 um. At about
+56% of the tracks, which leaves the rest to the allocator, the sequencer and
+the repeaters, the spine is about 85 um tall.
+
+The top is then about 40 + 4 x 158 + 3 x 12 = 708 um wide and
+2 x 5 + 2 x 113 + 85 = 321 um tall, with 40 um at the west end for the root
+ports and the allocator. With the 163 x 116 um slice it would be about
+728 x 328 um.
+
+Pins
+~~~~
+
+Pins on a north or south edge use the vertical layers, and pins on a west
+edge the horizontal ones. The ASAP7 pitches are 0.036 um on M3, 0.048 um on
+M4 and M5, and 0.064 um on M6 and M7. We count one pin site on every second
+track. On the slice we count only the 100 um between the macro columns,
+because the macros block M1 to M4.
+
+=====================  ======================================  =====  ======  ==============  =====
+edge                   signals                                 pins   layers  sites           used
+=====================  ======================================  =====  ======  ==============  =====
+slice, spine side      two buses of 708, ``rel_ptr``,          1,496  M3, M5  2,430 (100 um)  62%
+                       ``ack_vec``, ``queue_credit``, clocks,
+                       resets, ring, scan
+slice, LLC side        LLC link                                735    M3, M5  2,430 (100 um)  30%
+top, west              two root ports of 700, ring, scan,      1,436  M4, M6  5,850 (321 um)  25%
+                       resets, ``ring_clk``
+top, north or south,   LLC link of that slice                  735    M5, M7  2,880 (158 um)  26%
+per slice
+=====================  ======================================  =====  ======  ==============  =====
+
+The core clock pin is on the south edge between the LLC ports of slices 1
+and 2.
+
+
+Power
+-----
+
+M8 and M9 carry a mesh over the whole top, fed from bumps on a 50 um pitch for
+both rails. Each bump is modelled as feed points over its pad. The top is
+about 14 x 6 bump sites. Each slice ends its own grid with M7 straps that the
+top mesh reaches from M8.
+
+The static drop limit is 3% per rail at 1.25 times full-load power, where full
+load is the sustained run. At the sustained run's power this is 3 / 1.25 =
+2.4%. The drops of the two levels add, so we share it as 1.9% for the top and
+0.5% inside a slice.
+
+Every SRAM is taken at 3.0 mW in the drop analysis, its enabled figure, and at
+0.15 mW disabled. At an enable duty d an SRAM draws 0.15 + 2.85 d mW, and
+1.25 times that stays under 3.0 mW for d up to 0.79. We expect the sustained
+run to keep the SRAMs enabled about half the time, so the fixed 3.0 mW covers
+it. The 32 SRAMs add 96 mW to the drop analysis, an estimate like every SRAM
+figure.
+
+Standard-cell power has two ratios to full load, both measured on the routed
+top by our own script from the bench's activity:
+
+===============  ==========================================  =====
+load             bench run                                   limit
+===============  ==========================================  =====
+idle             ``idle``, clocks running, every SRAM        15%
+                 enable low
+quarter load     ``quarter``, one port at half rate          40%
+===============  ==========================================  =====
+
+Idle power is mostly the clock tree down to the root gates and the ungated
+receivers, because every slice's root gate is closed.
+
+
+Threshold voltages
+------------------
+
+LVT cells can be used freely. SLVT cells are at most 32% of the instances at
+each level, counted by our own script.
+
+
+Budgets
+-------
+
+=================================  ============================  ==========================================
+item                               specified                     planned
+=================================  ============================  ==========================================
+slice instances                    22,000                        about 25,000 with port and hold buffers
+                                                                 at four entries a bank, 27,000 at five
+                                                                 (sign-off ceiling 44,000)
+top instances                      14,000                        about 20,000 with 7,300 port buffers and
+                                                                 the spine repeaters (sign-off ceiling
+                                                                 28,000)
+slice flops                                                      about 9,300 at four entries a bank (5,700
+                                                                 in the queue), 10,700 at five
+top flops                                                        about 4,600 with one skid entry a port
+throughput                         at least 1,990 writes per
+                                   1,000 cycles, sustained run
+commit loop                        at most 6 cycles              4 cycles
+insertion delay                    at most 590 ps, flat          about 450 ps
+skew                               at most 100 ps, flat
+placed slack at SS before routing  within 5% of the period
+                                   (59 ps), with scan, clock
+                                   gates, OCV and uncertainty
+slice utilization                  54% at the start
+SLVT share                         at most 32% of instances
+                                   per level
+static IR drop at full load        2.4% per rail                 1.9% top, 0.5% slice
+idle, quarter-load cell power      15%, 40% of full load
+=================================  ============================  ==========================================
+
+No figure in this table has been measured yet. The measured results are kept
+with the runs.
+
+
+Verification
+------------
+
+Ordering is the main job of this block, so its protocol is checked in two
+small Murphi models before the slice RTL is written. ``pwo_messages`` covers
+the messages between the allocator, two slices, the home agent and the
+release, with a window of four, two writes that can meet on one address, and a
+second unit that shares lines so that recalls are exercised.
+``pwo_commit_loop`` follows the commit loop cycle by cycle with its pointer
+lag, held window indices and early grants. ``make model`` runs both outside
+CI. What they check and what they leave out is
+written up with the protocol and reference models.
+
+The Python reference model comes next and settles the queue depth, the credit
+return and the home agent bound. The self-checking top-level testbench is
+written from this specification and the Tain-PWO interface by someone other
+than the RTL's author, and the slice is tested where it stands in the top's
+bench. It has twelve runs:
+
+================  ===========================================================
+run               what it does and checks
+================  ===========================================================
+``sustained``     both ports every cycle, uniform addresses, grants at the
+                  home agent bound, prints ``writes_per_kcycle`` and gives
+                  the full-load activity
+``quarter``       one port at half rate, activity for the quarter-load ratio
+``idle``          clocks running with no traffic, activity for the idle ratio
+``collide``       same-line writes from both ports with byte masks and a
+                  credit-starved slice, checked on the final line value
+``ecc``           single and double errors in data and check bits, with
+                  ``CORRECT`` set and cleared
+``backpressure``  one bank holds its write credits for at least 150 cycles at
+                  full load, grants reordered and arriving while their writes
+                  are queued
+``sparse``        isolated writes with idle gaps longer than the credit
+                  return, ring accesses and a reset while slices are idle
+``wrap``          window wrap at the round-trip limit
+``core_reset``    ``rst_n`` in mid-traffic with the link models reset
+                  alongside, a write offered in the first cycle after reset,
+                  configuration resent
+``ring_reset``    ``ring_rst_n`` in mid-traffic, a frame in the first cycles
+                  after reset, core traffic unbroken
+``ring``          every register of every node read and written
+``recall``        two units sharing lines, recalls answered by return or by
+                  write-back
+================  ===========================================================
+
+Sign-off is the installed ``signoff`` command, run for ``pwo_slice`` and for
+``tain_pwo``. Our own scripts cover what it does not measure:
+
+* insertion delay and skew, flat across the hierarchy,
+* flat timing across the hierarchy,
+* utilization and channel widths,
+* the SLVT share,
+* the idle and quarter-load power ratios,
+* a four-state reset simulation (Icarus) in which no control output is
+  unknown after reset,
+* a scan shift simulation through every chain.
+
+A short check in CI holds the placed design and the flow settings to the
+floorplan and scan targets above (utilization, keep-outs, pin sides, macro
+orientation, chains and routing layers).
+
+
+Changes after the second review
+-------------------------------
+
+The design goes beyond the plan that first went to review in these points.
+Each one answers a case of the second review, listed as S1 to S5 in the
+Tain-PWO design review.
+
+* The LLC link gains recall and return (``llcK_rcl_valid`` and
+  ``llcK_rcl_tag`` in, ``llcK_rtn_valid`` and ``llcK_rtn_tag`` out) and a
+  write tag (``llcK_wr_tag``). Two root complexes that share lines can then
+  never deadlock on crossed grants, and the home agent can match each
+  write-back to its grant.
+* A grant that arrives while its write is still queued is kept in the early
+  bit of its window index until the write drains.
+* Every clock gate enable ORs the registered reset.
+* After a core reset the ring resends the configuration, and ``rpN_ready``
+  stays low until it is applied.
