@@ -1,0 +1,60 @@
+// Ownership request port of the home slice
+module pwo_slice_request
+  import pwo_pkg::*;
+#(
+  parameter int WINDOW_DEPTH = 256,
+  localparam int TAG_W = $clog2(WINDOW_DEPTH)
+) (
+  input  logic              clk,
+  input  logic              core_clk,
+  input  logic              rst_n,
+  input  logic              credit_return,
+
+  input  logic              queue_valid,
+  input  logic [ADDR_W-1:0] queue_addr,
+  input  logic [TAG_W-1:0]  queue_tag,
+  input  logic              queue_tag_held,
+  output logic              queue_take,
+
+  input  logic              retry_valid,
+  input  logic [ADDR_W-1:0] retry_addr,
+  input  logic [TAG_W-1:0]  retry_tag,
+  output logic              retry_take,
+
+  output logic              llc_req_valid,
+  output logic [ADDR_W-1:0] llc_req_addr,
+  output logic [TAG_W-1:0]  llc_req_tag
+);
+
+  localparam int CREDIT_W = $clog2(REQ_CREDITS + 1);
+
+  logic [CREDIT_W-1:0] credits_q;
+  logic                has_credit;
+  logic                send;
+
+  // A new request after a recall goes first, because its write holds the pointer.
+  // A request whose index is still held by the write one window older waits for
+  // that write-back, so that no two open requests on the link share a tag.
+  assign has_credit = credits_q != '0;
+  assign retry_take = retry_valid & has_credit;
+  assign queue_take = queue_valid & has_credit & ~retry_valid & ~queue_tag_held;
+  assign send = retry_take | queue_take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits_q <= CREDIT_W'(REQ_CREDITS);
+      llc_req_valid <= 1'b0;
+    end else begin
+      credits_q <= credits_q + CREDIT_W'(credit_return) - CREDIT_W'(send);
+      llc_req_valid <= send;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (send) begin
+      llc_req_addr <= retry_valid ? retry_addr : queue_addr;
+      llc_req_tag <= retry_valid ? retry_tag : queue_tag;
+    end
+  end
+
+endmodule

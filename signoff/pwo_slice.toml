@@ -1,0 +1,112 @@
+include = "signoff/pwo_slice.limits.toml"
+design = "designs/pwo_slice.json"
+
+[files]
+synth = "build/pwo_slice/1_synth.v"
+odb = "build/pwo_slice/6_final.odb"
+gds = "build/pwo_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pwo_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pwo_slice_shift.sdc"]
+
+# Our own models: the kit ships none for the data RAM and the wrong ports for the register file
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after synthesis"
+
+# Partition budgets, derived in the Tain-PWO constraints document
+[[timing.port]]
+name = "bus*"
+modes = ["func"]
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "rel_ptr*"
+modes = ["func"]
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "ack_vec*"
+modes = ["func"]
+output_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = "queue_credit*"
+modes = ["func"]
+output_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = "llc_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "ring_in*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "ring_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "ring_out*"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.588]
+
+# Shift mode
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[power]
+workload = "test=sustained"
