@@ -1,0 +1,1699 @@
+// Top-level testbench of Tain-PWO
+module tain_pwo_tb;
+
+  import pwo_tb_pkg::*;
+
+  // Clocks
+  realtime period = 1.176;
+  logic clk;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period));
+    clk = 1'b0;
+    forever begin
+      #(period / 2) clk = ~clk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Design ports
+  logic         rst_n;
+  logic         ring_clk;
+  logic         ring_rst_n;
+  logic [7:0]   ring_in;
+  logic [7:0]   ring_out;
+  logic [7:0]   scan_out;
+
+  logic         rp_valid [2];
+  addr_t        rp_addr [2];
+  logic [11:0]  rp_attr [2];
+  logic [63:0]  rp_mask [2];
+  logic [511:0] rp_data [2];
+  logic [63:0]  rp_ecc [2];
+  logic         rp_ready [2];
+
+  logic         llc_req_valid [BANKS];
+  addr_t        llc_req_addr [BANKS];
+  logic [7:0]   llc_req_tag [BANKS];
+  logic         llc_req_credit [BANKS];
+  logic         llc_gnt_valid [BANKS];
+  logic [7:0]   llc_gnt_tag [BANKS];
+  logic         llc_rcl_valid [BANKS];
+  logic [7:0]   llc_rcl_tag [BANKS];
+  logic         llc_rtn_valid [BANKS];
+  logic [7:0]   llc_rtn_tag [BANKS];
+  logic         llc_wr_credit [BANKS];
+  logic         llc_wr_valid [BANKS];
+  logic [7:0]   llc_wr_tag [BANKS];
+  addr_t        llc_wr_addr [BANKS];
+  logic [11:0]  llc_wr_attr [BANKS];
+  logic [63:0]  llc_wr_mask [BANKS];
+  logic [511:0] llc_wr_data [BANKS];
+  logic [7:0]   llc_wr_poison [BANKS];
+
+  tain_pwo dut (
+    .clk            (clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .scan_en        (1'b0),
+    .scan_in        (8'h00),
+    .scan_out       (scan_out),
+    .rp0_valid      (rp_valid[0]),
+    .rp0_addr       (rp_addr[0]),
+    .rp0_attr       (rp_attr[0]),
+    .rp0_mask       (rp_mask[0]),
+    .rp0_data       (rp_data[0]),
+    .rp0_ecc        (rp_ecc[0]),
+    .rp0_ready      (rp_ready[0]),
+    .rp1_valid      (rp_valid[1]),
+    .rp1_addr       (rp_addr[1]),
+    .rp1_attr       (rp_attr[1]),
+    .rp1_mask       (rp_mask[1]),
+    .rp1_data       (rp_data[1]),
+    .rp1_ecc        (rp_ecc[1]),
+    .rp1_ready      (rp_ready[1]),
+    .llc0_req_valid  (llc_req_valid[0]),
+    .llc0_req_addr   (llc_req_addr[0]),
+    .llc0_req_tag    (llc_req_tag[0]),
+    .llc0_req_credit (llc_req_credit[0]),
+    .llc0_gnt_valid  (llc_gnt_valid[0]),
+    .llc0_gnt_tag    (llc_gnt_tag[0]),
+    .llc0_rcl_valid  (llc_rcl_valid[0]),
+    .llc0_rcl_tag    (llc_rcl_tag[0]),
+    .llc0_rtn_valid  (llc_rtn_valid[0]),
+    .llc0_rtn_tag    (llc_rtn_tag[0]),
+    .llc0_wr_credit  (llc_wr_credit[0]),
+    .llc0_wr_valid   (llc_wr_valid[0]),
+    .llc0_wr_tag     (llc_wr_tag[0]),
+    .llc0_wr_addr    (llc_wr_addr[0]),
+    .llc0_wr_attr    (llc_wr_attr[0]),
+    .llc0_wr_mask    (llc_wr_mask[0]),
+    .llc0_wr_data    (llc_wr_data[0]),
+    .llc0_wr_poison  (llc_wr_poison[0]),
+    .llc1_req_valid  (llc_req_valid[1]),
+    .llc1_req_addr   (llc_req_addr[1]),
+    .llc1_req_tag    (llc_req_tag[1]),
+    .llc1_req_credit (llc_req_credit[1]),
+    .llc1_gnt_valid  (llc_gnt_valid[1]),
+    .llc1_gnt_tag    (llc_gnt_tag[1]),
+    .llc1_rcl_valid  (llc_rcl_valid[1]),
+    .llc1_rcl_tag    (llc_rcl_tag[1]),
+    .llc1_rtn_valid  (llc_rtn_valid[1]),
+    .llc1_rtn_tag    (llc_rtn_tag[1]),
+    .llc1_wr_credit  (llc_wr_credit[1]),
+    .llc1_wr_valid   (llc_wr_valid[1]),
+    .llc1_wr_tag     (llc_wr_tag[1]),
+    .llc1_wr_addr    (llc_wr_addr[1]),
+    .llc1_wr_attr    (llc_wr_attr[1]),
+    .llc1_wr_mask    (llc_wr_mask[1]),
+    .llc1_wr_data    (llc_wr_data[1]),
+    .llc1_wr_poison  (llc_wr_poison[1]),
+    .llc2_req_valid  (llc_req_valid[2]),
+    .llc2_req_addr   (llc_req_addr[2]),
+    .llc2_req_tag    (llc_req_tag[2]),
+    .llc2_req_credit (llc_req_credit[2]),
+    .llc2_gnt_valid  (llc_gnt_valid[2]),
+    .llc2_gnt_tag    (llc_gnt_tag[2]),
+    .llc2_rcl_valid  (llc_rcl_valid[2]),
+    .llc2_rcl_tag    (llc_rcl_tag[2]),
+    .llc2_rtn_valid  (llc_rtn_valid[2]),
+    .llc2_rtn_tag    (llc_rtn_tag[2]),
+    .llc2_wr_credit  (llc_wr_credit[2]),
+    .llc2_wr_valid   (llc_wr_valid[2]),
+    .llc2_wr_tag     (llc_wr_tag[2]),
+    .llc2_wr_addr    (llc_wr_addr[2]),
+    .llc2_wr_attr    (llc_wr_attr[2]),
+    .llc2_wr_mask    (llc_wr_mask[2]),
+    .llc2_wr_data    (llc_wr_data[2]),
+    .llc2_wr_poison  (llc_wr_poison[2]),
+    .llc3_req_valid  (llc_req_valid[3]),
+    .llc3_req_addr   (llc_req_addr[3]),
+    .llc3_req_tag    (llc_req_tag[3]),
+    .llc3_req_credit (llc_req_credit[3]),
+    .llc3_gnt_valid  (llc_gnt_valid[3]),
+    .llc3_gnt_tag    (llc_gnt_tag[3]),
+    .llc3_rcl_valid  (llc_rcl_valid[3]),
+    .llc3_rcl_tag    (llc_rcl_tag[3]),
+    .llc3_rtn_valid  (llc_rtn_valid[3]),
+    .llc3_rtn_tag    (llc_rtn_tag[3]),
+    .llc3_wr_credit  (llc_wr_credit[3]),
+    .llc3_wr_valid   (llc_wr_valid[3]),
+    .llc3_wr_tag     (llc_wr_tag[3]),
+    .llc3_wr_addr    (llc_wr_addr[3]),
+    .llc3_wr_attr    (llc_wr_attr[3]),
+    .llc3_wr_mask    (llc_wr_mask[3]),
+    .llc3_wr_data    (llc_wr_data[3]),
+    .llc3_wr_poison  (llc_wr_poison[3]),
+    .llc4_req_valid  (llc_req_valid[4]),
+    .llc4_req_addr   (llc_req_addr[4]),
+    .llc4_req_tag    (llc_req_tag[4]),
+    .llc4_req_credit (llc_req_credit[4]),
+    .llc4_gnt_valid  (llc_gnt_valid[4]),
+    .llc4_gnt_tag    (llc_gnt_tag[4]),
+    .llc4_rcl_valid  (llc_rcl_valid[4]),
+    .llc4_rcl_tag    (llc_rcl_tag[4]),
+    .llc4_rtn_valid  (llc_rtn_valid[4]),
+    .llc4_rtn_tag    (llc_rtn_tag[4]),
+    .llc4_wr_credit  (llc_wr_credit[4]),
+    .llc4_wr_valid   (llc_wr_valid[4]),
+    .llc4_wr_tag     (llc_wr_tag[4]),
+    .llc4_wr_addr    (llc_wr_addr[4]),
+    .llc4_wr_attr    (llc_wr_attr[4]),
+    .llc4_wr_mask    (llc_wr_mask[4]),
+    .llc4_wr_data    (llc_wr_data[4]),
+    .llc4_wr_poison  (llc_wr_poison[4]),
+    .llc5_req_valid  (llc_req_valid[5]),
+    .llc5_req_addr   (llc_req_addr[5]),
+    .llc5_req_tag    (llc_req_tag[5]),
+    .llc5_req_credit (llc_req_credit[5]),
+    .llc5_gnt_valid  (llc_gnt_valid[5]),
+    .llc5_gnt_tag    (llc_gnt_tag[5]),
+    .llc5_rcl_valid  (llc_rcl_valid[5]),
+    .llc5_rcl_tag    (llc_rcl_tag[5]),
+    .llc5_rtn_valid  (llc_rtn_valid[5]),
+    .llc5_rtn_tag    (llc_rtn_tag[5]),
+    .llc5_wr_credit  (llc_wr_credit[5]),
+    .llc5_wr_valid   (llc_wr_valid[5]),
+    .llc5_wr_tag     (llc_wr_tag[5]),
+    .llc5_wr_addr    (llc_wr_addr[5]),
+    .llc5_wr_attr    (llc_wr_attr[5]),
+    .llc5_wr_mask    (llc_wr_mask[5]),
+    .llc5_wr_data    (llc_wr_data[5]),
+    .llc5_wr_poison  (llc_wr_poison[5]),
+    .llc6_req_valid  (llc_req_valid[6]),
+    .llc6_req_addr   (llc_req_addr[6]),
+    .llc6_req_tag    (llc_req_tag[6]),
+    .llc6_req_credit (llc_req_credit[6]),
+    .llc6_gnt_valid  (llc_gnt_valid[6]),
+    .llc6_gnt_tag    (llc_gnt_tag[6]),
+    .llc6_rcl_valid  (llc_rcl_valid[6]),
+    .llc6_rcl_tag    (llc_rcl_tag[6]),
+    .llc6_rtn_valid  (llc_rtn_valid[6]),
+    .llc6_rtn_tag    (llc_rtn_tag[6]),
+    .llc6_wr_credit  (llc_wr_credit[6]),
+    .llc6_wr_valid   (llc_wr_valid[6]),
+    .llc6_wr_tag     (llc_wr_tag[6]),
+    .llc6_wr_addr    (llc_wr_addr[6]),
+    .llc6_wr_attr    (llc_wr_attr[6]),
+    .llc6_wr_mask    (llc_wr_mask[6]),
+    .llc6_wr_data    (llc_wr_data[6]),
+    .llc6_wr_poison  (llc_wr_poison[6]),
+    .llc7_req_valid  (llc_req_valid[7]),
+    .llc7_req_addr   (llc_req_addr[7]),
+    .llc7_req_tag    (llc_req_tag[7]),
+    .llc7_req_credit (llc_req_credit[7]),
+    .llc7_gnt_valid  (llc_gnt_valid[7]),
+    .llc7_gnt_tag    (llc_gnt_tag[7]),
+    .llc7_rcl_valid  (llc_rcl_valid[7]),
+    .llc7_rcl_tag    (llc_rcl_tag[7]),
+    .llc7_rtn_valid  (llc_rtn_valid[7]),
+    .llc7_rtn_tag    (llc_rtn_tag[7]),
+    .llc7_wr_credit  (llc_wr_credit[7]),
+    .llc7_wr_valid   (llc_wr_valid[7]),
+    .llc7_wr_tag     (llc_wr_tag[7]),
+    .llc7_wr_addr    (llc_wr_addr[7]),
+    .llc7_wr_attr    (llc_wr_attr[7]),
+    .llc7_wr_mask    (llc_wr_mask[7]),
+    .llc7_wr_data    (llc_wr_data[7]),
+    .llc7_wr_poison  (llc_wr_poison[7]),
+    .ring_in        (ring_in),
+    .ring_out       (ring_out)
+  );
+
+  pwo_tb_ring ring_master (
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .ring_in    (ring_in),
+    .ring_out   (ring_out)
+  );
+
+  // Reference model of the unit
+  typedef enum int {ACCEPTED, REQUESTED, GRANTED, RETURNED, WRITTEN} write_state_t;
+
+  typedef struct {
+    int           arrival;
+    addr_t        addr;
+    logic [11:0]  attr;
+    logic [63:0]  mask;
+    logic [511:0] data;
+    logic [63:0]  ecc;
+    int           slice;
+    logic [7:0]   tag;
+    logic [511:0] corrected;
+    logic [7:0]   poison;
+    int           ce;
+    int           ue;
+    logic [511:0] expected_data;
+    write_state_t state;
+    int           grant_cycle;
+    bit           recall_pending;
+    int           recall_cycle;
+  } write_t;
+
+  typedef struct {
+    addr_t        addr;
+    logic [11:0]  attr;
+    logic [63:0]  mask;
+    logic [511:0] data;
+    logic [63:0]  ecc;
+  } offer_t;
+
+  write_t writes [$];
+  int grant_prefix [$];
+  int commit_front;
+  int slice_seqs [BANKS][$];
+  int next_request [BANKS];
+  int next_write_back [BANKS];
+  int returned [BANKS][$];
+  int last_write_back [BANKS];
+  int max_written_seq;
+  int ce_expected [BANKS];
+  int ue_expected [BANKS];
+
+  logic [511:0] llc_memory [line_t];
+  logic [511:0] ref_memory [line_t];
+
+  home_agent agents [BANKS];
+
+  // Run bookkeeping
+  string test_name;
+  bit in_reset;
+  int reset_fall;
+  int accepted_total;
+  int written_total;
+  int discarded_total;
+  int written_earlier;
+  int last_progress;
+  int first_error_cycle;
+  longint request_latency_sum;
+  int request_latency_max;
+  int requests_seen;
+  longint release_latency_sum;
+  int release_latency_min;
+  int write_backs_seen;
+  int max_cycles;
+  bit ready_held;
+
+  // Root-port drivers
+  bit     offering [2];
+  offer_t offer [2];
+  int     offer_since [2];
+  offer_t script [2][$];
+  int     rate [2];
+  int     rate_permille [2];
+  int     error_permille [2];
+  int     hot_permille;
+  addr_t  hot_addrs [$];
+  int     focus_slice;
+  int     focus_permille;
+  int     window_start;
+  int     window_end;
+  int     window_accepted;
+  int     largest_spread;
+  int     window_stalls;
+  int     window_full_stalls;
+  bit     rate_short;
+
+  // A read of a missing key would create it, so test with exists() first
+  function automatic logic [511:0] memory_line(line_t line);
+    if (llc_memory.exists(line)) begin
+      return llc_memory[line];
+    end
+    return line_pattern(line);
+  endfunction
+
+  function automatic logic [511:0] reference_line(line_t line);
+    if (ref_memory.exists(line)) begin
+      return ref_memory[line];
+    end
+    return line_pattern(line);
+  endfunction
+
+  function automatic bit correct_on(int slice, realtime t);
+    logic [7:0] a;
+    logic [7:0] b;
+    ring_master.applied_at(1 + slice, t, a, b);
+    return b[0];
+  endfunction
+
+  // Rebuild a line of the reference from the LLC and the writes still to come
+  function automatic void rebuild_reference(line_t line);
+    int slice;
+    int seq;
+    logic [511:0] data;
+    data = memory_line(line);
+    slice = home_slice({line, 6'd0});
+    for (int i = next_write_back[slice]; i < slice_seqs[slice].size(); i++) begin
+      seq = slice_seqs[slice][i];
+      if (writes[seq].addr[45:6] == line) begin
+        data = merge_line(data, writes[seq].expected_data, writes[seq].mask);
+      end
+    end
+    ref_memory[line] = data;
+  endfunction
+
+  function automatic void foreign_write(addr_t addr, logic [511:0] data, logic [63:0] mask);
+    llc_memory[addr[45:6]] = merge_line(memory_line(addr[45:6]), data, mask);
+    rebuild_reference(addr[45:6]);
+  endfunction
+
+  function automatic void clear_epoch();
+    writes.delete();
+    grant_prefix.delete();
+    commit_front = 0;
+    max_written_seq = -1;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      slice_seqs[bank].delete();
+      next_request[bank] = 0;
+      next_write_back[bank] = 0;
+      returned[bank].delete();
+      last_write_back[bank] = -10;
+      ce_expected[bank] = 0;
+      ue_expected[bank] = 0;
+    end
+  endfunction
+
+  function automatic void accept(offer_t write_in, int now);
+    write_t entry;
+    int seq;
+    seq = writes.size();
+    entry.arrival = now;
+    entry.addr = write_in.addr;
+    entry.attr = write_in.attr;
+    entry.mask = write_in.mask;
+    entry.data = write_in.data;
+    entry.ecc = write_in.ecc;
+    entry.slice = home_slice(write_in.addr);
+    entry.tag = 8'(seq);
+    decode_line(write_in.data, write_in.ecc, 1'b1, entry.corrected, entry.poison, entry.ce, entry.ue);
+    entry.expected_data = correct_on(entry.slice, $realtime) ? entry.corrected : entry.data;
+    entry.state = ACCEPTED;
+    entry.grant_cycle = -1;
+    entry.recall_pending = 0;
+    entry.recall_cycle = -1;
+    writes.push_back(entry);
+    grant_prefix.push_back(0);
+    slice_seqs[entry.slice].push_back(seq);
+    ref_memory[write_in.addr[45:6]] = merge_line(reference_line(write_in.addr[45:6]), entry.expected_data, write_in.mask);
+    accepted_total++;
+    last_progress = now;
+    if (now >= window_start && now < window_end) begin
+      window_accepted++;
+    end
+  endfunction
+
+  // Lowest sequence not committed, which the release pointer can never pass
+  function automatic void advance_front();
+    int previous;
+    while (commit_front < writes.size()
+           && (writes[commit_front].state == GRANTED || writes[commit_front].state == WRITTEN)) begin
+      previous = commit_front == 0 ? -1000000 : grant_prefix[commit_front - 1];
+      grant_prefix[commit_front] = previous > writes[commit_front].grant_cycle ? previous : writes[commit_front].grant_cycle;
+      commit_front++;
+    end
+  endfunction
+
+  // Some write up to seq was not committed a few cycles after the recall
+  function automatic bit must_return(int seq, int recall_cycle);
+    return seq >= commit_front || grant_prefix[seq] >= recall_cycle + 4;
+  endfunction
+
+  // Every write up to seq was committed long before the recall
+  function automatic bit surely_released(int seq, int recall_cycle);
+    return seq < commit_front && grant_prefix[seq] <= recall_cycle - 24;
+  endfunction
+
+  // LLC requests
+  function automatic void take_request(int bank, int now);
+    int seq;
+    int older;
+    seq = -1;
+    foreach (returned[bank][i]) begin
+      if (writes[returned[bank][i]].tag == llc_req_tag[bank]) begin
+        seq = returned[bank][i];
+        returned[bank].delete(i);
+        break;
+      end
+    end
+
+    if (seq >= 0) begin
+      if (llc_req_addr[bank] !== writes[seq].addr) begin
+        fail($sformatf("llc%0d new request of returned seq %0d has address %h, expected %h",
+                       bank, seq, llc_req_addr[bank], writes[seq].addr));
+      end
+    end else begin
+      if (next_request[bank] >= slice_seqs[bank].size()) begin
+        fail($sformatf("llc%0d request tag %0d address %h with no write waiting for one",
+                       bank, llc_req_tag[bank], llc_req_addr[bank]));
+        return;
+      end
+      seq = slice_seqs[bank][next_request[bank]];
+      next_request[bank]++;
+      if (llc_req_tag[bank] !== writes[seq].tag || llc_req_addr[bank] !== writes[seq].addr) begin
+        fail($sformatf("llc%0d request tag %0d address %h, expected seq %0d tag %0d address %h",
+                       bank, llc_req_tag[bank], llc_req_addr[bank], seq, writes[seq].tag, writes[seq].addr));
+      end
+      if (now <= writes[seq].arrival) begin
+        fail($sformatf("llc%0d request of seq %0d in the cycle of its transfer", bank, seq));
+      end
+      for (int slice = 0; slice < BANKS; slice++) begin
+        if (next_write_back[slice] < slice_seqs[slice].size()
+            && seq - slice_seqs[slice][next_write_back[slice]] > largest_spread) begin
+          largest_spread = seq - slice_seqs[slice][next_write_back[slice]];
+        end
+      end
+      request_latency_sum += now - writes[seq].arrival;
+      requests_seen++;
+      if (now - writes[seq].arrival > request_latency_max) begin
+        request_latency_max = now - writes[seq].arrival;
+      end
+
+      // Stamped only inside the window, and the tag is reused only after the older write-back
+      older = seq - WINDOW;
+      if (older >= 0 && (older >= commit_front || grant_prefix[older] > now - 4)) begin
+        fail($sformatf("llc%0d request of seq %0d while seq %0d was not yet released", bank, seq, older));
+      end
+      if (older >= 0 && writes[older].slice == bank && writes[older].state != WRITTEN) begin
+        fail($sformatf("llc%0d request of seq %0d reuses tag %0d before the write-back of seq %0d",
+                       bank, seq, llc_req_tag[bank], older));
+      end
+    end
+    writes[seq].state = REQUESTED;
+    agents[bank].on_request(seq, llc_req_tag[bank], llc_req_addr[bank], now);
+  endfunction
+
+  // Returns after a recall
+  function automatic void take_return(int bank, int now);
+    int seq;
+    int recall_cycle;
+    recall_cycle = agents[bank].recall_cycle;
+    seq = agents[bank].on_return(llc_rtn_tag[bank], now);
+    if (seq < 0) begin
+      return;
+    end
+    if (surely_released(seq, recall_cycle)) begin
+      fail($sformatf("llc%0d return of seq %0d, released before its recall at cycle %0d", bank, seq, recall_cycle));
+    end
+    if (max_written_seq > seq) begin
+      fail($sformatf("llc%0d return of seq %0d after seq %0d was written back", bank, seq, max_written_seq));
+    end
+    writes[seq].state = RETURNED;
+    writes[seq].recall_pending = 0;
+    returned[bank].push_back(seq);
+    if (seq < commit_front) begin
+      commit_front = seq;
+    end
+  endfunction
+
+  // Write-backs
+  function automatic void take_write_back(int bank, int now);
+    int seq;
+    int closed;
+    logic [511:0] expected;
+    bit certain;
+    bit correct_then;
+    bit correct_now;
+    if (now - last_write_back[bank] < 2) begin
+      fail($sformatf("llc%0d write-backs in consecutive cycles", bank));
+    end
+    last_write_back[bank] = now;
+    closed = agents[bank].on_write_back(llc_wr_tag[bank], now);
+
+    if (next_write_back[bank] >= slice_seqs[bank].size()) begin
+      fail($sformatf("llc%0d write-back tag %0d with no write left", bank, llc_wr_tag[bank]));
+      return;
+    end
+    seq = slice_seqs[bank][next_write_back[bank]];
+    next_write_back[bank]++;
+    if (llc_wr_tag[bank] !== writes[seq].tag || closed != seq) begin
+      fail($sformatf("llc%0d write-back tag %0d, expected seq %0d tag %0d (sequence order)",
+                     bank, llc_wr_tag[bank], seq, writes[seq].tag));
+    end
+
+    // Fields
+    if (llc_wr_addr[bank] !== writes[seq].addr || llc_wr_attr[bank] !== writes[seq].attr
+        || llc_wr_mask[bank] !== writes[seq].mask) begin
+      fail($sformatf("llc%0d write-back seq %0d address %h attr %h mask %h, expected %h %h %h", bank, seq,
+                     llc_wr_addr[bank], llc_wr_attr[bank], llc_wr_mask[bank],
+                     writes[seq].addr, writes[seq].attr, writes[seq].mask));
+    end
+    if (llc_wr_poison[bank] !== writes[seq].poison) begin
+      fail($sformatf("llc%0d write-back seq %0d poison %b, expected %b", bank, seq,
+                     llc_wr_poison[bank], writes[seq].poison));
+    end
+
+    // CORRECT may change while the line is in the pipeline
+    correct_then = correct_on(bank, $realtime - 10 * period);
+    correct_now = correct_on(bank, $realtime);
+    certain = correct_then == correct_now;
+    expected = correct_now ? writes[seq].corrected : writes[seq].data;
+    if (llc_wr_data[bank] !== expected) begin
+      if (!certain && llc_wr_data[bank] === (correct_now ? writes[seq].data : writes[seq].corrected)) begin
+        expected = llc_wr_data[bank];
+      end else begin
+        fail($sformatf("llc%0d write-back seq %0d data differs from the %s line in bits %h", bank, seq,
+                       correct_now ? "corrected" : "stored", llc_wr_data[bank] ^ expected));
+      end
+    end
+
+    // Release rule
+    if (writes[seq].state != GRANTED || seq >= commit_front) begin
+      fail($sformatf("llc%0d write-back of seq %0d before it and every older write were committed", bank, seq));
+    end else if (grant_prefix[seq] > now - 5) begin
+      fail($sformatf("llc%0d write-back of seq %0d %0d cycles after the last grant it waits for, under the commit loop",
+                     bank, seq, now - grant_prefix[seq]));
+    end else begin
+      release_latency_sum += now - grant_prefix[seq];
+      write_backs_seen++;
+      if (now - grant_prefix[seq] < release_latency_min) begin
+        release_latency_min = now - grant_prefix[seq];
+      end
+    end
+    if (writes[seq].recall_pending && must_return(seq, writes[seq].recall_cycle)) begin
+      fail($sformatf("llc%0d recall of seq %0d at cycle %0d answered by write-back, but it was not released",
+                     bank, seq, writes[seq].recall_cycle));
+    end
+
+    writes[seq].state = WRITTEN;
+    writes[seq].recall_pending = 0;
+    if (seq > max_written_seq) begin
+      max_written_seq = seq;
+    end
+    ce_expected[bank] = ce_expected[bank] + writes[seq].ce > 255 ? 255 : ce_expected[bank] + writes[seq].ce;
+    ue_expected[bank] = ue_expected[bank] + writes[seq].ue > 255 ? 255 : ue_expected[bank] + writes[seq].ue;
+
+    // LLC memory
+    llc_memory[writes[seq].addr[45:6]] = merge_line(memory_line(writes[seq].addr[45:6]), llc_wr_data[bank],
+                                                    llc_wr_mask[bank]);
+    if (expected !== writes[seq].expected_data) begin
+      writes[seq].expected_data = expected;
+      rebuild_reference(writes[seq].addr[45:6]);
+    end
+    written_total++;
+    last_progress = now;
+  endfunction
+
+  // Root ports
+  function automatic logic [63:0] random_mask();
+    int pick;
+    logic [63:0] mask;
+    pick = random_range(99);
+    if (pick < 55) begin
+      mask = '1;
+    end else if (pick < 85) begin
+      mask = {random32(), random32()};
+    end else begin
+      mask = '0;
+      repeat (random_range(4, 1)) begin
+        mask[random_range(63)] = 1'b1;
+      end
+    end
+    return mask;
+  endfunction
+
+  // Flips one or two bits of a word: single data, single check, or a double error
+  function automatic void inject(ref offer_t write_in, input int word, input int kind);
+    int first;
+    int second;
+    first = random_range(63);
+    second = (first + random_range(63, 1)) % 64;
+    case (kind)
+      0: write_in.data[64*word + first] = ~write_in.data[64*word + first];
+      1: write_in.ecc[8*word + first % 8] = ~write_in.ecc[8*word + first % 8];
+      2: begin
+        write_in.data[64*word + first] = ~write_in.data[64*word + first];
+        write_in.data[64*word + second] = ~write_in.data[64*word + second];
+      end
+      3: begin
+        write_in.data[64*word + first] = ~write_in.data[64*word + first];
+        write_in.ecc[8*word + second % 8] = ~write_in.ecc[8*word + second % 8];
+      end
+      default: begin
+        write_in.ecc[8*word + first % 8] = ~write_in.ecc[8*word + first % 8];
+        write_in.ecc[8*word + (first + 1 + second % 7) % 8] = ~write_in.ecc[8*word + (first + 1 + second % 7) % 8];
+      end
+    endcase
+  endfunction
+
+  function automatic offer_t make_write(addr_t addr);
+    offer_t write_out;
+    write_out.addr = addr;
+    write_out.attr = 12'(random32());
+    write_out.mask = random_mask();
+    write_out.data = random_line();
+    write_out.ecc = line_ecc(write_out.data);
+    return write_out;
+  endfunction
+
+  function automatic offer_t random_write(int port);
+    offer_t write_out;
+    addr_t addr;
+    addr = random_addr();
+    if (hot_addrs.size() > 0 && random_range(999) < hot_permille) begin
+      addr = {hot_addrs[random_range(hot_addrs.size() - 1)][45:6], 6'(random32())};
+    end else if (random_range(999) < focus_permille) begin
+      addr = move_to_slice(addr, focus_slice);
+    end
+    write_out = make_write(addr);
+    if (random_range(999) < error_permille[port]) begin
+      inject(write_out, random_range(7), random_range(4));
+    end
+    return write_out;
+  endfunction
+
+  function automatic bit offers_now(int port, int now);
+    case (rate[port])
+      1: return 1;
+      2: return now % 2 == 0;
+      3: return random_range(999) < rate_permille[port];
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic bit port_disabled(int port);
+    logic [7:0] a;
+    logic [7:0] b;
+    logic [7:0] c;
+    logic [7:0] d;
+    ring_master.applied_at(0, $realtime - 3 * period, a, b);
+    ring_master.applied_at(0, $realtime, c, d);
+    return !a[port] && !b[port] && !c[port] && !d[port];
+  endfunction
+
+  function automatic void port_step(int port, int now);
+    if (!offering[port]) begin
+      if (script[port].size() > 0) begin
+        offer[port] = script[port].pop_front();
+        offering[port] = 1;
+        offer_since[port] = now;
+      end else if (offers_now(port, now)) begin
+        offer[port] = random_write(port);
+        offering[port] = 1;
+        offer_since[port] = now;
+      end
+    end
+    rp_valid[port] = offering[port];
+    rp_addr[port] = offer[port].addr;
+    rp_attr[port] = offer[port].attr;
+    rp_mask[port] = offer[port].mask;
+    rp_data[port] = offer[port].data;
+    rp_ecc[port] = offer[port].ecc;
+
+    if (rp_ready[port] && port_disabled(port)) begin
+      fail($sformatf("rp%0d_ready is high while the port is disabled", port));
+    end
+    if (offering[port] && rp_ready[port]) begin
+      accept(offer[port], now);
+      offering[port] = 0;
+    end else if (offering[port] && now - offer_since[port] > 2500 && !port_disabled(port)) begin
+      fail($sformatf("rp%0d write offered for 2500 cycles and not accepted", port));
+      offer_since[port] = now;
+    end
+  endfunction
+
+  function automatic void quiet_inputs();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      llc_req_credit[bank] = 0;
+      llc_gnt_valid[bank] = 0;
+      llc_gnt_tag[bank] = '0;
+      llc_rcl_valid[bank] = 0;
+      llc_rcl_tag[bank] = '0;
+      llc_wr_credit[bank] = 0;
+    end
+    for (int port = 0; port < 2; port++) begin
+      rp_valid[port] = 0;
+    end
+  endfunction
+
+  // Every output that must be low while rst_n is low
+  function automatic void check_outputs_in_reset();
+    for (int port = 0; port < 2; port++) begin
+      if (rp_ready[port] !== 1'b0) begin
+        fail($sformatf("rp%0d_ready is high during core reset", port));
+      end
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (llc_req_valid[bank] !== 1'b0 || llc_rtn_valid[bank] !== 1'b0 || llc_wr_valid[bank] !== 1'b0) begin
+        fail($sformatf("llc%0d valid outputs are not low during core reset", bank));
+      end
+    end
+  endfunction
+
+  // One core cycle, on the falling edge of clk
+  task automatic core_step();
+    int now;
+    agent_drive_t drive;
+    now = cycle;
+    if (now == reset_fall_at) begin
+      enter_core_reset(now);
+    end
+    if (now == reset_rise_at) begin
+      leave_core_reset(now);
+    end
+
+    if (in_reset) begin
+      if (now >= reset_fall + 6) begin
+        check_outputs_in_reset();
+      end
+      quiet_inputs();
+      return;
+    end
+
+    // LLC outputs; a request may reuse a tag in the cycle of its older write-back
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (llc_wr_valid[bank]) begin
+        take_write_back(bank, now);
+      end
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (llc_rtn_valid[bank]) begin
+        take_return(bank, now);
+      end
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (llc_req_valid[bank]) begin
+        take_request(bank, now);
+      end
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (agents[bank].recall_open && now == agents[bank].recall_cycle + RETURN_MAX + 1
+          && must_return(agents[bank].recall_seq, agents[bank].recall_cycle)) begin
+        fail($sformatf("llc%0d no return within 64 cycles of the recall of unreleased seq %0d",
+                       bank, agents[bank].recall_seq));
+      end
+    end
+
+    // Home agents
+    for (int bank = 0; bank < BANKS; bank++) begin
+      drive = agents[bank].drive(now);
+      llc_req_credit[bank] = drive.req_credit;
+      llc_gnt_valid[bank] = drive.gnt_valid;
+      llc_gnt_tag[bank] = drive.gnt_tag;
+      llc_rcl_valid[bank] = drive.rcl_valid;
+      llc_rcl_tag[bank] = drive.rcl_tag;
+      llc_wr_credit[bank] = drive.wr_credit;
+      if (drive.gnt_valid) begin
+        writes[drive.gnt_seq].state = GRANTED;
+        writes[drive.gnt_seq].grant_cycle = now;
+        advance_front();
+      end
+      if (drive.rcl_valid) begin
+        writes[drive.rcl_seq].recall_pending = 1;
+        writes[drive.rcl_seq].recall_cycle = now;
+      end
+    end
+
+    // Root ports, rp0 first
+    for (int port = 0; port < 2; port++) begin
+      port_step(port, now);
+    end
+    if (now >= window_start && now < window_end && (!rp_ready[0] || !rp_ready[1])) begin
+      window_stalls++;
+      if (accepted_total - commit_front >= WINDOW - 8) begin
+        window_full_stalls++;
+      end
+    end
+    if (ready_held && (!rp_ready[0] || !rp_ready[1])) begin
+      fail("rp_ready fell in an idle unit");
+    end
+
+    // Watchdogs
+    if (accepted_total > written_total && now - last_progress > 1500) begin
+      fail($sformatf("no write accepted or written back for 1500 cycles, %0d writes open", accepted_total - written_total));
+      last_progress = now;
+    end
+    if (now > max_cycles) begin
+      fail("watchdog: the run did not end in time");
+    end
+  endtask
+
+  always @(negedge clk) begin
+    core_step();
+    if (errors > 0 && first_error_cycle < 0) begin
+      first_error_cycle = cycle;
+    end
+    if (errors >= 8 || (errors > 0 && cycle > first_error_cycle + 40)) begin
+      $display("BENCH FAIL %0d errors in run %s", errors, test_name);
+      $finish;
+    end
+  end
+
+  // Scenario steps
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ready(int ports, int limit = 1000);
+    int waited;
+    waited = 0;
+    while (((ports & 1) && !rp_ready[0]) || ((ports & 2) && !rp_ready[1])) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("rp_ready did not rise within %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic void traffic(int port, int mode, int permille = 0);
+    rate[port] = mode;
+    rate_permille[port] = permille;
+  endfunction
+
+  function automatic void agents_grant(int low, int high);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      agents[bank].grant_min = low;
+      agents[bank].grant_max = high;
+    end
+  endfunction
+
+  // rst_n alone, applied by core_step, which resets the root ports and home agents with it
+  int reset_fall_at;
+  int reset_rise_at;
+
+  function automatic void enter_core_reset(int now);
+    rst_n = 1'b0;
+    in_reset = 1;
+    reset_fall = now;
+    for (int port = 0; port < 2; port++) begin
+      offering[port] = 0;
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      agents[bank].reset();
+    end
+    discarded_total += accepted_total - written_total;
+    written_earlier += written_total;
+    accepted_total = 0;
+    written_total = 0;
+    ref_memory = llc_memory;
+    clear_epoch();
+  endfunction
+
+  function automatic void leave_core_reset(int now);
+    rst_n = 1'b1;
+    in_reset = 0;
+    last_progress = now;
+    ring_master.core_reset_applies();
+  endfunction
+
+  // Writes scripted before the returned cycle are offered as rst_n rises
+  function automatic int schedule_core_reset(int low_cycles);
+    reset_fall_at = cycle + 1;
+    reset_rise_at = reset_fall_at + low_cycles;
+    return reset_rise_at;
+  endfunction
+
+  task automatic wait_until(int target);
+    while (cycle <= target) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic power_up(bit core_first);
+    int ring_rise;
+    if (core_first) begin
+      reset_rise_at = 40;
+      ring_rise = ring_master.schedule_release(40);
+      wait_until(reset_rise_at);
+      wait_ready(3, 250);
+      if (ring_rst_n) begin
+        fail("rp_ready rose only after the ring left reset");
+      end
+      while (!ring_rst_n) begin
+        @(posedge clk);
+      end
+    end else begin
+      ring_rise = ring_master.schedule_release(5);
+      reset_rise_at = 64;
+      wait_until(reset_rise_at);
+      wait_ready(3);
+    end
+  endtask
+
+  task automatic ring_check(int hop, int address, int expected_value);
+    logic [7:0] value;
+    ring_master.read(hop, address, expected_value, value);
+  endtask
+
+  // Waits for every write to be written back, then checks the end state
+  task automatic finish_run();
+    int waited;
+    int grants;
+    int recalls;
+    int returns;
+    for (int port = 0; port < 2; port++) begin
+      rate[port] = 0;
+    end
+    waited = 0;
+    while (offering[0] || offering[1] || script[0].size() > 0 || script[1].size() > 0) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 3000) begin
+        fail("offered writes were never accepted");
+        break;
+      end
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      agents[bank].grant_hold = 0;
+      agents[bank].wr_credit_hold = 0;
+      agents[bank].recall_permille = 0;
+      agents[bank].foreign_line.delete();
+    end
+    waited = 0;
+    while (written_total < accepted_total && waited < 4000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(60);
+
+    // End state
+    for (int seq = 0; seq < writes.size(); seq++) begin
+      if (writes[seq].state != WRITTEN) begin
+        fail($sformatf("seq %0d (slice %0d, tag %0d) was never written back, state %s",
+                       seq, writes[seq].slice, writes[seq].tag, writes[seq].state.name()));
+        break;
+      end
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (!agents[bank].quiet() || agents[bank].unit_req_credits != REQ_CREDITS
+          || agents[bank].unit_wr_credits != WR_CREDITS) begin
+        fail($sformatf("llc%0d link not idle at the end: %0d open requests, unit holds %0d request and %0d write credits",
+                       bank, agents[bank].requests.size(), agents[bank].unit_req_credits, agents[bank].unit_wr_credits));
+      end
+    end
+    foreach (ref_memory[line]) begin
+      if (memory_line(line) !== ref_memory[line]) begin
+        fail($sformatf("LLC line %h differs from the reference in bits %h", line, memory_line(line) ^ ref_memory[line]));
+      end
+    end
+    foreach (llc_memory[line]) begin
+      if (!ref_memory.exists(line)) begin
+        fail($sformatf("LLC line %h was written but no write names it", line));
+      end
+    end
+
+    $display("run %s: %0d writes accepted and written back, %0d discarded by reset, %0d lines, %0d cycles",
+             test_name, written_earlier + written_total, discarded_total, ref_memory.size(), cycle);
+    $display("run %s: %0d ring frames served, %0d dropped", test_name, ring_master.frames_served, ring_master.frames_dropped);
+    grants = 0;
+    recalls = 0;
+    returns = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      grants += agents[bank].grants;
+      recalls += agents[bank].recalls;
+      returns += agents[bank].returns;
+    end
+    $display("run %s: %0d grants, %0d recalls, %0d returns", test_name, grants, recalls, returns);
+    $display("run %s: requests ran up to %0d sequences ahead of the oldest write not yet written back",
+             test_name, largest_spread);
+    if (requests_seen > 0 && write_backs_seen > 0) begin
+      $display("run %s: transfer to request %0d cycles mean, %0d most; last grant to write-back %0d mean, %0d least",
+               test_name, request_latency_sum / requests_seen, request_latency_max,
+               release_latency_sum / write_backs_seen, release_latency_min);
+    end
+    if (rate_short) begin
+      fail($sformatf("sustained rate %0d writes per 1000 cycles, under 1990", window_accepted / 2));
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in run %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  // Tests
+  task automatic test_sustained();
+    agents_grant(GRANT_BOUND, GRANT_BOUND);
+    traffic(0, 1);
+    traffic(1, 1);
+    window_start = cycle + 400;
+    window_end = window_start + 2000;
+    $display("FIGURE steady_start_ns %0.3f", $realtime + 400 * period);
+    wait_cycles(2400);
+    $display("FIGURE steady_end_ns %0.3f", $realtime);
+    $display("FIGURE writes_per_kcycle %0d", window_accepted / 2);
+    $display("run sustained: a port was not ready in %0d of 2000 cycles, %0d of them with the window nearly full",
+             window_stalls, window_full_stalls);
+    rate_short = window_accepted / 2 < 1990;
+  endtask
+
+  task automatic test_quarter();
+    traffic(0, 2);
+    $display("FIGURE steady_start_ns %0.3f", $realtime + 200 * period);
+    wait_cycles(1600);
+    $display("FIGURE steady_end_ns %0.3f", $realtime);
+  endtask
+
+  task automatic test_idle();
+    ready_held = 1;
+    $display("FIGURE steady_start_ns %0.3f", $realtime);
+    wait_cycles(1500);
+    $display("FIGURE steady_end_ns %0.3f", $realtime);
+    ready_held = 0;
+  endtask
+
+  // Same-line writes from both ports while slice 3 is starved of write credits
+  task automatic test_collide();
+    addr_t line_a;
+    addr_t line_b;
+    offer_t first;
+    offer_t second;
+    for (int i = 0; i < 6; i++) begin
+      hot_addrs.push_back(move_to_slice(random_addr(), 3));
+    end
+    hot_addrs.push_back(move_to_slice(random_addr(), 5));
+    hot_addrs.push_back(move_to_slice(random_addr(), 0));
+    line_a = hot_addrs[0];
+    line_b = move_to_slice(random_addr(), 1);
+    agents_grant(1, 60);
+
+    // Same cycle, overlapping masks
+    for (int i = 0; i < 8; i++) begin
+      first = make_write(hot_addrs[i % 3]);
+      second = make_write(hot_addrs[i % 3]);
+      first.mask = 64'h00FF_FFFF_0000_FFFF << i;
+      second.mask = 64'hFFFF_00FF_FF00_0FF0 >> i;
+      script[0].push_back(first);
+      script[1].push_back(second);
+    end
+    wait_cycles(40);
+
+    // Nearby cycles, with zero and single-byte masks
+    hot_permille = 700;
+    traffic(0, 3, 600);
+    traffic(1, 3, 600);
+    first = make_write(line_a);
+    first.mask = '0;
+    script[1].push_back(first);
+    wait_cycles(100);
+
+    // Starve slice 3 until its slots and queue fill and every younger write waits
+    agents[3].wr_credit_hold = 1;
+    traffic(0, 1);
+    traffic(1, 1);
+    wait_cycles(150);
+    first = make_write(line_a);
+    second = make_write(line_b);
+    first.mask = 64'h0F0F_0F0F_0F0F_0F0F;
+    script[0].push_back(first);
+    script[1].push_back(second);
+    second = make_write(line_a);
+    second.mask = 64'h00FF_00FF_00FF_00FF;
+    script[1].push_back(second);
+    wait_cycles(150);
+    agents[3].wr_credit_hold = 0;
+    wait_cycles(300);
+  endtask
+
+  // Writes with errors in chosen words
+  function automatic offer_t ecc_write(int slice, int kinds [8]);
+    offer_t write_out;
+    write_out = make_write(move_to_slice(random_addr(), slice));
+    for (int word = 0; word < 8; word++) begin
+      if (kinds[word] >= 0) begin
+        inject(write_out, word, kinds[word]);
+      end
+    end
+    return write_out;
+  endfunction
+
+  task automatic test_ecc();
+    int kinds [8];
+    offer_t write_in;
+    agents_grant(2, 40);
+
+    // Random errors on both ports
+    error_permille[0] = 400;
+    error_permille[1] = 400;
+    traffic(0, 3, 500);
+    traffic(1, 3, 500);
+    wait_cycles(300);
+    traffic(0, 0);
+    traffic(1, 0);
+    error_permille[0] = 0;
+    error_permille[1] = 0;
+
+    // Each kind in every slice
+    for (int slice = 0; slice < BANKS; slice++) begin
+      for (int kind = 0; kind < 5; kind++) begin
+        kinds = '{default: -1};
+        kinds[(slice + kind) % 8] = kind;
+        kinds[(slice + kind + 3) % 8] = (kind + slice) % 5;
+        script[slice % 2].push_back(ecc_write(slice, kinds));
+      end
+    end
+
+    // Words at the ends of the data and check fields
+    write_in = make_write(move_to_slice(random_addr(), 6));
+    write_in.data[0] = ~write_in.data[0];
+    write_in.data[64*7 + 63] = ~write_in.data[64*7 + 63];
+    write_in.ecc[8*3 + 7] = ~write_in.ecc[8*3 + 7];
+    script[0].push_back(write_in);
+    wait_until_drained();
+    read_counters();
+
+    // With CORRECT cleared in slice 4, single data errors pass as stored and still count
+    ring_master.write(5, 1, 8'h00);
+    ring_master.wait_cycles(14);
+    for (int i = 0; i < 6; i++) begin
+      kinds = '{default: -1};
+      kinds[i] = i < 4 ? 0 : 2;
+      kinds[7 - i] = 1;
+      script[i % 2].push_back(ecc_write(4, kinds));
+    end
+    wait_until_drained();
+    ring_master.wait_cycles(14);
+    ring_check(5, 2, ce_expected[4]);
+    ring_check(5, 3, ue_expected[4]);
+    ring_check(5, 1, 8'h00);
+
+    // Both counters stop at 255 in every slice
+    for (int slice = 0; slice < BANKS; slice++) begin
+      for (int i = 0; i < 33; i++) begin
+        kinds = '{default: 0};
+        script[i % 2].push_back(ecc_write(slice, kinds));
+        kinds = '{default: 2};
+        script[1 - i % 2].push_back(ecc_write(slice, kinds));
+      end
+    end
+    wait_until_drained();
+    read_counters();
+  endtask
+
+  task automatic wait_until_drained();
+    wait_cycles(20);
+    while (written_total < accepted_total || offering[0] || offering[1] || script[0].size() > 0 || script[1].size() > 0) begin
+      wait_cycles(10);
+    end
+  endtask
+
+  task automatic read_counters();
+    int last;
+    ring_master.wait_cycles(14);
+    for (int slice = 0; slice < BANKS; slice++) begin
+      void'(ring_master.queue_frame(1 + slice, 0, 2, 0, ce_expected[slice]));
+      last = ring_master.queue_frame(1 + slice, 0, 3, 0, ue_expected[slice]);
+    end
+    ring_master.wait_frame(last);
+  endtask
+
+  function automatic void slow_credits(int low, int high);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      agents[bank].credit_delay_min = low;
+      agents[bank].credit_delay_max = high;
+    end
+  endfunction
+
+  // Window full, then banks without write credits under reversed grants
+  task automatic test_backpressure();
+    int requested;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      agents[bank].grant_hold = 1;
+    end
+    traffic(0, 1);
+    traffic(1, 1);
+    wait_cycles(250);
+    requested = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      requested += next_request[bank];
+    end
+    if (requested != WINDOW || accepted_total < WINDOW || accepted_total > WINDOW + 8) begin
+      fail($sformatf("with no grant, %0d requests and %0d writes accepted; expected 256 requests", requested, accepted_total));
+    end
+    ring_check(0, 3, 8'h03);
+    ring_check(0, 2, 8'h00);
+
+    // Each bank in turn returns no write credit and recalls its newest grants, under reversed grants elsewhere
+    for (int bank = 0; bank < BANKS; bank++) begin
+      agents[bank].reverse_batch = 32;
+      agents[bank].grant_hold = 0;
+    end
+    for (int held = 0; held < BANKS; held++) begin
+      agents[held].reverse_batch = 0;
+      agents[held].grant_min = 1;
+      agents[held].grant_max = 16;
+      agents[held].wr_credit_hold = 1;
+      agents[held].recall_permille = 40;
+      agents[held].recall_newest = 1;
+      wait_cycles(160);
+      agents[held].wr_credit_hold = 0;
+      agents[held].recall_permille = 0;
+      agents[held].recall_newest = 0;
+      agents[held].reverse_batch = 32;
+      wait_cycles(40);
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      agents[bank].reverse_batch = 0;
+    end
+
+    // Each slice in turn fills its slots, then has queued writes granted and recalled
+    agents_grant(1, 40);
+    focus_permille = 600;
+    for (int slice = 0; slice < BANKS; slice++) begin
+      focus_slice = slice;
+      agents[slice].grant_max = 4;
+      agents[slice].wr_credit_hold = 1;
+      agents[slice].recall_permille = 80;
+      agents[slice].recall_newest = 1;
+      wait_cycles(150);
+      agents[slice].wr_credit_hold = 0;
+      agents[slice].recall_permille = 0;
+      agents[slice].recall_newest = 0;
+      agents[slice].grant_max = 40;
+      wait_cycles(20);
+    end
+    focus_permille = 0;
+
+    // Late credits on every link, so the unit runs out of both kinds
+    slow_credits(6, 30);
+    agents_grant(1, 60);
+    wait_cycles(300);
+    slow_credits(1, 3);
+  endtask
+
+  // Isolated writes, each one after the last is written back and its credits returned
+  task automatic test_sparse();
+    agents_grant(2, 10);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      agents[bank].credit_delay_min = 3;
+    end
+    fork
+      begin
+        for (int i = 0; i < 72; i++) begin
+          script[i % 2].push_back(make_write(move_to_slice(random_addr(), i % 8)));
+          wait_cycles(3);
+          while (written_total < accepted_total || offering[i % 2]) begin
+            wait_cycles(1);
+          end
+          wait_cycles(random_range(25, 8));
+        end
+      end
+      begin
+        for (int round = 0; round < 2; round++) begin
+          for (int slice = 0; slice < BANKS; slice++) begin
+            ring_master.write(1 + slice, 1, {7'(random32()), 1'b1});
+            ring_check(1 + slice, 0, 8'h51);
+          end
+        end
+      end
+    join
+  endtask
+
+  // Banks grant at different delays, up to the bound, so commits run far ahead of the pointer
+  task automatic test_wrap();
+    hot_addrs.push_back(random_addr());
+    hot_addrs.push_back(random_addr());
+    hot_addrs.push_back(move_to_slice(random_addr(), 2));
+    hot_permille = 60;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      agents[bank].grant_min = 1 + 14 * ((bank + 3) % BANKS);
+      agents[bank].grant_max = 14 + 14 * ((bank + 3) % BANKS);
+    end
+    traffic(0, 1);
+    traffic(1, 1);
+    wait_cycles(600);
+    agents_grant(96, GRANT_BOUND);
+    wait_cycles(400);
+
+    // Most writes to one slice at a time, so it uses nearly every window index
+    focus_permille = 700;
+    for (int slice = 0; slice < BANKS; slice++) begin
+      focus_slice = slice;
+      wait_cycles(100);
+    end
+    focus_permille = 0;
+
+    // Everything at once: grants past the bound, recalls, short credit stalls and errors
+    agents_grant(1, 160);
+    error_permille[0] = 50;
+    error_permille[1] = 50;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      agents[bank].recall_permille = 10;
+    end
+    for (int step = 0; step < 12; step++) begin
+      agents[random_range(BANKS - 1)].wr_credit_hold = 1;
+      wait_cycles(50);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        agents[bank].wr_credit_hold = 0;
+      end
+    end
+  endtask
+
+  task automatic test_core_reset();
+    offer_t first;
+    int rise;
+    agents_grant(4, GRANT_BOUND);
+    error_permille[0] = 150;
+    error_permille[1] = 150;
+    traffic(0, 1);
+    traffic(1, 1);
+    wait_cycles(500);
+
+    // Mid-traffic, with writes offered in the first cycle after rst_n rises
+    rise = schedule_core_reset(20);
+    wait_cycles(5);
+    error_permille[0] = 0;
+    error_permille[1] = 0;
+    script[0].push_back(make_write(random_addr()));
+    script[1].push_back(make_write(random_addr()));
+    wait_until(rise);
+    wait_cycles(300);
+    traffic(0, 0);
+    traffic(1, 0);
+    while (written_total < accepted_total) begin
+      wait_cycles(10);
+    end
+    ring_master.wait_cycles(14);
+    for (int slice = 0; slice < BANKS; slice++) begin
+      ring_check(1 + slice, 2, 0);
+      ring_check(1 + slice, 3, 0);
+    end
+    ring_check(0, 2, accepted_total % 256);
+
+    // Idle slices, rp1 disabled and CORRECT cleared in slice 6 before the reset
+    ring_master.write(0, 1, 8'h01);
+    ring_master.write(7, 1, 8'h00);
+    ring_master.wait_cycles(14);
+    rise = schedule_core_reset(18);
+    wait_cycles(5);
+    first = make_write(move_to_slice(random_addr(), 6));
+    first.data[64*2 + 17] = ~first.data[64*2 + 17];
+    script[0].push_back(first);
+    script[1].push_back(make_write(random_addr()));
+    wait_until(rise);
+    wait_cycles(400);
+    if (!offering[1] || accepted_total != 1) begin
+      fail("rp1 took a write after the core reset although CTRL keeps it disabled");
+    end
+    ring_check(0, 1, 8'h01);
+    ring_check(7, 2, ce_expected[6]);
+    ring_master.write(0, 1, 8'h03);
+    wait_cycles(100);
+    traffic(0, 3, 300);
+    traffic(1, 3, 300);
+    wait_cycles(300);
+  endtask
+
+  task automatic test_ring_reset();
+    int frame;
+    int rise;
+    ring_master.write(6, 1, 8'h00);
+    ring_master.write(0, 1, 8'hF3);
+    ring_master.wait_cycles(14);
+    agents_grant(4, 80);
+    error_permille[0] = 300;
+    error_permille[1] = 300;
+    traffic(0, 3, 700);
+    traffic(1, 3, 700);
+    wait_cycles(200);
+
+    // A frame in flight is lost
+    frame = ring_master.queue_frame(8, 0, 1, 0);
+    ring_master.wait_cycles(6);
+    rise = ring_master.schedule_reset(5);
+
+    // A frame on the first edge after reset is dropped whole
+    frame = ring_master.queue_frame(0, 1, 1, 8'h00, -1, 0, rise);
+    ring_master.wait_frame(frame);
+    ring_master.wait_cycles(10);
+    ring_check(0, 1, 8'h03);
+    ring_check(6, 1, 8'h01);
+
+    // A frame on the fourth edge is served
+    rise = ring_master.schedule_reset(4);
+    frame = ring_master.queue_frame(0, 0, 1, 0, -1, 0, rise + 3);
+    ring_master.wait_frame(frame);
+    if (ring_master.frames[frame].dropped) begin
+      fail("the frame on the fourth ring edge after reset was not served");
+    end
+
+    // A frame on the second edge, with write data that looks like a start byte
+    rise = ring_master.schedule_reset(4);
+    frame = ring_master.queue_frame(0, 1, 1, 8'h8C, -1, 0, rise + 1);
+    ring_master.wait_frame(frame);
+    ring_master.wait_cycles(10);
+
+    // Every node after reset, and new CTRL values still reach the core
+    for (int hop = 0; hop < 9; hop++) begin
+      void'(ring_master.queue_frame(hop, 0, 1, 0));
+      frame = ring_master.queue_frame(hop, 1, 1, hop == 0 ? 8'h02 : 8'h00);
+    end
+    ring_master.wait_frame(frame);
+    wait_cycles(200);
+    for (int hop = 0; hop < 9; hop++) begin
+      frame = ring_master.queue_frame(hop, 1, 1, hop == 0 ? 8'h03 : 8'h01);
+    end
+    ring_master.wait_frame(frame);
+    wait_cycles(300);
+  endtask
+
+  task automatic test_ring();
+    int frame;
+    int last;
+    logic [7:0] value;
+
+    // Every register at reset
+    for (int hop = 0; hop < 9; hop++) begin
+      void'(ring_master.queue_frame(hop, 0, 0, 0));
+      void'(ring_master.queue_frame(hop, 0, 1, 0));
+      void'(ring_master.queue_frame(hop, 0, 2, 0, 0));
+      last = ring_master.queue_frame(hop, 0, 3, 0, hop == 0 ? 8'h01 : 8'h00);
+    end
+    ring_master.wait_frame(last);
+
+    // Writes to every register, read back
+    for (int hop = 0; hop < 9; hop++) begin
+      for (int address = 0; address < 4; address++) begin
+        last = ring_master.queue_frame(hop, 1, address, hop == 0 && address == 1 ? 8'hA7 : 8'h5A + hop);
+      end
+    end
+    for (int hop = 0; hop < 9; hop++) begin
+      last = ring_master.queue_frame(hop, 0, 1, 0);
+    end
+    ring_master.wait_frame(last);
+    for (int hop = 0; hop < 9; hop++) begin
+      last = ring_master.queue_frame(hop, 0, 0, 0);
+    end
+
+    // Address errors, hops beyond 8, a frame already done
+    for (int hop = 0; hop < 9; hop += 4) begin
+      void'(ring_master.queue_frame(hop, 0, 4, 0));
+      void'(ring_master.queue_frame(hop, 1, 8'h80, 8'h33));
+      void'(ring_master.queue_frame(hop, 0, 8'hFF, 0));
+      void'(ring_master.queue_frame(hop, 1, 8'h7F, 8'hC5));
+    end
+    for (int hop = 9; hop < 16; hop++) begin
+      void'(ring_master.queue_frame(hop, hop % 2, 1, 8'h80 + hop));
+    end
+    last = ring_master.queue_frame(0, 1, 1, 8'h00, -1, 1);
+    ring_master.wait_frame(last);
+    ring_master.wait_cycles(14);
+    ring_check(0, 1, 8'hA7);
+
+    // Traffic, with each port disabled in turn
+    agents_grant(4, 60);
+    error_permille[0] = 250;
+    error_permille[1] = 250;
+    traffic(0, 3, 300);
+    traffic(1, 3, 300);
+    wait_cycles(200);
+    ring_master.write(0, 1, 8'hA6);
+    wait_cycles(300);
+    ring_master.write(0, 1, 8'hA5);
+    wait_cycles(300);
+    ring_master.write(0, 1, 8'hA7);
+    wait_cycles(100);
+    traffic(0, 0);
+    traffic(1, 0);
+    error_permille[0] = 0;
+    error_permille[1] = 0;
+    while (written_total < accepted_total || offering[0] || offering[1]) begin
+      wait_cycles(10);
+    end
+
+    // Status after traffic
+    ring_master.wait_cycles(14);
+    void'(ring_master.queue_frame(0, 0, 2, 0, accepted_total % 256));
+    void'(ring_master.queue_frame(0, 0, 3, 0, 8'h01));
+    for (int slice = 0; slice < BANKS; slice++) begin
+      void'(ring_master.queue_frame(1 + slice, 0, 2, 0, ce_expected[slice]));
+      last = ring_master.queue_frame(1 + slice, 0, 3, 0, ue_expected[slice]);
+    end
+    ring_master.wait_frame(last);
+  endtask
+
+  function automatic int seq_of(addr_t addr);
+    for (int seq = writes.size() - 1; seq >= 0; seq--) begin
+      if (writes[seq].addr == addr) begin
+        return seq;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_state(int seq, write_state_t state, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (seq < 0 || writes[seq].state != state) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("seq %0d did not reach state %s", seq, state.name()));
+        return;
+      end
+      if (seq < 0) begin
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_recall();
+    addr_t x_addr;
+    addr_t y_addr;
+    int older;
+    int younger;
+    int other;
+    agents_grant(2, 20);
+
+    for (int slice = 0; slice < BANKS; slice++) begin
+      other = (slice + 5) % BANKS;
+
+      // A committed write that is not released is returned and requested again
+      x_addr = move_to_slice(random_addr(), other);
+      y_addr = move_to_slice(random_addr(), slice);
+      agents[other].foreign_line[x_addr[45:6]] = 1;
+      script[slice % 2].push_back(make_write(x_addr));
+      script[slice % 2].push_back(make_write(y_addr));
+      wait_cycles(10);
+      younger = seq_of(y_addr);
+      wait_state(younger, GRANTED);
+      wait_cycles(1 + 6 * slice);
+      agents[slice].targeted_recall = younger;
+      wait_state(younger, RETURNED, 100);
+      wait_state(younger, GRANTED, 200);
+      wait_cycles(20);
+      agents[other].foreign_line.delete();
+      wait_state(younger, WRITTEN, 300);
+
+      // A released write waiting for a write credit is answered by its write-back
+      agents[slice].wr_credit_hold = 1;
+      for (int i = 0; i < 6; i++) begin
+        script[i % 2].push_back(make_write(move_to_slice(random_addr(), slice)));
+      end
+      wait_cycles(70);
+      younger = writes.size() - 1;
+      agents[slice].targeted_recall = younger;
+      wait_cycles(40);
+      agents[slice].wr_credit_hold = 0;
+      wait_state(younger, WRITTEN, 200);
+    end
+
+    // Two units, each holding a line that the other's oldest write needs
+    x_addr = move_to_slice(random_addr(), 3);
+    y_addr = move_to_slice(random_addr(), 4);
+    agents[3].foreign_line[x_addr[45:6]] = 1;
+    script[0].push_back(make_write(x_addr));
+    script[1].push_back(make_write(y_addr));
+    wait_cycles(10);
+    older = seq_of(x_addr);
+    younger = seq_of(y_addr);
+    wait_state(younger, GRANTED);
+    wait_cycles(3);
+    agents[4].targeted_recall = younger;
+    agents[4].foreign_line[y_addr[45:6]] = 1;
+    wait_state(younger, RETURNED, 100);
+    wait_cycles(12);
+    foreign_write(y_addr, random_line(), {random32(), random32()});
+    foreign_write(x_addr, random_line(), {random32(), random32()});
+    agents[4].foreign_line.delete();
+    agents[3].foreign_line.delete();
+    wait_state(older, WRITTEN, 300);
+    wait_state(younger, WRITTEN, 300);
+
+    // Random recalls under traffic
+    for (int bank = 0; bank < BANKS; bank++) begin
+      agents[bank].recall_permille = 40;
+    end
+    agents_grant(4, 80);
+    traffic(0, 3, 500);
+    traffic(1, 3, 500);
+    wait_cycles(900);
+  endtask
+
+  initial begin
+    int seed;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      agents[bank] = new(bank);
+    end
+    clear_epoch();
+    rst_n = 1'b0;
+    in_reset = 1;
+    reset_fall = 2;
+    reset_fall_at = -1;
+    reset_rise_at = -1;
+    accepted_total = 0;
+    written_total = 0;
+    discarded_total = 0;
+    written_earlier = 0;
+    last_progress = 0;
+    first_error_cycle = -1;
+    request_latency_sum = 0;
+    request_latency_max = 0;
+    requests_seen = 0;
+    release_latency_sum = 0;
+    release_latency_min = 1000000;
+    write_backs_seen = 0;
+    ready_held = 0;
+    hot_permille = 0;
+    focus_slice = 0;
+    focus_permille = 0;
+    window_start = -1;
+    window_end = -1;
+    window_accepted = 0;
+    window_stalls = 0;
+    largest_spread = 0;
+    window_full_stalls = 0;
+    rate_short = 0;
+    for (int port = 0; port < 2; port++) begin
+      offering[port] = 0;
+      rate[port] = 0;
+      rate_permille[port] = 0;
+      error_permille[port] = 0;
+      offer_since[port] = 0;
+    end
+    quiet_inputs();
+    max_cycles = 20000;
+    random_state = 64'h9E37_79B9_7F4A_7C15;
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_state = random_state ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "none";
+    end
+
+    power_up(test_name == "ring_reset");
+    case (test_name)
+      "sustained": test_sustained();
+      "quarter": test_quarter();
+      "idle": test_idle();
+      "collide": test_collide();
+      "ecc": test_ecc();
+      "backpressure": test_backpressure();
+      "sparse": test_sparse();
+      "wrap": test_wrap();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "ring": test_ring();
+      "recall": test_recall();
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
