@@ -1,0 +1,49 @@
+# Abstract views of the placed slice at one corner
+# Each corner gets its own session, because with both loaded the fast view
+# takes the slow clock-to-output.
+source flow/setup.tcl
+
+read_db $out_dir/4_place.odb
+set corner $::env(CORNER)
+
+# The functional constraints without their driving cell, which
+# write_timing_model would otherwise add to every arc
+set handle [open $::env(FUNC_SDC)]
+set lines [split [read $handle] \n]
+close $handle
+set handle [open $out_dir/abstract_$corner.sdc w]
+foreach line $lines {
+  if {![regexp {^\s*set_driving_cell} $line]} {
+    puts $handle $line
+  }
+}
+close $handle
+set ::env(SDC) $out_dir/abstract_$corner.sdc
+constrain_design
+estimate_parasitics -placement
+
+# Timing model
+set note "Estimate: $design at $corner, from placement with ideal clocks and\
+  typical-only SRAM views"
+write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.tmp
+set handle [open $out_dir/${design}_$corner.tmp]
+set text [read $handle]
+close $handle
+set handle [open $out_dir/${design}_$corner.lib w]
+puts $handle "/* $note */"
+puts -nonewline $handle $text
+close $handle
+file delete $out_dir/${design}_$corner.tmp
+
+# Physical abstract, once
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/$design.tmp
+  set handle [open $out_dir/$design.tmp]
+  set text [read $handle]
+  close $handle
+  set handle [open $out_dir/$design.lef w]
+  puts $handle "# $note"
+  puts -nonewline $handle $text
+  close $handle
+  file delete $out_dir/$design.tmp
+}

@@ -1,0 +1,43 @@
+# Home slice power grid
+source flow/setup.tcl
+source flow/report.tcl
+
+read_db $out_dir/2_floorplan.odb
+constrain_design
+
+# Supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# M7 straps are the slice's supply pins. The top reaches them from M8.
+define_pdn_grid -name slice -voltage_domains CORE -pins M7
+add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+# M5 and M6 straps at half the stock pitch. At 5.4 um the narrow register
+# file got one pair of M5 straps, and its 3 mW dropped 1% of the supply.
+add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid slice -layers {M1 M2}
+add_pdn_connect -grid slice -layers {M2 M5}
+add_pdn_connect -grid slice -layers {M5 M6}
+# Default V6 arrays break the via spacing rule of the deck, so the cuts are
+# spread out by hand.
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# SRAMs
+# Their supply pins run east to west on M4 and take vias from the M5 straps
+# that cross them.
+define_pdn_grid -name sram -macro -cells {fakeram7_64x256 fakeregfile_64x64 fakeram_256x128} \
+  -voltage_domains CORE -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+stage_report 3_pdn
+write_db $out_dir/3_pdn.odb
