@@ -17,7 +17,7 @@ name               value    meaning
 ``WINDOW_DEPTH``   256      release window entries; 128 is the only other
                             value accepted
 ``SEQ_W``          9        sequence number width, log2(WINDOW_DEPTH) + 1
-``TAG_W``          8        LLC tag width, log2(WINDOW_DEPTH)
+``TAG_W``          9        LLC tag width, the full sequence number
 ``QUEUE_DEPTH``    5        entries in each of the two input queue banks of a
                             slice
 ``REQ_CREDITS``    8        ownership request credits of each LLC link
@@ -26,7 +26,8 @@ name               value    meaning
 =================  =======  ==================================================
 
 With ``WINDOW_DEPTH`` at 128 the widths shrink by one bit and every rule below
-holds with 128 in place of 256.
+holds with 128 in place of 256 and 256 in place of 512, except the home agent's
+latency bound, which is stated for 256 entries only.
 
 Clocks and resets
 -----------------
@@ -171,18 +172,17 @@ port                   dir   bits   description
 =====================  ====  =====  ==========================================
 ``llcK_req_valid``     out   1      ownership request
 ``llcK_req_addr``      out   46     address of the write
-``llcK_req_tag``       out   8      request tag, the write's sequence number
-                                    modulo 256
+``llcK_req_tag``       out   9      request tag, the write's sequence number
 ``llcK_req_credit``    in    1      returns one request credit
 ``llcK_gnt_valid``     in    1      ownership grant
-``llcK_gnt_tag``       in    8      tag of the granted request
+``llcK_gnt_tag``       in    9      tag of the granted request
 ``llcK_rcl_valid``     in    1      recall of a granted line
-``llcK_rcl_tag``       in    8      tag of the recalled grant
+``llcK_rcl_tag``       in    9      tag of the recalled grant
 ``llcK_rtn_valid``     out   1      a recalled line is returned
-``llcK_rtn_tag``       out   8      tag of the returned grant
+``llcK_rtn_tag``       out   9      tag of the returned grant
 ``llcK_wr_credit``     in    1      returns one write credit
 ``llcK_wr_valid``      out   1      write-back of one line
-``llcK_wr_tag``        out   8      tag of the written line
+``llcK_wr_tag``        out   9      tag of the written line
 ``llcK_wr_addr``       out   46     address
 ``llcK_wr_attr``       out   12     attributes as received
 ``llcK_wr_mask``       out   64     byte enables as received
@@ -203,11 +203,12 @@ write has reached the slice, whether or not the write waits in the slice's
 queue.
 
 A tag is open from its request until its write-back or its return. At most one
-tag of a value is open on a link at a time. The request of write s + 256 would
+tag of a value is open on a link at a time. The request of write s + 512 would
 reuse the tag of write s, so when s has the same home slice and has not yet
-been written back, the request of s + 256 (and every younger request of that
-slice) waits until the write-back of s has been sent. The agent can therefore
-match every grant, recall, return and write-back to one write by its tag.
+been written back, the request of s + 512 (and every younger request of that
+slice) waits until the write-back of s has been sent. This happens only when a
+bank has withheld write credits for a long time. The agent can therefore match
+every grant, recall, return and write-back to one write by its tag.
 
 Grants and ownership
 ~~~~~~~~~~~~~~~~~~~~

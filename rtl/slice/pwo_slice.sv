@@ -70,6 +70,15 @@ module pwo_slice
     logic [SLOT_W-1:0] slot;
   } header_t;
 
+  // Reset register
+  // The spine delivers rst_n late in the cycle, so it is registered once here
+  // before it reaches any logic.
+  logic core_rst_n;
+
+  always_ff @(posedge clk) begin
+    core_rst_n <= rst_n;
+  end
+
   // Scan chains are stitched after synthesis
   assign scan_out = '0;
 
@@ -82,7 +91,7 @@ module pwo_slice
   logic             write_credit_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       grant_valid_q <= 1'b0;
       grant_tag_q <= '0;
       recall_valid_q <= 1'b0;
@@ -103,7 +112,7 @@ module pwo_slice
   logic odd_cycle_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       odd_cycle_q <= 1'b0;
     end else begin
       odd_cycle_q <= ~odd_cycle_q;
@@ -119,7 +128,7 @@ module pwo_slice
   logic recall_busy;
 
   // The reset term opens the gate so that synchronous resets reach every flop
-  assign core_enable = bus0_valid | bus1_valid | queue_busy | order_valid | writeback_busy | recall_busy | grant_valid_q | recall_valid_q | ~rst_n;
+  assign core_enable = bus0_valid | bus1_valid | queue_busy | order_valid | writeback_busy | recall_busy | grant_valid_q | recall_valid_q | ~core_rst_n;
 
   pwo_clock_gate u_root_gate (
     .clk       (clk),
@@ -143,7 +152,7 @@ module pwo_slice
     .ring_in     (ring_in),
     .ring_out    (ring_out),
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (core_rst_n),
     .cfg         (slice_cfg),
     .cfg_applied (cfg_applied),
     .status0     (corrected_count),
@@ -175,7 +184,7 @@ module pwo_slice
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) u_queue (
     .clk           (core_clk),
-    .rst_n         (rst_n),
+    .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .odd_cycle     (odd_cycle_q),
     .bus_valid     ({bus1_valid, bus0_valid}),
@@ -207,7 +216,7 @@ module pwo_slice
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       queue_credit <= '0;
     end else begin
       queue_credit <= drain_bank;
@@ -225,7 +234,7 @@ module pwo_slice
   ) u_request (
     .clk           (clk),
     .core_clk      (core_clk),
-    .rst_n         (rst_n),
+    .rst_n         (core_rst_n),
     .credit_return (request_credit_q),
     .queue_valid   (queue_request_valid),
     .queue_addr    (queue_request_addr),
@@ -255,7 +264,7 @@ module pwo_slice
   ) u_window (
     .clk             (clk),
     .core_clk        (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (core_rst_n),
     .rel_ptr         (rel_ptr),
     .ack_vec         (ack_vec),
     .drain_valid     (drain_valid),
@@ -283,7 +292,7 @@ module pwo_slice
 
   pwo_slice_slots u_slots (
     .clk        (core_clk),
-    .rst_n      (rst_n),
+    .rst_n      (core_rst_n),
     .allocate   (drain_valid),
     .free       (slot_free),
     .slot_ready (slot_ready),
@@ -297,7 +306,7 @@ module pwo_slice
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) u_order (
     .clk        (core_clk),
-    .rst_n      (rst_n),
+    .rst_n      (core_rst_n),
     .push       (drain_valid),
     .push_index (drain_seq[TAG_W-1:0]),
     .pop        (order_pop),
@@ -321,7 +330,7 @@ module pwo_slice
   ) u_writeback (
     .clk                (clk),
     .core_clk           (core_clk),
-    .rst_n              (rst_n),
+    .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .odd_cycle          (odd_cycle_q),
     .cfg_applied        (cfg_applied),
@@ -365,7 +374,7 @@ module pwo_slice
   ) u_recall (
     .clk             (clk),
     .core_clk        (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (core_rst_n),
     .recall_valid    (recall_valid_q),
     .recall_tag      (recall_tag_q),
     .recall_answered (recall_answered),

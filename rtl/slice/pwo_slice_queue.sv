@@ -1,9 +1,8 @@
 // Input queue of the home slice
 //
 // Bus B writes into bank B, a ring of QUEUE_DEPTH entries, each loaded through
-// its own clock gate. Ownership requests leave in arrival order, taken from a
-// short list of bank numbers, or straight from the bus when no older write
-// waits for its request. On odd cycles we choose the older bank head for the
+// its own clock gate. Ownership requests leave in arrival order from the
+// entries, taken by a short list of bank numbers. On odd cycles we choose the older bank head for the
 // drain in the following even cycle, which reads it out by a one-hot select.
 module pwo_slice_queue
   import pwo_pkg::*;
@@ -77,18 +76,13 @@ module pwo_slice_queue
   logic                  list_empty;
   logic                  list_head;
   logic [1:0]            list_select;
-  logic [1:0]            bypass;
-  logic [1:0]            push;
   logic [1:0]            requested_bank;
 
   assign list_empty = list_write_q == list_read_q;
   assign list_head = list_bank_q[list_read_q];
   assign list_select[0] = ~list_empty & ~list_head;
   assign list_select[1] = ~list_empty & list_head;
-  assign bypass[0] = list_empty & bus_valid[0];
-  assign bypass[1] = list_empty & ~bus_valid[0] & bus_valid[1];
-  assign requested_bank = (list_select | bypass) & {2{request_take}};
-  assign push = bus_valid & ~(bypass & {2{request_take}});
+  assign requested_bank = list_select & {2{request_take}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -96,13 +90,13 @@ module pwo_slice_queue
       list_write_q <= '0;
       list_read_q <= '0;
     end else begin
-      if (push[0]) begin
+      if (bus_valid[0]) begin
         list_bank_q[list_write_q] <= 1'b0;
       end
-      if (push[1]) begin
-        list_bank_q[list_write_q + LIST_W'(push[0])] <= 1'b1;
+      if (bus_valid[1]) begin
+        list_bank_q[list_write_q + LIST_W'(bus_valid[0])] <= 1'b1;
       end
-      list_write_q <= list_write_q + LIST_W'(push[0]) + LIST_W'(push[1]);
+      list_write_q <= list_write_q + LIST_W'(bus_valid[0]) + LIST_W'(bus_valid[1]);
       if (request_take && !list_empty) begin
         list_read_q <= list_read_q + 1'b1;
       end
@@ -231,9 +225,11 @@ module pwo_slice_queue
     end
   end
 
-  assign request_valid = ~list_empty | bus_valid[0] | bus_valid[1];
-  assign request_addr = list_empty ? (bus_valid[0] ? bus_addr[0] : bus_addr[1]) : queued_addr;
-  assign request_tag = list_empty ? (bus_valid[0] ? bus_seq[0][TAG_W-1:0] : bus_seq[1][TAG_W-1:0]) : queued_tag;
+  // Requests leave from the queue entries, a cycle after the write lands, so
+  // that the index lookup and credit check start from registers.
+  assign request_valid = ~list_empty;
+  assign request_addr = queued_addr;
+  assign request_tag = queued_tag;
 
   // Drain choice on odd cycles
   logic [SEQ_W-1:0] age;
