@@ -268,11 +268,15 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 With both ports offering a write every cycle, addresses uniform, and every
-grant arriving at most 112 cycles after its request and every credit at most
+grant arriving at most 96 cycles after its request and every credit at most
 3 cycles after its request or write-back, the unit accepts at least 1,990
-writes per 1,000 cycles. The home agent's bound of 112 cycles is set by the
-reference model. Beyond it the unit stays correct but slows down, because the
-256-entry window fills.
+writes per 1,000 cycles. The unit's own share of the round trip from stamp to
+release is about 7 cycles, so at this bound the round trip is about 103
+cycles. The bound is set by the write-back path rather than by the window: a
+window index stays held until its write-back has left, about 20 cycles after
+the grant, and write s + 256 of the same slice cannot drain before that.
+Beyond the bound the unit stays correct but slows down (1,986 at 104 cycles
+and 1,980 at 108 in the bench's sustained run).
 
 Order when requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -3,14 +3,17 @@ package pwo_tb_pkg;
 
   localparam int BANKS = 8;
   localparam int WINDOW = 256;
+  localparam int TAG_W = 9;
+  localparam int TAG_REUSE = 512;
   localparam int REQ_CREDITS = 8;
   localparam int WR_CREDITS = 4;
-  localparam int GRANT_BOUND = 112;
+  localparam int GRANT_BOUND = 96;
   localparam int RETURN_MIN = 8;
   localparam int RETURN_MAX = 64;
 
   typedef logic [45:0] addr_t;
   typedef logic [39:0] line_t;
+  typedef logic [TAG_W-1:0] tag_t;
 
   // Run state common to every model
   int cycle = 0;
@@ -169,7 +172,7 @@ package pwo_tb_pkg;
   // One home agent, on the LLC side of bank K
   typedef struct {
     int         seq;
-    logic [7:0] tag;
+    tag_t       tag;
     line_t      line;
     int         due;
     bit         granted;
@@ -179,10 +182,10 @@ package pwo_tb_pkg;
   typedef struct {
     bit         req_credit;
     bit         gnt_valid;
-    logic [7:0] gnt_tag;
+    tag_t       gnt_tag;
     int         gnt_seq;
     bit         rcl_valid;
-    logic [7:0] rcl_tag;
+    tag_t       rcl_tag;
     int         rcl_seq;
     bit         wr_credit;
   } agent_drive_t;
@@ -202,6 +205,8 @@ package pwo_tb_pkg;
     bit recall_newest = 0;
     bit foreign_line [line_t];
     int targeted_recall = -1;
+    int targeted_delay = 1;
+    int early_recall_permille = 0;
 
     // Link state
     int unit_req_credits;
@@ -211,9 +216,11 @@ package pwo_tb_pkg;
     int wr_credits_owed;
     agent_request_t requests [$];
     bit recall_open;
-    logic [7:0] recall_tag;
+    tag_t recall_tag;
     int recall_seq;
     int recall_cycle;
+    int early_recall_seq;
+    int early_recall_at;
 
     // Counts for the run summary
     int grants;
@@ -240,6 +247,8 @@ package pwo_tb_pkg;
       recall_seq = -1;
       recall_cycle = 0;
       targeted_recall = -1;
+      early_recall_seq = -1;
+      early_recall_at = 0;
     endfunction
 
     // Credits leave one a cycle, each at most credit_delay_max cycles after its message
@@ -252,7 +261,7 @@ package pwo_tb_pkg;
       due.push_back(at);
     endfunction
 
-    function int find_granted(logic [7:0] tag);
+    function int find_granted(tag_t tag);
       foreach (requests[i]) begin
         if (requests[i].tag == tag && requests[i].granted) begin
           return i;
@@ -287,7 +296,7 @@ package pwo_tb_pkg;
       return 1;
     endfunction
 
-    function void on_request(int seq, logic [7:0] tag, addr_t addr, int now);
+    function void on_request(int seq, tag_t tag, addr_t addr, int now);
       agent_request_t request;
       int batch_end;
       if (unit_req_credits == 0) begin
@@ -296,6 +305,12 @@ package pwo_tb_pkg;
         unit_req_credits--;
       end
       schedule_credit(req_credit_due, now);
+      foreach (requests[i]) begin
+        if (requests[i].tag == tag) begin
+          fail($sformatf("llc%0d request of seq %0d reuses tag %0d, still open for seq %0d",
+                         bank, seq, tag, requests[i].seq));
+        end
+      end
 
       request.seq = seq;
       request.tag = tag;
@@ -312,7 +327,7 @@ package pwo_tb_pkg;
     endfunction
 
     // Returns the sequence number that the write-back closes, or -1
-    function int on_write_back(logic [7:0] tag, int now);
+    function int on_write_back(tag_t tag, int now);
       int index;
       int seq;
       if (unit_wr_credits == 0) begin
@@ -339,7 +354,7 @@ package pwo_tb_pkg;
       return seq;
     endfunction
 
-    function int on_return(logic [7:0] tag, int now);
+    function int on_return(tag_t tag, int now);
       int index;
       int seq;
       if (!recall_open || recall_tag != tag) begin
@@ -403,13 +418,18 @@ package pwo_tb_pkg;
         out.gnt_tag = requests[pick].tag;
         out.gnt_seq = requests[pick].seq;
         grants++;
+        if (early_recall_permille > 0 && early_recall_seq < 0 && random_range(999) < early_recall_permille) begin
+          early_recall_seq = requests[pick].seq;
+          early_recall_at = now + random_range(4, 1);
+        end
       end
 
       // Recall, one at a time
       pick = -1;
       if (!recall_open && targeted_recall >= 0) begin
         foreach (requests[i]) begin
-          if (requests[i].seq == targeted_recall && requests[i].granted && requests[i].grant_cycle < now) begin
+          if (requests[i].seq == targeted_recall && requests[i].granted
+              && requests[i].grant_cycle + targeted_delay <= now) begin
             pick = i;
           end
         end
@@ -417,6 +437,17 @@ package pwo_tb_pkg;
           targeted_recall = -1;
         end
       end
+
+      // Early recall, 1 to 4 cycles after the grant, dropped if another recall is open then
+      if (early_recall_seq >= 0 && now >= early_recall_at) begin
+        foreach (requests[i]) begin
+          if (!recall_open && pick < 0 && requests[i].seq == early_recall_seq && may_recall(i, now)) begin
+            pick = i;
+          end
+        end
+        early_recall_seq = -1;
+      end
+
       if (!recall_open && pick < 0 && recall_permille > 0 && requests.size() > 0
           && random_range(999) < recall_permille) begin
         pick = random_range(requests.size() - 1);

@@ -37,17 +37,17 @@ module tain_pwo_tb;
 
   logic         llc_req_valid [BANKS];
   addr_t        llc_req_addr [BANKS];
-  logic [7:0]   llc_req_tag [BANKS];
+  tag_t         llc_req_tag [BANKS];
   logic         llc_req_credit [BANKS];
   logic         llc_gnt_valid [BANKS];
-  logic [7:0]   llc_gnt_tag [BANKS];
+  tag_t         llc_gnt_tag [BANKS];
   logic         llc_rcl_valid [BANKS];
-  logic [7:0]   llc_rcl_tag [BANKS];
+  tag_t         llc_rcl_tag [BANKS];
   logic         llc_rtn_valid [BANKS];
-  logic [7:0]   llc_rtn_tag [BANKS];
+  tag_t         llc_rtn_tag [BANKS];
   logic         llc_wr_credit [BANKS];
   logic         llc_wr_valid [BANKS];
-  logic [7:0]   llc_wr_tag [BANKS];
+  tag_t         llc_wr_tag [BANKS];
   addr_t        llc_wr_addr [BANKS];
   logic [11:0]  llc_wr_attr [BANKS];
   logic [63:0]  llc_wr_mask [BANKS];
@@ -242,7 +242,7 @@ module tain_pwo_tb;
     logic [511:0] data;
     logic [63:0]  ecc;
     int           slice;
-    logic [7:0]   tag;
+    tag_t         tag;
     logic [511:0] corrected;
     logic [7:0]   poison;
     int           ce;
@@ -310,10 +310,12 @@ module tain_pwo_tb;
   addr_t  hot_addrs [$];
   int     focus_slice;
   int     focus_permille;
+  int     paced_slice;
   int     window_start;
   int     window_end;
   int     window_accepted;
   int     largest_spread;
+  int     tag_spread [BANKS];
   int     window_stalls;
   int     window_full_stalls;
   bit     rate_short;
@@ -388,7 +390,7 @@ module tain_pwo_tb;
     entry.data = write_in.data;
     entry.ecc = write_in.ecc;
     entry.slice = home_slice(write_in.addr);
-    entry.tag = 8'(seq);
+    entry.tag = tag_t'(seq);
     decode_line(write_in.data, write_in.ecc, 1'b1, entry.corrected, entry.poison, entry.ce, entry.ue);
     entry.expected_data = correct_on(entry.slice, $realtime) ? entry.corrected : entry.data;
     entry.state = ACCEPTED;
@@ -477,6 +479,11 @@ module tain_pwo_tb;
       if (older >= 0 && (older >= commit_front || grant_prefix[older] > now - 4)) begin
         fail($sformatf("llc%0d request of seq %0d while seq %0d was not yet released", bank, seq, older));
       end
+      if (next_write_back[bank] < slice_seqs[bank].size()
+          && seq - slice_seqs[bank][next_write_back[bank]] > tag_spread[bank]) begin
+        tag_spread[bank] = seq - slice_seqs[bank][next_write_back[bank]];
+      end
+      older = seq - TAG_REUSE;
       if (older >= 0 && writes[older].slice == bank && writes[older].state != WRITTEN) begin
         fail($sformatf("llc%0d request of seq %0d reuses tag %0d before the write-back of seq %0d",
                        bank, seq, llc_req_tag[bank], older));
@@ -657,6 +664,13 @@ module tain_pwo_tb;
       addr = {hot_addrs[random_range(hot_addrs.size() - 1)][45:6], 6'(random32())};
     end else if (random_range(999) < focus_permille) begin
       addr = move_to_slice(addr, focus_slice);
+    end
+
+    // The sequence number is the one taken if the write is accepted at once
+    if (paced_slice >= 0 && writes.size() % 64 == 0) begin
+      addr = move_to_slice(addr, paced_slice);
+    end else if (paced_slice >= 0 && home_slice(addr) == paced_slice) begin
+      addr = move_to_slice(addr, (paced_slice + random_range(BANKS - 1, 1)) % BANKS);
     end
     write_out = make_write(addr);
     if (random_range(999) < error_permille[port]) begin
@@ -946,6 +960,7 @@ module tain_pwo_tb;
     int grants;
     int recalls;
     int returns;
+    int spread;
     for (int port = 0; port < 2; port++) begin
       rate[port] = 0;
     end
@@ -962,6 +977,7 @@ module tain_pwo_tb;
       agents[bank].grant_hold = 0;
       agents[bank].wr_credit_hold = 0;
       agents[bank].recall_permille = 0;
+      agents[bank].early_recall_permille = 0;
       agents[bank].foreign_line.delete();
     end
     waited = 0;
@@ -1011,6 +1027,11 @@ module tain_pwo_tb;
     $display("run %s: %0d grants, %0d recalls, %0d returns", test_name, grants, recalls, returns);
     $display("run %s: requests ran up to %0d sequences ahead of the oldest write not yet written back",
              test_name, largest_spread);
+    spread = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      spread = tag_spread[bank] > spread ? tag_spread[bank] : spread;
+    end
+    $display("run %s: on one link, up to %0d sequences ahead of the oldest write of its slice", test_name, spread);
     if (requests_seen > 0 && write_backs_seen > 0) begin
       $display("run %s: transfer to request %0d cycles mean, %0d most; last grant to write-back %0d mean, %0d least",
                test_name, request_latency_sum / requests_seen, request_latency_max,
@@ -1213,6 +1234,8 @@ module tain_pwo_tb;
   // Window full, then banks without write credits under reversed grants
   task automatic test_backpressure();
     int requested;
+    int older;
+    int tag_waits;
     for (int bank = 0; bank < BANKS; bank++) begin
       agents[bank].grant_hold = 1;
     end
@@ -1275,6 +1298,31 @@ module tain_pwo_tb;
     agents_grant(1, 60);
     wait_cycles(300);
     slow_credits(1, 3);
+
+    // Bank 5 keeps its write credits while only every 64th sequence goes to slice 5, so
+    // writes 512 apart meet in that slice and the younger one must wait for the tag
+    agents_grant(1, 40);
+    paced_slice = 5;
+    agents[5].wr_credit_hold = 1;
+    wait_cycles(600);
+    tag_waits = 0;
+    foreach (slice_seqs[5][i]) begin
+      older = slice_seqs[5][i] - TAG_REUSE;
+      if (older >= 0 && writes[older].slice == 5 && writes[older].state != WRITTEN) begin
+        tag_waits++;
+      end
+    end
+    if (tag_waits == 0) begin
+      fail("no write of slice 5 waited for the tag of the write 512 before it");
+    end
+    if (tag_spread[5] < TAG_REUSE - 128) begin
+      fail($sformatf("llc5 requests stayed within %0d sequences of the oldest write of slice 5 not written back, although they may run to %0d",
+                     tag_spread[5], TAG_REUSE - 1));
+    end
+    $display("run backpressure: %0d writes of slice 5 wait for a tag, requests ran %0d ahead on llc5", tag_waits, tag_spread[5]);
+    agents[5].wr_credit_hold = 0;
+    paced_slice = -1;
+    wait_cycles(100);
   endtask
 
   // Isolated writes, each one after the last is written back and its credits returned
@@ -1570,12 +1618,29 @@ module tain_pwo_tb;
       agents[other].foreign_line[x_addr[45:6]] = 1;
       script[slice % 2].push_back(make_write(x_addr));
       script[slice % 2].push_back(make_write(y_addr));
-      wait_cycles(10);
-      younger = seq_of(y_addr);
-      wait_state(younger, GRANTED);
-      wait_cycles(1 + 6 * slice);
-      agents[slice].targeted_recall = younger;
-      wait_state(younger, RETURNED, 100);
+      if (slice < 4) begin
+        // Recalled exactly 1 to 4 cycles after the grant, so the target is set before the grant
+        younger = -1;
+        for (int waited = 0; younger < 0 && waited < 200; waited++) begin
+          wait_cycles(1);
+          younger = seq_of(y_addr);
+        end
+        agents[slice].targeted_delay = 1 + slice;
+        agents[slice].targeted_recall = younger;
+        wait_state(younger, RETURNED, 100);
+        agents[slice].targeted_delay = 1;
+        if (younger >= 0 && writes[younger].recall_cycle - writes[younger].grant_cycle != 1 + slice) begin
+          fail($sformatf("recall of seq %0d came %0d cycles after its grant instead of %0d",
+                         younger, writes[younger].recall_cycle - writes[younger].grant_cycle, 1 + slice));
+        end
+      end else begin
+        wait_cycles(10);
+        younger = seq_of(y_addr);
+        wait_state(younger, GRANTED);
+        wait_cycles(1 + 6 * slice);
+        agents[slice].targeted_recall = younger;
+        wait_state(younger, RETURNED, 100);
+      end
       wait_state(younger, GRANTED, 200);
       wait_cycles(20);
       agents[other].foreign_line.delete();
@@ -1616,9 +1681,10 @@ module tain_pwo_tb;
     wait_state(older, WRITTEN, 300);
     wait_state(younger, WRITTEN, 300);
 
-    // Random recalls under traffic
+    // Random recalls under traffic, some of them 1 to 4 cycles after the grant
     for (int bank = 0; bank < BANKS; bank++) begin
       agents[bank].recall_permille = 40;
+      agents[bank].early_recall_permille = 150;
     end
     agents_grant(4, 80);
     traffic(0, 3, 500);
@@ -1653,11 +1719,15 @@ module tain_pwo_tb;
     hot_permille = 0;
     focus_slice = 0;
     focus_permille = 0;
+    paced_slice = -1;
     window_start = -1;
     window_end = -1;
     window_accepted = 0;
     window_stalls = 0;
     largest_spread = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      tag_spread[bank] = 0;
+    end
     window_full_stalls = 0;
     rate_short = 0;
     for (int port = 0; port < 2; port++) begin

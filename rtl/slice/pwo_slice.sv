@@ -40,17 +40,17 @@ module pwo_slice
 
   output logic              llc_req_valid,
   output logic [ADDR_W-1:0] llc_req_addr,
-  output logic [TAG_W-1:0]  llc_req_tag,
+  output logic [SEQ_W-1:0]  llc_req_tag,
   input  logic              llc_req_credit,
   input  logic              llc_gnt_valid,
-  input  logic [TAG_W-1:0]  llc_gnt_tag,
+  input  logic [SEQ_W-1:0]  llc_gnt_tag,
   input  logic              llc_rcl_valid,
-  input  logic [TAG_W-1:0]  llc_rcl_tag,
+  input  logic [SEQ_W-1:0]  llc_rcl_tag,
   output logic              llc_rtn_valid,
-  output logic [TAG_W-1:0]  llc_rtn_tag,
+  output logic [SEQ_W-1:0]  llc_rtn_tag,
   input  logic              llc_wr_credit,
   output logic              llc_wr_valid,
-  output logic [TAG_W-1:0]  llc_wr_tag,
+  output logic [SEQ_W-1:0]  llc_wr_tag,
   output logic [ADDR_W-1:0] llc_wr_addr,
   output logic [ATTR_W-1:0] llc_wr_attr,
   output logic [MASK_W-1:0] llc_wr_mask,
@@ -84,9 +84,9 @@ module pwo_slice
 
   // LLC input registers
   logic             grant_valid_q;
-  logic [TAG_W-1:0] grant_tag_q;
+  logic [SEQ_W-1:0] grant_tag_q;
   logic             recall_valid_q;
-  logic [TAG_W-1:0] recall_tag_q;
+  logic [SEQ_W-1:0] recall_tag_q;
   logic             request_credit_q;
   logic             write_credit_q;
 
@@ -162,7 +162,7 @@ module pwo_slice
   // Input queue
   logic              queue_request_valid;
   logic [ADDR_W-1:0] queue_request_addr;
-  logic [TAG_W-1:0]  queue_request_tag;
+  logic [SEQ_W-1:0]  queue_request_tag;
   logic              queue_request_take;
   logic              request_tag_held;
   logic [1:0][TAG_W-1:0] head_index;
@@ -176,7 +176,7 @@ module pwo_slice
   logic [MASK_W-1:0] drain_mask;
   logic [DATA_W-1:0] drain_data;
   logic [ECC_W-1:0]  drain_ecc;
-  logic [TAG_W-1:0]  lookup_tag;
+  logic [SEQ_W-1:0]  lookup_tag;
   logic              lookup_found;
   logic [ADDR_W-1:0] lookup_addr;
 
@@ -226,7 +226,7 @@ module pwo_slice
   // Ownership requests
   logic              retry_valid;
   logic [ADDR_W-1:0] retry_addr;
-  logic [TAG_W-1:0]  retry_tag;
+  logic [SEQ_W-1:0]  retry_tag;
   logic              retry_take;
 
   pwo_slice_request #(
@@ -253,10 +253,11 @@ module pwo_slice
   // Release window state
   logic             index_free;
   logic [TAG_W-1:0] index_free_tag;
+  logic [SEQ_W-1:0] order_seq;
   logic [TAG_W-1:0] order_index;
   logic             order_released;
   logic             recall_answered;
-  logic [TAG_W-1:0] check_index;
+  logic [SEQ_W-1:0] check_tag;
   logic             check_released;
 
   pwo_slice_window #(
@@ -277,12 +278,12 @@ module pwo_slice
     .recall_tag      (recall_tag_q),
     .head_index      (head_index),
     .head_held       (head_held),
-    .request_index   (queue_request_tag),
+    .request_tag     (queue_request_tag),
     .request_held    (request_tag_held),
     .order_index     (order_index),
     .order_released  (order_released),
     .recall_answered (recall_answered),
-    .check_index     (check_index),
+    .check_tag       (check_tag),
     .check_released  (check_released)
   );
 
@@ -308,11 +309,13 @@ module pwo_slice
     .clk        (core_clk),
     .rst_n      (core_rst_n),
     .push       (drain_valid),
-    .push_index (drain_seq[TAG_W-1:0]),
+    .push_seq   (drain_seq),
     .pop        (order_pop),
     .head_valid (order_valid),
-    .head_index (order_index)
+    .head_seq   (order_seq)
   );
+
+  assign order_index = order_seq[TAG_W-1:0];
 
   // Write-back
   logic              retry_read_request;
@@ -337,11 +340,11 @@ module pwo_slice
     .correct_enable     (slice_cfg[0]),
     .credit_return      (write_credit_q),
     .order_valid        (order_valid),
-    .order_index        (order_index),
+    .order_seq          (order_seq),
     .order_released     (order_released),
     .order_pop          (order_pop),
     .retry_read_request (retry_read_request),
-    .retry_index        (check_index),
+    .retry_index        (check_tag[TAG_W-1:0]),
     .retry_read         (retry_read),
     .window_read        (window_read),
     .window_read_index  (window_read_index),
@@ -378,10 +381,10 @@ module pwo_slice
     .recall_valid    (recall_valid_q),
     .recall_tag      (recall_tag_q),
     .recall_answered (recall_answered),
-    .check_index     (check_index),
+    .check_tag       (check_tag),
     .check_released  (check_released),
     .writeback_start (order_pop),
-    .writeback_tag   (order_index),
+    .writeback_tag   (order_seq),
     .lookup_tag      (lookup_tag),
     .lookup_found    (lookup_found),
     .lookup_addr     (lookup_addr),

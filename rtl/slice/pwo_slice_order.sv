@@ -1,23 +1,23 @@
-// Window indices of the slice's own writes, in sequence order
+// Sequence numbers of the slice's own writes, in sequence order
 module pwo_slice_order
   import pwo_pkg::*;
 #(
   parameter int WINDOW_DEPTH = 256,
-  localparam int TAG_W = $clog2(WINDOW_DEPTH),
+  localparam int SEQ_W = $clog2(WINDOW_DEPTH) + 1,
   localparam int POINTER_W = $clog2(SLOTS)
 ) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             push,
-  input  logic [TAG_W-1:0] push_index,
+  input  logic [SEQ_W-1:0] push_seq,
   input  logic             pop,
   output logic             head_valid,
-  output logic [TAG_W-1:0] head_index
+  output logic [SEQ_W-1:0] head_seq
 );
 
   // One entry per data slot, so it cannot overflow. Pushes come on even
   // cycles and pops on odd ones, never both in one cycle.
-  logic [TAG_W-1:0]   entries [SLOTS];
+  logic [SEQ_W-1:0]   entries [SLOTS];
   logic [POINTER_W-1:0] write_q;
   logic [POINTER_W-1:0] read_q;
   logic [POINTER_W:0]   count_q;
@@ -27,7 +27,7 @@ module pwo_slice_order
 
   always_ff @(posedge clk) begin
     if (push) begin
-      entries[write_q] <= push_index;
+      entries[write_q] <= push_seq;
     end
   end
 
@@ -36,7 +36,7 @@ module pwo_slice_order
       write_q <= '0;
       read_q <= '0;
       count_q <= '0;
-      head_index <= '0;
+      head_seq <= '0;
     end else begin
       if (push) begin
         write_q <= write_q + 1'b1;
@@ -47,9 +47,9 @@ module pwo_slice_order
       end
 
       if (push && count_q == '0) begin
-        head_index <= push_index;
+        head_seq <= push_seq;
       end else if (pop) begin
-        head_index <= entries[read_next];
+        head_seq <= entries[read_next];
       end
     end
   end

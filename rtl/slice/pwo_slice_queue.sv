@@ -26,7 +26,7 @@ module pwo_slice_queue
 
   output logic                   request_valid,
   output logic [ADDR_W-1:0]      request_addr,
-  output logic [TAG_W-1:0]       request_tag,
+  output logic [SEQ_W-1:0]       request_tag,
   input  logic                   request_take,
 
   output logic [1:0][TAG_W-1:0]  head_index,
@@ -42,7 +42,7 @@ module pwo_slice_queue
   output logic [DATA_W-1:0]      drain_data,
   output logic [ECC_W-1:0]       drain_ecc,
 
-  input  logic [TAG_W-1:0]       lookup_tag,
+  input  logic [SEQ_W-1:0]       lookup_tag,
   output logic                   lookup_found,
   output logic [ADDR_W-1:0]      lookup_addr,
 
@@ -113,7 +113,7 @@ module pwo_slice_queue
 
   logic [ENTRIES-1:0][ENTRY_W-1:0] drain_term;
   logic [ENTRIES-1:0][ADDR_W-1:0]  request_addr_term;
-  logic [ENTRIES-1:0][TAG_W-1:0]   request_tag_term;
+  logic [ENTRIES-1:0][SEQ_W-1:0]   request_tag_term;
   logic [ENTRIES-1:0][ADDR_W-1:0]  lookup_term;
   logic [ENTRIES-1:0]              lookup_hit;
 
@@ -167,8 +167,8 @@ module pwo_slice_queue
 
       assign drain_term[ENTRY] = entry_q & {ENTRY_W{drain_select[slot]}};
       assign request_addr_term[ENTRY] = entry_q.addr & {ADDR_W{request_select[slot]}};
-      assign request_tag_term[ENTRY] = entry_q.seq[TAG_W-1:0] & {TAG_W{request_select[slot]}};
-      assign lookup_hit[ENTRY] = occupied_q[slot] & (entry_q.seq[TAG_W-1:0] == lookup_tag);
+      assign request_tag_term[ENTRY] = entry_q.seq & {SEQ_W{request_select[slot]}};
+      assign lookup_hit[ENTRY] = occupied_q[slot] & (entry_q.seq == lookup_tag);
       assign lookup_term[ENTRY] = entry_q.addr & {ADDR_W{lookup_hit[ENTRY]}};
 
       // A write landing in an empty bank is its head in the next cycle
@@ -214,7 +214,7 @@ module pwo_slice_queue
 
   // Request source
   logic [ADDR_W-1:0] queued_addr;
-  logic [TAG_W-1:0]  queued_tag;
+  logic [SEQ_W-1:0]  queued_tag;
 
   always_comb begin
     queued_addr = '0;

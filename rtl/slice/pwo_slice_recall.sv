@@ -11,22 +11,22 @@ module pwo_slice_recall
 #(
   parameter int WINDOW_DEPTH = 256,
   parameter int WAIT_CYCLES = 8,
-  localparam int TAG_W = $clog2(WINDOW_DEPTH)
+  localparam int SEQ_W = $clog2(WINDOW_DEPTH) + 1
 ) (
   input  logic              clk,
   input  logic              core_clk,
   input  logic              rst_n,
 
   input  logic              recall_valid,
-  input  logic [TAG_W-1:0]  recall_tag,
+  input  logic [SEQ_W-1:0]  recall_tag,
   input  logic              recall_answered,
 
-  output logic [TAG_W-1:0]  check_index,
+  output logic [SEQ_W-1:0]  check_tag,
   input  logic              check_released,
   input  logic              writeback_start,
-  input  logic [TAG_W-1:0]  writeback_tag,
+  input  logic [SEQ_W-1:0]  writeback_tag,
 
-  output logic [TAG_W-1:0]  lookup_tag,
+  output logic [SEQ_W-1:0]  lookup_tag,
   input  logic              lookup_found,
   input  logic [ADDR_W-1:0] lookup_addr,
 
@@ -36,11 +36,11 @@ module pwo_slice_recall
 
   output logic              retry_valid,
   output logic [ADDR_W-1:0] retry_addr,
-  output logic [TAG_W-1:0]  retry_tag,
+  output logic [SEQ_W-1:0]  retry_tag,
   input  logic              retry_take,
 
   output logic              llc_rtn_valid,
-  output logic [TAG_W-1:0]  llc_rtn_tag,
+  output logic [SEQ_W-1:0]  llc_rtn_tag,
 
   output logic              busy
 );
@@ -57,7 +57,7 @@ module pwo_slice_recall
   } state_t;
 
   state_t             state_q;
-  logic [TAG_W-1:0]   tag_q;
+  logic [SEQ_W-1:0]   tag_q;
   logic               released_q;
   logic [COUNT_W-1:0] count_q;
   logic [ADDR_W-1:0]  addr_q;
@@ -66,7 +66,7 @@ module pwo_slice_recall
   // here. The agent can send it as soon as it sees the previous write-back,
   // which may leave before the previous wait has ended.
   logic               stash_valid_q;
-  logic [TAG_W-1:0]   stash_tag_q;
+  logic [SEQ_W-1:0]   stash_tag_q;
   logic               stash_released_q;
 
   logic               arrival;
@@ -80,7 +80,9 @@ module pwo_slice_recall
   assign start_stash = (state_q == IDLE) & stash_valid_q;
   assign start_arrival = (state_q == IDLE) & ~stash_valid_q & arrival;
 
-  // Any write-back of the tag after the recall is the recalled write's own
+  // Any write-back of the tag after the recall is the recalled write's own.
+  // The full tag is compared, because a recall of a queued write must not be
+  // answered by the write-back of the released write one window older.
   assign released_now = writeback_start & (writeback_tag == tag_q);
   assign stash_released_now = writeback_start & (writeback_tag == stash_tag_q);
   assign answered = released_q | released_now | check_released;
@@ -164,7 +166,7 @@ module pwo_slice_recall
     end
   end
 
-  assign check_index = tag_q;
+  assign check_tag = tag_q;
   assign lookup_tag = tag_q;
   assign read_request = state_q == READ;
   assign retry_valid = state_q == RETRY;

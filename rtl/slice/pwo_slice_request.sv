@@ -3,7 +3,7 @@ module pwo_slice_request
   import pwo_pkg::*;
 #(
   parameter int WINDOW_DEPTH = 256,
-  localparam int TAG_W = $clog2(WINDOW_DEPTH)
+  localparam int SEQ_W = $clog2(WINDOW_DEPTH) + 1
 ) (
   input  logic              clk,
   input  logic              core_clk,
@@ -12,18 +12,18 @@ module pwo_slice_request
 
   input  logic              queue_valid,
   input  logic [ADDR_W-1:0] queue_addr,
-  input  logic [TAG_W-1:0]  queue_tag,
+  input  logic [SEQ_W-1:0]  queue_tag,
   input  logic              queue_tag_held,
   output logic              queue_take,
 
   input  logic              retry_valid,
   input  logic [ADDR_W-1:0] retry_addr,
-  input  logic [TAG_W-1:0]  retry_tag,
+  input  logic [SEQ_W-1:0]  retry_tag,
   output logic              retry_take,
 
   output logic              llc_req_valid,
   output logic [ADDR_W-1:0] llc_req_addr,
-  output logic [TAG_W-1:0]  llc_req_tag
+  output logic [SEQ_W-1:0]  llc_req_tag
 );
 
   localparam int CREDIT_W = $clog2(REQ_CREDITS + 1);
@@ -33,7 +33,7 @@ module pwo_slice_request
   logic                send;
 
   // A new request after a recall goes first, because its write holds the pointer.
-  // A request whose index is still held by the write one window older waits for
+  // A request whose tag is still held by the write two windows older waits for
   // that write-back, so that no two open requests on the link share a tag.
   assign has_credit = credits_q != '0;
   assign retry_take = retry_valid & has_credit;

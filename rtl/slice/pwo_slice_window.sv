@@ -1,12 +1,13 @@
 // Release window state of the home slice
 //
 // Every window index keeps held, wrap, committed, released and early in
-// flops. A grant commits the write that holds the index, or marks the index
-// early when the granted write still waits in the queue. As the pointer passes
-// an index it is released, and ack_vec reports the committed writes among the
-// 32 sequences from the pointer. The pointer register also keeps the pointer
-// in decoded form, so the release and ack terms of each index are a single
-// AND-OR of registered signals.
+// flops. LLC tags carry the full sequence number, and the tag bit above the
+// index is compared with wrap. A grant commits the write that holds the index
+// with that wrap, or marks the index early when the granted write still waits
+// in the queue. As the pointer passes an index it is released, and ack_vec
+// reports the committed writes among the 32 sequences from the pointer. The
+// pointer register also keeps the pointer in decoded form, so the release and
+// ack terms of each index are a single AND-OR of registered signals.
 module pwo_slice_window
   import pwo_pkg::*;
 #(
@@ -26,18 +27,18 @@ module pwo_slice_window
   input  logic                  free_valid,
   input  logic [TAG_W-1:0]      free_index,
   input  logic                  grant_valid,
-  input  logic [TAG_W-1:0]      grant_tag,
+  input  logic [SEQ_W-1:0]      grant_tag,
   input  logic                  recall_valid,
-  input  logic [TAG_W-1:0]      recall_tag,
+  input  logic [SEQ_W-1:0]      recall_tag,
 
   input  logic [1:0][TAG_W-1:0] head_index,
   output logic [1:0]            head_held,
-  input  logic [TAG_W-1:0]      request_index,
+  input  logic [SEQ_W-1:0]      request_tag,
   output logic                  request_held,
   input  logic [TAG_W-1:0]      order_index,
   output logic                  order_released,
   output logic                  recall_answered,
-  input  logic [TAG_W-1:0]      check_index,
+  input  logic [SEQ_W-1:0]      check_tag,
   output logic                  check_released
 );
 
@@ -132,15 +133,19 @@ module pwo_slice_window
   logic [WINDOW_DEPTH-1:0] grant_hit;
   logic [WINDOW_DEPTH-1:0] recall_hit;
   logic [WINDOW_DEPTH-1:0] pass_hit;
-  logic [WINDOW_DEPTH-1:0] owned;
+  logic [WINDOW_DEPTH-1:0] grant_holder;
+  logic [WINDOW_DEPTH-1:0] recall_holder;
   logic [WINDOW_DEPTH-1:0] recall_clear;
+  logic [WINDOW_DEPTH-1:0] recall_queued;
 
   always_comb begin
     for (int index = 0; index < WINDOW_DEPTH; index++) begin
       drain_hit[index] = drain_valid & (drain_seq[TAG_W-1:0] == TAG_W'(index));
       free_hit[index] = free_valid & (free_index == TAG_W'(index));
-      grant_hit[index] = grant_valid & (grant_tag == TAG_W'(index));
-      recall_hit[index] = recall_valid & (recall_tag == TAG_W'(index));
+      grant_hit[index] = grant_valid & (grant_tag[TAG_W-1:0] == TAG_W'(index));
+      recall_hit[index] = recall_valid & (recall_tag[TAG_W-1:0] == TAG_W'(index));
+      grant_holder[index] = held_q[index] & (wrap_q[index] == grant_tag[SEQ_W-1]) & ~released_q[index];
+      recall_holder[index] = held_q[index] & (wrap_q[index] == recall_tag[SEQ_W-1]);
     end
   end
 
@@ -155,14 +160,15 @@ module pwo_slice_window
     assign pass_hit[index] = held_q[index] & (wrap_q[index] == pass_wrap_q[BLOCK]) & in_range;
   end
 
-  // A grant commits the holder only while it is unreleased. Otherwise it
-  // belongs to the write that still waits in the queue for this index, and
-  // that includes the case of an index still held by the released write one
-  // window earlier. A recall of a released write is answered by its
-  // write-back and leaves the index alone. Note that released implies held,
-  // and committed implies held and not released.
-  assign owned = held_q & ~released_q;
-  assign recall_clear = recall_hit & ~released_q;
+  // A grant commits the holder only when the wrap matches and the holder is
+  // unreleased. Otherwise it belongs to the write that still waits in the
+  // queue for this index, which is also the case while the index is held by
+  // the write one window older. A recall with the holder's wrap drops its
+  // commit, or is answered by the write-back once released. Any other recall
+  // is for the queued write and drops its early grant. Note that released
+  // implies held, and committed implies held and not released.
+  assign recall_clear = recall_hit & recall_holder & ~released_q;
+  assign recall_queued = recall_hit & ~recall_holder;
 
   always_comb begin
     for (int index = 0; index < WINDOW_DEPTH; index++) begin
@@ -175,13 +181,13 @@ module pwo_slice_window
       end else if (pass_hit[index] | recall_clear[index]) begin
         committed_d[index] = 1'b0;
       end else begin
-        committed_d[index] = committed_q[index] | (grant_hit[index] & owned[index]);
+        committed_d[index] = committed_q[index] | (grant_hit[index] & grant_holder[index]);
       end
 
-      if (drain_hit[index] | recall_clear[index]) begin
+      if (drain_hit[index] | recall_queued[index]) begin
         early_d[index] = 1'b0;
       end else begin
-        early_d[index] = early_q[index] | (grant_hit[index] & ~owned[index]);
+        early_d[index] = early_q[index] | (grant_hit[index] & ~grant_holder[index]);
       end
     end
   end
@@ -231,9 +237,11 @@ module pwo_slice_window
   // Lookups
   assign head_held[0] = held_q[head_index[0]];
   assign head_held[1] = held_q[head_index[1]];
-  assign request_held = held_q[request_index];
+  // A request waits only for a holder with its own tag, two windows older.
+  // The holder one window older has the other wrap and does not block.
+  assign request_held = held_q[request_tag[TAG_W-1:0]] & (wrap_q[request_tag[TAG_W-1:0]] == request_tag[SEQ_W-1]);
   assign order_released = released_q[order_index];
-  assign recall_answered = released_q[recall_tag];
-  assign check_released = released_q[check_index];
+  assign recall_answered = released_q[recall_tag[TAG_W-1:0]] & (wrap_q[recall_tag[TAG_W-1:0]] == recall_tag[SEQ_W-1]);
+  assign check_released = released_q[check_tag[TAG_W-1:0]] & (wrap_q[check_tag[TAG_W-1:0]] == check_tag[SEQ_W-1]);
 
 endmodule

@@ -10,6 +10,7 @@ module pwo_slice_writeback
   import pwo_pkg::*;
 #(
   parameter int WINDOW_DEPTH = 256,
+  localparam int SEQ_W = $clog2(WINDOW_DEPTH) + 1,
   localparam int TAG_W = $clog2(WINDOW_DEPTH),
   localparam int SLOT_W = $clog2(SLOTS)
 ) (
@@ -23,7 +24,7 @@ module pwo_slice_writeback
   input  logic                  credit_return,
 
   input  logic                  order_valid,
-  input  logic [TAG_W-1:0]      order_index,
+  input  logic [SEQ_W-1:0]      order_seq,
   input  logic                  order_released,
   output logic                  order_pop,
 
@@ -48,7 +49,7 @@ module pwo_slice_writeback
   output logic [TAG_W-1:0]      index_free_tag,
 
   output logic                  llc_wr_valid,
-  output logic [TAG_W-1:0]      llc_wr_tag,
+  output logic [SEQ_W-1:0]      llc_wr_tag,
   output logic [ADDR_W-1:0]     llc_wr_addr,
   output logic [ATTR_W-1:0]     llc_wr_attr,
   output logic [MASK_W-1:0]     llc_wr_mask,
@@ -114,11 +115,11 @@ module pwo_slice_writeback
   assign order_pop = start_q;
   assign retry_read = retry_read_q;
   assign window_read = start_q | retry_read_q;
-  assign window_read_index = retry_read_q ? retry_index : order_index;
+  assign window_read_index = retry_read_q ? retry_index : order_seq[TAG_W-1:0];
 
   // Header
-  logic [TAG_W-1:0]  read_tag_q;
-  logic [TAG_W-1:0]  header_tag_q;
+  logic [SEQ_W-1:0]  read_tag_q;
+  logic [SEQ_W-1:0]  header_tag_q;
   logic [ADDR_W-1:0] header_addr_q;
   logic [ATTR_W-1:0] header_attr_q;
   logic [MASK_W-1:0] header_mask_q;
@@ -127,7 +128,7 @@ module pwo_slice_writeback
 
   always_ff @(posedge core_clk) begin
     if (start_q) begin
-      read_tag_q <= order_index;
+      read_tag_q <= order_seq;
     end
   end
 
@@ -153,7 +154,7 @@ module pwo_slice_writeback
   // Read data, registered straight from the SRAM outputs
   logic [DATA_W-1:0] raw_data_q;
   logic [ECC_W-1:0]  raw_check_q;
-  logic [TAG_W-1:0]  line_tag_q;
+  logic [SEQ_W-1:0]  line_tag_q;
   logic [ADDR_W-1:0] line_addr_q;
   logic [ATTR_W-1:0] line_attr_q;
   logic [MASK_W-1:0] line_mask_q;
@@ -256,7 +257,7 @@ module pwo_slice_writeback
   // The index is freed two cycles after the line leaves, so that a recall
   // crossing the write-back still finds the write released.
   assign index_free = free_stage_q;
-  assign index_free_tag = llc_wr_tag;
+  assign index_free_tag = llc_wr_tag[TAG_W-1:0];
 
   assign busy = start_q | retry_read_q | header_stage_q | data_read_q | data_stage_q | syndrome_stage_q | correct_stage_q | sent_q | free_stage_q;
 

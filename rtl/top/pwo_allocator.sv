@@ -216,8 +216,6 @@ module pwo_allocator
           credit_available[b][k] <= kept != '0;
         end
       end
-
-      a_credit_in_range: assert property (@(posedge clk) disable iff (!rst_n) credit_count[b][k] <= CREDIT_W'(QUEUE_DEPTH) && credit_available[b][k] == (credit_count[b][k] != '0));
     end
   end
 

@@ -11,7 +11,7 @@ module tain_pwo
 #(
   parameter int WINDOW_DEPTH = pwo_pkg::WINDOW_DEPTH,
   localparam int SEQ_W = $clog2(WINDOW_DEPTH) + 1,
-  localparam int TAG_W = $clog2(WINDOW_DEPTH)
+  localparam int TAG_W = SEQ_W
 ) (
   input  logic                clk,
   input  logic                ring_clk,
