@@ -25,8 +25,10 @@ early: build/pwo_slice/4_place.odb build/tain_pwo/1_synth.v
 	$(SIGNOFF) run signoff/pwo_slice.toml --early build/pwo_slice/4_place.odb --out $(CI_DIR)/pwo_slice_early
 	$(SIGNOFF) run signoff/tain_pwo.toml --early build/tain_pwo/1_synth.v --out $(CI_DIR)/tain_pwo_early
 
+# The check must also reject a slice whose window RAM has been turned
 floorplan-check: build/pwo_slice/4_place.odb
-	openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
+	openroad -no_init -no_splash -exit -threads 4 -db build/pwo_slice/4_place.odb scripts/check_floorplan.tcl
+	FLOORPLAN_DB=build/pwo_slice/4_place.odb openroad -no_init -no_splash -exit -threads 4 tests/cases/floorplan_flipped_window.tcl
 
 clean:
 	rm -rf build/*

@@ -1,9 +1,10 @@
-# Abstract views of the placed slice at one corner
+# Abstract views of the slice at one corner
 # Each corner gets its own session, because with both loaded the fast view
 # takes the slow clock-to-output.
 source flow/setup.tcl
 
-read_db $out_dir/4_place.odb
+set source $::env(ABSTRACT_SOURCE)
+read_db $out_dir/$source.odb
 set corner $::env(CORNER)
 
 # The functional constraints without their driving cell, which
@@ -19,12 +20,19 @@ foreach line $lines {
 }
 close $handle
 set ::env(SDC) $out_dir/abstract_$corner.sdc
-constrain_design
-estimate_parasitics -placement
+if {$source eq "6_final"} {
+  set ::clock_tree_built 1
+  constrain_design
+  read_spef $out_dir/6_final.spef
+  set origin "the routed and extracted slice"
+} else {
+  constrain_design
+  estimate_parasitics -placement
+  set origin "placement with ideal clocks"
+}
 
 # Timing model
-set note "Estimate: $design at $corner, from placement with ideal clocks and\
-  typical-only SRAM views"
+set note "$design at $corner, from $origin and typical-only SRAM views"
 write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.tmp
 set handle [open $out_dir/${design}_$corner.tmp]
 set text [read $handle]

@@ -1,4 +1,4 @@
-# Physical flow of pwo_slice and tain_pwo, synthesis to placement
+# Physical flow of pwo_slice and tain_pwo
 
 FLOW_THREADS ?= 6
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -44,12 +44,17 @@ $(FLOW_LIB_DIR)/.unpacked:
 	touch $@
 
 # Home slice
-.PHONY: slice slice-synth slice-floorplan slice-pdn slice-place slice-abstract
-slice: slice-place slice-abstract
+.PHONY: slice slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-grt slice-route slice-final slice-gds slice-abstract
+slice: slice-gds slice-abstract
 slice-synth: build/pwo_slice/1_synth.v
 slice-floorplan: build/pwo_slice/2_floorplan.odb
 slice-pdn: build/pwo_slice/3_pdn.odb
 slice-place: build/pwo_slice/4_place.odb
+slice-cts: build/pwo_slice/5_cts.odb
+slice-grt: build/pwo_slice/6_grt.odb
+slice-route: build/pwo_slice/6_route.odb
+slice-final: build/pwo_slice/6_final.odb
+slice-gds: build/pwo_slice/6_final.gds
 slice-abstract: $(SLICE_VIEWS)
 
 build/pwo_slice/.synth.md5: FORCE $(FLOW_LIB_DIR)/.unpacked
@@ -81,25 +86,75 @@ build/pwo_slice/4_place.odb: build/pwo_slice/.place.md5
 	DESIGN=pwo_slice SDC=$(SLICE_SDC) OUT_DIR=$(@D) $(FLOW_ENV) \
 	$(OPENROAD) -log $(@D)/logs/4_place.log flow/place.tcl
 
-# Abstract views of the placed slice, one session a corner
-build/pwo_slice/.abstract.md5: build/pwo_slice/4_place.odb FORCE
-	$(call checksum,$< constraints/pwo_slice_func.sdc flow/setup.tcl flow/abstract.tcl,$(FLOW_THREADS))
+SLICE_STAGE = DESIGN=pwo_slice SDC=$(SLICE_SDC) OUT_DIR=build/pwo_slice $(FLOW_ENV)
+
+build/pwo_slice/.cts.md5: build/pwo_slice/4_place.odb FORCE
+	$(call checksum,$< $(SLICE_SDC_FILES) flow/setup.tcl flow/report.tcl flow/slice_cts.tcl,$(FLOW_THREADS))
+
+build/pwo_slice/5_cts.odb: build/pwo_slice/.cts.md5
+	$(SLICE_STAGE) $(OPENROAD) -log $(@D)/logs/5_cts.log flow/slice_cts.tcl
+
+build/pwo_slice/.grt.md5: build/pwo_slice/5_cts.odb FORCE
+	$(call checksum,$< $(SLICE_SDC_FILES) flow/setup.tcl flow/report.tcl flow/slice_grt.tcl,$(FLOW_THREADS))
+
+build/pwo_slice/6_grt.odb: build/pwo_slice/.grt.md5
+	$(SLICE_STAGE) $(OPENROAD) -log $(@D)/logs/6_grt.log flow/slice_grt.tcl
+
+build/pwo_slice/.route.md5: build/pwo_slice/6_grt.odb FORCE
+	$(call checksum,$< flow/setup.tcl flow/slice_route.tcl,$(FLOW_THREADS))
+
+build/pwo_slice/6_route.odb: build/pwo_slice/.route.md5
+	$(SLICE_STAGE) $(OPENROAD) -log $(@D)/logs/6_route.log flow/slice_route.tcl
+
+build/pwo_slice/.final.md5: build/pwo_slice/6_route.odb FORCE
+	$(call checksum,$< $(SLICE_SDC_FILES) flow/setup.tcl flow/report.tcl flow/slice_final.tcl,$(FLOW_THREADS))
+
+build/pwo_slice/6_final.odb build/pwo_slice/6_final.def &: build/pwo_slice/.final.md5
+	$(SLICE_STAGE) $(OPENROAD) -log $(@D)/logs/6_final.log flow/slice_final.tcl
+
+# Stream out
+# The layer map comes with the platform's KLayout technology, which is given
+# absolute LEF paths so that vias survive whatever the DEF's folder. The fake
+# SRAMs have no layout and stay empty cells.
+SLICE_GDS_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SLICE_LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach master,fakeram7_64x256 fakeregfile_64x64 fakeram_256x128,$(PLATFORM_DIR)/lef/$(master).lef)
+
+build/pwo_slice/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(SLICE_LEF_FILES) --reference-dir $(@D)
+
+build/pwo_slice/6_final.gds: build/pwo_slice/6_final.def build/pwo_slice/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=pwo_slice -rd in_def=$< \
+	  -rd in_files="$(SLICE_GDS_FILES)" -rd seal_file="" -rd out_file=$@.tmp.gds \
+	  -rd tech_file=build/pwo_slice/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/logs/6_gds.log 2>&1
+	mv $@.tmp.gds $@
+
+# Abstract views, one session a corner
+# They come from placement until the routed slice is clean, 6_final after.
+SLICE_ABSTRACT_SOURCE ?= 4_place
+
+build/pwo_slice/.abstract.md5: build/pwo_slice/$(SLICE_ABSTRACT_SOURCE).odb FORCE
+	$(call checksum,$< constraints/pwo_slice_func.sdc flow/setup.tcl flow/abstract.tcl,$(SLICE_ABSTRACT_SOURCE) $(FLOW_THREADS))
 
 build/pwo_slice/pwo_slice.lef build/pwo_slice/pwo_slice_slow.lib &: build/pwo_slice/.abstract.md5
-	CORNER=slow DESIGN=pwo_slice FUNC_SDC=constraints/pwo_slice_func.sdc OUT_DIR=$(@D) $(FLOW_ENV) \
-	$(OPENROAD) -log $(@D)/logs/5_abstract_slow.log flow/abstract.tcl
+	CORNER=slow ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) DESIGN=pwo_slice FUNC_SDC=constraints/pwo_slice_func.sdc OUT_DIR=$(@D) $(FLOW_ENV) \
+	$(OPENROAD) -log $(@D)/logs/7_abstract_slow.log flow/abstract.tcl
 
-build/pwo_slice/pwo_slice_fast.lib: build/pwo_slice/.abstract.md5
-	CORNER=fast DESIGN=pwo_slice FUNC_SDC=constraints/pwo_slice_func.sdc OUT_DIR=$(@D) $(FLOW_ENV) \
-	$(OPENROAD) -log $(@D)/logs/5_abstract_fast.log flow/abstract.tcl
+build/pwo_slice/pwo_slice_%.lib: build/pwo_slice/.abstract.md5
+	CORNER=$* ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) DESIGN=pwo_slice FUNC_SDC=constraints/pwo_slice_func.sdc OUT_DIR=$(@D) $(FLOW_ENV) \
+	$(OPENROAD) -log $(@D)/logs/7_abstract_$*.log flow/abstract.tcl
 
 # Top level, with the slice as a macro
-.PHONY: top top-synth top-floorplan top-pdn top-place
-top: top-place
+.PHONY: top top-synth top-floorplan top-pdn top-place top-cts
+top: top-cts
 top-synth: build/tain_pwo/1_synth.v
 top-floorplan: build/tain_pwo/2_floorplan.odb
 top-pdn: build/tain_pwo/3_pdn.odb
 top-place: build/tain_pwo/4_place.odb
+top-cts: build/tain_pwo/5_cts.odb
 
 build/tain_pwo/.synth.md5: FORCE $(FLOW_LIB_DIR)/.unpacked
 	$(call checksum,$(TOP_RTL) flow/synth.tcl,$(TOP_RTL) $(FLOW_THREADS))
@@ -129,3 +184,10 @@ build/tain_pwo/.place.md5: build/tain_pwo/3_pdn.odb FORCE
 build/tain_pwo/4_place.odb: build/tain_pwo/.place.md5
 	DESIGN=tain_pwo SDC=$(TOP_SDC) OUT_DIR=$(@D) $(FLOW_ENV) \
 	$(OPENROAD) -log $(@D)/logs/4_place.log flow/place.tcl
+
+build/tain_pwo/.cts.md5: build/tain_pwo/4_place.odb FORCE
+	$(call checksum,$< $(SLICE_VIEWS) $(TOP_SDC_FILES) flow/setup.tcl flow/report.tcl flow/top_cts.tcl,$(FLOW_THREADS))
+
+build/tain_pwo/5_cts.odb: build/tain_pwo/.cts.md5
+	DESIGN=tain_pwo SDC=$(TOP_SDC) OUT_DIR=$(@D) $(FLOW_ENV) \
+	$(OPENROAD) -log $(@D)/logs/5_cts.log flow/top_cts.tcl

@@ -7,6 +7,14 @@ constrain_design
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Top wire model
+# Long top nets end up on M4 to M7, the spine on M4 and M6, at about half the
+# platform's averaged resistance. Estimating them as such keeps repair_design
+# from buffering the spine for resistance it will not see.
+if {$design eq "tain_pwo"} {
+  set_wire_rc -signal -layers {M4 M5 M6 M7}
+}
+
 # Routing layers
 # Slice signals stay on M1 to M6, top signals on M1 to M7.
 set top_layer [expr {$design eq "pwo_slice" ? "M6" : "M7"}]

@@ -1,0 +1,35 @@
+# Final database, extraction and reports of the routed slice
+source flow/setup.tcl
+source flow/report.tcl
+
+read_db $out_dir/6_route.odb
+set ::clock_tree_built 1
+constrain_design
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Extraction, read back at each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/6_final.spef
+}
+
+stage_report 6_final
+utl::teeFileBegin $reports/6_final_checks.txt
+report_clock_skew -setup
+report_clock_skew -hold
+report_clock_latency -include_internal_latency
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::teeFileEnd
+
+write_db $out_dir/6_final.odb
+write_def $out_dir/6_final.def
+write_verilog $out_dir/6_final.v
+
+# Picture of the routed layout
+set die [$block getDieArea]
+save_image -resolution [expr {min(0.24, [$die dx] / double($dbu) / 1600)}] \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $reports/route.png

@@ -1,0 +1,37 @@
+# Global route of the slice, with repair on its parasitics
+source flow/setup.tcl
+source flow/report.tcl
+
+read_db $out_dir/5_cts.odb
+set ::clock_tree_built 1
+constrain_design
+set_wire_rc -clock -layer M5
+
+# Signals on M1 to M6, clocks from M4, M7 for the power straps
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+
+utl::teeFileBegin $reports/6_grt_congestion.txt
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $reports/6_grt_congestion.rpt
+utl::teeFileEnd
+estimate_parasitics -global_routing
+stage_report 6_grt_before_repair
+
+# Repair on routed parasitics
+# Repair moves and adds cells, so the routes of what changed are redone
+# incrementally.
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_iterations 300
+repair_timing -hold -hold_margin 8 -allow_setup_violations
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_grt_incremental.rpt
+
+# Antennas
+repair_antennas -iterations 3
+check_placement -verbose
+
+estimate_parasitics -global_routing
+stage_report 6_grt
+write_db $out_dir/6_grt.odb

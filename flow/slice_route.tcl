@@ -1,0 +1,18 @@
+# Detailed route of the slice
+source flow/setup.tcl
+
+read_db $out_dir/6_grt.odb
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+detailed_route -bottom_routing_layer M1 -top_routing_layer M6 \
+  -output_drc $reports/6_route_drc.rpt -save_guide_updates -verbose 1
+
+# Antennas after routing, then fill
+utl::teeFileBegin $reports/6_route_antenna.txt
+check_antennas -verbose
+utl::teeFileEnd
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+write_db $out_dir/6_route.odb
