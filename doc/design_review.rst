@@ -105,7 +105,9 @@ with its fix and the test that covers it. The Tain-PWO plan carries every fix.
        commits.
      - high
      - A per-index early bit keeps the grant until the write drains into the
-       window, where it becomes committed.
+       window, where it becomes committed. A grant commits the holder only
+       when the holder's wrap bit matches the tag's top bit, so the grant of
+       the younger write can never be applied to the older one.
      - run ``backpressure``, model ``pwo_commit_loop``
    * - S3
      - A slice is idle with its root gate closed when ``rst_n`` is asserted.
@@ -122,7 +124,11 @@ with its fix and the test that covers it. The Tain-PWO plan carries every fix.
      - high
      - The agent grants same-line requests in request order, each grant lasts
        until its own write-back, and the write-back carries ``llcK_wr_tag``.
-     - run ``collide``, model ``pwo_messages``
+       Tags are the full 9-bit sequence number, and a request whose tag is
+       still open (the write 512 older, same slice) waits, so every tag names
+       one write.
+     - run ``collide``, run ``backpressure`` (tag-reuse phase), model
+       ``pwo_messages``
    * - S5
      - The core is reset alone while the ring is up with rp1 disabled in the
        top's ``CTRL``. The core restarts on defaults with rp1 enabled while

@@ -93,8 +93,10 @@ The rate holds at 1,990 up to L = 118 with the planned loop and 116 with six
 stages. We propose a bound of 112 cycles, which leaves four cycles for stages
 of the RTL that the model does not have. At ``WINDOW_DEPTH`` = 128 the same
 run holds up to 54 with four stages and 52 with six, so the bound there
-would be 48. The bench's ``sustained`` run should give every grant the bound
-exactly.
+would be 48. The bench's ``sustained`` run gives every grant the bound
+exactly. On the RTL it held 1,990 only up to 96 cycles, because the RTL holds
+a window index until the write-back has left, which the model does not; the
+Tain-PWO interface states 96.
 
 Message model
 -------------

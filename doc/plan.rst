@@ -178,11 +178,16 @@ total                                     about 10
 
 This leaves the home agent about 118 cycles from request to grant at 256
 entries. At 128 entries it gets about 54, because our share does not halve.
-The Tain-PWO interface, section Throughput and latency, specifies 112 cycles,
-six below this estimate, to leave room for the tails that the sum above only
-averages. The reference model sets the final bound and the sustained run
-applies it. Beyond the bound the unit stays correct and slows down, because
-the window fills.
+The reference model, which has only the stages above, held 1,990 writes per
+1,000 cycles up to 118 cycles. The RTL does not reach that. A window index
+stays held until its write-back has left the slice, about 20 cycles after the
+grant, and write s + 256 of the same slice cannot drain before then. The
+bench's sustained run gave 1,988 at 112 cycles and 1,995 at 96, so the
+Tain-PWO interface, section Throughput and latency, specifies 96 cycles. The
+round trip from stamp to release is then about 103 cycles. Freeing the index
+when the header has been read, instead of after the write-back, is the change
+that would win the rest back. Beyond the bound the unit stays correct and
+slows down.
 
 
 Memories

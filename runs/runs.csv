@@ -1,0 +1,7 @@
+run,level,commit,stage reached,setup WNS ps (SS),TNS ps (SS),hold WNS ps (SS/FF),overflow,DRC,cells,core area um2,note
+p1,pwo_slice,971145c,placement,-178.2,-247500,+9.5/-1.2,0 (trial global route),not run,40167,18100.7,bus inputs into request credits and rst_n into write-back start
+p2,tain_pwo,971145c,placement,-18.1,-18339,+13.4/+4.7,0 (trial global route),not run,46236,266346,platform average wire model; 12121 spine repeaters
+p3,tain_pwo,9fb409d,placement,+0.6,0,+12.7/+4.0,0 (trial global route),not run,44096,266346,M4 to M7 wire model; 9960 spine repeaters; old slice abstract
+p4,pwo_slice,9fb409d,placement,-2.1,-7.7,+10.1/-0.9,0 (trial global route),not run,42846,20588.4,requests from queue entries and registered rst_n
+c1,pwo_slice,9fb409d,clock tree (failed),-151.9,-3450000,-51 after 8871 hold buffers,n/a,not run,n/a,20588.4,gated branches unbalanced: 311 ps skew; RSZ-0060
+c2,tain_pwo,9fb409d,clock tree (trial),-257,n/a,-679 (no repair),n/a,not run,n/a,266346,gated branches unbalanced: 414 ps skew
