@@ -289,9 +289,15 @@ if {$level eq "pwo_slice"} {
     if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}} continue
     set area [expr {$area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
   }
+  # 54% is the starting utilization, so it is judged on the floorplan
+  # database; placement adds repair buffers on top.
   set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
-  report [expr {abs($utilization - 54.0) <= 3.0}] utilization \
-    [format "%.1f %% of the core (54 %% within 3 points)" $utilization]
+  if {[info exists ::env(CHECK_UTILIZATION)] && $::env(CHECK_UTILIZATION) eq "0"} {
+    puts [format "SKIP  utilization: %.1f %% of the core after placement, judged at the floorplan" $utilization]
+  } else {
+    report [expr {abs($utilization - 54.0) <= 3.0}] utilization \
+      [format "%.1f %% of the core (54 %% within 3 points)" $utilization]
+  }
 
   set aspect [expr {$core_width / $core_height}]
   report [expr {abs($aspect - 1.4) <= 0.05}] aspect \
