@@ -26,11 +26,12 @@ named there; the bench figures from commit 9fb409d.
 | sustained writes per 1,000 cycles | at least 1,990 | 1,995 at a 96-cycle grant bound | bench `sustained`, 9fb409d |
 | ownership round trip, stamp to release | under 128 cycles | about 103 cycles at the bound | bench `sustained`, scratch counters |
 | bench runs | 12 pass | 12 pass | `signoff run --only bench`, 9fb409d |
+| mutants caught, all modules / control | 85% / 70% | 80% (24 of 30, listed in signoff/pending) / 90% | `signoff run --only mutants`, dd73607 |
 | slice cells after synthesis | 22,000 planned (44,000 ceiling) | 38,647 (11,095 flops) | p4 synthesis |
 | top cells after synthesis, own | 14,000 planned (28,000 ceiling) | 11,199 | p2 synthesis |
 | placed setup WNS at SS, slice | no worse than -59 ps | -2.1 ps | p4 |
 | placed setup WNS at SS, top | no worse than -59 ps | +0.6 ps | p3 (slice abstract from p1) |
-| slice utilization at floorplan | 54% | 55.8% | p4 floorplan |
+| slice utilization at floorplan | 54% | 55.8% (57.5% placed) | p4 floorplan |
 | slice aspect | about 1.4:1 | 1.41:1 (172.8 x 123.1 um die) | p4 |
 | SLVT share | at most 32% per level | 0.5% slice, 0.8% top | p4, p3 |
 | insertion delay, skew | 590 ps, 100 ps | not met: slice skew 311 ps | c1 |
