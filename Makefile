@@ -5,6 +5,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include flow/flow.mk
 -include model/model.mk
+-include $(sort $(wildcard scripts/*.mk))
 
 SIGNOFF ?= signoff
 CI_DIR := build/ci
@@ -18,8 +19,9 @@ all: slice-place top-place
 ci: function early floorplan-check
 
 function:
-	$(SIGNOFF) run signoff/tain_pwo.toml --only lock,design,bench,mutants --out $(CI_DIR)/tain_pwo_function
-	$(SIGNOFF) run signoff/pwo_slice.toml --only lock,design,bench --out $(CI_DIR)/pwo_slice_function
+	$(SIGNOFF) run signoff/tain_pwo.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/tain_pwo_function
+	$(SIGNOFF) run signoff/pwo_slice.toml --only lock,design,bench,coverage --out $(CI_DIR)/pwo_slice_function
+	tests/cases/tb_window_faults.sh $(CI_DIR)/tb_window_faults
 
 early: build/pwo_slice/4_place.odb build/tain_pwo/1_synth.v
 	$(SIGNOFF) run signoff/pwo_slice.toml --early build/pwo_slice/4_place.odb --out $(CI_DIR)/pwo_slice_early

@@ -221,11 +221,11 @@ Clocks
 The core clock enters on the south edge at the centre of the block, runs up
 the channel between slices 1 and 2 to the centre of the spine, and from there
 as a balanced tree to the registers of the top and to the clock pin of each
-slice, which sits at the middle of its spine-side edge. We plan about 250 ps
-to the slice pins and 200 ps inside a slice, 450 ps in all against the limit
-of 590 ps from the top clock port to every flop and SRAM. The root clock gate
-of each slice sits near its clock pin and counts in the 200 ps. Skew is at most
-100 ps. Both limits match the root ports and LLC banks.
+slice, which sits at the middle of its spine-side edge. The limit is 590 ps
+from the top clock port to every flop and SRAM, and skew is at most 100 ps.
+Both limits match the root ports and LLC banks. We first planned 200 ps
+inside a slice, but its tree with the clock gates came out at 285 to 345 ps
+(run c3), so the top has about 245 ps to the slice pins.
 
 Timing is closed at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF. Setup
 uncertainty is 35 ps and hold uncertainty 8 ps. In ``shift`` mode one 10 ns
@@ -262,10 +262,15 @@ keeps the configuration it last applied and keeps running.
 Clock gating
 ------------
 
-Each slice has a root clock gate near its clock pin, opened by either bus
-valid or by pending work, and below it a gate for each queue entry and each
-pipeline stage. Every gate is an ``ICGx1`` behind our clock gate wrapper, with
-its SE pin tied to ``scan_en`` so that every gate is open in shift.
+Each slice has a root clock gate, opened by either bus valid or by pending
+work, and beside it a gate for each queue entry and each write-back stage.
+Every gate hangs on the slice's clock pin directly, not one below another,
+and every enable of an entry or stage gate implies the root gate's enable,
+so the registers see the same edges as they would behind the root gate.
+Each gate stands at the centre of its registers, and the tree gives every
+gated branch the depth of the free ones. Every gate is an ``ICGx1`` behind
+our clock gate wrapper, with its SE pin tied to ``scan_en`` so that every gate
+is open in shift.
 
 The slice's boundary receivers stay on the ungated clock, because a pulse that
 arrives while the slice is idle must not be lost:

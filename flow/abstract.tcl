@@ -25,6 +25,12 @@ if {$source eq "6_final"} {
   constrain_design
   read_spef $out_dir/6_final.spef
   set origin "the routed and extracted slice"
+} elseif {$source eq "5_cts"} {
+  set ::clock_tree_built 1
+  constrain_design
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set origin "the clock tree with placement parasitics"
 } else {
   constrain_design
   estimate_parasitics -placement

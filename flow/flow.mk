@@ -1,6 +1,6 @@
 # Physical flow of pwo_slice and tain_pwo
 
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_LIB_DIR := build/flow/lib
 
@@ -58,7 +58,7 @@ slice-gds: build/pwo_slice/6_final.gds
 slice-abstract: $(SLICE_VIEWS)
 
 build/pwo_slice/.synth.md5: FORCE $(FLOW_LIB_DIR)/.unpacked
-	$(call checksum,$(SLICE_RTL) flow/synth.tcl,$(SLICE_RTL) $(FLOW_THREADS))
+	$(call checksum,$(SLICE_RTL) flow/synth.tcl,$(SLICE_RTL))
 
 build/pwo_slice/1_synth.v: build/pwo_slice/.synth.md5
 	DESIGN=pwo_slice RTL="$(SLICE_RTL)" BLACKBOX= CLOCK_PS=1176 \
@@ -89,48 +89,71 @@ build/pwo_slice/4_place.odb: build/pwo_slice/.place.md5
 SLICE_STAGE = DESIGN=pwo_slice SDC=$(SLICE_SDC) OUT_DIR=build/pwo_slice $(FLOW_ENV)
 
 build/pwo_slice/.cts.md5: build/pwo_slice/4_place.odb FORCE
-	$(call checksum,$< $(SLICE_SDC_FILES) flow/setup.tcl flow/report.tcl flow/slice_cts.tcl,$(FLOW_THREADS))
+	$(call checksum,$< $(SLICE_SDC_FILES) flow/setup.tcl flow/report.tcl flow/clock_groups.tcl flow/slice_cts.tcl,$(FLOW_THREADS))
 
 build/pwo_slice/5_cts.odb: build/pwo_slice/.cts.md5
 	$(SLICE_STAGE) $(OPENROAD) -log $(@D)/logs/5_cts.log flow/slice_cts.tcl
 
-build/pwo_slice/.grt.md5: build/pwo_slice/5_cts.odb FORCE
-	$(call checksum,$< $(SLICE_SDC_FILES) flow/setup.tcl flow/report.tcl flow/slice_grt.tcl,$(FLOW_THREADS))
+# Global route, detailed route and final database, the same scripts at both
+# levels
+define later_stages
+build/$(1)/.grt.md5: build/$(1)/5_cts.odb FORCE
+	$$(call checksum,$$< $(2) flow/setup.tcl flow/report.tcl flow/grt.tcl,$$(FLOW_THREADS))
 
-build/pwo_slice/6_grt.odb: build/pwo_slice/.grt.md5
-	$(SLICE_STAGE) $(OPENROAD) -log $(@D)/logs/6_grt.log flow/slice_grt.tcl
+build/$(1)/6_grt.odb: build/$(1)/.grt.md5
+	DESIGN=$(1) SDC=$(3) OUT_DIR=build/$(1) $$(FLOW_ENV) \
+	$$(OPENROAD) -log build/$(1)/logs/6_grt.log flow/grt.tcl
 
-build/pwo_slice/.route.md5: build/pwo_slice/6_grt.odb FORCE
-	$(call checksum,$< flow/setup.tcl flow/slice_route.tcl,$(FLOW_THREADS))
+build/$(1)/.route.md5: build/$(1)/6_grt.odb FORCE
+	$$(call checksum,$$< flow/setup.tcl flow/route.tcl,$$(FLOW_THREADS))
 
-build/pwo_slice/6_route.odb: build/pwo_slice/.route.md5
-	$(SLICE_STAGE) $(OPENROAD) -log $(@D)/logs/6_route.log flow/slice_route.tcl
+build/$(1)/6_route.odb: build/$(1)/.route.md5
+	DESIGN=$(1) SDC=$(3) OUT_DIR=build/$(1) $$(FLOW_ENV) \
+	$$(OPENROAD) -log build/$(1)/logs/6_route.log flow/route.tcl
 
-build/pwo_slice/.final.md5: build/pwo_slice/6_route.odb FORCE
-	$(call checksum,$< $(SLICE_SDC_FILES) flow/setup.tcl flow/report.tcl flow/slice_final.tcl,$(FLOW_THREADS))
+build/$(1)/.final.md5: build/$(1)/6_route.odb FORCE
+	$$(call checksum,$$< $(2) flow/setup.tcl flow/report.tcl flow/final.tcl,$$(FLOW_THREADS))
 
-build/pwo_slice/6_final.odb build/pwo_slice/6_final.def &: build/pwo_slice/.final.md5
-	$(SLICE_STAGE) $(OPENROAD) -log $(@D)/logs/6_final.log flow/slice_final.tcl
+build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef &: build/$(1)/.final.md5
+	DESIGN=$(1) SDC=$(3) OUT_DIR=build/$(1) $$(FLOW_ENV) \
+	$$(OPENROAD) -log build/$(1)/logs/6_final.log flow/final.tcl
+endef
+
+$(eval $(call later_stages,pwo_slice,$(SLICE_SDC_FILES),$(SLICE_SDC)))
+$(eval $(call later_stages,tain_pwo,$(TOP_SDC_FILES) $(SLICE_VIEWS),$(TOP_SDC)))
 
 # Stream out
 # The layer map comes with the platform's KLayout technology, which is given
 # absolute LEF paths so that vias survive whatever the DEF's folder. The fake
-# SRAMs have no layout and stay empty cells.
-SLICE_GDS_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-SLICE_LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+# SRAMs have no layout and stay empty cells. The top takes the slice's GDS.
+CELL_GDS_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach master,fakeram7_64x256 fakeregfile_64x64 fakeram_256x128,$(PLATFORM_DIR)/lef/$(master).lef)
 
 build/pwo_slice/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --lef-files $(SLICE_LEF_FILES) --reference-dir $(@D)
+	  --lef-files $(CELL_LEF_FILES) --reference-dir $(@D)
 
-build/pwo_slice/6_final.gds: build/pwo_slice/6_final.def build/pwo_slice/klayout.lyt
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=pwo_slice -rd in_def=$< \
-	  -rd in_files="$(SLICE_GDS_FILES)" -rd seal_file="" -rd out_file=$@.tmp.gds \
-	  -rd tech_file=build/pwo_slice/klayout.lyt -rd layer_map="" \
+build/tain_pwo/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt build/pwo_slice/pwo_slice.lef
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(CELL_LEF_FILES) $(abspath build/pwo_slice/pwo_slice.lef) --reference-dir $(@D)
+
+define stream_out
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=$< \
+	  -rd in_files="$(2)" -rd seal_file="" -rd out_file=$@.tmp.gds \
+	  -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/logs/6_gds.log 2>&1
 	mv $@.tmp.gds $@
+endef
+
+build/pwo_slice/6_final.gds: build/pwo_slice/6_final.def build/pwo_slice/klayout.lyt
+	$(call stream_out,pwo_slice,$(CELL_GDS_FILES))
+
+build/tain_pwo/6_final.gds: build/tain_pwo/6_final.def build/tain_pwo/klayout.lyt build/pwo_slice/6_final.gds
+	$(call stream_out,tain_pwo,$(CELL_GDS_FILES) build/pwo_slice/6_final.gds)
 
 # Abstract views, one session a corner
 # They come from placement until the routed slice is clean, 6_final after.
@@ -148,16 +171,20 @@ build/pwo_slice/pwo_slice_%.lib: build/pwo_slice/.abstract.md5
 	$(OPENROAD) -log $(@D)/logs/7_abstract_$*.log flow/abstract.tcl
 
 # Top level, with the slice as a macro
-.PHONY: top top-synth top-floorplan top-pdn top-place top-cts
-top: top-cts
+.PHONY: top top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-gds
+top: top-gds
 top-synth: build/tain_pwo/1_synth.v
 top-floorplan: build/tain_pwo/2_floorplan.odb
 top-pdn: build/tain_pwo/3_pdn.odb
 top-place: build/tain_pwo/4_place.odb
 top-cts: build/tain_pwo/5_cts.odb
+top-grt: build/tain_pwo/6_grt.odb
+top-route: build/tain_pwo/6_route.odb
+top-final: build/tain_pwo/6_final.odb
+top-gds: build/tain_pwo/6_final.gds
 
 build/tain_pwo/.synth.md5: FORCE $(FLOW_LIB_DIR)/.unpacked
-	$(call checksum,$(TOP_RTL) flow/synth.tcl,$(TOP_RTL) $(FLOW_THREADS))
+	$(call checksum,$(TOP_RTL) flow/synth.tcl,$(TOP_RTL))
 
 build/tain_pwo/1_synth.v: build/tain_pwo/.synth.md5
 	DESIGN=tain_pwo RTL="$(TOP_RTL)" BLACKBOX=pwo_slice CLOCK_PS=1176 \
@@ -186,7 +213,7 @@ build/tain_pwo/4_place.odb: build/tain_pwo/.place.md5
 	$(OPENROAD) -log $(@D)/logs/4_place.log flow/place.tcl
 
 build/tain_pwo/.cts.md5: build/tain_pwo/4_place.odb FORCE
-	$(call checksum,$< $(SLICE_VIEWS) $(TOP_SDC_FILES) flow/setup.tcl flow/report.tcl flow/top_cts.tcl,$(FLOW_THREADS))
+	$(call checksum,$< $(SLICE_VIEWS) $(TOP_SDC_FILES) flow/setup.tcl flow/report.tcl flow/clock_groups.tcl flow/top_cts.tcl,$(FLOW_THREADS))
 
 build/tain_pwo/5_cts.odb: build/tain_pwo/.cts.md5
 	DESIGN=tain_pwo SDC=$(TOP_SDC) OUT_DIR=$(@D) $(FLOW_ENV) \

@@ -109,8 +109,11 @@ dict for {root members} $flops {
   }
 }
 
-# Main flops in bands from north to south, each band snaking west to east
-# in columns of 24 flops
+# Main flops in bands from north to south. Within a band the flops of one
+# clock gate come together, each gate's share snaking west to east in
+# columns of 24 flops. Neighbours in a chain then share a branch of the
+# tree, since a shift hop across two gated branches misses hold by up to
+# 35 ps at the fast corner.
 set sorted [lsort -integer -decreasing -index 2 \
   [lmap inst [dict get $flops $main] {list $inst {*}[location $inst]}]]
 set start 0
@@ -118,13 +121,19 @@ for {set k 0} {$k < $chains} {incr k} {
   set count [expr {$length($k) - [llength $head($k)]}]
   set band [lsort -integer -index 1 [lrange $sorted $start [expr {$start + $count - 1}]]]
   incr start $count
+  set by_clock [dict create]
+  foreach entry $band {
+    dict lappend by_clock [[[lindex $entry 0] findITerm CLK] getNet] $entry
+  }
   set body($k) {}
   set column 24
-  for {set first 0} {$first < [llength $band]} {incr first $column} {
-    set group [lrange $band $first [expr {$first + $column - 1}]]
-    set order [expr {($first / $column) % 2 ? "-increasing" : "-decreasing"}]
-    foreach entry [lsort -integer $order -index 2 $group] {
-      lappend body($k) [lindex $entry 0]
+  dict for {clock_net members} $by_clock {
+    for {set first 0} {$first < [llength $members]} {incr first $column} {
+      set group [lrange $members $first [expr {$first + $column - 1}]]
+      set order [expr {($first / $column) % 2 ? "-increasing" : "-decreasing"}]
+      foreach entry [lsort -integer $order -index 2 $group] {
+        lappend body($k) [lindex $entry 0]
+      }
     }
   }
 

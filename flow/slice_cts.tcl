@@ -1,6 +1,7 @@
 # Clock tree of the slice
 source flow/setup.tcl
 source flow/report.tcl
+source flow/clock_groups.tcl
 
 read_db $out_dir/4_place.odb
 constrain_design
@@ -12,24 +13,37 @@ set_global_routing_layer_adjustment M2-M6 0.25
 
 # Clock wires on M5
 # The platform estimates clock wires at 51 ohm/um, M5 has 19.
-proc clock_wires {} {
-  set_wire_rc -clock -layer M5
-}
-clock_wires
+set_wire_rc -clock -layer M5
 
-# Root clock gate beside the clock pin
-set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
-set pin_box [$clock_pin getBBox]
-set gate [$block findInst u_root_gate.u_icg]
-set gate_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set gate_y [expr {[[$block getCoreArea] yMax] - int(4 * 0.27 * $dbu)}]
-$gate setLocation [expr {$gate_x - [[$gate getMaster] getWidth] / 2}] $gate_y
-$gate setPlacementStatus PLACED
+# Clock gates at the centre of their registers
+# Every gate hangs on the port's clock one level down, so a gate in the
+# middle of its own registers gives the gated branches about the same depth
+# as the free ones.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {$count == 0} continue
+  set master [$inst getMaster]
+  $inst setLocation [expr {int($sum_x / $count) - [$master getWidth] / 2}] \
+    [expr {int($sum_y / $count) - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
 
 # SRAM clock pins off the tree
 # The tree builder puts SRAMs on a macro tree of their own, clocked well
-# ahead of the registers. We take their pins off now and hang them on the
-# nearest register leaf afterwards.
+# ahead of the registers. We take their pins off now and give each its own
+# leaf buffer afterwards.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -48,74 +62,56 @@ puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
 # on the rule's wires (ODB-0445).
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
-  -sink_clustering_enable -apply_ndr none
-
-# Root net of a clock net, through buffers and inverters
-proc clock_source {net} {
-  set driver [$net getFirstOutput]
-  while {$driver ne "NULL"} {
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
-        break
-      }
-    }
-    set driver [$net getFirstOutput]
-  }
-  return [$net getName]
-}
+  -sink_clustering_enable -balance_levels -apply_ndr none
 
 # SRAM clock pins onto the register tree
-# Each pin joins the leaf net, from the same root, whose buffer is nearest.
-set leaves {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  if {![string match clkbuf* [[$driver getInst] getName]]} continue
-  set registers 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[regexp {^(DFF|SDF)} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-      incr registers
-    }
-  }
-  if {$registers == 0} continue
-  lappend leaves [list $net [clock_source $net] {*}[[$driver getInst] getLocation]]
-}
+# Each pin gets a leaf buffer of its own on the net that feeds the nearest
+# register leaf of the same root, so it sits at the registers' depth.
+set leaves [clock_leaves]
+set index 0
 foreach entry $sram_clocks {
   lassign $entry iterm root
   lassign [$iterm getAvgXY] - x y
   set best ""
   set best_distance inf
   foreach leaf $leaves {
-    lassign $leaf net leaf_root leaf_x leaf_y
+    lassign $leaf buffer leaf_root leaf_x leaf_y
     if {$leaf_root ne $root} continue
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $buffer
       set best_distance $distance
     }
   }
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   if {$best eq ""} {
-    set best [$block findNet $root]
+    $iterm connect [$block findNet $root]
+    puts "cts: $pin_name on $root, no register leaf found"
+    continue
   }
-  $iterm connect $best
-  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+  set feed [[$best findITerm A] getNet]
+  $iterm connect $feed
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [$feed getName] -load_pins [list $pin_name] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clkbuf_sram_$index -net_name clknet_sram_$index
+  puts "cts: $pin_name on clkbuf_sram_$index from [$feed getName]"
+  incr index
 }
+detailed_placement
 
 # Propagated clocks from here on
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-clock_wires
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+utl::teeFileBegin $reports/5_cts_tree.txt
+report_clock_groups clk
 report_clock_skew -setup
 report_clock_latency -include_internal_latency
+utl::teeFileEnd
+write_db $out_dir/5_cts_tree.odb
 
 # Setup and hold repair at both corners
-# The root gate's enable misses by over 500 ps against the port budget, which
-# no repair can recover, so setup repair gets a bounded number of iterations.
 # The hold margin covers flat timing, which read 4 to 6 ps worse than the
 # block alone.
 repair_timing -setup -repair_tns 100 -max_iterations 300
@@ -128,6 +124,7 @@ check_placement -verbose
 estimate_parasitics -placement
 stage_report 5_cts
 utl::teeFileBegin $reports/5_cts_clock.txt
+report_clock_groups clk
 report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency -include_internal_latency

@@ -184,6 +184,7 @@ module pwo_slice
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) u_queue (
     .clk           (core_clk),
+    .free_clk      (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .odd_cycle     (odd_cycle_q),

@@ -12,6 +12,7 @@ module pwo_slice_queue
   localparam int TAG_W = $clog2(WINDOW_DEPTH)
 ) (
   input  logic                   clk,
+  input  logic                   free_clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
   input  logic                   odd_cycle,
@@ -155,7 +156,7 @@ module pwo_slice_queue
       logic [SEQ_W-1:0] slot_seq;
 
       pwo_clock_gate u_entry_gate (
-        .clk       (clk),
+        .clk       (free_clk),
         .enable    (write_enable[slot] | ~rst_n),
         .scan_en   (scan_en),
         .gated_clk (entry_clk)

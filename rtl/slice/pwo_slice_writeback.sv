@@ -133,7 +133,7 @@ module pwo_slice_writeback
   end
 
   pwo_clock_gate u_header_gate (
-    .clk       (core_clk),
+    .clk       (clk),
     .enable    (header_stage_q | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (header_clk)
@@ -161,7 +161,7 @@ module pwo_slice_writeback
   logic              raw_clk;
 
   pwo_clock_gate u_raw_gate (
-    .clk       (core_clk),
+    .clk       (clk),
     .enable    (data_stage_q | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (raw_clk)
@@ -181,7 +181,7 @@ module pwo_slice_writeback
   logic                  syndrome_clk;
 
   pwo_clock_gate u_syndrome_gate (
-    .clk       (core_clk),
+    .clk       (clk),
     .enable    (syndrome_stage_q | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (syndrome_clk)
@@ -211,7 +211,7 @@ module pwo_slice_writeback
   end
 
   pwo_clock_gate u_output_gate (
-    .clk       (core_clk),
+    .clk       (clk),
     .enable    (correct_stage_q | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (output_clk)

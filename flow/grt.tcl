@@ -1,4 +1,4 @@
-# Global route of the slice, with repair on its parasitics
+# Global route of either level, with repair on its parasitics
 source flow/setup.tcl
 source flow/report.tcl
 
@@ -6,10 +6,14 @@ read_db $out_dir/5_cts.odb
 set ::clock_tree_built 1
 constrain_design
 set_wire_rc -clock -layer M5
+if {$design eq "tain_pwo"} {
+  set_wire_rc -signal -layers {M4 M5 M6 M7}
+}
 
-# Signals on M1 to M6, clocks from M4, M7 for the power straps
-set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 0.25
+# Signals on M1 to M6 in the slice and M1 to M7 at the top, clocks from M4
+set top_layer [expr {$design eq "pwo_slice" ? "M6" : "M7"}]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
 
 utl::teeFileBegin $reports/6_grt_congestion.txt
 global_route -congestion_iterations 30 -verbose \

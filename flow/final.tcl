@@ -1,4 +1,4 @@
-# Final database, extraction and reports of the routed slice
+# Final database, extraction and reports of either level
 source flow/setup.tcl
 source flow/report.tcl
 
