@@ -13,3 +13,4 @@ eight LLC banks.
    constraints
    design_review
    integration
+   verification

@@ -10,6 +10,7 @@ package pwo_tb_pkg;
   localparam int GRANT_BOUND = 96;
   localparam int RETURN_MIN = 8;
   localparam int RETURN_MAX = 64;
+  localparam int SLOTS = 64;
 
   typedef logic [45:0] addr_t;
   typedef logic [39:0] line_t;
@@ -207,6 +208,7 @@ package pwo_tb_pkg;
     int targeted_recall = -1;
     int targeted_delay = 1;
     int early_recall_permille = 0;
+    int grant_spacing = 0;
 
     // Link state
     int unit_req_credits;
@@ -221,6 +223,7 @@ package pwo_tb_pkg;
     int recall_cycle;
     int early_recall_seq;
     int early_recall_at;
+    int last_grant;
 
     // Counts for the run summary
     int grants;
@@ -249,6 +252,7 @@ package pwo_tb_pkg;
       targeted_recall = -1;
       early_recall_seq = -1;
       early_recall_at = 0;
+      last_grant = -1000;
     endfunction
 
     // Credits leave one a cycle, each at most credit_delay_max cycles after its message
@@ -402,18 +406,26 @@ package pwo_tb_pkg;
         unit_wr_credits++;
       end
 
-      // Grant, the earliest due first
+      // Grant the earliest due, or with a spacing only the oldest request
       pick = -1;
-      if (!grant_hold) begin
+      if (!grant_hold && grant_spacing == 0) begin
         foreach (requests[i]) begin
           if (may_grant(i, now) && (pick < 0 || requests[i].due < requests[pick].due)) begin
             pick = i;
+          end
+        end
+      end else if (!grant_hold && now - last_grant >= grant_spacing) begin
+        foreach (requests[i]) begin
+          if (!requests[i].granted) begin
+            pick = may_grant(i, now) ? i : -1;
+            break;
           end
         end
       end
       if (pick >= 0) begin
         requests[pick].granted = 1;
         requests[pick].grant_cycle = now;
+        last_grant = now;
         out.gnt_valid = 1;
         out.gnt_tag = requests[pick].tag;
         out.gnt_seq = requests[pick].seq;

@@ -1391,6 +1391,26 @@ module tain_pwo_tb;
         agents[bank].wr_credit_hold = 0;
       end
     end
+
+    // Slice 0 through every window index, each write at the release front and
+    // granted only after it has drained. Grants come 14 cycles apart, about the
+    // shortest grant to write-back time, so a write released along with the one
+    // before it leaves too soon after its own grant.
+    traffic(0, 0);
+    traffic(1, 0);
+    error_permille[0] = 0;
+    error_permille[1] = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      agents[bank].recall_permille = 0;
+    end
+    wait_until_drained();
+    agents_grant(8, 8);
+    agents[0].grant_spacing = 14;
+    for (int i = 0; i < WINDOW; i++) begin
+      script[i % 2].push_back(make_write(move_to_slice(random_addr(), 0)));
+    end
+    wait_until_drained();
+    agents[0].grant_spacing = 0;
   endtask
 
   task automatic test_core_reset();
@@ -1601,6 +1621,64 @@ module tain_pwo_tb;
     end
   endtask
 
+  // Two slices fill their data slots while their banks keep the write credits,
+  // so the next writes stay queued. Each is granted, recalled at once, and asked
+  // for again with the address of its queue entry. Between them the addresses
+  // set and clear every bit outside the hash field.
+  task automatic queued_recalls(int first);
+    addr_t patterns [2][4];
+    int slices [2];
+    slices = '{first, first + BANKS / 2};
+    foreach (slices[port]) begin
+      agents[slices[port]].wr_credit_hold = 1;
+      for (int i = 0; i < SLOTS + WR_CREDITS; i++) begin
+        script[port].push_back(make_write(move_to_slice(random_addr(), slices[port])));
+      end
+    end
+    while (offering[0] || offering[1] || script[0].size() > 0 || script[1].size() > 0) begin
+      wait_cycles(1);
+    end
+    wait_cycles(40);
+
+    foreach (slices[port]) begin
+      patterns[port] = '{'1, '0, 46'h2AAA_AAAA_AAAA, 46'h1555_5555_5555};
+      foreach (patterns[port][i]) begin
+        patterns[port][i] = move_to_slice(patterns[port][i], slices[port]);
+        agents[slices[port]].foreign_line[patterns[port][i][45:6]] = 1;
+        script[port].push_back(make_write(patterns[port][i]));
+      end
+    end
+    fork
+      recall_each(slices[0], patterns[0]);
+      recall_each(slices[1], patterns[1]);
+    join
+    foreach (slices[port]) begin
+      agents[slices[port]].wr_credit_hold = 0;
+    end
+    wait_until_drained();
+  endtask
+
+  task automatic recall_each(int slice, addr_t addrs [4]);
+    int seq;
+    foreach (addrs[i]) begin
+      seq = -1;
+      for (int waited = 0; seq < 0 && waited < 200; waited++) begin
+        wait_cycles(1);
+        seq = seq_of(addrs[i]);
+      end
+      if (seq < 0) begin
+        fail($sformatf("write to %h for a queued recall in slice %0d was not accepted", addrs[i], slice));
+        return;
+      end
+      wait_state(seq, REQUESTED, 100);
+      agents[slice].targeted_delay = 1;
+      agents[slice].targeted_recall = seq;
+      agents[slice].foreign_line.delete(addrs[i][45:6]);
+      wait_state(seq, RETURNED, 100);
+      wait_state(seq, GRANTED, 100);
+    end
+  endtask
+
   task automatic test_recall();
     addr_t x_addr;
     addr_t y_addr;
@@ -1680,6 +1758,11 @@ module tain_pwo_tb;
     agents[3].foreign_line.delete();
     wait_state(older, WRITTEN, 300);
     wait_state(younger, WRITTEN, 300);
+
+    // Queued writes in every slice, recalled one by one
+    for (int slice = 0; slice < BANKS / 2; slice++) begin
+      queued_recalls(slice);
+    end
 
     // Random recalls under traffic, some of them 1 to 4 cycles after the grant
     for (int bank = 0; bank < BANKS; bank++) begin
