@@ -47,6 +47,14 @@ port            dir   description
 ``rst_n`` must be held low for at least 16 ``clk`` cycles and ``ring_rst_n``
 for at least 4 ``ring_clk`` cycles. Both clocks run during reset.
 
+At power-on both resets are asserted, and ``rst_n`` must rise no earlier than
+4 ``ring_clk`` cycles plus 8 ``clk`` cycles after ``ring_rst_n`` has gone low
+with both clocks running, which is 48 ``clk`` cycles at the nominal clocks. The
+ring side must be out of its unknown power-on state before the core starts,
+because a configuration request that the core takes from an unreset ring
+register would apply an unknown configuration. A four-state simulation with
+``rst_n`` released after 16 cycles leaves ``rpN_ready`` unknown.
+
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
