@@ -1,0 +1,178 @@
+# Insertion delay and skew of clk from the top's port, flat through all eight slices (sta)
+
+# Judged at the slow corner in functional mode, on the propagated tree
+set ::env(CORNER) slow
+set ::env(MODE) func
+set flat_load_only 1
+source [file join [file dirname [info script]] flat_timing.tcl]
+set sinks_report [setting SINKS_REPORT build/targets/clock_insertion_sinks.txt]
+
+set insertion_limit 590.0
+set skew_limit 100.0
+
+if {[catch load_flat_design error]} {
+  result FAIL load $error
+  finish
+}
+if {![get_property [get_clocks clk] is_propagated]} {
+  result FAIL clocks "clk is ideal, so it has no insertion delay to measure"
+  finish
+}
+
+# Arrivals must be brought up to date before their paths are walked, or sta crashes
+sta::worst_slack_cmd max
+
+# Late arrival of the rising edge of clk at a pin, or "" if clk does not rise there
+proc rise_arrival {pin} {
+  set arrival ""
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ \S+ \S+ clk \^ \(clock } [$path tag]]} {
+      set time [sta::time_sta_ui [$path arrival]]
+      if {$arrival eq "" || $time > $arrival} {
+        set arrival $time
+      }
+    }
+  }
+  $paths finish
+  return $arrival
+}
+
+proc spread {values} {
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  return [format "%d pins, %.1f to %.1f ps, skew %.1f ps" [llength $values] $low $high [expr {$high - $low}]]
+}
+
+# Sinks
+# Every edge-triggered register clock pin that sta finds, and the clock pins of
+# the SRAMs named below. all_registers gives only one of the two clocks of the
+# register file, so the SRAM pins are taken by name. Lockup latches and clock
+# gates are not sinks.
+set sram_clocks {fakeram7_64x256 clk fakeram_256x128 clk fakeregfile_64x64 {rclk wclk}}
+set sinks {}
+set flops 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![dict exists $sram_clocks [get_property [$pin instance] ref_name]]} {
+    lappend sinks $pin
+    incr flops
+  }
+}
+set srams 0
+foreach {master names} $sram_clocks {
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $master" *] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] in $names} {
+        lappend sinks $pin
+        incr srams
+      }
+    }
+  }
+}
+set latches [llength [all_registers -level_sensitive -clock_pins]]
+
+set port [sta::get_port_pin [get_ports clk]]
+set port_arrival [rise_arrival $port]
+if {$port_arrival eq ""} {
+  result FAIL clocks "clk does not rise at its own port"
+  finish
+}
+result INFO port [format "clk rises at %.1f ps at its port, and latencies count from there; they include the delay of the SDC's driving cell on the port" $port_arrival]
+
+# Latency of every sink from the port, by level
+set latency {}
+set ring 0
+set stray {}
+foreach pin $sinks {
+  set name [get_full_name $pin]
+  set arrival [rise_arrival $pin]
+  if {$arrival eq ""} {
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {$clocks eq "ring_clk"} {
+      incr ring
+    } else {
+      lappend stray "$name ([expr {$clocks eq "" ? "no clock" : $clocks}])"
+    }
+    continue
+  }
+  set level [expr {[regexp {^(u_slice\d)/} $name -> slice] ? $slice : "top"}]
+  dict lappend latency $level $name [expr {$arrival - $port_arrival}]
+}
+
+result INFO sinks "$flops flop and $srams SRAM clock pins, of which $ring on ring_clk are left out; $latches lockup latch pins are not counted"
+if {[llength $stray]} {
+  result FAIL sinks "[llength $stray] sinks get no rising edge of clk ([join [lrange $stray 0 3] {, }])"
+}
+
+set all {}
+dict for {level pairs} $latency {
+  lappend all {*}[dict values $pairs]
+}
+if {![llength $all]} {
+  result FAIL insertion "clk reaches no sink"
+  finish
+}
+
+set insertion [tcl::mathfunc::max {*}$all]
+set skew [expr {$insertion - [tcl::mathfunc::min {*}$all]}]
+result [expr {$insertion <= $insertion_limit ? "PASS" : "FAIL"}] insertion \
+  [format "%.1f ps from the clk port to the latest of %d sinks (at most %.0f)" $insertion [llength $all] $insertion_limit]
+result [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}] skew \
+  [format "%.1f ps between the earliest and the latest sink (at most %.0f)" $skew $skew_limit]
+
+# Top level: its own registers and the eight slice clock pins, from the port.
+# A hierarchical pin has no arrival of its own, so a slice clock pin takes the
+# earliest arrival among the cell inputs that it feeds inside the slice.
+set entries {}
+set entry_arrival {}
+for {set index 0} {$index < 8} {incr index} {
+  set times {}
+  foreach load [get_pins -quiet -of_objects [get_nets -quiet u_slice$index/clk]] {
+    if {![get_property $load is_hierarchical] && [get_property $load direction] eq "input"} {
+      set time [rise_arrival $load]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+  }
+  if {![llength $times]} {
+    result FAIL "u_slice$index clk" "no cell inside the slice takes clk from its pin"
+    continue
+  }
+  dict set entry_arrival u_slice$index [tcl::mathfunc::min {*}$times]
+  lappend entries [expr {[tcl::mathfunc::min {*}$times] - $port_arrival}]
+}
+if {[dict exists $latency top]} {
+  result INFO "top registers" [spread [dict values [dict get $latency top]]]
+}
+if {[llength $entries]} {
+  result INFO "top slice pins" [spread $entries]
+}
+
+# Inside each slice, from its clock pin
+dict for {slice time} $entry_arrival {
+  if {![dict exists $latency $slice]} {
+    result FAIL "$slice inside" "no sink inside the slice"
+    continue
+  }
+  set inside [lmap value [dict values [dict get $latency $slice]] {expr {$value + $port_arrival - $time}}]
+  result INFO "$slice inside" [spread $inside]
+}
+
+# Every sink's latency, latest first, for the record
+set ranked {}
+dict for {level pairs} $latency {
+  dict for {name value} $pairs {
+    lappend ranked [list $value $name]
+  }
+}
+file mkdir [file dirname $sinks_report]
+set handle [open $sinks_report w]
+puts $handle "# late arrival of clk at the slow corner, ps from the top's clk port"
+foreach entry [lsort -real -decreasing -index 0 $ranked] {
+  puts $handle [format "%8.1f  %s" {*}$entry]
+}
+close $handle
+finish
