@@ -10,9 +10,10 @@ include flow/flow.mk
 SIGNOFF ?= signoff
 CI_DIR := build/ci
 
-.PHONY: all ci function early floorplan-check signoff clean
+.PHONY: all ci function early floorplan-check signoff signoff-runs own-checks handoff bumps clean
 
-all: slice-place top-place
+# Both levels to GDS, and the hand-off views
+all: handoff
 
 # Every landing: lock, design, bench and mutants at both levels, the constraints
 # of both levels before routing, and the slice placed to its floorplan targets
@@ -34,6 +35,49 @@ floorplan-check: build/pwo_slice/4_place.odb
 	awk '$$1 == "utilization" {value = $$2} END {if (value == "" || value < 51 || value > 57) {print "FAIL  starting utilization " value; exit 1}; print "PASS  starting utilization " value " %"}' build/pwo_slice/reports/2_floorplan_area.txt
 	CHECK_UTILIZATION=0 openroad -no_init -no_splash -exit -threads 4 -db build/pwo_slice/4_place.odb scripts/check_floorplan.tcl
 	FLOORPLAN_DB=build/pwo_slice/4_place.odb openroad -no_init -no_splash -exit -threads 4 tests/cases/floorplan_flipped_window.tcl
+
+# Full sign-off from a clean checkout: both levels to GDS, the command at
+# both levels, and our own checks. Every part runs, and the target fails at
+# the end if any part failed.
+SIGNOFF_DIR := build/signoff_runs
+
+signoff: all
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-runs || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-runs:
+	@status=0; \
+	$(SIGNOFF) run signoff/pwo_slice.toml --out $(SIGNOFF_DIR)/pwo_slice || status=1; \
+	$(SIGNOFF) run signoff/tain_pwo.toml --out $(SIGNOFF_DIR)/tain_pwo || status=1; \
+	exit $$status
+
+own-checks:
+	@status=0; for target in targets targets-negative scan-shift reset-xsim gatesim-negative power-ratio power-negative; do \
+	  $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
+
+# Hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist,
+# SPEF and the constraints of each mode
+HANDOFF_DIR := build/handoff
+
+handoff: build/pwo_slice/6_final.gds build/tain_pwo/6_final.gds $(SLICE_VIEWS) $(SLICE_TYPICAL_VIEW) $(TOP_VIEWS)
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/pwo_slice $(HANDOFF_DIR)/tain_pwo
+	for level in pwo_slice tain_pwo; do \
+	  cp build/$$level/6_final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
+	  cp build/$$level/6_final.v $(HANDOFF_DIR)/$$level/$$level.v; \
+	  cp build/$$level/6_final.spef $(HANDOFF_DIR)/$$level/$$level.spef; \
+	  cp build/$$level/$$level.lef build/$$level/$${level}_*.lib $(HANDOFF_DIR)/$$level/; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF_DIR)/$$level/; \
+	done
+	ls -l $(HANDOFF_DIR)/*
+
+# Bump feed points for the drop analysis, generated from the top's grid and
+# committed with this rule
+bumps: build/tain_pwo/3_pdn.odb
+	DESIGN=tain_pwo SDC=$(TOP_SDC) OUT_DIR=build/tain_pwo $(FLOW_ENV) \
+	  openroad -no_init -no_splash -exit -threads 4 flow/bump_sources_run.tcl > build/tain_pwo/bumps.out
+	sed -n '/^# Generated/,$$p' build/tain_pwo/bumps.out > signoff/tain_pwo_bumps.toml
 
 clean:
 	rm -rf build/*

@@ -1,11 +1,17 @@
-# Abstract views of the slice at one corner
+# Abstract views of a level at one corner
 # Each corner gets its own session, because with both loaded the fast view
 # takes the slow clock-to-output.
+# The common setup knows the slow and fast corners. The typical view, which
+# sign-off's power check reads, is written from a fast session whose library
+# folder holds the TT Liberty under the FF names, and VIEW_CORNER names it.
 source flow/setup.tcl
+set corner $::env(CORNER)
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corner $::env(VIEW_CORNER)
+}
 
 set source $::env(ABSTRACT_SOURCE)
 read_db $out_dir/$source.odb
-set corner $::env(CORNER)
 
 # The functional constraints without their driving cell, which
 # write_timing_model would otherwise add to every arc

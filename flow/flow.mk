@@ -17,6 +17,7 @@ SLICE_SDC_FILES = $(sort $(SLICE_SDC) constraints/pwo_slice_func.sdc)
 TOP_SDC_FILES = $(sort $(TOP_SDC) constraints/tain_pwo_func.sdc)
 
 SLICE_VIEWS := build/pwo_slice/pwo_slice.lef build/pwo_slice/pwo_slice_slow.lib build/pwo_slice/pwo_slice_fast.lib
+SLICE_TYPICAL_VIEW := build/pwo_slice/pwo_slice_typical.lib
 
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(FLOW_LIB_DIR) THREADS=$(FLOW_THREADS)
@@ -55,7 +56,7 @@ slice-grt: build/pwo_slice/6_grt.odb
 slice-route: build/pwo_slice/6_route.odb
 slice-final: build/pwo_slice/6_final.odb
 slice-gds: build/pwo_slice/6_final.gds
-slice-abstract: $(SLICE_VIEWS)
+slice-abstract: $(SLICE_VIEWS) $(SLICE_TYPICAL_VIEW)
 
 build/pwo_slice/.synth.md5: FORCE $(FLOW_LIB_DIR)/.unpacked
 	$(call checksum,$(SLICE_RTL) flow/synth.tcl,$(SLICE_RTL))
@@ -156,8 +157,9 @@ build/tain_pwo/6_final.gds: build/tain_pwo/6_final.def build/tain_pwo/klayout.ly
 	$(call stream_out,tain_pwo,$(CELL_GDS_FILES) build/pwo_slice/6_final.gds)
 
 # Abstract views, one session a corner
-# They come from placement until the routed slice is clean, 6_final after.
-SLICE_ABSTRACT_SOURCE ?= 4_place
+# They come from the routed slice. SLICE_ABSTRACT_SOURCE = 5_cts lets the top
+# start its clock tree before the slice is routed.
+SLICE_ABSTRACT_SOURCE ?= 6_final
 
 build/pwo_slice/.abstract.md5: build/pwo_slice/$(SLICE_ABSTRACT_SOURCE).odb FORCE
 	$(call checksum,$< constraints/pwo_slice_func.sdc flow/setup.tcl flow/abstract.tcl,$(SLICE_ABSTRACT_SOURCE) $(FLOW_THREADS))
@@ -166,9 +168,37 @@ build/pwo_slice/pwo_slice.lef build/pwo_slice/pwo_slice_slow.lib &: build/pwo_sl
 	CORNER=slow ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) DESIGN=pwo_slice FUNC_SDC=constraints/pwo_slice_func.sdc OUT_DIR=$(@D) $(FLOW_ENV) \
 	$(OPENROAD) -log $(@D)/logs/7_abstract_slow.log flow/abstract.tcl
 
+# The typical view comes from a fast session on TT Liberty filed under the FF
+# names, since the common setup maps only the slow and fast corners
+build/flow/lib_typical/.linked: $(FLOW_LIB_DIR)/.unpacked
+	@mkdir -p $(@D)
+	for lib in $(FLOW_LIB_DIR)/*_TT_*.lib; do \
+	  name=$$(basename $$lib | sed 's/_TT_/_FF_/'); ln -sf $(abspath $$lib) $(@D)/$$name; \
+	done
+	touch $@
+
+build/pwo_slice/pwo_slice_typical.lib: build/pwo_slice/.abstract.md5 build/flow/lib_typical/.linked
+	CORNER=fast VIEW_CORNER=typical ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) DESIGN=pwo_slice FUNC_SDC=constraints/pwo_slice_func.sdc OUT_DIR=$(@D) \
+	PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=build/flow/lib_typical THREADS=$(FLOW_THREADS) \
+	$(OPENROAD) -log $(@D)/logs/7_abstract_typical.log flow/abstract.tcl
+
 build/pwo_slice/pwo_slice_%.lib: build/pwo_slice/.abstract.md5
 	CORNER=$* ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) DESIGN=pwo_slice FUNC_SDC=constraints/pwo_slice_func.sdc OUT_DIR=$(@D) $(FLOW_ENV) \
 	$(OPENROAD) -log $(@D)/logs/7_abstract_$*.log flow/abstract.tcl
+
+# Top views for hand-off, from the routed top
+TOP_VIEWS := build/tain_pwo/tain_pwo.lef build/tain_pwo/tain_pwo_slow.lib build/tain_pwo/tain_pwo_fast.lib
+
+build/tain_pwo/.abstract.md5: build/tain_pwo/6_final.odb FORCE
+	$(call checksum,$< build/tain_pwo/6_final.spef constraints/tain_pwo_func.sdc flow/setup.tcl flow/abstract.tcl,$(FLOW_THREADS))
+
+build/tain_pwo/tain_pwo.lef build/tain_pwo/tain_pwo_slow.lib &: build/tain_pwo/.abstract.md5
+	CORNER=slow ABSTRACT_SOURCE=6_final DESIGN=tain_pwo FUNC_SDC=constraints/tain_pwo_func.sdc OUT_DIR=$(@D) $(FLOW_ENV) \
+	$(OPENROAD) -log $(@D)/logs/7_abstract_slow.log flow/abstract.tcl
+
+build/tain_pwo/tain_pwo_fast.lib: build/tain_pwo/.abstract.md5
+	CORNER=fast ABSTRACT_SOURCE=6_final DESIGN=tain_pwo FUNC_SDC=constraints/tain_pwo_func.sdc OUT_DIR=$(@D) $(FLOW_ENV) \
+	$(OPENROAD) -log $(@D)/logs/7_abstract_fast.log flow/abstract.tcl
 
 # Top level, with the slice as a macro
 .PHONY: top top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-gds

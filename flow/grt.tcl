@@ -13,7 +13,9 @@ if {$design eq "tain_pwo"} {
 # Signals on M1 to M6 in the slice and M1 to M7 at the top, clocks from M4
 set top_layer [expr {$design eq "pwo_slice" ? "M6" : "M7"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
+# The 0.25 of placement left 447 edges of overflow after the tree and its
+# hold buffers, 4 at most on one edge, so the global router gets 0.15 here.
+set_global_routing_layer_adjustment M2-$top_layer 0.15
 
 utl::teeFileBegin $reports/6_grt_congestion.txt
 global_route -congestion_iterations 30 -verbose \
@@ -22,15 +24,20 @@ utl::teeFileEnd
 estimate_parasitics -global_routing
 stage_report 6_grt_before_repair
 
-# Repair on routed parasitics
-# Repair moves and adds cells, so the routes of what changed are redone
-# incrementally.
-global_route -start_incremental
+# Repair, then route again
+# Repair moves and adds cells, and the whole design is routed again after
+# it. Incremental routing after each of some 2,000 hold buffers had not
+# finished after 35 minutes, where a full global route takes about two, so
+# repair works on placement parasitics with the layers' own resistance.
+estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100 -max_iterations 300
 repair_timing -hold -hold_margin 8 -allow_setup_violations
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/6_grt_incremental.rpt
+utl::teeFileBegin $reports/6_grt_congestion_repaired.txt
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $reports/6_grt_congestion_repaired.rpt
+utl::teeFileEnd
 
 # Antennas
 repair_antennas -iterations 3

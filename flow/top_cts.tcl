@@ -6,6 +6,7 @@ source flow/clock_groups.tcl
 read_db $out_dir/4_place.odb
 constrain_design
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Wire models and layers
 # The tree is routed on M4 to M7 like the top's long signals.
@@ -15,28 +16,188 @@ set_wire_rc -signal -layers {M4 M5 M6 M7}
 set_wire_rc -clock -layer M5
 
 # Slice insertion
-# The tree builder takes each slice clock pin's insertion from the
-# max_clock_tree_path arc of the slice Liberty. A view written with ideal
-# clocks gives that arc a data path's delay, so such a view stops the stage.
+# The slice view's max_clock_tree_path and min_clock_tree_path arcs give the
+# arrival at its registers after its clock pin. A view written with ideal
+# clocks gives them a data path's delay, so such a view stops the stage.
 set handle [open build/pwo_slice/pwo_slice_slow.lib]
 set liberty [read $handle]
 close $handle
-if {![regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $liberty -> slice_insertion]} {
-  error "no max_clock_tree_path on the slice clock pin"
+foreach type {max min} {
+  set pattern [string map [list TYPE $type] \
+    {pin\("clk"\).*?TYPE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}]
+  if {![regexp $pattern $liberty -> slice_tree($type)]} {
+    error "no ${type}_clock_tree_path on the slice clock pin"
+  }
 }
-puts "pwo_slice clk max_clock_tree_path (slow, rise): $slice_insertion ps"
-if {$slice_insertion < 100 || $slice_insertion > 500} {
-  error "slice insertion of $slice_insertion ps is not from a clock tree"
+puts "pwo_slice clk tree (slow, rise): $slice_tree(min) to $slice_tree(max) ps"
+if {$slice_tree(max) < 100 || $slice_tree(max) > 500} {
+  error "slice insertion of $slice_tree(max) ps is not from a clock tree"
 }
 
-# Tree
+# Clock gates at the centre of their registers
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {$count == 0} continue
+  $inst setLocation [expr {int($sum_x / $count) - [[$inst getMaster] getWidth] / 2}] \
+    [expr {int($sum_y / $count) - [[$inst getMaster] getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+
+# Clock sinks off the port
+set clock_net [[$block findBTerm clk] getNet]
+set slice_pins {}
+set gate_pins {}
+set register_pins {}
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {$master eq [[ord::get_db] findMaster pwo_slice]} {
+    lappend slice_pins $iterm
+  } elseif {[string match ICG* [$master getName]]} {
+    lappend gate_pins $iterm
+  } else {
+    lappend register_pins $iterm
+  }
+  $iterm disconnect
+}
+puts "cts: [llength $slice_pins] slice pins, [llength $gate_pins] clock gates and\
+  [llength $register_pins] registers taken off the port"
+
+# Trunk and H-tree
 # The port sits on the south edge under the channel between slices 1 and 2,
-# and the sinks spread 700 um along the spine, so the tree starts with a
-# trunk up the channel to the centre of the sinks and branches from there.
-# Stronger buffers with 100 um between them keep the depth down.
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -distance_between_buffers 100 -sink_clustering_enable -balance_levels -apply_ndr none
+# which is also the centre of the four slice columns. A trunk runs up that
+# channel to the spine's centre and an H-tree from there to a hub for each
+# half, and from each hub to the middle of each column, whose buffer drives
+# the south and the north slice's pins 43 um away. A repeater stands every
+# 90 um or so, which keeps the slew at the slow corner under 70 ps.
+proc place_buffer {name master x y input_net} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {int($x * $dbu) - $width / 2}] [expr {int($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set trunk_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set column_x {}
+foreach iterm $slice_pins {
+  lassign [$iterm getAvgXY] - x y
+  lappend column_x [expr {round($x / double($dbu) * 10) / 10.0}]
+}
+set column_x [lsort -real -unique $column_x]
+if {[llength $column_x] != 4} {
+  error "slice clock pins stand in [llength $column_x] columns, not 4"
+}
+set spine_y [expr {[[$block getDieArea] dy] / 2.0 / $dbu}]
+set buffer BUFx16f_ASAP7_75t_L
+set net [place_buffer clktree_trunk_0 $buffer $trunk_x 2.16 $clock_net]
+set net [place_buffer clktree_trunk_1 $buffer $trunk_x [expr {$spine_y / 2}] $net]
+set centre [place_buffer clktree_centre $buffer $trunk_x $spine_y $net]
+set taps [list [list $centre $trunk_x]]
+foreach side {west east} first {0 2} {
+  set hub_x [expr {([lindex $column_x $first] + [lindex $column_x [expr {$first + 1}]]) / 2}]
+  set net [place_buffer clktree_half_$side $buffer [expr {($trunk_x + $hub_x) / 2}] $spine_y $centre]
+  set hub [place_buffer clktree_hub_$side $buffer $hub_x $spine_y $net]
+  lappend taps [list $hub $hub_x]
+  foreach column [list $first [expr {$first + 1}]] {
+    set x [lindex $column_x $column]
+    set column_net($column) [place_buffer clktree_column_$column $buffer $x $spine_y $hub]
+  }
+}
+foreach iterm $slice_pins {
+  lassign [$iterm getAvgXY] - x y
+  set column [lsearch -real $column_x [expr {round($x / double($dbu) * 10) / 10.0}]]
+  $iterm connect $column_net($column)
+}
+
+# Register branches
+# The top's free registers fall into three clusters along the spine, each
+# with a root buffer at the centre of its bounding box, and the clock gates
+# share a fourth. Each root takes the nearest tap of the H-tree (the centre
+# or a hub) through a repeater every 90 um. The tree builder then builds
+# each cluster's tree and each gated branch from the listed nets, and the
+# groups are balanced by delay below.
+proc pin_box {iterms} {
+  set box {inf inf -inf -inf}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] - x y
+    lassign $box x0 y0 x1 y1
+    set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+  }
+  return $box
+}
+proc root_branch {name iterms} {
+  global taps spine_y dbu buffer
+  lassign [pin_box $iterms] x0 y0 x1 y1
+  set root_x [expr {($x0 + $x1) / 2.0 / $dbu}]
+  set root_y [expr {($y0 + $y1) / 2.0 / $dbu}]
+  set best ""
+  foreach tap $taps {
+    lassign $tap tap_net tap_x
+    set length [expr {abs($root_x - $tap_x) + abs($root_y - $spine_y)}]
+    if {$best eq "" || $length < $best_length} {
+      set best $tap_net
+      set best_x $tap_x
+      set best_length $length
+    }
+  }
+  set steps [expr {int($best_length / 90.0)}]
+  set net $best
+  for {set step 1} {$step <= $steps} {incr step} {
+    set fraction [expr {double($step) / ($steps + 1)}]
+    set net [place_buffer ${name}_repeater_$step $buffer [expr {$best_x + ($root_x - $best_x) * $fraction}] \
+      [expr {$spine_y + ($root_y - $spine_y) * $fraction}] $net]
+  }
+  set net [place_buffer $name $buffer $root_x $root_y $net]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  puts [format "cts: %s at (%.1f, %.1f) with %d sinks and %d repeaters from %s" $name $root_x $root_y \
+    [llength $iterms] $steps [$best getName]]
+  return $net
+}
+lassign [pin_box $register_pins] x0 - x1 -
+set cluster_width [expr {($x1 - $x0) / 3.0}]
+foreach iterm $register_pins {
+  lassign [$iterm getAvgXY] - x y
+  lappend cluster([expr {min(2, int(($x - $x0) / $cluster_width))}]) $iterm
+}
+set tree_nets {}
+foreach index {0 1 2} {
+  if {[info exists cluster($index)]} {
+    lappend tree_nets [[root_branch clktree_registers_$index $cluster($index)] getName]
+  }
+}
+root_branch clktree_gates $gate_pins
+foreach iterm $gate_pins {
+  set gated [[[$iterm getInst] findITerm GCLK] getNet]
+  # The tree builder finds no net by an escaped bus name
+  $gated rename [string map {\\ "" [ _ ] ""} [$gated getName]]
+  lappend tree_nets [$gated getName]
+}
+lappend tree_nets [[[$block findBTerm ring_clk] getNet] getName]
+detailed_placement
+
+# Trees of the listed nets
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $buffer \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -sink_clustering_enable -balance_levels -apply_ndr none
 detailed_placement
 
 # Propagated clocks from here on
@@ -45,23 +206,114 @@ read_sdc $::env(SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# Slice flops are estimated at the pin's arrival plus the view's insertion
-proc report_top_clock {slice_insertion} {
+# Slice registers are estimated at the pin's arrival plus the view's tree
+proc report_top_clock {} {
+  global slice_tree
   report_clock_groups clk
   set low inf
   set high -inf
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name == pwo_slice" *] -filter "name == clk"] {
     set arrival [get_property $pin arrival_max_rise]
-    puts [format "%-16s pin %6.1f ps, registers about %6.1f ps" [get_full_name $pin] $arrival \
-      [expr {$arrival + $slice_insertion}]]
+    puts [format "%-16s pin %6.1f ps, registers about %6.1f to %6.1f ps" [get_full_name $pin] $arrival \
+      [expr {$arrival + $slice_tree(min)}] [expr {$arrival + $slice_tree(max)}]]
     set low [expr {min($low, $arrival)}]
     set high [expr {max($high, $arrival)}]
   }
   puts [format "slice pins %.1f to %.1f ps, slice registers about %.1f to %.1f ps" $low $high \
-    [expr {$low + $slice_insertion}] [expr {$high + $slice_insertion}]]
+    [expr {$low + $slice_tree(min)}] [expr {$high + $slice_tree(max)}]]
+  return [expr {($low + $high) / 2.0}]
 }
+
+# Groups balanced by delay
+# Each group of top registers, a cluster of free ones or a clock gate's,
+# gets buffers ahead of its root until its mean arrival is within one
+# buffer's delay of the slices' registers (pin arrival plus the slice view's
+# latest tree arc, since the view's arcs read about 30 ps below the flat
+# figures). The root-port registers behind the slot gates aim 60 ps earlier.
+# Their inputs' budgets start at the mean arrival midway between early and
+# late latency, about 5% below the late figures here, and hold is checked
+# against the late capture latency, so 30 ps left 2,800 inputs short of hold. If the top's registers come out later than the slices,
+# the slices' half branches get the delay instead.
+proc group_arrivals {} {
+  set arrivals [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} continue
+    set net [$iterm getNet]
+    set group [clock_group $net]
+    if {$group eq "ring_clk"} continue
+    if {$group eq "clk"} {
+      set group [[[clock_root_buffer $net] getInst] getName]
+    }
+    dict lappend arrivals $group [get_property $pin arrival_max_rise]
+  }
+  set means [dict create]
+  dict for {group values} $arrivals {
+    set total 0.0
+    foreach value $values {
+      set total [expr {$total + $value}]
+    }
+    dict set means $group [expr {$total / [llength $values]}]
+  }
+  return $means
+}
+# The named root buffer of a free register's tree
+proc clock_root_buffer {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    set inst [$driver getInst]
+    if {[string match clktree_registers_? [$inst getName]]} {
+      return $driver
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+proc add_delay {name input_iterm} {
+  set net [$input_iterm getNet]
+  lassign [$input_iterm getAvgXY] - x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $input_iterm disconnect
+  set out [place_buffer $name BUFx4_ASAP7_75t_L [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $net]
+  $input_iterm connect $out
+}
+set delays 0
+for {set round 0} {$round < 40} {incr round} {
+  set target [expr {[report_top_clock] + $slice_tree(max)}]
+  set means [group_arrivals]
+  set late 0.0
+  set short {}
+  dict for {group mean} $means {
+    set aim [expr {[string match *slot*_gate* $group] ? $target - 60 : $target}]
+    puts [format "cts: %-40s %7.1f ps, aim %7.1f ps" $group $mean $aim]
+    if {$mean < $aim - 12} {
+      lappend short $group
+    }
+    set late [expr {max($late, $mean - $aim)}]
+  }
+  if {[llength $short] == 0 && $late < 24} break
+  if {[llength $short] == 0} {
+    foreach side {west east} {
+      add_delay clktree_delay_$delays [[$block findInst clktree_half_$side] findITerm A]
+      incr delays
+    }
+  }
+  foreach group $short {
+    set inst [$block findInst $group]
+    set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    add_delay clktree_delay_$delays [$inst findITerm $pin]
+    incr delays
+  }
+  estimate_parasitics -placement
+}
+puts "cts: $delays delay buffers"
+detailed_placement
+estimate_parasitics -placement
+
 utl::teeFileBegin $reports/5_cts_tree.txt
-report_top_clock $slice_insertion
+report_top_clock
+dict for {group mean} [group_arrivals] {
+  puts [format "%-40s mean %7.1f ps" $group $mean]
+}
 utl::teeFileEnd
 write_db $out_dir/5_cts_tree.odb
 
@@ -75,7 +327,7 @@ check_placement -verbose
 estimate_parasitics -placement
 stage_report 5_cts
 utl::teeFileBegin $reports/5_cts_clock.txt
-report_top_clock $slice_insertion
+report_top_clock
 report_clock_skew -setup
 report_clock_skew -hold
 report_check_types -max_slew -max_capacitance -violators

@@ -5,3 +5,5 @@ p3,tain_pwo,9fb409d,placement,+0.6,0,+12.7/+4.0,0 (trial global route),not run,4
 p4,pwo_slice,9fb409d,placement,-2.1,-7.7,+10.1/-0.9,0 (trial global route),not run,42846,20588.4,requests from queue entries and registered rst_n
 c1,pwo_slice,9fb409d,clock tree (failed),-151.9,-3450000,-51 after 8871 hold buffers,n/a,not run,n/a,20588.4,gated branches unbalanced: 311 ps skew; RSZ-0060
 c2,tain_pwo,9fb409d,clock tree (trial),-257,n/a,-679 (no repair),n/a,not run,n/a,266346,gated branches unbalanced: 414 ps skew
+c3,pwo_slice,446353a,clock tree (failed),-190.7 before repair,n/a,-54 before repair; RSZ-0060 after 8864 buffers,n/a,not run,n/a,20588.4,every gate on clk at its registers' centroid: skew 61 ps; scan hops across gated branches
+c4,pwo_slice,446353a,clock tree,-38.5,-1197,+17.2/+5.5,n/a,not run,n/a,20588.4,chains ordered by clock gate: 4043 hold buffers

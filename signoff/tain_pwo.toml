@@ -1,4 +1,4 @@
-include = "signoff/tain_pwo.limits.toml"
+include = ["signoff/tain_pwo.limits.toml", "signoff/tain_pwo_bumps.toml"]
 design = "design.json"
 
 [files]
