@@ -531,6 +531,12 @@ A short check in CI holds the placed design and the flow settings to the
 floorplan and scan targets above (utilization, keep-outs, pin sides, macro
 orientation, chains and routing layers).
 
+The RTL is frozen at commit 446353a, the last change it took (every clock gate
+of the slice on the port's clock, after the first clock tree's skew report).
+From there on an RTL change needs a reason from a report, a review or a
+failing test, named in its commit, and coverage (90% of lines and branches)
+runs in CI with mutants.
+
 
 Changes after the second review
 -------------------------------

@@ -2,7 +2,7 @@
 source flow/setup.tcl
 source flow/report.tcl
 
-read_db $out_dir/6_route.odb
+read_db $out_dir/6_eco.odb
 set ::clock_tree_built 1
 constrain_design
 set block [ord::get_db_block]
@@ -15,6 +15,9 @@ write_spef $out_dir/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/6_final.spef
 }
+
+# The port budgets start at the mean clock arrival, which the parasitics move
+read_sdc $::env(SDC)
 
 stage_report 6_final
 utl::teeFileBegin $reports/6_final_checks.txt

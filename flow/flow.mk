@@ -95,8 +95,8 @@ build/pwo_slice/.cts.md5: build/pwo_slice/4_place.odb FORCE
 build/pwo_slice/5_cts.odb: build/pwo_slice/.cts.md5
 	$(SLICE_STAGE) $(OPENROAD) -log $(@D)/logs/5_cts.log flow/slice_cts.tcl
 
-# Global route, detailed route and final database, the same scripts at both
-# levels
+# Global route, detailed route, timing ECO and final database, the same
+# scripts at both levels
 define later_stages
 build/$(1)/.grt.md5: build/$(1)/5_cts.odb FORCE
 	$$(call checksum,$$< $(2) flow/setup.tcl flow/report.tcl flow/grt.tcl,$$(FLOW_THREADS))
@@ -112,7 +112,14 @@ build/$(1)/6_route.odb: build/$(1)/.route.md5
 	DESIGN=$(1) SDC=$(3) OUT_DIR=build/$(1) $$(FLOW_ENV) \
 	$$(OPENROAD) -log build/$(1)/logs/6_route.log flow/route.tcl
 
-build/$(1)/.final.md5: build/$(1)/6_route.odb FORCE
+build/$(1)/.eco.md5: build/$(1)/6_route.odb FORCE
+	$$(call checksum,$$< $(2) flow/setup.tcl flow/report.tcl flow/eco.tcl,$$(FLOW_THREADS))
+
+build/$(1)/6_eco.odb: build/$(1)/.eco.md5
+	DESIGN=$(1) SDC=$(3) OUT_DIR=build/$(1) $$(FLOW_ENV) \
+	$$(OPENROAD) -log build/$(1)/logs/6_eco.log flow/eco.tcl
+
+build/$(1)/.final.md5: build/$(1)/6_eco.odb FORCE
 	$$(call checksum,$$< $(2) flow/setup.tcl flow/report.tcl flow/final.tcl,$$(FLOW_THREADS))
 
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef &: build/$(1)/.final.md5

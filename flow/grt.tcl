@@ -17,8 +17,9 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # hold buffers, 4 at most on one edge, so the global router gets 0.15 here.
 set_global_routing_layer_adjustment M2-$top_layer 0.15
 
+# This route only gives the timing before repair, so it may stay congested.
 utl::teeFileBegin $reports/6_grt_congestion.txt
-global_route -congestion_iterations 30 -verbose \
+global_route -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file $reports/6_grt_congestion.rpt
 utl::teeFileEnd
 estimate_parasitics -global_routing
@@ -34,13 +35,16 @@ repair_design
 repair_timing -setup -repair_tns 100 -max_iterations 300
 repair_timing -hold -hold_margin 8 -allow_setup_violations
 detailed_placement
+# After repair the slice kept 311 edges of overflow, 2 at most on one edge,
+# after 30 extra iterations (run c6). The detailed router takes such small
+# overflow, so the route goes on and its congestion report is kept.
 utl::teeFileBegin $reports/6_grt_congestion_repaired.txt
-global_route -congestion_iterations 30 -verbose \
+global_route -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file $reports/6_grt_congestion_repaired.rpt
 utl::teeFileEnd
 
-# Antennas
-repair_antennas -iterations 3
+# ASAP7 has no antenna rules and no diode cell, and repair_antennas without
+# one drops the global routes, so there is no antenna repair here.
 check_placement -verbose
 
 estimate_parasitics -global_routing

@@ -5,8 +5,7 @@ read_db $out_dir/6_grt.odb
 set top_layer [expr {$design eq "pwo_slice" ? "M6" : "M7"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-detailed_route -bottom_routing_layer M1 -top_routing_layer $top_layer \
-  -output_drc $reports/6_route_drc.rpt -save_guide_updates -verbose 1
+detailed_route -output_drc $reports/6_route_drc.rpt -save_guide_updates -verbose 1
 
 # Antennas after routing, then fill
 utl::teeFileBegin $reports/6_route_antenna.txt

@@ -7,3 +7,6 @@ c1,pwo_slice,9fb409d,clock tree (failed),-151.9,-3450000,-51 after 8871 hold buf
 c2,tain_pwo,9fb409d,clock tree (trial),-257,n/a,-679 (no repair),n/a,not run,n/a,266346,gated branches unbalanced: 414 ps skew
 c3,pwo_slice,446353a,clock tree (failed),-190.7 before repair,n/a,-54 before repair; RSZ-0060 after 8864 buffers,n/a,not run,n/a,20588.4,every gate on clk at its registers' centroid: skew 61 ps; scan hops across gated branches
 c4,pwo_slice,446353a,clock tree,-38.5,-1197,+17.2/+5.5,n/a,not run,n/a,20588.4,chains ordered by clock gate: 4043 hold buffers
+t9,tain_pwo,4d1e464,clock tree,-147.3,-3982,+28.6/+3.5,n/a,not run,n/a,266346,own trunk and H-tree; top registers 573-696 ps; 8245 hold buffers; slice view from its clock tree
+c5,pwo_slice,4d1e464,global route (stopped),-39.1 before repair,-1705,+2.7/-20.0 before repair,0,not run,n/a,20588.4,adjustment 0.15; hold repair with incremental routing stopped after 35 min
+c6,pwo_slice,4d1e464,global route (failed),+0.7 (placement parasitics),0,+8.0 (placement parasitics),311 after repair,not run,n/a,20588.4,GRT-0116 after repair and a full route again

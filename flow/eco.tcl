@@ -1,0 +1,138 @@
+# Timing ECO on the routed database of either level
+# Setup and hold are repaired on extracted parasitics, only the new and
+# resized cells move, and only the nets whose pins changed are routed again.
+source flow/setup.tcl
+source flow/report.tcl
+
+read_db $out_dir/6_route.odb
+set ::clock_tree_built 1
+constrain_design
+set block [ord::get_db_block]
+set top_layer [expr {$design eq "pwo_slice" ? "M6" : "M7"}]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# Extracted parasitics at both corners
+# The SDC is read again once they are in, since its port budgets start at the
+# mean clock arrival, which the parasitics move.
+proc extract_and_read {name} {
+  global platform out_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out_dir/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/$name.spef
+  }
+  read_sdc $::env(SDC)
+}
+extract_and_read 6_eco_before
+stage_report 6_eco_before
+
+# Clock pin of the slice to the size of the other pins
+# The floorplan placed clk 48 nm wide and 400 nm deep, and the top's router
+# found no access point on it or on the pins beside it (DRT-0073). It becomes
+# a 24 x 84 nm pin on the same track at the edge, and its net is routed again.
+set forced {}
+if {$design eq "pwo_slice"} {
+  set dbu [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm clk]
+  set bpin [lindex [$bterm getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  set layer [$box getTechLayer]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set edge [[$block getDieArea] yMax]
+  odb::dbBPin_destroy $bpin
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer [expr {$centre - 12 * $dbu / 1000}] [expr {$edge - 84 * $dbu / 1000}] \
+    [expr {$centre + 12 * $dbu / 1000}] $edge
+  $bpin setPlacementStatus FIRM
+  lappend forced [$bterm getNet]
+  puts "eco: clk pin now [expr {($centre - 12 * $dbu / 1000) / double($dbu)}] to\
+    [expr {($centre + 12 * $dbu / 1000) / double($dbu)}] um at the edge"
+}
+
+# Cells and connections before the repair
+remove_fillers
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before_pins [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set before_pins [$net getName] [net_pins $net]
+}
+set before_location [dict create]
+foreach inst [$block getInsts] {
+  dict set before_location [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Repair
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -max_iterations 200
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+
+# Only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before_location $name]} continue
+  if {[lindex [dict get $before_location $name] 0] ne [$inst getMaster]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires of every net whose pins changed or whose cells moved
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_location $name] || \
+      [dict get $before_location $name] ne [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]} {
+    lappend moved $inst
+  }
+}
+set touched [dict create]
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+foreach net $forced {
+  dict set touched [$net getName] $net
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: [llength $moved] cells new, resized or moved; [dict size $touched] nets to route, $destroyed wires removed"
+global_route -end_incremental
+
+# Routing of the touched nets, then fill
+detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+write_db $out_dir/6_eco.odb
