@@ -276,27 +276,36 @@ proc add_delay {name input_iterm} {
   set out [place_buffer $name BUFx4_ASAP7_75t_L [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $net]
   $input_iterm connect $out
 }
+# The target is fixed once, at the latest of the slices' registers and the
+# top's groups, since a group can only be delayed. A target that followed
+# each round's latest group crept up by a buffer at a time (run t11 reached
+# 1,000 ps with 72 delay buffers).
+set slices [expr {[report_top_clock] + $slice_tree(max)}]
+set target $slices
+dict for {group mean} [group_arrivals] {
+  if {![string match *slot*_gate* $group]} {
+    set target [expr {max($target, $mean)}]
+  }
+}
+puts [format "cts: target %.1f ps, slice registers %.1f ps" $target $slices]
 set delays 0
 for {set round 0} {$round < 40} {incr round} {
-  set target [expr {[report_top_clock] + $slice_tree(max)}]
-  set means [group_arrivals]
-  set late 0.0
   set short {}
-  dict for {group mean} $means {
+  dict for {group mean} [group_arrivals] {
     set aim [expr {[string match *slot*_gate* $group] ? $target - 60 : $target}]
     puts [format "cts: %-40s %7.1f ps, aim %7.1f ps" $group $mean $aim]
     if {$mean < $aim - 12} {
       lappend short $group
     }
-    set late [expr {max($late, $mean - $aim)}]
   }
-  if {[llength $short] == 0 && $late < 24} break
-  if {[llength $short] == 0} {
+  set slices [expr {[report_top_clock] + $slice_tree(max)}]
+  if {$slices < $target - 12} {
     foreach side {west east} {
       add_delay clktree_delay_$delays [[$block findInst clktree_half_$side] findITerm A]
       incr delays
     }
   }
+  if {[llength $short] == 0 && $slices >= $target - 12} break
   foreach group $short {
     set inst [$block findInst $group]
     set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]

@@ -10,3 +10,5 @@ c4,pwo_slice,446353a,clock tree,-38.5,-1197,+17.2/+5.5,n/a,not run,n/a,20588.4,c
 t9,tain_pwo,4d1e464,clock tree,-147.3,-3982,+28.6/+3.5,n/a,not run,n/a,266346,own trunk and H-tree; top registers 573-696 ps; 8245 hold buffers; slice view from its clock tree
 c5,pwo_slice,4d1e464,global route (stopped),-39.1 before repair,-1705,+2.7/-20.0 before repair,0,not run,n/a,20588.4,adjustment 0.15; hold repair with incremental routing stopped after 35 min
 c6,pwo_slice,4d1e464,global route (failed),+0.7 (placement parasitics),0,+8.0 (placement parasitics),311 after repair,not run,n/a,20588.4,GRT-0116 after repair and a full route again
+t10,tain_pwo,fe5b6c7,detailed route (failed),-284.2 at global route,-53793,+36.4/-42.8 at global route,n/a,not run,n/a,266346,DRT-0073: no access point on the slice's 48 nm clock pin and its neighbours
+t11,tain_pwo,fe5b6c7,clock tree (stopped),n/a,n/a,n/a,n/a,not run,n/a,266346,delay aim crept: registers 950-1105 ps with 72 delay buffers

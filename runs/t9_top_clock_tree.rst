@@ -46,3 +46,16 @@ misses 100 ps. Insertion misses 590 ps: the slices' registers sit at the pin's
 320 ps plus their own 285 to 345 ps. Hold repair then put 8,245 buffers on
 short paths, among them the root-port inputs, whose setup fell to -147 ps
 (``rp1_addr`` into the home-slice hash).
+
+Run t11 started the top again from its floorplan on the slice view with the
+reshaped clock pin. Its delay loop aimed each round at the latest group of
+that round, and since a group can only be delayed, every overshoot raised the
+aim for the rest: 72 delay buffers took the top's registers to 950 to 1,105 ps
+and the slice pins to 735 ps. Run t12 fixes the aim once, at the latest of
+the slices' registers and the top's groups (644 ps), and needed 34 buffers::
+
+  group                           sinks    min    mean    max
+  clk (free, three clusters)        556  615.1   654.9  705.7
+  u_allocator.u_bus0_gate.u_icg     708  646.3   663.2  709.7
+  u_port0.u_slot0_gate.u_icg        698  589.3   597.4  604.2
+  slice pins 358 ps, slice registers about 568 to 646 ps (view arcs)

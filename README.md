@@ -12,67 +12,65 @@ correction. The design is two levels in ASAP7 at 850 MHz: the top level
 
 ![Placed home slice](doc/images/pwo_slice_placed.png)
 
-The placed slice of run p4: window RAM at the west edge, data RAMs in a column
-at the east edge, spine-side pins along the top edge. Nothing is signed off
-yet.
+Nothing is signed off. The slice and the top have been taken through clock
+trees and routing in this pass; the state of each is below.
 
 ## Targets and results
 
 Figures come from the runs in [runs/runs.csv](runs/runs.csv) at the commits
-named there; the bench figures from commit 9fb409d.
+named there. The RTL is frozen at commit 446353a.
 
 | target | specified | measured | run |
 |---|---|---|---|
-| sustained writes per 1,000 cycles | at least 1,990 | 1,995 at a 96-cycle grant bound | bench `sustained`, 9fb409d |
-| ownership round trip, stamp to release | under 128 cycles | about 103 cycles at the bound | bench `sustained`, scratch counters |
-| bench runs | 12 pass | 12 pass | `signoff run --only bench`, 9fb409d |
-| mutants caught, all modules / control | 85% / 70% | 80% (24 of 30, listed in signoff/pending) / 90% | `signoff run --only mutants`, dd73607 |
-| slice cells after synthesis | 22,000 planned (44,000 ceiling) | 38,647 (11,095 flops) | p4 synthesis |
-| top cells after synthesis, own | 14,000 planned (28,000 ceiling) | 11,199 | p2 synthesis |
-| placed setup WNS at SS, slice | no worse than -59 ps | -2.1 ps | p4 |
-| placed setup WNS at SS, top | no worse than -59 ps | +0.6 ps | p3 (slice abstract from p1) |
-| slice utilization at floorplan | 54% | 55.8% (57.5% placed) | p4 floorplan |
-| slice aspect | about 1.4:1 | 1.41:1 (172.8 x 123.1 um die) | p4 |
-| SLVT share | at most 32% per level | 0.5% slice, 0.8% top | p4, p3 |
-| insertion delay, skew | 590 ps, 100 ps | not met: slice skew 311 ps | c1 |
-| commit loop | at most 6 cycles | 4 register stages | RTL |
-| static IR drop | 0.5% slice, 1.9% top | not measured | none |
-| idle and quarter-load power | 15% and 40% of full load | not measured | none |
-| DRC, LVS, routed timing | clean | not reached | none |
+| sustained writes per 1,000 cycles | at least 1,990 | 1,995 at a 96-cycle grant bound | bench `sustained`, 446353a |
+| bench runs | 12 pass | 12 pass | `signoff run --only bench`, ce3423c |
+| mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 90% | `signoff run --only mutants`, ce3423c |
+| coverage, lines / branches | 90% / 90% | top 99.3% / 98.7%, slice 99.5% / 98.8% | `signoff run --only coverage`, ce3423c |
+| slice cells after synthesis | 22,000 planned (44,000 ceiling) | 38,647 (11,095 flops) | synthesis, 446353a |
+| slice utilization at floorplan, aspect | 54%, 1.4:1 | 55.5%, 1.407:1 | `make slice-shape`, 446353a |
+| channels between slices | at most 12 um | 11.664 um | `make channels`, 446353a |
+| slice clock tree, slow corner | skew 100 ps | 284 to 345 ps, 61 ps | c4 |
+| top clock tree, slow corner | insertion 590 ps, skew 100 ps | see Status | t12 |
+| idle and quarter-load power | 15% and 40% of full load | 5.2% and 45.2% on the clock-tree databases (placement parasitics) | `make power-ratio`, development run |
+| four-state reset | no control output unknown | passes with the 48-cycle power-on reset | `make reset-xsim-top`, placed netlists |
+| scan shift | every chain flushes | slice and top pass on placed netlists | `make scan-shift`, placed netlists |
 
 ## Status
 
 Closed: the interface contract, the specification and review table, the
-protocol models (`make model`), the reference model, the RTL of both levels,
-the self-checking bench with twelve runs, constraints by level and mode, and
-the flow to a placed database at both levels with scan stitched.
+protocol models (`make model`), the reference model, the RTL of both levels
+(frozen), the self-checking bench with twelve runs, coverage and mutants in
+CI, constraints by level and mode, the flow at both levels to a routed
+database (synthesis, scan, floorplan, grid, placement, clock tree, global and
+detailed route, timing ECO, extraction, GDS), and our own checks, each seen to
+fail on a bad input: flat timing, insertion and skew, SLVT share, slice shape,
+channels, scan shift, four-state reset and the power ratios.
 
 Open:
-- Clock trees. The first slice and top trees miss skew (311 and 414 ps)
-  because gated branches are not balanced; routing, GDS, the routed abstract
-  and the full `signoff run` have not been reached.
+- The full `signoff run` at both levels.
+- Insertion misses 590 ps at the slow corner: the slice's own tree is 285 to
+  345 ps and the top's H-tree reaches the slice pins at about 320 ps.
+- Quarter-load power: the slices' root gates stay open about 97% of cycles at
+  quarter load, because pending work holds them open through the grant round
+  trip, so the ratio read 45% against 40% before routing.
 - The home-agent bound is 96 cycles, not the plan's 118, because a window
   index is held until its write-back leaves (runs/s1_sustained_rate.rst).
 - The slice has 38,647 cells against the planned 22,000, inside the ceiling.
-  A window of 128 entries gave 29,872 but would cut the bound to a third,
-  since the write-back path sits inside the loop; the window stays at 256.
-- Own scripts still to write: insertion and skew across the hierarchy, flat
-  timing, channel and SLVT checks, idle and quarter power, four-state reset
-  simulation (Icarus) and the scan shift simulation.
 
 ## Using it
 
 Tools: the machine's `signoff` command (the project's sign-off), Yosys with
-read_slang, OpenROAD and OpenSTA, Verilator 5, GNU make, Python 3, and the
-ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` also
-needs Debian's `rumur`.
+read_slang, OpenROAD and OpenSTA, Icarus Verilog and Verilator, KLayout, GNU
+make, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts at
+`$FLOW_HOME`. `make model` also needs Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants at both levels, early constraint checks, slice placed and held to its floorplan targets |
+| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, a bench on planted faults, early constraint checks, slice placed and held to its floorplan targets |
+| `make` | both levels to GDS and the hand-off views in `build/handoff` |
+| `make signoff` | `make`, then `signoff run` at both levels and every own check |
+| `make targets`, `make scan-shift`, `make reset-xsim`, `make power-ratio` | our own checks; `*-negative` targets run them on bad inputs |
 | `make model` | both Murphi models and their fault runs |
-| `make slice-place`, `make top-place` | the flow to placement; stages below in `flow/flow.mk` |
-| `python3 model/pwo_model.py sweep` | the reference model's throughput table |
 
 Documents are in `doc/`: the plan (specification), the interface, the models,
-the constraints, the design review and the integration notes.
+the constraints, the design review, the integration notes and verification.
