@@ -28,11 +28,13 @@ extract_and_read 6_eco_before
 stage_report 6_eco_before
 
 # Clock pin of the slice to the size of the other pins
-# The floorplan placed clk 48 nm wide and 400 nm deep, and the top's router
-# found no access point on it or on the pins beside it (DRT-0073). It becomes
-# a 24 x 84 nm pin on the same track at the edge, and its net is routed again.
+# A floorplan that placed clk 48 nm wide and 400 nm deep gave the top's router
+# no access point on it or on the pins beside it (DRT-0073). Such a pin
+# becomes a 24 x 84 nm pin on the same track at the edge, and its net is
+# routed again.
 set forced {}
-if {$design eq "pwo_slice"} {
+set clock_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+if {$design eq "pwo_slice" && [$clock_box dx] > 24 * [$block getDbUnitsPerMicron] / 1000} {
   set dbu [$block getDbUnitsPerMicron]
   set bterm [$block findBTerm clk]
   set bpin [lindex [$bterm getBPins] 0]

@@ -52,12 +52,18 @@ foreach inst [$block getInsts] {
     lappend excluded -exclude top:$left-$right
   }
 }
+# The slice's 1,500 spine-side pins, two tracks apart, gathered over their
+# cells in 10 um stretches of up to 139 pins, and their port and hold buffers
+# left 16,600 violations after five passes of the detailed router there
+# (run c7). Four tracks spread them over the whole edge.
 if {$design eq "pwo_slice"} {
   set layers {-hor_layers M4 -ver_layers {M3 M5}}
+  set spacing 4
 } else {
   set layers {-hor_layers {M4 M6} -ver_layers {M3 M5 M7}}
+  set spacing 2
 }
-place_pins {*}$layers -min_distance 2 -min_distance_in_tracks -corner_avoidance 2 {*}$excluded
+place_pins {*}$layers -min_distance $spacing -min_distance_in_tracks -corner_avoidance 2 {*}$excluded
 
 # Global placement
 global_placement {*}$modes -density $density

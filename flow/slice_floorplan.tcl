@@ -89,8 +89,10 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # Ring and scan run west to east through the row of slices, so their inputs
 # sit at the west end and their outputs at the east end.
 set middle [expr {$die_width / 2}]
+# The clock pin has the size of the others, since the top's router found no
+# access point on a 48 nm x 400 nm one (DRT-0073, run t10).
 place_pin -pin_name clk -layer M5 -location [list $middle $die_height] \
-  -pin_size {0.048 0.4} -force_to_die_boundary
+  -pin_size {0.024 0.084} -force_to_die_boundary
 set_io_pin_constraint -region top:[expr {round($middle) - 8}]-[expr {round($middle) + 8}] \
   -pin_names [ports_like rst_n ring_clk ring_rst_n scan_en]
 set_io_pin_constraint -region top:2-14 -pin_names [ports_like scan_in* ring_in*]

@@ -12,3 +12,5 @@ c5,pwo_slice,4d1e464,global route (stopped),-39.1 before repair,-1705,+2.7/-20.0
 c6,pwo_slice,4d1e464,global route (failed),+0.7 (placement parasitics),0,+8.0 (placement parasitics),311 after repair,not run,n/a,20588.4,GRT-0116 after repair and a full route again
 t10,tain_pwo,fe5b6c7,detailed route (failed),-284.2 at global route,-53793,+36.4/-42.8 at global route,n/a,not run,n/a,266346,DRT-0073: no access point on the slice's 48 nm clock pin and its neighbours
 t11,tain_pwo,fe5b6c7,clock tree (stopped),n/a,n/a,n/a,n/a,not run,n/a,266346,delay aim crept: registers 950-1105 ps with 72 delay buffers
+t12,tain_pwo,9f059ba,detailed route (development),-312.1 at global route,-96700,+27.9/-246.5 at global route,919 (allowed),not run,n/a,266346,top on the c7 slice view; repair on placement parasitics missed routed clock and spine delays
+c7,pwo_slice,fe5b6c7,detailed route (stopped),-62.2 at global route,-1778,-47.0/-76.8 at global route,365 (allowed),16633 after 5 passes,n/a,20588.4,bus pins two tracks apart gathered over their cells: congestion at the spine edge
