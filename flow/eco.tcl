@@ -75,9 +75,11 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-global_route -start_incremental
+# Incremental global routing stays off during repair, since hold repair under
+# it had not ended after 35 minutes (run c5). The touched nets are routed
+# globally afterwards.
 repair_timing -setup -repair_tns 100 -max_iterations 200
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 30
 
 # Only new and resized cells move
 set locked {}
@@ -130,10 +132,14 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [llength $moved] cells new, resized or moved; [dict size $touched] nets to route, $destroyed wires removed"
-global_route -end_incremental
 
 # Routing of the touched nets, then fill
-detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+if {[dict size $touched] > 0} {
+  utl::teeFileBegin $reports/6_eco_congestion.txt
+  global_route -congestion_iterations 10 -allow_congestion -verbose
+  utl::teeFileEnd
+  detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+}
 filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 global_connect
 check_placement -verbose
