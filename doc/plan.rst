@@ -227,6 +227,15 @@ Both limits match the root ports and LLC banks. We first planned 200 ps
 inside a slice, but its tree with the clock gates came out at 285 to 345 ps
 (run c3), so the top has about 245 ps to the slice pins.
 
+At the top the trunk and the H-tree are placed by our own script with a
+BUFx16f about every 90 um. The top's free registers fall into three clusters
+along the spine and each clock gate into a branch of its own, with the tree
+builder's trees below them, and delay buffers ahead of each group bring its
+mean arrival to the latest of the groups and the slices' registers. The
+root-port registers behind the slot gates aim 60 ps earlier, because their
+input budgets start at the mean arrival and would otherwise need a hold
+buffer on every input bit.
+
 Timing is closed at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF. Setup
 uncertainty is 35 ps and hold uncertainty 8 ps. In ``shift`` mode one 10 ns
 clock is declared on both clock ports.

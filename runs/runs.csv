@@ -14,3 +14,5 @@ t10,tain_pwo,fe5b6c7,detailed route (failed),-284.2 at global route,-53793,+36.4
 t11,tain_pwo,fe5b6c7,clock tree (stopped),n/a,n/a,n/a,n/a,not run,n/a,266346,delay aim crept: registers 950-1105 ps with 72 delay buffers
 t12,tain_pwo,9f059ba,detailed route (development),-312.1 at global route,-96700,+27.9/-246.5 at global route,919 (allowed),not run,n/a,266346,top on the c7 slice view; repair on placement parasitics missed routed clock and spine delays
 c7,pwo_slice,fe5b6c7,detailed route (stopped),-62.2 at global route,-1778,-47.0/-76.8 at global route,365 (allowed),16633 after 5 passes,n/a,20588.4,bus pins two tracks apart gathered over their cells: congestion at the spine edge
+c8,pwo_slice,ecbbebc,detailed route (stopped),-88.9 at global route,-9777,-48.8/-64.9 at global route,202 (allowed),53097 after 1 pass,n/a,20588.4,pins four tracks apart; hot spot moved in front of the data RAM's pin edge
+t13,tain_pwo,ecbbebc,detailed route (stopped),-277.5 at global route,-73780,-72.8/-243.8 at global route,0,19753 after 1 pass,n/a,266346,on the slice view of c8's clock tree; 12312 hold buffers

@@ -10,15 +10,16 @@ correction. The design is two levels in ASAP7 at 850 MHz: the top level
 `tain_pwo` (allocator, release sequencer, spine) and the home slice
 `pwo_slice`, hardened once and placed eight times.
 
-![Placed home slice](doc/images/pwo_slice_placed.png)
+![Routed home slice](doc/images/pwo_slice_routed.png)
 
-Nothing is signed off. The slice and the top have been taken through clock
-trees and routing in this pass; the state of each is below.
+The home slice of run c8x, routed in two passes of the detailed router with
+its violations left in (see Status). Nothing is signed off.
 
 ## Targets and results
 
-Figures come from the runs in [runs/runs.csv](runs/runs.csv) at the commits
-named there. The RTL is frozen at commit 446353a.
+Figures come from the runs in [runs/runs.csv](runs/runs.csv), each with a
+record in `runs/`, at the commits named there. The RTL is frozen at commit
+446353a.
 
 | target | specified | measured | run |
 |---|---|---|---|
@@ -27,35 +28,51 @@ named there. The RTL is frozen at commit 446353a.
 | mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 90% | `signoff run --only mutants`, ce3423c |
 | coverage, lines / branches | 90% / 90% | top 99.3% / 98.7%, slice 99.5% / 98.8% | `signoff run --only coverage`, ce3423c |
 | slice cells after synthesis | 22,000 planned (44,000 ceiling) | 38,647 (11,095 flops) | synthesis, 446353a |
-| slice utilization at floorplan, aspect | 54%, 1.4:1 | 55.5%, 1.407:1 | `make slice-shape`, 446353a |
-| channels between slices | at most 12 um | 11.664 um | `make channels`, 446353a |
-| slice clock tree, slow corner | skew 100 ps | 284 to 345 ps, 61 ps | c4 |
-| top clock tree, slow corner | insertion 590 ps, skew 100 ps | see Status | t12 |
-| idle and quarter-load power | 15% and 40% of full load | 5.2% and 45.2% on the clock-tree databases (placement parasitics) | `make power-ratio`, development run |
-| four-state reset | no control output unknown | passes with the 48-cycle power-on reset | `make reset-xsim-top`, placed netlists |
-| scan shift | every chain flushes | slice and top pass on placed netlists | `make scan-shift`, placed netlists |
+| slice utilization at floorplan, aspect | 54%, 1.4:1 | 55.5%, 1.407:1 | `make slice-shape`, c8 |
+| channels between slices | at most 12 um | 11.664 um | `make channels`, t13 |
+| slice clock tree, slow corner | skew 100 ps | 297 to 341 ps, 44 ps (placement parasitics) | c8 |
+| top clock tree, slow corner | insertion 590 ps, skew 100 ps | top registers 378 to 680 ps (302 ps), slice pins about 330 ps (placement parasitics) | t13 |
+| slice routing | no router violations | SLICE_ROUTE | c8x |
+| slice sign-off | SIGNOFF PASS | SLICE_VERDICT | c8x |
+| top routing and sign-off | SIGNOFF PASS | not reached: first detailed-route pass left 19,753 violations | t13 |
+| idle and quarter-load power | 15% and 40% of full load | 5.2% and 45.2% (clock-tree databases, placement parasitics) | `make power-ratio`, development run on fe5b6c7 |
+| four-state reset | no control output unknown | top passes with the interface's 48-cycle power-on reset; slice passes | `make reset-xsim-top` on placed netlists, 6d58f4a |
+| scan shift | every chain flushes | slice and top pass on placed netlists | `make scan-shift`, 6d58f4a |
 
 ## Status
 
 Closed: the interface contract, the specification and review table, the
 protocol models (`make model`), the reference model, the RTL of both levels
-(frozen), the self-checking bench with twelve runs, coverage and mutants in
-CI, constraints by level and mode, the flow at both levels to a routed
-database (synthesis, scan, floorplan, grid, placement, clock tree, global and
-detailed route, timing ECO, extraction, GDS), and our own checks, each seen to
+(frozen at 446353a), the self-checking bench with twelve runs, coverage and
+mutants in CI, constraints by level and mode, and our own checks, each seen to
 fail on a bad input: flat timing, insertion and skew, SLVT share, slice shape,
-channels, scan shift, four-state reset and the power ratios.
+channels, scan shift, four-state reset and the power ratios. The flow covers
+both levels from synthesis to GDS (scan, floorplan, grid, placement, clock
+tree, global and detailed route, a timing ECO on extracted parasitics,
+extraction, GDS and hand-off views), and `make signoff` runs it with the
+command and every own check.
 
-Open:
-- The full `signoff run` at both levels.
-- Insertion misses 590 ps at the slow corner: the slice's own tree is 285 to
-  345 ps and the top's H-tree reaches the slice pins at about 320 ps.
-- Quarter-load power: the slices' root gates stay open about 97% of cycles at
-  quarter load, because pending work holds them open through the grant round
-  trip, so the ratio read 45% against 40% before routing.
+Open, with the next step for each:
+- Slice routing. The detailed router stalled near 16,700 violations (c7),
+  first around the spine-side pins and, once they were spread (c8), in front
+  of the upper data RAM's pin edge, where some 600 M4 pins meet the logic.
+  The next run needs a soft placement blockage in front of each data RAM's
+  pins. The sign-off run of c8x judges a slice routed in two passes only.
+- Top routing and sign-off. The top reached global route with no overflow
+  and one detailed-route pass (t13). Its global-route timing missed setup by
+  278 ps on the spine to the east slices and hold by 244 ps into slice 0's
+  ring input; both need the ECO stage on a routed top.
+- Insertion misses 590 ps at the slow corner: the slice's tree is 297 to
+  341 ps, and the top's trunk and H-tree reach the slice pins at about 330 ps.
+- Quarter-load power read 45% against 40% before routing, because the slices'
+  root gates stay open about 97% of cycles at quarter load while pending work
+  waits through the grant round trip.
 - The home-agent bound is 96 cycles, not the plan's 118, because a window
   index is held until its write-back leaves (runs/s1_sustained_rate.rst).
 - The slice has 38,647 cells against the planned 22,000, inside the ceiling.
+
+signoff/pending lists every check that the last whole runs failed, with its
+figure.
 
 ## Using it
 
@@ -69,7 +86,7 @@ make, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts at
 | `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, a bench on planted faults, early constraint checks, slice placed and held to its floorplan targets |
 | `make` | both levels to GDS and the hand-off views in `build/handoff` |
 | `make signoff` | `make`, then `signoff run` at both levels and every own check |
-| `make targets`, `make scan-shift`, `make reset-xsim`, `make power-ratio` | our own checks; `*-negative` targets run them on bad inputs |
+| `make targets`, `make scan-shift`, `make reset-xsim`, `make power-ratio` | our own checks; `targets-negative`, `gatesim-negative` and `power-negative` run them on bad inputs |
 | `make model` | both Murphi models and their fault runs |
 
 Documents are in `doc/`: the plan (specification), the interface, the models,
