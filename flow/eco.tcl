@@ -140,7 +140,14 @@ if {[dict size $touched] > 0} {
   utl::teeFileEnd
   detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
 }
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Rows of LVT and SLVT cells need fillers of their own implant (DPL-0050)
+set fillers {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 write_db $out_dir/6_eco.odb

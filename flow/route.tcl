@@ -11,7 +11,14 @@ detailed_route -output_drc $reports/6_route_drc.rpt -save_guide_updates -verbose
 utl::teeFileBegin $reports/6_route_antenna.txt
 check_antennas -verbose
 utl::teeFileEnd
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Rows of LVT and SLVT cells need fillers of their own implant (DPL-0050)
+set fillers {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
