@@ -110,3 +110,34 @@ load_ff = 5
 
 [power]
 workload = "test=sustained"
+
+# Lockup latches where a scan chain changes clock tree
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a DLLx1 lockup latch holds the chain's data for the half cycle where it passes from one clock tree to the next"
+
+# Crossings between the ring clock and the core clock, through the ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.cfg_ack_reg", "u_ring_node.cfg_request_reg", "u_ring_node.cfg_want_reg", "u_ring_node.status_ack_reg", "u_ring_node.status_request_reg"]
+reason = "request and acknowledge of the four-phase configuration and status handshakes, each through a pwo_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_node.u_ring_reset_sync.stage1_reg"]
+modes = ["func"]
+reason = "the ring reset reaches the core only through its pwo_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.status_hold[*]_reg"]
+to = ["u_ring_node.status_copy0[*]_reg", "u_ring_node.status_copy1[*]_reg"]
+reason = "status held in the core domain until the ring has taken it behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.cfg_hold[*]_reg"]
+to = ["u_ring_node.cfg[*]_reg"]
+reason = "configuration held in the ring domain until the core has taken it behind the synchronized request"
