@@ -28,3 +28,23 @@ the top's router was stopped. Run c8x takes the same global route through
 two passes only (``-droute_end_iter 1``, outside ``make``), so that the
 slice reaches extraction, GDS and a whole sign-off run, with the router's
 violations left in it.
+
+Run c8x (two router passes, no ECO) left 27,993 router violations, and its
+whole sign-off run (``signoff run signoff/pwo_slice.toml``) gave::
+
+  PASS  lock, design, bench, coverage, mutants, rtl, equiv, size, placement,
+        grid, macros, corners, parasitics
+  FAIL  routing      3 of 41 items (router rules, e.g. CutSpacingTable V3 1,086)
+  FAIL  drc          2 of 20 items (M3.S.6 1,959, M2.S.6 524 and more)
+  FAIL  lvs          5 of 7 items (742 shorts, 6 wires missing from the GDS)
+  FAIL  slack        setup -105.7 ps at SS, hold -61.5 ps at FF, shift hold -96.0 ps
+  FAIL  electrical   slew up to 0.50 ns on 299 scan-in pins at SS
+  FAIL  gatesim      the top's RTL assertion a_drain_within_count fires at the
+                     first clock from a random start (see signoff/pending)
+  FAIL  structure, crossings   lockup latch and ring crossings not listed;
+                     both pass with the entries added afterwards
+
+Our own checks on its netlist: ``make scan-shift-slice`` passes (8 chains,
+2,966 cycles, Icarus), ``make reset-xsim-slice`` passes, and the SLVT share is
+0.9%. The power, drop and clock checks had not finished when the session
+ended.

@@ -16,3 +16,4 @@ t12,tain_pwo,9f059ba,detailed route (development),-312.1 at global route,-96700,
 c7,pwo_slice,fe5b6c7,detailed route (stopped),-62.2 at global route,-1778,-47.0/-76.8 at global route,365 (allowed),16633 after 5 passes,n/a,20588.4,bus pins two tracks apart gathered over their cells: congestion at the spine edge
 c8,pwo_slice,ecbbebc,detailed route (stopped),-88.9 at global route,-9777,-48.8/-64.9 at global route,202 (allowed),53097 after 1 pass,n/a,20588.4,pins four tracks apart; hot spot moved in front of the data RAM's pin edge
 t13,tain_pwo,ecbbebc,detailed route (stopped),-277.5 at global route,-73780,-72.8/-243.8 at global route,0,19753 after 1 pass,n/a,266346,on the slice view of c8's clock tree; 12312 hold buffers
+c8x,pwo_slice,795170c,final and GDS (two router passes),-105.7 (sign-off SS),-7111 (150 endpoints),-30.6/-61.5 (sign-off SS/FF),202 (allowed),27993,47492 cells,20588.4,c8's global route with -droute_end_iter 1 outside make; no ECO; whole sign-off run with 8 checks failing
