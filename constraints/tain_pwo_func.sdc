@@ -84,12 +84,6 @@ set_max_delay -ignore_clock_latency 1176 -from [get_clocks ring_clk] -to [get_cl
 # Status and acknowledge back to the ring, bounded the same way
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk] -to [get_clocks ring_clk]
 
-# Scan inputs into the ring clock's chain heads
-# With scan_en held low no SI pin is selected. A chain that starts on ring-clock flops
-# reaches them from a scan_in port timed to the core clock, and the crossing bound above
-# would time that unused path, so it is left out in this mode.
-set_false_path -from [get_ports scan_in*] -to [get_clocks ring_clk]
-
 # The clocks have no phase relation, so hold between them is not checked
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 

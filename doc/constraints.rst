@@ -189,9 +189,6 @@ and ``ring_clk``, both ways
 ``scan_en``                                             flops through the crossing bound, which
                                                         counts the tree on one side only; shift
                                                         mode checks its setup at 10 ns
-``set_false_path`` from ``scan_in*`` to    top func     with ``scan_en`` held low no SI pin is
-``ring_clk``                                            selected, and only the ring-clock chain
-                                                        heads see a core-timed scan input
 =========================================  ===========  ==========================================
 
 Every ``set_max_delay`` has ``-ignore_clock_latency``, so the bound is a wire
