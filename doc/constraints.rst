@@ -294,8 +294,8 @@ edge bands                 top rows between the core edge and each row       4 t
 top pins                   ``rp*`` west, ``llc0`` to ``llc3`` south,         6 um beyond
                            ``llc4`` to ``llc7`` north, beside their slice    the slice
 scan                       8 chains from ``scan_in[k]`` to ``scan_out[k]``,  1 flop
-                           at the top through slices 0 to 7 in order,
-                           balanced
+                           at the top through the slices in a snake
+                           (0, 1, 2, 3, 7, 6, 5, 4), balanced
 =========================  ================================================  ==============
 
 The top has no keep-out rule, because the LLC port buffers stand in the edge

@@ -307,9 +307,12 @@ Scan
 
 Each level has eight scan chains (``scan_in[7:0]``, ``scan_out[7:0]``),
 balanced to within one flop. At the top, chain k runs through the top's own
-segment k and then through chain k of slices 0 to 7 in spine order. A lockup
-latch (``DLLx1``) is placed wherever the chain changes clock tree, at the step
-from the top segment to slice 0 and between slices.
+segment k and then through chain k of every slice, in a snake along the
+spine: slices 0 to 3 of the south row west to east, then slices 7 to 4 of the
+north row east to west, so that each hop joins neighbours (in the order 0 to 7
+the hop from slice 3 to slice 4 crossed the die). A lockup latch (``DLLx1``)
+is placed wherever the chain changes clock tree, at the step from the top
+segment to slice 0 and between slices.
 
 The scan flop ``SDFHx1`` has only a QN output, so each flop inverts the bit it
 passes on and the chains are inverting. The scan shift simulation takes the

@@ -57,7 +57,7 @@ proc output_net {iterm name} {
 
 # Lockup latch after the last flop of one clock tree, on that flop's clock
 # It stands at the capturing end. Its Q side has only the low phase, so the
-# long wire of a hop (slice 3 to slice 4 is 720 um) must be on its D side.
+# long wire of a hop between slices must be on its D side.
 proc lockup_latch {name from_net clock_net x y} {
   set block [ord::get_db_block]
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] $name]
@@ -227,15 +227,22 @@ proc drive_port {name net} {
   }
 }
 
-# At the top each chain runs on through chain k of slices 0 to 7, with a
-# lockup latch wherever the clock tree changes
+# At the top each chain runs on through chain k of every slice, with a
+# lockup latch wherever the clock tree changes. The slices follow a snake:
+# the south row west to east, then the north row east to west (slices 0, 1,
+# 2, 3, 7, 6, 5, 4), so that every hop joins neighbours. In the order 0 to 7
+# the hop from slice 3 to slice 4 crossed the die (720 um), and its lockup
+# latches led functional setup at -227.8 ps (run t17).
 set slices {}
+set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "pwo_slice"} {
-    lappend slices [list [$inst getName] $inst]
+    lassign [location $inst] x y
+    lappend slices [list $inst [expr {$y < $die_middle ? $x : 2 * [[$block getDieArea] xMax] - $x}]]
   }
 }
-set slices [lmap entry [lsort -dictionary -index 0 $slices] {lindex $entry 1}]
+set slices [lmap entry [lsort -integer -index 1 $slices] {lindex $entry 0}]
+puts "scan: slice order [lmap slice $slices {$slice getName}]"
 for {set k 0} {$k < $chains} {incr k} {
   set net $tail($k)
   set clock $tail_clock($k)
