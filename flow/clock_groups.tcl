@@ -93,3 +93,53 @@ proc report_clock_groups {clock} {
   puts [format "%s: insertion %.1f to %.1f ps, skew %.1f ps; %d pins untimed" $clock $low $high \
     [expr {$high - $low}] $untimed]
 }
+
+# Leaf buffers of one clock beside their registers
+# On a small tree the builder can leave its level-balancing buffers stacked
+# at the root, so that a leaf drives registers tens of microns away: the
+# slice's ring leaf clkbuf_2_3_0_ring_clk stood 45 um from its 18 registers
+# and gave 79.7 ps of clock slew at TT against 60 ps (run c10), and the
+# top's ring leaf stood 172 um from u_ring_reset_sync (370.8 ps, run t17).
+# Every buffer under the named net whose loads are all standard cells
+# (registers, latches, clock gates) moves to the centre of those loads. The
+# caller legalizes.
+proc leaves_to_sinks {root_net_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    if {[clock_source $net] ne $root_net_name} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [regexp {^(BUF|INV|HB)} [$master getName]]} {
+        set leaf 0
+        break
+      }
+      lassign [$iterm getAvgXY] - x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    if {!$leaf || $count == 0} continue
+    set x [expr {int($sum_x / $count)}]
+    set y [expr {int($sum_y / $count)}]
+    lassign [$inst getLocation] old_x old_y
+    set distance [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]
+    if {$distance < 5} continue
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    puts [format "cts: leaf %s of %s moved %.1f um to its %d loads" [$inst getName] $root_net_name $distance $count]
+    incr moved
+  }
+  puts "cts: $moved leaf buffers of $root_net_name moved to their loads"
+  return $moved
+}

@@ -63,6 +63,7 @@ puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels -apply_ndr none
+leaves_to_sinks ring_clk
 
 # SRAM clock pins onto the register tree
 # Each pin gets a leaf buffer of its own on the net that feeds the nearest
@@ -121,7 +122,11 @@ write_db $out_dir/5_cts_tree.odb
 # Setup and hold repair at both corners
 # The hold margin covers flat timing, which read 4 to 6 ps worse than the
 # block alone.
-repair_timing -setup -repair_tns 100 -max_iterations 300
+# The setup margin of 15 ps covers what routing costs the root clock gate's
+# enable, which starts from a spine input and ends at a gate clocked well
+# ahead of the registers: -18.7 ps at SS after the ECO of run c10, from
+# bus1_valid through five gates.
+repair_timing -setup -setup_margin 15 -repair_tns 100 -max_iterations 300
 repair_hold -hold_margin 8 -allow_setup_violations
 
 detailed_placement

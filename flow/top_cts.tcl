@@ -93,38 +93,70 @@ proc place_buffer {name master x y input_net} {
   [$inst findITerm Y] connect $net
   return $net
 }
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set trunk_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
-set column_x {}
-foreach iterm $slice_pins {
-  lassign [$iterm getAvgXY] - x y
-  lappend column_x [expr {round($x / double($dbu) * 10) / 10.0}]
-}
-set column_x [lsort -real -unique $column_x]
-if {[llength $column_x] != 4} {
-  error "slice clock pins stand in [llength $column_x] columns, not 4"
-}
 set spine_y [expr {[[$block getDieArea] dy] / 2.0 / $dbu}]
 set buffer BUFx16f_ASAP7_75t_L
-set net [place_buffer clktree_trunk_0 $buffer $trunk_x 2.16 $clock_net]
-set net [place_buffer clktree_trunk_1 $buffer $trunk_x [expr {$spine_y / 2}] $net]
-set centre [place_buffer clktree_centre $buffer $trunk_x $spine_y $net]
-set taps [list [list $centre $trunk_x]]
-foreach side {west east} first {0 2} {
-  set hub_x [expr {([lindex $column_x $first] + [lindex $column_x [expr {$first + 1}]]) / 2}]
-  set net [place_buffer clktree_half_$side $buffer [expr {($trunk_x + $hub_x) / 2}] $spine_y $centre]
-  set hub [place_buffer clktree_hub_$side $buffer $hub_x $spine_y $net]
-  lappend taps [list $hub $hub_x]
-  foreach column [list $first [expr {$first + 1}]] {
-    set x [lindex $column_x $column]
-    set column_net($column) [place_buffer clktree_column_$column $buffer $x $spine_y $hub]
+proc port_x {name} {
+  global dbu
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+# One tree from a port's net to eight slice pins; returns its taps (the
+# centre and the hubs) as {net x} pairs
+proc slice_htree {prefix source_net trunk_x pins} {
+  global spine_y buffer dbu
+  set column_x {}
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] - x y
+    lappend column_x [expr {round($x / double($dbu) * 10) / 10.0}]
   }
+  set column_x [lsort -real -unique $column_x]
+  if {[llength $column_x] != 4} {
+    error "$prefix: slice pins stand in [llength $column_x] columns, not 4"
+  }
+  set net [place_buffer ${prefix}_trunk_0 $buffer $trunk_x 2.16 $source_net]
+  set net [place_buffer ${prefix}_trunk_1 $buffer $trunk_x [expr {$spine_y / 2}] $net]
+  set centre [place_buffer ${prefix}_centre $buffer $trunk_x $spine_y $net]
+  set taps [list [list $centre $trunk_x]]
+  foreach side {west east} first {0 2} {
+    set hub_x [expr {([lindex $column_x $first] + [lindex $column_x [expr {$first + 1}]]) / 2}]
+    set net [place_buffer ${prefix}_half_$side $buffer [expr {($trunk_x + $hub_x) / 2}] $spine_y $centre]
+    set hub [place_buffer ${prefix}_hub_$side $buffer $hub_x $spine_y $net]
+    lappend taps [list $hub $hub_x]
+    foreach column [list $first [expr {$first + 1}]] {
+      set x [lindex $column_x $column]
+      set column_net($column) [place_buffer ${prefix}_column_$column $buffer $x $spine_y $hub]
+    }
+  }
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] - x y
+    set column [lsearch -real $column_x [expr {round($x / double($dbu) * 10) / 10.0}]]
+    $iterm connect $column_net($column)
+  }
+  return $taps
 }
-foreach iterm $slice_pins {
-  lassign [$iterm getAvgXY] - x y
-  set column [lsearch -real $column_x [expr {round($x / double($dbu) * 10) / 10.0}]]
-  $iterm connect $column_net($column)
+set trunk_x [port_x clk]
+set taps [slice_htree clktree $clock_net $trunk_x $slice_pins]
+
+# Ring clock
+# The ring clock's port stands beside the core clock's, and its slice pins
+# 4.6 um from theirs, so it gets the same trunk and H-tree. In shift mode one
+# test clock drives both, and each slice's ring node trades handshakes with
+# its core registers: with the tree builder's ring tree the ring clock
+# reached slices 3 and 7 late, with 0.69 ns of slew at their pins, and flat
+# shift hold missed by 78.8 ps at FF there (run t17).
+set ring_net [[$block findBTerm ring_clk] getNet]
+set ring_slice_pins {}
+set ring_register_pins {}
+foreach iterm [$ring_net getITerms] {
+  if {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster pwo_slice]} {
+    lappend ring_slice_pins $iterm
+  } else {
+    lappend ring_register_pins $iterm
+  }
+  $iterm disconnect
 }
+puts "cts: [llength $ring_slice_pins] slice pins and [llength $ring_register_pins] other sinks taken off ring_clk"
+set ring_taps [slice_htree ringtree $ring_net [port_x ring_clk] $ring_slice_pins]
 
 # Register branches
 # The top's free registers fall into three clusters along the spine, each
@@ -142,13 +174,16 @@ proc pin_box {iterms} {
   }
   return $box
 }
-proc root_branch {name iterms} {
+proc root_branch {name iterms {tap_list ""}} {
   global taps spine_y dbu buffer
+  if {$tap_list eq ""} {
+    set tap_list $taps
+  }
   lassign [pin_box $iterms] x0 y0 x1 y1
   set root_x [expr {($x0 + $x1) / 2.0 / $dbu}]
   set root_y [expr {($y0 + $y1) / 2.0 / $dbu}]
   set best ""
-  foreach tap $taps {
+  foreach tap $tap_list {
     lassign $tap tap_net tap_x
     set length [expr {abs($root_x - $tap_x) + abs($root_y - $spine_y)}]
     if {$best eq "" || $length < $best_length} {
@@ -191,13 +226,16 @@ foreach iterm $gate_pins {
   $gated rename [string map {\\ "" [ _ ] ""} [$gated getName]]
   lappend tree_nets [$gated getName]
 }
-lappend tree_nets [[[$block findBTerm ring_clk] getNet] getName]
+if {[llength $ring_register_pins] > 0} {
+  lappend tree_nets [[root_branch ringtree_registers $ring_register_pins $ring_taps] getName]
+}
 detailed_placement
 
 # Trees of the listed nets
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $buffer \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels -apply_ndr none
+leaves_to_sinks ring_clk
 detailed_placement
 
 # Long clock wires
