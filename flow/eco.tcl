@@ -109,6 +109,19 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
+
+# New and resized cells keep a site free on each side. Without it they took
+# the pin access of routed neighbours: the top's reroute stopped on
+# u_port0.slot0_write[399]_reg/SE (DRT-1231) and its retry still had 39,919
+# violations after the first pass (run t17).
+set padded 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [$inst getMaster] eq "NULL"} continue
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  dpl::set_padding_inst $inst 1 1
+  incr padded
+}
+puts "eco: $padded new or resized cells padded by a site"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -37,10 +37,25 @@ stage_report 6_grt_before_repair
 # after 20 minutes there (run t14, -372.5 ps and -265 ns before repair), so
 # both levels repair on placement parasitics and leave the long wires to the
 # ECO stage on extracted ones.
+# At the top, nets of 190 to 220 um from one buffer read up to 0.71 ns of
+# slew once extracted, against 0.32 ns (run t17), far above the estimate, so
+# the top's wires get a buffer every 120 um whatever the estimate says.
 estimate_parasitics -placement
-repair_design
-repair_timing -setup -repair_tns 100 -max_iterations 300
-repair_hold -hold_margin 8 -allow_setup_violations
+if {$design eq "tain_pwo"} {
+  repair_design -max_wire_length 120
+} else {
+  repair_design
+}
+
+# Margins
+# The slice keeps the setup margin of its tree stage. The top's hold margin
+# is 25 ps: with 8 ps its extracted route missed hold by 33.9 ps at FF on
+# 142 endpoints, the root-port slot registers into the allocator's bus
+# registers (run t17), and the ECO that repaired them did not route.
+set setup_margin [expr {$design eq "pwo_slice" ? 15 : 0}]
+set hold_margin [expr {$design eq "pwo_slice" ? 8 : 25}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 300
+repair_hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 60
 detailed_placement
 # After repair the slice kept 311 edges of overflow, 2 at most on one edge,
 # after 30 extra iterations (run c6). The detailed router takes such small
