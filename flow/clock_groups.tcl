@@ -102,7 +102,8 @@ proc report_clock_groups {clock} {
 # top's ring leaf stood 172 um from u_ring_reset_sync (370.8 ps, run t17).
 # Every buffer under the named net whose loads are all standard cells
 # (registers, latches, clock gates) moves to the centre of those loads. The
-# caller legalizes.
+# tree builder's dummy loads (clkload*) don't count: one kept the top's ring
+# leaf in place (run t18). The caller legalizes.
 proc leaves_to_sinks {root_net_name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -118,7 +119,7 @@ proc leaves_to_sinks {root_net_name} {
     set count 0
     set leaf 1
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
+      if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
       set master [[$iterm getInst] getMaster]
       if {[$master isBlock] || [regexp {^(BUF|INV|HB)} [$master getName]]} {
         set leaf 0
@@ -142,4 +143,61 @@ proc leaves_to_sinks {root_net_name} {
   }
   puts "cts: $moved leaf buffers of $root_net_name moved to their loads"
   return $moved
+}
+
+# Far clock sinks
+# A sink far from its leaf buffer keeps a slow edge however the leaf is
+# placed: the scan lockup latches stand at the next chain's first flop, and
+# u_ring_reset_sync sits apart from the ring node (79.3 ps of slew at TT on
+# the slice's scan_lockup_7, run c12; up to 264 ps at the top, run t18).
+# Register, latch and, if asked, block clock pins more than the given
+# distance from their driver get a buffer of their own, one for each 10 um
+# square of such sinks on a net. Clock gates keep their place in the tree,
+# which is balanced behind them. The caller legalizes.
+proc buffer_far_sinks {max_distance {blocks 0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    lappend nets $net
+  }
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] - driver_x driver_y
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(BUF|INV|HB|ICG)} [$master getName]]} continue
+      if {[$master isBlock] && !$blocks} continue
+      lassign [$iterm getAvgXY] - x y
+      set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+      if {$distance <= $max_distance} continue
+      set key "[expr {int($x / (10.0 * $dbu))}],[expr {int($y / (10.0 * $dbu))}]"
+      dict lappend groups $key $iterm
+    }
+    dict for {key iterms} $groups {
+      set pins {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm $iterms {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        lassign [$iterm getAvgXY] - x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set x [expr {$sum_x / [llength $iterms] / $dbu}]
+      set y [expr {$sum_y / [llength $iterms] / $dbu}]
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [$net getName] \
+        -load_pins $pins -location [list $x $y] -buffer_name clkbuf_far_$count -net_name clknet_far_$count]]
+      [[$buffer findITerm Y] getNet] setSigType CLOCK
+      puts [format "cts: %s at (%.1f, %.1f) for %d sinks of %s" [$buffer getName] $x $y [llength $pins] [$net getName]]
+      incr count
+    }
+  }
+  puts "cts: $count buffers for clock sinks over $max_distance um from their driver"
+  return $count
 }

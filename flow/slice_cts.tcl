@@ -98,6 +98,8 @@ foreach entry $sram_clocks {
   puts "cts: $pin_name on clkbuf_sram_$index from [$feed getName]"
   incr index
 }
+
+buffer_far_sinks 25
 detailed_placement
 
 # Long clock wires

@@ -236,6 +236,7 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $buffer \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels -apply_ndr none
 leaves_to_sinks ring_clk
+buffer_far_sinks 25 1
 detailed_placement
 
 # Long clock wires
