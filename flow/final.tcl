@@ -8,6 +8,20 @@ constrain_design
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Nets named like a port they don't carry
+# A net keeps a port's name when the port moves to another net, as the top's
+# scan_out[k] did once its chain ended on slice 4 (run t18). The netlist then
+# joined both under the port's name, and sign-off's structure check found
+# two drivers on each scan_out.
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net eq "NULL" || $net eq [$bterm getNet]} continue
+  $net rename "[$bterm getName]_chain"
+  incr renamed
+}
+puts "final: $renamed nets renamed away from port names"
+
 # Database, DEF and netlist before extraction
 # extract_parasitics drops the router's patch wires from the database. Run
 # c9's final database, written after it, lost them all: sign-off's router

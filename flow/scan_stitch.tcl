@@ -217,6 +217,8 @@ proc drop_unloaded {net} {
   }
 }
 
+# A net that the port leaves but that still has loads gives up the port's
+# name, which the netlist would otherwise join to the port.
 proc drive_port {name net} {
   set port [[ord::get_db_block] findBTerm $name]
   set old [$port getNet]
@@ -224,6 +226,10 @@ proc drive_port {name net} {
   $port connect $net
   if {$old ne "NULL"} {
     drop_unloaded $old
+  }
+  set old [[ord::get_db_block] findNet $name]
+  if {$old ne "NULL" && $old ne $net} {
+    $old rename "${name}_chain"
   }
 }
 

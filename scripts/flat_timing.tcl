@@ -156,11 +156,19 @@ proc check_parasitics {} {
   foreach line [split $text \n] {
     if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
     incr listed
+    # A driving pin needs another pin on its net, a top input port one pin
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      set pin [get_ports -quiet $name]
+    if {$pin ne ""} {
+      set net [$pin net]
+      set needed 2
+    } else {
+      set port [get_ports -quiet $name]
+      set net [expr {$port eq "" ? "" : [get_nets -quiet -of_objects $port]}]
+      set needed 1
     }
-    if {$pin ne "" && ([$pin net] eq "NULL" || [llength [get_pins -quiet -of_objects [$pin net]]] < 2)} {
+    if {$net in {"" NULL}} {
+      lappend loaded $name
+    } elseif {[llength [get_pins -quiet -of_objects $net]] < $needed} {
       incr open
     } else {
       lappend loaded $name
