@@ -73,10 +73,13 @@ place_pin -pin_name clk -layer M5 -location [list $trunk 0] -pin_size {0.024 0.4
 set_io_pin_constraint -region bottom:[expr {round($trunk) - 5}]-[expr {round($trunk) + 5}] \
   -pin_names [ports_like rst_n ring_clk ring_rst_n scan_en]
 
-# Root ports on the west edge, ring and scan from west to east
+# Root ports on the west edge, the ring from west to east
+# The scan chains end in slice 4 at the west end of the north row, so
+# scan_out joins scan_in on the west edge. On the east edge the last hop
+# crossed the die and missed functional output setup by 149.8 ps (run t18).
 set_io_pin_constraint -region left:* -pin_names [ports_like rp0_* rp1_*]
-set_io_pin_constraint -region left:* -pin_names [ports_like ring_in* scan_in*]
-set_io_pin_constraint -region right:* -pin_names [ports_like ring_out* scan_out*]
+set_io_pin_constraint -region left:* -pin_names [ports_like ring_in* scan_in* scan_out*]
+set_io_pin_constraint -region right:* -pin_names [ports_like ring_out*]
 
 # Each LLC link on the outer edge beside its slice
 for {set k 0} {$k < 8} {incr k} {

@@ -156,19 +156,21 @@ proc check_parasitics {} {
   foreach line [split $text \n] {
     if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
     incr listed
-    # A driving pin needs another pin on its net, a top input port one pin
+    # A driving pin needs a net with another pin, a top input port a net
+    # with one pin. A name that is neither counts as loaded, so it fails.
     set pin [get_pins -quiet $name]
+    set port [get_ports -quiet $name]
     if {$pin ne ""} {
       set net [$pin net]
       set needed 2
-    } else {
-      set port [get_ports -quiet $name]
-      set net [expr {$port eq "" ? "" : [get_nets -quiet -of_objects $port]}]
+    } elseif {$port ne ""} {
+      set net [get_nets -quiet -of_objects $port]
       set needed 1
-    }
-    if {$net in {"" NULL}} {
+    } else {
       lappend loaded $name
-    } elseif {[llength [get_pins -quiet -of_objects $net]] < $needed} {
+      continue
+    }
+    if {$net in {"" NULL} || [llength [get_pins -quiet -of_objects $net]] < $needed} {
       incr open
     } else {
       lappend loaded $name
