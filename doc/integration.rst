@@ -156,6 +156,9 @@ Placement at chip level
   that they sit across the die.
 * The ``clk`` pin is on the south edge at the centre of the block, between
   the LLC ports of slices 1 and 2.
+* ``scan_in`` and ``scan_out`` are on the west edge, since every chain ends
+  in slice 4 at the west end of the north row. ``ring_in`` is on the west
+  edge and ``ring_out`` on the east edge.
 * The block uses M1 to M7 for signals and M8 and M9 for its power mesh, so
   chip signals route around it.
 * Bumps on a 50 um pitch cover the whole block for both rails.

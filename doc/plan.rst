@@ -410,7 +410,10 @@ Power
 M8 and M9 carry a mesh over the whole top, fed from bumps on a 50 um pitch for
 both rails. Each bump is modelled as feed points over its pad. The top is
 about 14 x 6 bump sites. Each slice ends its own grid with M7 straps that the
-top mesh reaches from M8.
+top mesh reaches from M8. The drop analysis feeds each slice's current into
+the middle of its M7 pins, so the M8 straps run every 5.4 um with one of each
+rail within 1.9 um of those rows, and the M9 straps are 2.0 um wide at
+6.25 um, which puts a VDD and VSS pair under every bump column.
 
 The static drop limit is 3% per rail at 1.25 times full-load power, where full
 load is the sustained run. At the sustained run's power this is 3 / 1.25 =

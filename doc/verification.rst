@@ -106,9 +106,9 @@ Each of mutants 0, 26 and 29 needs a sequence aimed at one index of one
 slice. A sweep over every index of every slice would take tens of thousands
 of cycles per run, so we leave them to the margin that the bars allow.
 
-The slice's own mutant run (the whole sign-off run of c10, 30 mutants, 93.3%
-caught, 95% of the control ones) left three survivors, for which no better
-test has been written yet:
+The slice's own mutant runs (the whole sign-off runs of c10 and c12, 30
+mutants, 93.3% caught, 95% of the control ones) left the same three
+survivors, for which no better test has been written yet:
 
 ======  ===========================================  ==============================================
 mutant  change                                       status
@@ -120,6 +120,28 @@ mutant  change                                       status
 109     ``core_rst_n`` stuck at 1 in the reset of    not analysed
         the write-back's ``llc_wr_valid``
 ======  ===========================================  ==============================================
+
+Runs with other seeds
+---------------------
+
+Sign-off runs each test with its default seed. A probe outside sign-off ran
+the built bench with ``+seed=1`` to ``+seed=10`` on every test of the frozen
+RTL (120 runs). Eight failed, in three kinds:
+
+============  =====  ============================================================
+test          seeds  first failure
+============  =====  ============================================================
+backpressure  2, 5,  ``llc1 return of seq 2864, released before its recall`` (seed
+              9, 10  2), the same message on other banks for the other seeds
+ring_reset    1, 6,  ``llc3 write-back seq 1680 data differs from the stored
+              8      line`` in one bit (seed 1), the corrected line for seed 8
+sustained     9      ``sustained rate 1985 writes per 1000 cycles, under 1990``
+============  =====  ============================================================
+
+None of them has been diagnosed yet, so each may be a fault of the RTL or of
+the bench's models. They stand as misses. Over 30 seeds the sustained run
+averaged 1,995.8 writes per 1,000 cycles, with a lowest of 1,985 and one seed
+under the 1,990 of the specification.
 
 Checking the checks
 -------------------

@@ -24,3 +24,5 @@ t16,tain_pwo,unlanded,final and GDS (no ECO); whole sign-off run (recorded),-250
 c10,pwo_slice,d5478cb,final and GDS with ECO; whole sign-off run (recorded) and a slack-only run,-18.7 (sign-off SS),-25.9 (2 endpoints),+10.3/+9.4 (sign-off SS/FF); shift met after the 40 ps spine budget,0,0 router violations after 9 passes; ECO route clean after 4 tries,n/a,20588,tree and global route before the lockup-latch hold exception; ECO: 60 slew buffers, 77 sized, 193 hold buffers
 c11,pwo_slice,ae5e9c1,detailed route (stopped in its first pass),-44.9 at global route,-2529,-0.8/-8.2 at global route,0,n/a,n/a,20588,register-file macro grid and two more M7 pairs; stopped to free the machine; 4 threads
 t17,tain_pwo,923debb,final and GDS (ECO tried and stopped); whole sign-off run (recorded),-227.8 (sign-off SS),-20610 (508 endpoints),-17.4 TT/-33.9 FF (sign-off); shift hold met at the ring synchronizers,0,0 router violations after 7 passes,n/a,266346,on c10 views (tree-stage views to route); 4195+47 hold buffers; ECO: 1600 slew buffers and 493 hold buffers but its reroute stopped on DRT-1231
+c12,pwo_slice,0d6d249,final and GDS with ECO; whole sign-off run,-3.0 (sign-off SS),-3.0 (1 endpoint),+10.4/+5.5 (sign-off SS/FF); shift met,0,0 router violations after 8 passes; ECO route clean with no retry,n/a,20588,register-file grid; ring leaves at their registers; 15 ps setup margin; ECO: 103 slew buffers on 60 nets; 11 cells swapped; 361 hold buffers; 476 cells padded by a site; drop 0.255%/0.332%
+t18,tain_pwo,0734b1a,final and GDS (no ECO; ECO tried on a copy); whole sign-off run (recorded),-209.6 (sign-off SS),-23390 (532 endpoints),-11.7 FF (sign-off); output setup -149.8 at scan_out,0,0 router violations after 7 passes,n/a,266346,on c12 views (tree-stage views to route); snake chains; ring H-tree; 120 um wire rule (6546 buffers) and 25 ps hold margin (4830+2330 hold buffers); new M8/M9 grid; final stage renamed 8 nets off the scan_out port names
