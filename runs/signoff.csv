@@ -18,16 +18,16 @@ pwo_slice,wire_length_um,490826
 tain_pwo,bench_steady_end_ns,2902.96
 tain_pwo,bench_steady_start_ns,550.956
 tain_pwo,bench_writes_per_kcycle,1995
-tain_pwo,cell_area_um2,4715.93
+tain_pwo,cell_area_um2,6734.6
 tain_pwo,core_area_um2,263795
 tain_pwo,die_area_um2,266350
 tain_pwo,excepted_endpoints,81
 tain_pwo,exceptions,11
-tain_pwo,hold_slack_ns,-0.033949
+tain_pwo,hold_slack_ns,-0.011661
 tain_pwo,max_delays_ns,11.176
 tain_pwo,period_ns,1.176
-tain_pwo,power_mw,332.791
-tain_pwo,setup_slack_ns,-0.22783
+tain_pwo,power_mw,339.886
+tain_pwo,setup_slack_ns,-0.209631
 tain_pwo,synth_cells,11181
 tain_pwo,timed_endpoints,54098
-tain_pwo,wire_length_um,1.77616e+06
+tain_pwo,wire_length_um,1.82666e+06
