@@ -42,14 +42,50 @@ add_pdn_connect -grid sram -layers {M4 M5}
 # Its two clock pins make it the largest load of the four SRAMs, and on the
 # core grid it dropped 0.699% of the supply (run c9). Straps of 0.216 um take
 # the kit's bar vias onto its M4 pins, where two 24 nm cuts carried most of
-# the drop.
+# the drop. The generated bar via fills the whole 96 nm pin on M4, and the
+# register file's view has no layout of its own, so that landing stood alone
+# in the GDS: an M4 shape 96 nm tall, an even multiple of the 24 nm minimum,
+# which the deck's M4.W.3 rejects (run t18, 434 markers). One row of bar cuts
+# is kept, and after pdngen its M4 landing is cut to 72 nm, three times the
+# minimum, still inside the pin.
 define_pdn_grid -name regfile -macro -cells fakeregfile_64x64 \
   -voltage_domains CORE -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
 add_pdn_stripe -grid regfile -layer M5 -width 0.216 -spacing 0.072 -pitch 1.35 -offset 0.3
-add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M4 M5} -max_rows 1
 add_pdn_connect -grid regfile -layers {M5 M6}
 
 pdngen
+
+# M4 landing of the register file's bar vias: 72 nm tall (an enclosure of
+# 24 nm above and below the 24 nm cut), every other shape of the via as
+# generated. The check counts the vias and the landings it leaves.
+proc trim_bar_landings {} {
+  set block [ord::get_db_block]
+  set m4 [[[ord::get_db] getTech] findLayer M4]
+  set trimmed 0
+  foreach via [$block getVias] {
+    if {![$via hasParams] || [[$via getBottomLayer] getName] ne "M4"} continue
+    set params [$via getViaParams]
+    if {[$params getXCutSize] != 216 || [$params getYBottomEnclosure] != 36} continue
+    $params setYBottomEnclosure 24
+    $via setViaParams $params
+    incr trimmed
+  }
+  if {$trimmed == 0} {
+    error "trim_bar_landings: no bar via onto the register file's M4 pins"
+  }
+  foreach via [$block getVias] {
+    foreach box [$via getBoxes] {
+      if {[$box getTechLayer] ne $m4} continue
+      set height [expr {[$box yMax] - [$box yMin]}]
+      if {$height % 48 == 0} {
+        error "trim_bar_landings: via [$via getName] lands on M4 [expr {$height / 1000.0}] um tall"
+      }
+    }
+  }
+  puts "trim_bar_landings: $trimmed via definitions trimmed to a 72 nm M4 landing"
+}
+trim_bar_landings
 check_power_grid -net VDD
 check_power_grid -net VSS
 
