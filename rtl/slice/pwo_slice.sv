@@ -127,8 +127,14 @@ module pwo_slice
   logic writeback_busy;
   logic recall_busy;
 
-  // The reset term opens the gate so that synchronous resets reach every flop
-  assign core_enable = bus0_valid | bus1_valid | queue_busy | order_valid | writeback_busy | recall_busy | grant_valid_q | recall_valid_q | ~core_rst_n;
+  // The reset term opens the gate so that synchronous resets reach every flop.
+  // The bus valids arrive late from the spine, so they meet the slice's own
+  // terms in the last gate: the own terms are a kept net of their own, which
+  // synthesis may not fold into a longer OR with the valids at its head.
+  (* keep *) logic own_enable;
+
+  assign own_enable = queue_busy | order_valid | writeback_busy | recall_busy | grant_valid_q | recall_valid_q | ~core_rst_n;
+  assign core_enable = bus0_valid | bus1_valid | own_enable;
 
   pwo_clock_gate u_root_gate (
     .clk       (clk),
