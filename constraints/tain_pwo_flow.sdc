@@ -47,3 +47,10 @@ set_false_path -setup -from [get_ports scan_en]
 # a zero delay here. The bound and the hold exception of the functional file still apply.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+
+# Hold margin of the allocator's bus registers
+# The flow's estimate read the slot registers into the bus registers 33.9 ps better at FF
+# than sign-off's extracted route did (run t17, 142 endpoints), so repair gets 17 ps
+# more hold uncertainty there, 25 ps in all. This is the flow's margin only: the
+# functional file, which sign-off reads, keeps 8 ps.
+set_clock_uncertainty -hold 25 [get_pins u_allocator.bus*_reg/CLK]

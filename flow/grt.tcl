@@ -48,12 +48,15 @@ if {$design eq "tain_pwo"} {
 }
 
 # Margins
-# The slice keeps the setup margin of its tree stage. The top's hold margin
-# is 25 ps: with 8 ps its extracted route missed hold by 33.9 ps at FF on
-# 142 endpoints, the root-port slot registers into the allocator's bus
-# registers (run t17), and the ECO that repaired them did not route.
+# The slice keeps the setup margin of its tree stage. Both levels repair
+# hold with 8 ps. With 8 ps the top's extracted route missed hold by 33.9 ps
+# at FF on 142 endpoints, the root-port slot registers into the allocator's
+# bus registers (run t17); a margin of 25 ps everywhere (run t18) met them,
+# but put up to three HB4xp67 on root-port inputs and on allocator registers
+# that also feed setup paths (setup -209.6 ps, of which 172 ps were hold
+# buffers). The flow SDC now gives the bus registers alone the larger margin.
 set setup_margin [expr {$design eq "pwo_slice" ? 15 : 0}]
-set hold_margin [expr {$design eq "pwo_slice" ? 8 : 25}]
+set hold_margin 8
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 300
 repair_hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 60
 detailed_placement

@@ -74,6 +74,11 @@ repair_tie_fanout [lindex [get_lib_pins */TIELOx1_ASAP7_75t_R/L] 0]
 repair_tie_fanout [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_R/H] 0]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+# The root ports' slot registers take their hold delay on a branch of their
+# own (split_hold_loads in the common setup).
+if {$design eq "tain_pwo"} {
+  split_hold_loads landing {u_port?.slot?_write*_reg/D}
+}
 repair_design
 
 # Setup repair before legalization

@@ -82,3 +82,66 @@ proc ports_like {args} {
   }
   return $names
 }
+
+# Loads that need hold delay, split from loads that need speed
+# Hold repair delays a net at its driver, so every load behind it waits: on
+# run t18 three HB4xp67 (425 ps at SS) sat on each root-port data input ahead
+# of the slot registers, and on the address inputs the same buffers lay ahead
+# of the home hash into first_home (setup -209.6 ps, 172 ps of it hold
+# buffers); one register's hold buffers for the bus registers delayed its
+# other loads in the allocator. Each net with loads of both kinds gets a
+# buffer of its own for the loads that match the pattern (instance name and
+# pin, as "inst/pin"), placed at their centre, so that hold repair finds
+# them on a net of their own. Returns the number of buffers.
+proc split_hold_loads {prefix patterns} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    lappend nets $net
+  }
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" && [llength [$net getBTerms]] == 0} continue
+    set matched {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set hit 0
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} {
+        lappend matched $iterm
+      } else {
+        incr others
+      }
+    }
+    if {[llength $matched] == 0 || $others == 0} continue
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $matched {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lassign [$iterm getAvgXY] - x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $matched] / $dbu}]
+    set y [expr {$sum_y / [llength $matched] / $dbu}]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -load_pins $pins \
+      -location [list $x $y] -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+    incr count
+  }
+  if {$count == 0} {
+    error "split_hold_loads: no net has loads matching $patterns beside other loads"
+  }
+  puts "split_hold_loads: $count buffers for loads matching $patterns"
+  return $count
+}

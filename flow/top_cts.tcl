@@ -423,6 +423,10 @@ write_db $out_dir/5_cts_tree.odb
 # the register groups, whose skew the slot registers' early aim widens. Hold
 # repair needed more than the default share of buffers (RSZ-0060 at 9,009),
 # and the top's core has room for them.
+# The allocator's bus registers take the larger hold margin of the flow SDC,
+# so their loads get a branch of their own first (split_hold_loads in the
+# common setup).
+split_hold_loads bushold {u_allocator.bus?_*_reg/D}
 repair_timing -setup -repair_tns 100 -max_iterations 300
 repair_hold -hold_margin 8 -allow_setup_violations -max_buffer_percent 60
 detailed_placement
