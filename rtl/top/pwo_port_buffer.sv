@@ -41,8 +41,13 @@ module pwo_port_buffer
   assign accepted = in_valid && in_ready;
 
   // Entry registers
-  assign slot_load[0] = accepted && !write_slot;
-  assign slot_load[1] = accepted && write_slot;
+  // The entry that write_slot names is free whenever ready is high (ready
+  // promises at most one write held), so it is clocked on ready alone and
+  // takes whatever the bus carries; only an accepted write counts. The
+  // incoming valid stays off the gates' enables, which are clocked well
+  // ahead of the registers they gate.
+  assign slot_load[0] = in_ready && !write_slot;
+  assign slot_load[1] = in_ready && write_slot;
 
   pwo_clock_gate u_slot0_gate (
     .clk       (clk),
@@ -114,8 +119,10 @@ module pwo_port_buffer
     end
   end
 
-  // Drain never exceeds the occupancy, and a full buffer never accepts
+  // Drain never exceeds the occupancy, a full buffer never accepts, and a
+  // ready buffer holds at most one write, so the entry it loads is free
   a_drain_within_count: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) drain <= count);
+  a_load_free_entry: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !in_ready || count <= 2'd1);
   a_accept_with_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !accepted || count - drain <= 2'd1);
 
 endmodule
