@@ -299,7 +299,16 @@ back again.
 Every gate enable is ORed with the registered reset. The flops reset
 synchronously, so without this a slice that is idle when ``rst_n`` falls would
 keep its queue valid bits and other state behind a closed gate through the
-whole reset.
+whole reset. The top's gates hold only data registers, which have no reset,
+so their enables need no such term.
+
+At the top, each root port's two entry registers sit behind a gate of their
+own. The gate of the entry that the slot pointer names opens whenever
+``rpN_ready`` is high, because a ready buffer holds at most one write and
+that entry is then free. The entry takes whatever the bus carries, and only
+an accepted write counts. The incoming valid would otherwise reach the gate
+late, since the gate is clocked well ahead of its registers. An idle port
+with ready high therefore clocks one entry register every cycle.
 
 
 Scan
@@ -550,7 +559,19 @@ The RTL is frozen at commit 446353a, the last change it took (every clock gate
 of the slice on the port's clock, after the first clock tree's skew report).
 From there on an RTL change needs a reason from a report, a review or a
 failing test, named in its commit, and coverage (90% of lines and branches)
-runs in CI with mutants.
+runs in CI with mutants. The changes since are these.
+
+=======  ==============================================  =====================================
+commit   change                                          reason
+=======  ==============================================  =====================================
+04e5253  three top assertions count from the first       gatesim failure of run c8x
+         reset
+f182e62  the slice's own root-gate terms are a kept      c12 sign-off, setup -3.0 ps at the
+         net, which the bus valids meet in the last      root gate's enable from ``bus1_valid``
+         gate
+3ca6eb0  the root ports' slot gates open on ready and    t18 sign-off, setup -158.1 ps from
+         the slot pointer, not on the incoming valid     ``rp1_valid`` into a slot gate's enable
+=======  ==============================================  =====================================
 
 
 Changes after the second review
