@@ -59,6 +59,7 @@ set setup_margin [expr {$design eq "pwo_slice" ? 15 : 0}]
 set hold_margin 8
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 300
 repair_hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 60
+bypass_hold_buffers $hold_margin
 detailed_placement
 # After repair the slice kept 311 edges of overflow, 2 at most on one edge,
 # after 30 extra iterations (run c6). The detailed router takes such small

@@ -145,3 +145,72 @@ proc split_hold_loads {prefix patterns} {
   puts "split_hold_loads: $count buffers for loads matching $patterns"
   return $count
 }
+
+# Hold delay taken off loads that never needed it
+# Hold repair buffers a net at its driver, so every load waits behind the
+# delay, also those with setup to lose and hold to spare (run t19's global
+# route: an HB4xp67 of 112 ps at SS on rp0_addr[42] ahead of the home hash,
+# which only the slot registers' branch needed). A load with failing setup
+# goes back to the net ahead of the hold buffers when its hold slack, less
+# the delay it skips at the fast corner, stays at or above the margin (ps).
+# A hold buffer left without loads is removed. Returns the loads moved.
+proc bypass_hold_buffers {margin} {
+  set block [ord::get_db_block]
+  set moved 0
+  set checked 0
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$input eq "" || $output eq "" || [$output getNet] eq "NULL"} continue
+
+    # First hold buffer of the chain and the net ahead of it
+    set first $input
+    while 1 {
+      set driver [[$first getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match hold* [[$driver getInst] getName]]} break
+      set first [lindex [lmap iterm [[$driver getInst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    }
+    set root [$first getNet]
+    set first_pin [get_pins -quiet "[[$first getInst] getName]/[[$first getMTerm] getName]"]
+    if {[llength $first_pin] != 1} continue
+    set start [expr {min([get_property $first_pin arrival_min_rise], [get_property $first_pin arrival_min_fall])}]
+
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal] || [string match hold* [[$iterm getInst] getName]]} continue
+      incr checked
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] != 1} continue
+      set setup [get_property $pin slack_max]
+      set hold [get_property $pin slack_min]
+      if {![string is double -strict $setup] || ![string is double -strict $hold] || $setup >= 0} continue
+      set skipped [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall]) - $start}]
+      if {$hold - $skipped < $margin} continue
+      $iterm disconnect
+      $iterm connect $root
+      incr moved
+    }
+  }
+
+  # Hold buffers without loads
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![string match hold* [$inst getName]]} continue
+      set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      set net [$output getNet]
+      if {$net ne "NULL" && [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] > 0} continue
+      if {$net ne "NULL" && [llength [$net getBTerms]] > 0} continue
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set again 1
+    }
+  }
+  puts "bypass_hold_buffers: $moved of $checked loads behind hold buffers moved ahead of them, $removed buffers removed"
+  return $moved
+}
