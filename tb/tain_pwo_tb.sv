@@ -342,6 +342,14 @@ module tain_pwo_tb;
     return b[0];
   endfunction
 
+  // Inside a crossing the core may still hold the old value
+  function automatic bit correct_settled(int slice, realtime t);
+    logic [7:0] a;
+    logic [7:0] b;
+    ring_master.applied_at(1 + slice, t, a, b);
+    return a[0] == b[0];
+  endfunction
+
   // Rebuild a line of the reference from the LLC and the writes still to come
   function automatic void rebuild_reference(line_t line);
     int slice;
@@ -556,7 +564,8 @@ module tain_pwo_tb;
     // CORRECT may change while the line is in the pipeline
     correct_then = correct_on(bank, $realtime - 10 * period);
     correct_now = correct_on(bank, $realtime);
-    certain = correct_then == correct_now;
+    certain = correct_then == correct_now && correct_settled(bank, $realtime - 10 * period)
+              && correct_settled(bank, $realtime);
     expected = correct_now ? writes[seq].corrected : writes[seq].data;
     if (llc_wr_data[bank] !== expected) begin
       if (!certain && llc_wr_data[bank] === (correct_now ? writes[seq].data : writes[seq].corrected)) begin
