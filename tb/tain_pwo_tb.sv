@@ -252,6 +252,9 @@ module tain_pwo_tb;
     int           grant_cycle;
     bit           recall_pending;
     int           recall_cycle;
+    int           request_cycle;
+    int           written_cycle;
+    int           window_cycle;
   } write_t;
 
   typedef struct {
@@ -269,6 +272,7 @@ module tain_pwo_tb;
   int next_request [BANKS];
   int next_write_back [BANKS];
   int returned [BANKS][$];
+  int window_known [BANKS];
   int last_write_back [BANKS];
   int max_written_seq;
   int ce_expected [BANKS];
@@ -381,6 +385,7 @@ module tain_pwo_tb;
       next_request[bank] = 0;
       next_write_back[bank] = 0;
       returned[bank].delete();
+      window_known[bank] = 0;
       last_write_back[bank] = -10;
       ce_expected[bank] = 0;
       ue_expected[bank] = 0;
@@ -405,6 +410,9 @@ module tain_pwo_tb;
     entry.grant_cycle = -1;
     entry.recall_pending = 0;
     entry.recall_cycle = -1;
+    entry.request_cycle = -1;
+    entry.written_cycle = -1;
+    entry.window_cycle = -1;
     writes.push_back(entry);
     grant_prefix.push_back(0);
     slice_seqs[entry.slice].push_back(seq);
@@ -432,9 +440,73 @@ module tain_pwo_tb;
     return seq >= commit_front || grant_prefix[seq] >= recall_cycle + 4;
   endfunction
 
-  // Every write up to seq was committed long before the recall
+  // Latest cycle by which each write of a slice has entered the window. A grant
+  // that comes while its write is still queued only sets early, and the pointer
+  // stops at the write until it drains. The slice drains its oldest write every
+  // other cycle once the request has left, a data slot is free and the window
+  // index is free, and the write-backs that free them are seen here.
+  function automatic void bound_drains(int slice);
+    int position;
+    int seq;
+    int older;
+    int ready;
+    while (window_known[slice] < slice_seqs[slice].size()) begin
+      position = window_known[slice];
+      seq = slice_seqs[slice][position];
+      ready = writes[seq].request_cycle;
+      if (ready < 0) begin
+        return;
+      end
+
+      // The slot of the write SLOTS places earlier in the slice
+      if (position >= SLOTS) begin
+        older = slice_seqs[slice][position - SLOTS];
+        if (writes[older].written_cycle < 0) begin
+          return;
+        end
+        ready = ready > writes[older].written_cycle ? ready : writes[older].written_cycle;
+      end
+
+      // The index of the last older write of the slice on it, freed two cycles after its write-back
+      for (int i = position - 1; i >= 0; i--) begin
+        older = slice_seqs[slice][i];
+        if (older % WINDOW == seq % WINDOW) begin
+          if (writes[older].written_cycle < 0) begin
+            return;
+          end
+          ready = ready > writes[older].written_cycle + 2 ? ready : writes[older].written_cycle + 2;
+          break;
+        end
+      end
+
+      // In order, two cycles apart, each within three cycles of being ready
+      ready = ready + 3;
+      if (position > 0) begin
+        older = slice_seqs[slice][position - 1];
+        ready = ready > writes[older].window_cycle + 2 ? ready : writes[older].window_cycle + 2;
+      end
+      writes[seq].window_cycle = ready;
+      window_known[slice]++;
+    end
+  endfunction
+
+  // Every write up to seq was committed in its window long before the recall
   function automatic bit surely_released(int seq, int recall_cycle);
-    return seq < commit_front && grant_prefix[seq] <= recall_cycle - 24;
+    if (seq >= commit_front || grant_prefix[seq] > recall_cycle - 24) begin
+      return 0;
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bound_drains(bank);
+    end
+    for (int older = 0; older <= seq; older++) begin
+      if (writes[older].written_cycle >= 0 && writes[older].written_cycle <= recall_cycle - 24) begin
+        continue;
+      end
+      if (writes[older].window_cycle < 0 || writes[older].window_cycle > recall_cycle - 24) begin
+        return 0;
+      end
+    end
+    return 1;
   endfunction
 
   // LLC requests
@@ -463,6 +535,7 @@ module tain_pwo_tb;
       end
       seq = slice_seqs[bank][next_request[bank]];
       next_request[bank]++;
+      writes[seq].request_cycle = now;
       if (llc_req_tag[bank] !== writes[seq].tag || llc_req_addr[bank] !== writes[seq].addr) begin
         fail($sformatf("llc%0d request tag %0d address %h, expected seq %0d tag %0d address %h",
                        bank, llc_req_tag[bank], llc_req_addr[bank], seq, writes[seq].tag, writes[seq].addr));
@@ -595,6 +668,7 @@ module tain_pwo_tb;
     end
 
     writes[seq].state = WRITTEN;
+    writes[seq].written_cycle = now;
     writes[seq].recall_pending = 0;
     if (seq > max_written_seq) begin
       max_written_seq = seq;
