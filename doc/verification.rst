@@ -18,7 +18,7 @@ level (``make function``).
 Directed phases
 ---------------
 
-Two runs end with a directed phase, because random traffic did not reach
+Two runs end with directed phases, because random traffic did not reach
 these cases.
 
 ``wrap`` sends 256 consecutive writes to slice 0, so that every window index
@@ -30,6 +30,21 @@ grant or less than 5 cycles after it, which the release rule rejects. The
 spacing is about the shortest time from a grant to its write-back, and the
 phase takes about 3,600 cycles.
 
+``wrap`` then makes the release pointer jump across block boundaries. The
+pointer waits at offset 31 of a block while every write up to offset k - 1 of
+the next block is granted. The write at offset k is held back, since the home
+agent treats its line as foreign. Slice 2 holds granted writes at offset k of
+the six other blocks of its window, whose ack terms must stay out of the ack
+word. When the waiting write is granted, the pointer must stop at offset k.
+The held write is granted 30 cycles later, so a wrong release shows as a
+write-back before its grant. Each offset from 0 to 30 is taken twice, the
+second time with the pointer two blocks further round, so each block of the
+window is ahead of the pointer in one of the two passes. Three spare jumps
+between the passes keep seven offsets in a row distinct, because a write that
+slice 2 must hold committed cannot also be a held one. The 65 jumps take
+about 3,000 cycles. The task takes the slice as an argument, and slice 2 is
+where mutant 29 survived.
+
 ``recall`` takes the slices in pairs (0 and 4, 1 and 5 and so on). Each bank
 of a pair keeps its write credits while its slice receives 68 writes, which
 fill the 64 data slots. Four more writes then stay in the queue. Each one is
@@ -38,83 +53,163 @@ the address of its queue entry. The four addresses are all ones, all zeros and
 the two alternating patterns, moved to the slice, so every address bit outside
 the hash field is seen both set and clear.
 
+``recall`` then keeps a recall in the stash of each slice in turn. The bank
+holds its request credits while eight writes arrive, so every credit is used.
+The younger of the first two is granted, recalled and returned, and its new
+request waits for a credit. The older one is granted next and recalled a cycle
+later. The commit already on its way releases it, so it leaves by write-back
+while its recall waits in the stash. When the credits come back, the stashed
+recall must count as answered and no return may follow. The phase fails if
+the older write is returned instead, because the case was then not reached.
+
+The last phase of ``recall`` recalls a queued write at every window index of
+slices 0 and 1. It starts with a core reset, which leaves every index free
+with wrap 0, and then sends five blocks of 256 writes from ``rp0`` alone, so
+that each write's sequence number is known in advance.
+
+=====  ==========  ===========================================================
+block  sequences   home slices
+=====  ==========  ===========================================================
+0      0-255       slice 0, the last 68 with the write credits of bank 0 held
+1      256-511     slices 2 to 7, then 68 writes to slice 1 with the write
+                   credits of bank 1 held
+2      512-767     slice 0, each write recalled while queued
+3      768-1023    slices 2 to 7
+4      1024-1279   slice 1, each write recalled while queued
+=====  ==========  ===========================================================
+
+The held credits leave 64 writes in the data slots of each slice, so a write
+of blocks 2 and 4 waits in its queue until the bank lets one credit go, which
+it does after each return. In slice 0 every index then holds a write that
+was freed with wrap 0 in block 0. In slice 1 the pointer passes every index
+with wrap 0 in block 2 while no write of slice 1 holds it. A released flag
+left over from the free or from the pass would take the recall as answered,
+and no return would come. Note that the window of a slice sees the pointer
+pass only while the slice's root clock gate is open, which is why slice 1
+takes its 68 writes before block 2 and not after the core reset. They leave
+its indices 188 to 255 with wrap 1, so those indices are not tested in slice
+1. The phase takes about 7,000 cycles.
+
+Clock gating
+------------
+
+The bench checks the root clock gate of each slice against the plan. A probe
+module is bound to every clock gate cell (``ICGx1_ASAP7_75t_R``) and reads
+its ``ENA`` pin, and the root gate of slice N is the one whose instance path
+holds ``u_sliceN`` and ``u_root_gate``. The cell and this instance name are
+the same in the RTL, in the flat netlist that sign-off builds for its mutants
+and in the slice's final netlist. A path such as ``dut.u_slice3.core_enable``
+exists only in the RTL. This probe is the only place where the bench looks
+inside the design.
+
+A slice that holds no write must have its root gate closed from the fifth
+cycle after its last write-back, and from the fifth cycle after ``rst_n``
+rises. The write-back pipeline keeps the gate open for one cycle after the
+line leaves and the registered reset keeps it open for four, so the bound
+leaves three cycles and one cycle of margin. Credits, ring accesses and
+pointer moves may arrive while the gate is closed. The bench fails if it does
+not find eight root gates.
+
 Results
 -------
 
 These figures come from the work tree with the directed phases, each from the
-command given.
+command given. The mutant draw is the one of run cov19 on the same RTL.
 
 ==========================  ====================================  ==========================
 check                       figure                                command
 ==========================  ====================================  ==========================
-bench, top                  12 of 12 runs pass, 5.1 s simulated   ``--only design,bench``
-mutants, all modules        26 of 30 caught (87%, bar 85%)        ``--only mutants``
-mutants, control logic      18 of 20 caught (90%, bar 70%)        ``--only mutants``
-coverage, top               lines 99.3% (600 of 604), branches    ``--only coverage``
-                            98.7% (223 of 226)
+bench, top                  12 of 12 runs pass, 13.2 s simulated  ``--only bench``
+mutants, all modules        29 of 30 caught (97%, bar 85%)        ``--only mutants``
+mutants, control logic      20 of 20 caught (100%, bar 70%)       ``--only mutants``
+coverage, top               lines 99.3% (608 of 612), branches    ``--only coverage``
+                            98.7% (227 of 230)
 coverage, slice 0           lines 99.5% (433 of 435), branches    ``--only coverage``
                             98.8% (165 of 167)
 ==========================  ====================================  ==========================
 
 Each command is ``signoff run signoff/tain_pwo.toml`` (``pwo_slice.toml`` for
-the slice) with the options shown. No coverage exclusion is needed. The lines
-not reached are the default arm of the recall state machine (no input leads
-to an unused state code), a new request after a recall that has to wait for a
-request credit, and the arm of the release sequencer for a pointer that has
-moved two blocks past the one its ack words were built on.
+the slice) with the options shown. No coverage exclusion is needed. The
+coverage figures are from before the phases of this section were added. The
+lines not reached then were the default arm of the recall state machine (no
+input leads to an unused state code), a new request after a recall that has
+to wait for a request credit, and the arm of the release sequencer for a
+pointer that has moved two blocks past the one its ack words were built on.
+The stashed recall phase now reaches the wait for a request credit, but
+coverage has not been measured again.
+
+The new phases and checks cost some run time:
+
+==========================  ====================  ====================
+figure                      before (fn19, cov19)  after
+==========================  ====================  ====================
+bench simulation, 12 runs   9.4 s                 13.2 s
+``recall`` run              5,041 cycles          13,596 cycles
+``wrap`` run                6,368 cycles          9,375 cycles
+mutant check                878 s                 1,226 s
+mutants caught, all         26 of 30              29 of 30
+mutants caught, control     17 of 20              20 of 20
+==========================  ====================  ====================
 
 Surviving mutants
 -----------------
 
-Mutants are drawn on single instances and single window indices. The wrap and
-recall phases catch mutant 25 (the early bit of index 242 in slice 0 stuck
-set) and mutant 28 (bit 22 of the queue lookup address in slice 0 stuck
-clear). These survive:
+Mutants are drawn on single instances and single window indices. Run cov19
+left seven survivors on the current RTL. Six of them are now caught, each by
+the run named, and the seventh is equivalent under the rules of the LLC link.
 
-======  ===========================================  ==============================================
-mutant  change                                       why no run catches it
-======  ===========================================  ==============================================
-0       slice 0, index 232 keeps its released bit    Seen only when a write 512 sequences later is
-        when the index is freed                      recalled while still queued in slice 0, and
-                                                     the write 256 later went to another slice.
-10      slice 1, the recall state machine does not   The root gate can only close on the state
-        hold the root clock gate open                machine after the recalled write has left by
-                                                     its write-back. It then waits for the next
-                                                     activity, and a recall arriving meanwhile is
-                                                     answered at most one wait later, inside 64
-                                                     cycles. We know of no output it changes, and
-                                                     the proof did not finish.
-26      slice 1, index 37 is released by the         Seen only through a recall of a queued write
-        pointer while no write holds it              whose tag came round 512 sequences after a
-                                                     write of another slice, with no slice 1 write
-                                                     at that index in between.
-29      slice 2, the ack term of index 71 counts     Seen only when the pointer jumps from above
-        whenever the pointer offset is above 7       offset 7 of one block onto an ungranted write
-                                                     at offset 7 of the next, while index 71 of
-                                                     slice 2 is committed ahead. A probe saw the
-                                                     term differ 25 times over the eleven traffic
-                                                     runs, never at the front.
-96      slice 0, a recall taken from the stash       Seen only when a recall arrives while the one
-        keeps the released flag of the one before    before, already answered by its write-back,
-                                                     still waits, and the second write is not
-                                                     released.
-103     slice 4, the write-back stage term of the    It only opens the root gate in more cycles.
-        busy signal inverted                         We know of no output it changes.
-======  ===========================================  ==============================================
+======  ===========================================  ==============================================  ==========
+mutant  change                                       what catches it                                 run
+======  ===========================================  ==============================================  ==========
+0       slice 0, index 232 keeps its released flag   queued recall sweep, the recall of seq 744 is   ``recall``
+        when the index is freed                      never returned
+10      slice 1, the recall state machine does not   equivalent, see below
+        hold the root clock gate open
+26      slice 1, index 37 is released by a pass of   queued recall sweep, the recall of seq 1061 is  ``recall``
+        the pointer while no write holds it          never returned
+29      slice 2, the ack term of index 71 counts     pointer jumps, a held write is written back     ``wrap``
+        whenever the pointer offset is above 7       before its grant
+96      slice 3, the slice's own root-gate enable    root gate check, the gate stays open            ``collide``
+        terms stuck at 1
+97      slice 0, a recall taken from the stash       stashed recall, a return comes for a write      ``recall``
+        keeps the released flag of the one before    that has been written back
+104     slice 4, ``start_q | retry_read_q``          root gate check, the gate stays open            ``collide``
+        inverted in the write-back's busy term
+======  ===========================================  ==============================================  ==========
 
-Each of mutants 0, 26 and 29 needs a sequence aimed at one index of one
-slice. A sweep over every index of every slice would take tens of thousands
-of cycles per run, so we leave them to the margin that the bars allow.
+Mutants 96 and 104 change no output. They only keep the root gate open, which
+is why only the clock gating check can see them. ``idle`` catches them as
+well, five cycles after reset.
+
+Mutant 10 can close the root gate only in a cycle where the recall state
+machine is away from idle with an empty stash while the slice holds no write
+and no grant or recall arrives. The machine leaves idle only for a write that
+is not yet released, and that write holds the gate open until its write-back
+starts. Since it was not released when the recall arrived, its write-back
+starts in the second cycle of the 8-cycle wait at the earliest, and the
+write-back pipeline then holds the gate open for 8 cycles, to the end of the
+check. A returned write stays in the slice until its new grant and its
+write-back, so it holds the gate open for a stashed recall as well. A recall
+answered by a write-back before the wait ended would let the next recall into
+the stash. This needs the first write-back to start exactly two cycles after
+its recall and the second one nine cycles after that, but the write-backs of
+a slice all start in cycles of one parity. The same holds for each further
+stashed recall. So the mutant changes neither an output nor the gate's enable
+on any input that keeps to the link rules of the Tain-PWO interface. A
+temporary probe outside the bench counted such cycles in all eight slices over
+the twelve runs and found none. The proof of sign-off starts from any inputs,
+such as a recall of a tag that was never granted, which is why it does not
+close.
 
 The slice's own mutant runs (the whole sign-off runs of c10 and c12, 30
-mutants, 93.3% caught, 95% of the control ones) left the same three
-survivors, for which no better test has been written yet:
+mutants, 93.3% caught, 95% of the control ones) left three survivors. They
+have not been run again.
 
 ======  ===========================================  ==============================================
 mutant  change                                       status
 ======  ===========================================  ==============================================
-0       ``~free_hit[index]`` stuck at 1 in the       not analysed
-        window's released flags
+0       ``~free_hit[index]`` stuck at 1 in the       the queued recall sweep of ``recall`` now tests
+        window's released flags                      every index of slice 0 for this change
 3       the ring node's ``cfg_request_core &&        not analysed
         !cfg_ack`` condition inverted
 109     ``core_rst_n`` stuck at 1 in the reset of    not analysed

@@ -20,6 +20,10 @@ package pwo_tb_pkg;
   int cycle = 0;
   int errors = 0;
 
+  // Enable of each slice's root clock gate, kept by the gate probes
+  logic root_gate_enable [BANKS];
+  int root_gates_found = 0;
+
   function automatic void fail(string message);
     errors++;
     $display("BENCH FAIL cycle %0d: %s", cycle, message);
@@ -201,6 +205,7 @@ package pwo_tb_pkg;
     bit grant_hold = 0;
     int credit_delay_min = 1;
     int credit_delay_max = 3;
+    bit req_credit_hold = 0;
     bit wr_credit_hold = 0;
     int recall_permille = 0;
     bit recall_newest = 0;
@@ -263,6 +268,14 @@ package pwo_tb_pkg;
         at = due[$] + 1;
       end
       due.push_back(at);
+    endfunction
+
+    // Sends up to count of the held write credits, one a cycle
+    function void give_write_credits(int count, int now);
+      repeat (count < wr_credits_owed ? count : wr_credits_owed) begin
+        wr_credit_due.push_back((wr_credit_due.size() > 0 && wr_credit_due[$] >= now ? wr_credit_due[$] : now) + 1);
+        wr_credits_owed--;
+      end
     endfunction
 
     function int find_granted(tag_t tag);
@@ -389,7 +402,7 @@ package pwo_tb_pkg;
       out.rcl_seq = -1;
 
       // Credits
-      if (req_credit_due.size() > 0 && req_credit_due[0] <= now) begin
+      if (!req_credit_hold && req_credit_due.size() > 0 && req_credit_due[0] <= now) begin
         void'(req_credit_due.pop_front());
         out.req_credit = 1;
         unit_req_credits++;

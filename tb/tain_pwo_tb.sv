@@ -3,6 +3,9 @@ module tain_pwo_tb;
 
   import pwo_tb_pkg::*;
 
+  localparam int GATE_CLOSE = 4;
+  localparam int ACK_W = 32;
+
   // Clocks
   realtime period = 1.176;
   logic clk;
@@ -301,6 +304,7 @@ module tain_pwo_tb;
   int write_backs_seen;
   int max_cycles;
   bit ready_held;
+  int last_reset_rise;
 
   // Root-port drivers
   bit     offering [2];
@@ -884,6 +888,18 @@ module tain_pwo_tb;
       end
     end
 
+    // Root clock gates
+    if (now == last_reset_rise + GATE_CLOSE && root_gates_found != BANKS) begin
+      fail($sformatf("found %0d root clock gates of slices, expected %0d", root_gates_found, BANKS));
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (root_gate_enable[bank] === 1'b1 && next_write_back[bank] == slice_seqs[bank].size()
+          && now - last_write_back[bank] > GATE_CLOSE && now - last_reset_rise > GATE_CLOSE) begin
+        fail($sformatf("slice %0d root clock gate open %0d cycles after its last write-back or reset, with no write left",
+                       bank, now - (last_write_back[bank] > last_reset_rise ? last_write_back[bank] : last_reset_rise)));
+      end
+    end
+
     // Home agents
     for (int bank = 0; bank < BANKS; bank++) begin
       drive = agents[bank].drive(now);
@@ -994,6 +1010,7 @@ module tain_pwo_tb;
   function automatic void leave_core_reset(int now);
     rst_n = 1'b1;
     in_reset = 0;
+    last_reset_rise = now;
     last_progress = now;
     ring_master.core_reset_applies();
   endfunction
@@ -1494,7 +1511,106 @@ module tain_pwo_tb;
     end
     wait_until_drained();
     agents[0].grant_spacing = 0;
+
+    // Jumps of the pointer across a block boundary onto an ungranted write
+    pointer_jumps(2);
   endtask
+
+  // The pointer waits at offset 31 of a block and is then let go onto a held
+  // write at offset k of the next block, while the slice holds committed
+  // writes at offset k of the six other blocks. Offsets 0 to 30 come twice,
+  // the second time two blocks further round, and three spare jumps keep any
+  // seven offsets in a row distinct so that no write of the slice is held.
+  task automatic pointer_jumps(int slice);
+    int offsets [$];
+    int first;
+    int last;
+    int jumps;
+    int block;
+    int offset;
+    int stop;
+    int home;
+    bit held;
+    bit ahead;
+    bit ready;
+    addr_t addr;
+    addr_t held_addr [$];
+    int held_seq [$];
+    for (int k = 0; k < ACK_W - 1; k++) begin
+      offsets.push_back(k);
+    end
+    offsets.push_back(10);
+    offsets.push_back(15);
+    offsets.push_back(20);
+    for (int k = 0; k < ACK_W - 1; k++) begin
+      offsets.push_back(k);
+    end
+    jumps = offsets.size();
+
+    // Jump j waits at first + 32 j, and block j runs from there to the next wait
+    wait_until_drained();
+    agents_grant(1, 4);
+    first = writes.size() + ACK_W - 1 - writes.size() % ACK_W;
+    last = first + ACK_W * (jumps + 8);
+    for (int seq = writes.size(); seq <= last; seq++) begin
+      block = (seq - first - 1) / ACK_W;
+      offset = seq % ACK_W;
+      held = seq == first;
+      ahead = 0;
+      if (seq > first && block < jumps) begin
+        held = offset == ACK_W - 1 || offset == offsets[block];
+      end
+      for (int j = block - 6; seq > first && j < block; j++) begin
+        ahead |= j >= 0 && j < jumps && offsets[j] == offset;
+      end
+      home = ahead && !held ? slice : (slice + random_range(BANKS - 1, 1)) % BANKS;
+      addr = move_to_slice(random_addr(), home);
+      if (held) begin
+        agents[home].foreign_line[addr[45:6]] = 1;
+        held_addr.push_back(addr);
+        held_seq.push_back(seq);
+      end
+      script[0].push_back(make_write(addr));
+    end
+
+    for (int j = 0; j < jumps; j++) begin
+      // Wait for the run up to the held write and for the slice's writes ahead
+      stop = first + ACK_W * j + 1 + offsets[j];
+      ready = 0;
+      for (int waited = 0; !ready && waited < 1000; waited++) begin
+        wait_cycles(1);
+        ready = writes.size() > stop + ACK_W * 6;
+        for (int seq = first + ACK_W * j + 1; ready && seq < stop; seq++) begin
+          ready = writes[seq].state == GRANTED;
+        end
+        for (int m = 1; ready && m <= 6; m++) begin
+          ready = writes[stop + ACK_W * m].state == GRANTED;
+        end
+      end
+      if (!ready) begin
+        fail($sformatf("jump %0d: the writes around seq %0d were not granted in time", j, stop));
+        return;
+      end
+      wait_cycles(10);
+
+      // A wrong release shows as a write-back before the held write's grant
+      release_held(held_addr, held_seq, first + ACK_W * j);
+      wait_cycles(30);
+      release_held(held_addr, held_seq, stop);
+    end
+    foreach (held_addr[i]) begin
+      agents[home_slice(held_addr[i])].foreign_line.delete(held_addr[i][45:6]);
+    end
+    wait_until_drained();
+  endtask
+
+  function automatic void release_held(addr_t addrs [$], int seqs [$], int seq);
+    foreach (seqs[i]) begin
+      if (seqs[i] == seq) begin
+        agents[home_slice(addrs[i])].foreign_line.delete(addrs[i][45:6]);
+      end
+    end
+  endfunction
 
   task automatic test_core_reset();
     offer_t first;
@@ -1856,6 +1972,137 @@ module tain_pwo_tb;
     traffic(0, 3, 500);
     traffic(1, 3, 500);
     wait_cycles(900);
+    traffic(0, 0);
+    traffic(1, 0);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      agents[bank].recall_permille = 0;
+      agents[bank].early_recall_permille = 0;
+    end
+
+    // A recall kept while the one before still waits for a request credit
+    agents_grant(2, 20);
+    for (int slice = 0; slice < BANKS; slice++) begin
+      stashed_recall(slice);
+    end
+
+    // Every window index of slices 0 and 1, recalled while queued
+    queued_recall_sweep();
+  endtask
+
+  // Eight writes use every request credit while the bank holds them, so the
+  // younger of the first two cannot ask again once it is returned. The older
+  // one, recalled a cycle after its grant, is still released by the commit on
+  // its way, so its recall waits in the stash and must count as answered.
+  task automatic stashed_recall(int slice);
+    addr_t older_addr;
+    addr_t younger_addr;
+    int older;
+    int younger;
+    wait_until_drained();
+    older_addr = move_to_slice(random_addr(), slice);
+    younger_addr = move_to_slice(random_addr(), slice);
+    agents[slice].foreign_line[older_addr[45:6]] = 1;
+    agents[slice].req_credit_hold = 1;
+    script[0].push_back(make_write(older_addr));
+    script[0].push_back(make_write(younger_addr));
+    for (int i = 2; i < REQ_CREDITS; i++) begin
+      script[0].push_back(make_write(move_to_slice(random_addr(), slice)));
+    end
+    younger = -1;
+    for (int waited = 0; younger < 0 && waited < 200; waited++) begin
+      wait_cycles(1);
+      younger = seq_of(younger_addr);
+    end
+    older = seq_of(older_addr);
+    wait_state(younger, GRANTED, 100);
+    agents[slice].targeted_delay = 1;
+    agents[slice].targeted_recall = younger;
+    wait_state(younger, RETURNED, 100);
+
+    agents[slice].targeted_recall = older;
+    agents[slice].foreign_line.delete(older_addr[45:6]);
+    for (int waited = 0; older >= 0 && waited < 100; waited++) begin
+      wait_cycles(1);
+      if (writes[older].state == WRITTEN || writes[older].state == RETURNED) begin
+        break;
+      end
+    end
+    if (older >= 0 && writes[older].state != WRITTEN) begin
+      fail($sformatf("seq %0d of slice %0d, recalled a cycle after its grant, was not written back, so its recall was never stashed",
+                     older, slice));
+    end
+    wait_cycles(20);
+    agents[slice].req_credit_hold = 0;
+    wait_until_drained();
+  endtask
+
+  // Five blocks of 256 writes after a core reset. Slice 0 frees a write at
+  // every index in block 0, and every write of block 2 (slice 0) and block 4
+  // (slice 1) is recalled while queued. Slice 1 takes its 68 slot fillers
+  // before block 2, because its window sees the pointer pass only while its
+  // root clock gate is open.
+  task automatic queued_recall_sweep();
+    int rise;
+    int sweep [2][$];
+    wait_until_drained();
+    rise = schedule_core_reset(20);
+    wait_until(rise);
+    wait_ready(3);
+    agents_grant(1, 4);
+
+    // Block 0, the last 68 writes with the write credits of bank 0 held
+    for (int i = 0; i < WINDOW - SLOTS - WR_CREDITS; i++) begin
+      script[0].push_back(make_write(move_to_slice(random_addr(), 0)));
+    end
+    wait_until_drained();
+    agents[0].wr_credit_hold = 1;
+    agents[1].wr_credit_hold = 1;
+    for (int i = 0; i < SLOTS + WR_CREDITS; i++) begin
+      script[0].push_back(make_write(move_to_slice(random_addr(), 0)));
+    end
+
+    // Block 1, to slices 2 to 7 and then 68 writes to slice 1
+    for (int i = 0; i < WINDOW; i++) begin
+      script[0].push_back(make_write(move_to_slice(random_addr(), i < WINDOW - SLOTS - WR_CREDITS ? 2 + i % 6 : 1)));
+    end
+    for (int waited = 0; next_write_back[1] < WR_CREDITS && waited < 1000; waited++) begin
+      wait_cycles(1);
+    end
+    wait_cycles(10);
+
+    // Block 2 to slice 0, block 3 to slices 2 to 7, block 4 to slice 1
+    for (int block = 2; block < 5; block++) begin
+      for (int i = 0; i < WINDOW; i++) begin
+        if (block != 3) begin
+          sweep[block / 4].push_back(block * WINDOW + i);
+        end
+        script[0].push_back(make_write(move_to_slice(random_addr(), block == 3 ? 2 + i % 6 : block / 4)));
+      end
+    end
+    recall_while_queued(0, sweep[0]);
+    recall_while_queued(1, sweep[1]);
+    agents[0].wr_credit_hold = 0;
+    agents[1].wr_credit_hold = 0;
+    wait_until_drained();
+  endtask
+
+  // The slots are full and the bank holds the write credits, so the credit
+  // let go after each return drains the oldest queued write, already recalled.
+  task automatic recall_while_queued(int slice, int seqs [$]);
+    foreach (seqs[i]) begin
+      for (int waited = 0; writes.size() <= seqs[i]; waited++) begin
+        if (waited > 500) begin
+          fail($sformatf("seq %0d for a queued recall in slice %0d was not accepted", seqs[i], slice));
+          return;
+        end
+        wait_cycles(1);
+      end
+      wait_state(seqs[i], GRANTED, 300);
+      agents[slice].targeted_delay = 1;
+      agents[slice].targeted_recall = seqs[i];
+      wait_state(seqs[i], RETURNED, 100);
+      agents[slice].give_write_credits(1, cycle);
+    end
   endtask
 
   initial begin
@@ -1882,6 +2129,7 @@ module tain_pwo_tb;
     release_latency_min = 1000000;
     write_backs_seen = 0;
     ready_held = 0;
+    last_reset_rise = 0;
     hot_permille = 0;
     focus_slice = 0;
     focus_permille = 0;
@@ -1933,3 +2181,45 @@ module tain_pwo_tb;
   end
 
 endmodule
+
+// Probe on every clock gate cell. The root gate of slice N is the one whose
+// instance path holds u_sliceN and then u_root_gate, in the RTL and in netlists.
+module pwo_tb_gate_probe (
+  input logic ENA
+);
+
+  import pwo_tb_pkg::*;
+
+  int slice = -1;
+
+  function automatic int find(string text, string part);
+    for (int at = 0; at + part.len() <= text.len(); at++) begin
+      if (text.substr(at, at + part.len() - 1) == part) begin
+        return at;
+      end
+    end
+    return -1;
+  endfunction
+
+  initial begin
+    string path;
+    int at;
+    byte digit;
+    path = $sformatf("%m");
+    at = find(path, "u_slice");
+    digit = at >= 0 && at + 7 < path.len() ? path[at + 7] : 0;
+    if (find(path, "u_root_gate") > at && digit >= "0" && digit < "0" + BANKS) begin
+      slice = digit - "0";
+      root_gates_found++;
+    end
+  end
+
+  always @(ENA, slice) begin
+    if (slice >= 0) begin
+      root_gate_enable[slice] = ENA;
+    end
+  end
+
+endmodule
+
+bind ICGx1_ASAP7_75t_R pwo_tb_gate_probe gate_probe (.ENA(ENA));
