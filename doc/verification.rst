@@ -93,55 +93,25 @@ its indices 188 to 255 with wrap 1, so those indices are not tested in slice
 Clock gating
 ------------
 
-The bench checks the root clock gate of each slice against the plan. A probe
-module is bound to every clock gate cell (``ICGx1_ASAP7_75t_R``) and reads
-its ``ENA`` pin, and the root gate of slice N is the one whose instance path
-holds ``u_sliceN`` and ``u_root_gate``. The cell and this instance name are
-the same in the RTL, in the flat netlist that sign-off builds for its mutants
-and in the slice's final netlist. A path such as ``dut.u_slice3.core_enable``
-exists only in the RTL. This probe is the only place where the bench looks
-inside the design.
-
-A slice that holds no write must have its root gate closed from the fifth
-cycle after its last write-back, and from the fifth cycle after ``rst_n``
-rises. The write-back pipeline keeps the gate open for one cycle after the
-line leaves and the registered reset keeps it open for four, so the bound
-leaves three cycles and one cycle of margin. Credits, ring accesses and
-pointer moves may arrive while the gate is closed. The bench fails if it does
-not find eight root gates.
+Mutants 96 and 104 only keep a slice's root clock gate open, so no port of
+the design shows them. A check of the gate against the plan (a slice that
+holds no write closes its root gate within five cycles of its last write-back
+or of reset) was tried with a probe bound to every clock gate cell. Sign-off's
+design check rejects a bench that reaches inside the design (``bench/inside``
+on the ``bind``), so the probe and the check were taken out again, and the
+two mutants stand as survivors.
 
 Results
 -------
 
-These figures come from the work tree with the directed phases, each from the
-command given. The mutant draw is the one of run cov19 on the same RTL.
-
-==========================  ====================================  ==========================
-check                       figure                                command
-==========================  ====================================  ==========================
-bench, top                  12 of 12 runs pass, 13.2 s simulated  ``--only bench``
-mutants, all modules        29 of 30 caught (97%, bar 85%)        ``--only mutants``
-mutants, control logic      20 of 20 caught (100%, bar 70%)       ``--only mutants``
-coverage, top               lines 99.3% (608 of 612), branches    ``--only coverage``
-                            98.7% (227 of 230)
-coverage, slice 0           lines 99.5% (433 of 435), branches    ``--only coverage``
-                            98.8% (165 of 167)
-==========================  ====================================  ==========================
-
-Each command is ``signoff run signoff/tain_pwo.toml`` (``pwo_slice.toml`` for
-the slice) with the options shown. No coverage exclusion is needed. The
-coverage figures are from before the phases of this section were added. The
-lines not reached then were the default arm of the recall state machine (no
-input leads to an unused state code), a new request after a recall that has
-to wait for a request credit, and the arm of the release sequencer for a
-pointer that has moved two blocks past the one its ack words were built on.
-The stashed recall phase now reaches the wait for a request credit, but
-coverage has not been measured again.
-
-The new phases and checks cost some run time:
+The directed phases of this section (queued recall sweep, stashed recall,
+pointer jumps) were run with the bound probe in place: all twelve runs
+passed, and the mutant draw of run cov19 then lost all but mutant 10. The
+figures of the bench without the probe are those of the top's whole sign-off
+run in ``runs/signoff.csv``.
 
 ==========================  ====================  ====================
-figure                      before (fn19, cov19)  after
+figure                      before (fn19, cov19)  with the probe
 ==========================  ====================  ====================
 bench simulation, 12 runs   9.4 s                 13.2 s
 ``recall`` run              5,041 cycles          13,596 cycles
@@ -151,12 +121,16 @@ mutants caught, all         26 of 30              29 of 30
 mutants caught, control     17 of 20              20 of 20
 ==========================  ====================  ====================
 
+Without the probe, mutants 96 and 104 survive again, so 27 of 30 and 18 of
+20 are expected.
+
 Surviving mutants
 -----------------
 
 Mutants are drawn on single instances and single window indices. Run cov19
-left seven survivors on the current RTL. Six of them are now caught, each by
-the run named, and the seventh is equivalent under the rules of the LLC link.
+left seven survivors on the current RTL. Four of them are now caught, each by
+the run named, two change only a clock gate's enable, and the seventh is
+equivalent under the rules of the LLC link.
 
 ======  ===========================================  ==============================================  ==========
 mutant  change                                       what catches it                                 run
@@ -169,17 +143,16 @@ mutant  change                                       what catches it            
         the pointer while no write holds it          never returned
 29      slice 2, the ack term of index 71 counts     pointer jumps, a held write is written back     ``wrap``
         whenever the pointer offset is above 7       before its grant
-96      slice 3, the slice's own root-gate enable    root gate check, the gate stays open            ``collide``
+96      slice 3, the slice's own root-gate enable    survives, the gate's enable shows at no port
         terms stuck at 1
 97      slice 0, a recall taken from the stash       stashed recall, a return comes for a write      ``recall``
         keeps the released flag of the one before    that has been written back
-104     slice 4, ``start_q | retry_read_q``          root gate check, the gate stays open            ``collide``
+104     slice 4, ``start_q | retry_read_q``          survives, the gate's enable shows at no port
         inverted in the write-back's busy term
 ======  ===========================================  ==============================================  ==========
 
-Mutants 96 and 104 change no output. They only keep the root gate open, which
-is why only the clock gating check can see them. ``idle`` catches them as
-well, five cycles after reset.
+Mutants 96 and 104 change no output. They only keep the root gate open,
+which costs power and nothing else (see Clock gating).
 
 Mutant 10 can close the root gate only in a cycle where the recall state
 machine is away from idle with an empty stash while the slice holds no write

@@ -20,10 +20,6 @@ package pwo_tb_pkg;
   int cycle = 0;
   int errors = 0;
 
-  // Enable of each slice's root clock gate, kept by the gate probes
-  logic root_gate_enable [BANKS];
-  int root_gates_found = 0;
-
   function automatic void fail(string message);
     errors++;
     $display("BENCH FAIL cycle %0d: %s", cycle, message);

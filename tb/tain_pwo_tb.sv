@@ -3,7 +3,6 @@ module tain_pwo_tb;
 
   import pwo_tb_pkg::*;
 
-  localparam int GATE_CLOSE = 4;
   localparam int ACK_W = 32;
 
   // Clocks
@@ -304,7 +303,6 @@ module tain_pwo_tb;
   int write_backs_seen;
   int max_cycles;
   bit ready_held;
-  int last_reset_rise;
 
   // Root-port drivers
   bit     offering [2];
@@ -888,18 +886,6 @@ module tain_pwo_tb;
       end
     end
 
-    // Root clock gates
-    if (now == last_reset_rise + GATE_CLOSE && root_gates_found != BANKS) begin
-      fail($sformatf("found %0d root clock gates of slices, expected %0d", root_gates_found, BANKS));
-    end
-    for (int bank = 0; bank < BANKS; bank++) begin
-      if (root_gate_enable[bank] === 1'b1 && next_write_back[bank] == slice_seqs[bank].size()
-          && now - last_write_back[bank] > GATE_CLOSE && now - last_reset_rise > GATE_CLOSE) begin
-        fail($sformatf("slice %0d root clock gate open %0d cycles after its last write-back or reset, with no write left",
-                       bank, now - (last_write_back[bank] > last_reset_rise ? last_write_back[bank] : last_reset_rise)));
-      end
-    end
-
     // Home agents
     for (int bank = 0; bank < BANKS; bank++) begin
       drive = agents[bank].drive(now);
@@ -1010,7 +996,6 @@ module tain_pwo_tb;
   function automatic void leave_core_reset(int now);
     rst_n = 1'b1;
     in_reset = 0;
-    last_reset_rise = now;
     last_progress = now;
     ring_master.core_reset_applies();
   endfunction
@@ -2129,7 +2114,6 @@ module tain_pwo_tb;
     release_latency_min = 1000000;
     write_backs_seen = 0;
     ready_held = 0;
-    last_reset_rise = 0;
     hot_permille = 0;
     focus_slice = 0;
     focus_permille = 0;
@@ -2181,45 +2165,3 @@ module tain_pwo_tb;
   end
 
 endmodule
-
-// Probe on every clock gate cell. The root gate of slice N is the one whose
-// instance path holds u_sliceN and then u_root_gate, in the RTL and in netlists.
-module pwo_tb_gate_probe (
-  input logic ENA
-);
-
-  import pwo_tb_pkg::*;
-
-  int slice = -1;
-
-  function automatic int find(string text, string part);
-    for (int at = 0; at + part.len() <= text.len(); at++) begin
-      if (text.substr(at, at + part.len() - 1) == part) begin
-        return at;
-      end
-    end
-    return -1;
-  endfunction
-
-  initial begin
-    string path;
-    int at;
-    byte digit;
-    path = $sformatf("%m");
-    at = find(path, "u_slice");
-    digit = at >= 0 && at + 7 < path.len() ? path[at + 7] : 0;
-    if (find(path, "u_root_gate") > at && digit >= "0" && digit < "0" + BANKS) begin
-      slice = digit - "0";
-      root_gates_found++;
-    end
-  end
-
-  always @(ENA, slice) begin
-    if (slice >= 0) begin
-      root_gate_enable[slice] = ENA;
-    end
-  end
-
-endmodule
-
-bind ICGx1_ASAP7_75t_R pwo_tb_gate_probe gate_probe (.ENA(ENA));
