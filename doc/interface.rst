@@ -224,9 +224,10 @@ Grants and ownership
 A grant gives the unit ownership of the line of the request with the same tag.
 Grants for different tags may come in any order and at any time after their
 requests, including while the write still waits in the slice's queue. A write
-is committed when its grant has arrived. The unit holds ownership from the
-grant until it sends the write-back with that tag, or until it returns the line
-after a recall.
+is committed when its grant has arrived and the write has left the queue for
+the slice's window, so a grant for a queued write takes effect when the write
+drains. The unit holds ownership from the grant until it sends the write-back
+with that tag, or until it returns the line after a recall.
 
 For two open requests to the same line, the home agent must grant them in
 request order, and may grant the younger one only while the older is granted
@@ -283,8 +284,9 @@ release is about 7 cycles, so at this bound the round trip is about 103
 cycles. The bound is set by the write-back path rather than by the window: a
 window index stays held until its write-back has left, about 20 cycles after
 the grant, and write s + 256 of the same slice cannot drain before that.
-Beyond the bound the unit stays correct but slows down (1,986 at 104 cycles
-and 1,980 at 108 in the bench's sustained run).
+Beyond the bound the unit stays correct but slows down. In the bench's
+sustained run the lowest of seeds 1 to 10 is 1,995 at 104 cycles, 1,993 at
+108 and 1,983 at 112.
 
 Order when requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~

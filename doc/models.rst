@@ -94,9 +94,10 @@ stages. We propose a bound of 112 cycles, which leaves four cycles for stages
 of the RTL that the model does not have. At ``WINDOW_DEPTH`` = 128 the same
 run holds up to 54 with four stages and 52 with six, so the bound there
 would be 48. The bench's ``sustained`` run gives every grant the bound
-exactly. On the RTL it held 1,990 only up to 96 cycles, because the RTL holds
-a window index until the write-back has left, which the model does not; the
-Tain-PWO interface states 96.
+exactly. On the RTL it first held 1,990 only up to 96 cycles, because the RTL
+holds a window index until the write-back has left, which the model does not,
+and its allocator had no lone stamp on bus 1. With the lone stamp, seeds 1 to
+10 hold 1,990 up to 108 cycles. The Tain-PWO interface states 96.
 
 Message model
 -------------

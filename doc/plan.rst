@@ -48,8 +48,10 @@ A write passes four steps at the top.
 2. The allocator stamps up to two writes a cycle in arrival order. A write is
    stamped when the window has room (its sequence number is below
    ``rel_ptr + WINDOW_DEPTH``) and the top holds a credit for the queue bank
-   it will enter in its home slice. If a write cannot be stamped, every younger
-   write waits behind it.
+   it will enter in its home slice. The older write goes on bus 0 and the
+   younger on bus 1, except that the oldest goes alone on bus 1 when bank 0 of
+   its slice has no credit. If a write cannot be stamped, every younger write
+   waits behind it.
 3. The stamp hashes the line address to a slice (the XOR fold given in the
    Tain-PWO interface, section Home slice and hashing) and loads the broadcast
    register. The data bits of both buses go to all eight slices, and each slice
@@ -571,6 +573,8 @@ f182e62  the slice's own root-gate terms are a kept      c12 sign-off, setup -3.
          gate
 3ca6eb0  the root ports' slot gates open on ready and    t18 sign-off, setup -158.1 ps from
          the slot pointer, not on the incoming valid     ``rp1_valid`` into a slot gate's enable
+(next)   the oldest write goes alone on bus 1 when       ``sustained`` seed 9, 1,985 writes per
+         bank 0 of its slice has no credit               1,000 cycles
 =======  ==============================================  =====================================
 
 

@@ -121,8 +121,9 @@ mutants caught, all         26 of 30              29 of 30
 mutants caught, control     17 of 20              20 of 20
 ==========================  ====================  ====================
 
-Without the probe, mutants 96 and 104 survive again, so 27 of 30 and 18 of
-20 are expected.
+Without the probe, mutants 96 and 104 survive again. The top's whole
+sign-off run t19 caught 29 of 30 of all modules' mutants (mutant 10 survives)
+and 18 of 20 control mutants (96 and 104 survive).
 
 Surviving mutants
 -----------------
@@ -206,10 +207,34 @@ ring_reset    1, 6,  ``llc3 write-back seq 1680 data differs from the stored
 sustained     9      ``sustained rate 1985 writes per 1000 cycles, under 1990``
 ============  =====  ============================================================
 
-None of them has been diagnosed yet, so each may be a fault of the RTL or of
-the bench's models. They stand as misses. Over 30 seeds the sustained run
-averaged 1,995.8 writes per 1,000 cycles, with a lowest of 1,985 and one seed
-under the 1,990 of the specification.
+Two of the kinds were faults of the bench and one was a fault of the RTL
+(runs/s2_other_seeds.rst). With the fixes every test passes with its default
+seed and with seeds 1 to 10 (132 runs).
+
+In ``backpressure`` the bench took a recalled write as released once it and
+every older write had been granted 24 cycles before the recall. A grant that
+comes while its write still waits in the queue only sets the early bit, and
+the pointer stops at that write until it drains (the plan, section Home
+slice). The slice was right to return the line. The bench now also bounds the
+cycle at which each write entered its slice's window, from its request and
+from the write-backs that free its data slot and its window index, and counts
+a write as released only when it and every older write were in their windows,
+and granted, 24 cycles before the recall. In ten runs the bound was never earlier than the drain in
+the RTL and at most 4 cycles later.
+
+In ``ring_reset`` a write-back came 13 ns after a slice's ``CTRL`` write had
+reached the node, and the core still applied the old ``CORRECT``. That is
+allowed for 12 ring cycles, but the bench took the new value as certain
+whenever the write-back and the cycle ten before it fell inside that crossing.
+Inside a crossing either value is now accepted.
+
+In ``sustained`` a burst to one slice filled bank 0 of its queue, because the
+older write of every pair and every single write went on bus 0. The oldest
+write then held every port although bank 1 of the same slice had room. The
+reference model sends such a write alone on bus 1, and the allocator now does
+the same. Over seeds 1 to 40 the run gives 1,992 to 2,000 writes per 1,000
+cycles (mean 1,997.6), where it gave 1,985 to 2,000 (mean 1,995.7) with three
+seeds under 1,990.
 
 Checking the checks
 -------------------

@@ -2,10 +2,12 @@
 //
 // We keep the arrival order of the up to four buffered writes as a list of
 // port and entry numbers, and stamp the oldest on bus 0 and the next on bus 1.
-// A write goes only when the window has room for it and its home slice has a
-// credit in the queue bank of its bus, and a write that cannot go holds every
-// younger one. Home slices were decoded when the writes landed, and every
-// counter has its next values ready, so the stamp decision only selects.
+// When bank 0 of the oldest write's slice has no credit, that write goes alone
+// on bus 1. A write goes only when the window has room for it and its home
+// slice has a credit in the queue bank of its bus, and a write that cannot go
+// holds every younger one. Home slices were decoded when the writes landed,
+// and every counter has its next values ready, so the stamp decision only
+// selects.
 module pwo_allocator
   import pwo_pkg::*;
 #(
@@ -72,6 +74,8 @@ module pwo_allocator
   logic [SLICES-1:0][1:0]        credit_return;
   logic [SEQ_W-1:0]              seq_plus_one;
   logic [SEQ_W-1:0]              seq_plus_two;
+  logic                          first_bank0;
+  logic                          first_alone;
   logic                          go_first;
   logic                          go_second;
   logic [1:0]                    pop;
@@ -119,8 +123,14 @@ module pwo_allocator
   assign window_full = !room_first;
 
   // Stamp decision
-  assign go_first = queued != 3'd0 && room_first && |(first_home & credit_available[0]);
-  assign go_second = go_first && queued >= 3'd2 && room_second && |(second_home & credit_available[1]);
+  // Bus 0 takes the older write of a pair and a write stamped alone, so a
+  // burst to one slice fills its bank 0 first. The oldest write then goes
+  // alone into bank 1 rather than holding every younger write. first_alone
+  // comes from registers only, so it also steers the bus 1 data.
+  assign first_bank0 = |(first_home & credit_available[0]);
+  assign first_alone = !first_bank0 && |(first_home & credit_available[1]);
+  assign go_first = queued != 3'd0 && room_first && (first_bank0 || first_alone);
+  assign go_second = go_first && first_bank0 && queued >= 3'd2 && room_second && |(second_home & credit_available[1]);
   assign pop = 2'(go_first) + 2'(go_second);
 
   assign port0_drain = 2'(go_first && !order[0]) + 2'(go_second && !order[1]);
@@ -193,8 +203,8 @@ module pwo_allocator
     end
   end
 
-  assign credit_taken[0] = go_first ? first_home : '0;
-  assign credit_taken[1] = go_second ? second_home : '0;
+  assign credit_taken[0] = go_first && first_bank0 ? first_home : '0;
+  assign credit_taken[1] = go_second ? second_home : (go_first && first_alone ? first_home : '0);
 
   for (genvar k = 0; k < SLICES; k++) begin : g_credit
     for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -239,8 +249,8 @@ module pwo_allocator
       bus0_valid <= '0;
       bus1_valid <= '0;
     end else begin
-      bus0_valid <= go_first ? first_home : '0;
-      bus1_valid <= go_second ? second_home : '0;
+      bus0_valid <= go_first && first_bank0 ? first_home : '0;
+      bus1_valid <= go_second ? second_home : (go_first && first_alone ? first_home : '0);
     end
   end
 
@@ -257,7 +267,7 @@ module pwo_allocator
 
   pwo_clock_gate u_bus1_gate (
     .clk       (clk),
-    .enable    (queued >= 3'd2),
+    .enable    (queued >= 3'd2 || (queued != 3'd0 && first_alone)),
     .scan_en   (scan_en),
     .gated_clk (bus1_clk)
   );
@@ -277,8 +287,8 @@ module pwo_allocator
   end
 
   always_ff @(posedge bus1_clk) begin
-    bus1_seq <= seq_plus_one;
-    bus1_write <= second_write;
+    bus1_seq <= first_alone ? next_seq : seq_plus_one;
+    bus1_write <= first_alone ? first_write : second_write;
   end
 
   assign {bus0_ecc, bus0_data, bus0_mask, bus0_attr, bus0_addr} = bus0_write;
