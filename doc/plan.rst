@@ -573,7 +573,7 @@ f182e62  the slice's own root-gate terms are a kept      c12 sign-off, setup -3.
          gate
 3ca6eb0  the root ports' slot gates open on ready and    t18 sign-off, setup -158.1 ps from
          the slot pointer, not on the incoming valid     ``rp1_valid`` into a slot gate's enable
-(next)   the oldest write goes alone on bus 1 when       ``sustained`` seed 9, 1,985 writes per
+ab4b17d  the oldest write goes alone on bus 1 when       ``sustained`` seed 9, 1,985 writes per
          bank 0 of its slice has no credit               1,000 cycles
 =======  ==============================================  =====================================
 

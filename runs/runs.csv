@@ -26,3 +26,6 @@ c11,pwo_slice,ae5e9c1,detailed route (stopped in its first pass),-44.9 at global
 t17,tain_pwo,923debb,final and GDS (ECO tried and stopped); whole sign-off run (recorded),-227.8 (sign-off SS),-20610 (508 endpoints),-17.4 TT/-33.9 FF (sign-off); shift hold met at the ring synchronizers,0,0 router violations after 7 passes,n/a,266346,on c10 views (tree-stage views to route); 4195+47 hold buffers; ECO: 1600 slew buffers and 493 hold buffers but its reroute stopped on DRT-1231
 c12,pwo_slice,0d6d249,final and GDS with ECO; whole sign-off run,-3.0 (sign-off SS),-3.0 (1 endpoint),+10.4/+5.5 (sign-off SS/FF); shift met,0,0 router violations after 8 passes; ECO route clean with no retry,n/a,20588,register-file grid; ring leaves at their registers; 15 ps setup margin; ECO: 103 slew buffers on 60 nets; 11 cells swapped; 361 hold buffers; 476 cells padded by a site; drop 0.255%/0.332%
 t18,tain_pwo,0734b1a,final and GDS (no ECO; ECO tried on a copy); whole sign-off run (recorded),-209.6 (sign-off SS),-23390 (532 endpoints),-11.7 FF (sign-off); output setup -149.8 at scan_out,0,0 router violations after 7 passes,n/a,266346,on c12 views (tree-stage views to route); snake chains; ring H-tree; 120 um wire rule (6546 buffers) and 25 ps hold margin (4830+2330 hold buffers); new M8/M9 grid; final stage renamed 8 nets off the scan_out port names
+c13,pwo_slice,f182e62,final and GDS without ECO (ECO reroute stalled at 814 violations); no whole sign-off run,-30.2 (final report SS),-463.9,-14.1/-13.7 (final report),0,0 router violations after 10 passes; ECO reroute 814 after two DRT-1231 retries (set aside),n/a,20588,kept root-gate enable net; one-row register-file vias (72 nm M4 landing); 19 far clock pins buffered; pins moved from c12 so no top can take it without its own run
+c12b,pwo_slice,747076f,c12's final database with the register-file vias trimmed to one row (flow/regfile_via_eco.tcl); whole sign-off run (recorded),-3.0 (sign-off SS),-3.0 (1 endpoint),+10.4/+5.5 (sign-off SS/FF); shift met,0,0 (c12's route),n/a,20588,drop 0.276%/0.349% (c12: 0.255%/0.332%); SIGNOFF OPEN on slack and clocks as c12
+t19,tain_pwo,3ca6eb0,final and GDS (no ECO) on c12b; whole sign-off run (recorded),-157.5 (sign-off SS),-19530 (576 endpoints),-9.7 FF (sign-off); output setup met,0,0 router violations after 7 passes,n/a,266346,on c12 views; slot gates on ready (RTL); hold loads split onto own buffers (80 landing + 11 bus); 8 ps hold margin with 25 ps on the bus registers in the flow SDC (5578+29 hold buffers); 47 far clock pins buffered; scan_out west; drc passes; routing check killed by OOM and rerun alone
