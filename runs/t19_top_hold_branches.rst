@@ -22,7 +22,9 @@ There was no ECO. The top's pins are placed against the slice's pins, and
 c13 had moved them, so t19 stayed on c12. Its GDS took c12 with the
 register-file vias trimmed to one row of cuts on a 72 nm M4 landing by
 ``flow/regfile_via_eco.tcl`` (c12b), which changes one via definition and
-no pin or wire.
+no pin or wire. The script stops when it finds no two-row bar via or leaves
+an M4 landing at an even multiple of 24 nm; run again on c12b's own output it
+stopped with ``regfile_via_eco: no two-row bar via onto M4``.
 
 Tree and route
 --------------
