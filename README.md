@@ -113,9 +113,10 @@ Open, with the next step for each:
   root gates stay open while pending work waits through the grant round
   trip, so 19,908 of 93,613 register clock pins still run at full rate. The
   power ratios have not run on t18 or t19.
-- The allocator's lone stamp (ab4b17d) has passed the bench,
-  coverage and mutants but no synthesis or layout. It adds a select ahead of
-  the 707 bus 1 registers.
+- The allocator's lone stamp (ab4b17d) has passed the bench, coverage,
+  mutants and the top's early constraint checks, but no layout. It adds a
+  select ahead of the 707 bus 1 registers, and the top's synthesis grows from
+  11,193 to 12,783 cells.
 - Sign-off's levels check at the top stays open while the slice's own run is
   open.
 - The home-agent bound is 96 cycles, not the plan's 118, because a window
