@@ -39,3 +39,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at the 54 % starting utilization and about 1:1.4, from the first
+# synthesis: 172.8 x 123.12 um
+[[goal]]
+figure = "die_area_um2"
+max = 21300

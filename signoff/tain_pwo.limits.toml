@@ -73,3 +73,10 @@ load_ff = 5
 [[goal]]
 figure = "bench_writes_per_kcycle"
 min = 1990
+
+# Outline: two rows of four slices of 172.8 x 123.12 um, channels of at most
+# 12 um, the root-port column and the spine, 770.7 um wide and at most 353 um
+# high
+[[goal]]
+figure = "die_area_um2"
+max = 272000
