@@ -371,6 +371,43 @@ address  name          type  default  description
                                       by core reset
 =======  ============  ====  =======  =======================================
 
+Effect and resets
+~~~~~~~~~~~~~~~~~
+
+Every register is read and written on ``ring_clk``, but the values that
+matter live in the core on ``clk``. A ``CTRL`` write takes effect in the core
+once the configuration crossing below has carried it. A status register reads
+the ring side's copy of a core value. The two resets act on different halves,
+so a core reset alone or a ring reset alone leaves part of each register
+as it was.
+
+============  ========  ================  =========================  ==========================
+register      node      takes effect in   core reset alone           ring reset alone
+============  ========  ================  =========================  ==========================
+``ID``        all       (constant)        no change                  no change
+``CTRL``      top       ``clk``: port     the core falls back to     the register reads 0x03
+                        enables           0x03, then asks for the    again, but the core keeps
+                                          register and applies its   the value it last applied
+                                          value, so the ring's       until the next ``CTRL``
+                                          value survives             write
+``CTRL``      slice     ``clk``:          as for the top, with 0x01  as for the top, with 0x01
+                        ``CORRECT``
+``SEQ``       top       (status)          the core's count returns   the copy reads 0x00 until
+                                          to 0, and the copy         the first refresh after
+                                          follows at the next        the reset ends
+                                          refresh
+``STATE``     top       (status)          bit 0 falls until the      as for ``SEQ``
+                                          configuration is applied
+                                          again
+``CE_COUNT``  slice     (status)          cleared to 0               as for ``SEQ``
+``UE_COUNT``  slice     (status)          cleared to 0               as for ``SEQ``
+============  ========  ================  =========================  ==========================
+
+Note the one case where the ring and the core disagree: after a ring reset
+alone, ``CTRL`` reads its default while the core still runs on the value
+written before the reset. Software that resets the ring should write ``CTRL``
+again.
+
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
