@@ -240,13 +240,13 @@ module pwo_slice
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) u_request (
     .clk           (clk),
-    .core_clk      (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .credit_return (request_credit_q),
     .queue_valid   (queue_request_valid),
     .queue_addr    (queue_request_addr),
     .queue_tag     (queue_request_tag),
-    .queue_tag_held (request_tag_held),
+    .queue_tag_held (request_tag_held | request_started),
     .queue_take    (queue_request_take),
     .retry_valid   (retry_valid),
     .retry_addr    (retry_addr),
@@ -266,13 +266,16 @@ module pwo_slice
   logic             recall_answered;
   logic [SEQ_W-1:0] check_tag;
   logic             check_released;
+  logic             request_started;
+  logic             recall_started;
+  logic             check_started;
 
   pwo_slice_window #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) u_window (
     .clk             (clk),
-    .core_clk        (core_clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .rel_ptr         (rel_ptr),
     .ack_vec         (ack_vec),
     .drain_valid     (drain_valid),
@@ -281,7 +284,7 @@ module pwo_slice
     .free_index      (index_free_tag),
     .grant_valid     (grant_valid_q),
     .grant_tag       (grant_tag_q),
-    .recall_valid    (recall_valid_q),
+    .recall_valid    (recall_valid_q & ~recall_started),
     .recall_tag      (recall_tag_q),
     .head_index      (head_index),
     .head_held       (head_held),
@@ -309,11 +312,19 @@ module pwo_slice
 
   // Write-back order
   logic order_pop;
+  logic order_clk;
+
+  pwo_clock_gate u_order_gate (
+    .clk       (clk),
+    .enable    (drain_valid | order_pop | ~core_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (order_clk)
+  );
 
   pwo_slice_order #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) u_order (
-    .clk        (core_clk),
+    .clk        (order_clk),
     .rst_n      (core_rst_n),
     .push       (drain_valid),
     .push_seq   (drain_seq),
@@ -366,6 +377,12 @@ module pwo_slice
     .slot_free          (slot_free),
     .index_free         (index_free),
     .index_free_tag     (index_free_tag),
+    .request_tag        (queue_request_tag),
+    .request_started    (request_started),
+    .recall_tag         (recall_tag_q),
+    .recall_started     (recall_started),
+    .check_tag          (check_tag),
+    .check_started      (check_started),
     .llc_wr_valid       (llc_wr_valid),
     .llc_wr_tag         (llc_wr_tag),
     .llc_wr_addr        (llc_wr_addr),
@@ -379,17 +396,21 @@ module pwo_slice
   );
 
   // Recall
+  // A recall that lands between the header read and the send finds the index
+  // already freed, so the started write-backs answer it. It must not reach
+  // the window either, where it would clear the early grant of the next
+  // write waiting for that index.
   pwo_slice_recall #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) u_recall (
     .clk             (clk),
-    .core_clk        (core_clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .recall_valid    (recall_valid_q),
     .recall_tag      (recall_tag_q),
-    .recall_answered (recall_answered),
+    .recall_answered (recall_answered | recall_started),
     .check_tag       (check_tag),
-    .check_released  (check_released),
+    .check_released  (check_released | check_started),
     .writeback_start (order_pop),
     .writeback_tag   (order_seq),
     .lookup_tag      (lookup_tag),

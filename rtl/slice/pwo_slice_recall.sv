@@ -14,8 +14,8 @@ module pwo_slice_recall
   localparam int SEQ_W = $clog2(WINDOW_DEPTH) + 1
 ) (
   input  logic              clk,
-  input  logic              core_clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              recall_valid,
   input  logic [SEQ_W-1:0]  recall_tag,
@@ -87,7 +87,17 @@ module pwo_slice_recall
   assign stash_released_now = writeback_start & (writeback_tag == stash_tag_q);
   assign answered = released_q | released_now | check_released;
 
-  always_ff @(posedge core_clk) begin
+  // Unit clock gate
+  logic unit_clk;
+
+  pwo_clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (arrival | busy | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       state_q <= IDLE;
       tag_q <= '0;
@@ -103,7 +113,7 @@ module pwo_slice_recall
         stash_valid_q <= 1'b1;
         stash_tag_q <= recall_tag;
         stash_released_q <= 1'b0;
-      end else if (stash_released_now) begin
+      end else if (stash_valid_q && stash_released_now) begin
         stash_released_q <= 1'b1;
       end
 
@@ -158,7 +168,7 @@ module pwo_slice_recall
   end
 
   // Address of the new request
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge unit_clk) begin
     if (state_q == CHECK) begin
       addr_q <= lookup_addr;
     end else if (state_q == CAPTURE) begin
@@ -182,7 +192,7 @@ module pwo_slice_recall
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge unit_clk) begin
     if (state_q == CHECK) begin
       llc_rtn_tag <= tag_q;
     end

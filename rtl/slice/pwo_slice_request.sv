@@ -6,8 +6,8 @@ module pwo_slice_request
   localparam int SEQ_W = $clog2(WINDOW_DEPTH) + 1
 ) (
   input  logic              clk,
-  input  logic              core_clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              credit_return,
 
   input  logic              queue_valid,
@@ -50,11 +50,19 @@ module pwo_slice_request
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (send) begin
-      llc_req_addr <= retry_valid ? retry_addr : queue_addr;
-      llc_req_tag <= retry_valid ? retry_tag : queue_tag;
-    end
+  // Request registers, behind a gate of their own
+  logic send_clk;
+
+  pwo_clock_gate u_send_gate (
+    .clk       (clk),
+    .enable    (send | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (send_clk)
+  );
+
+  always_ff @(posedge send_clk) begin
+    llc_req_addr <= retry_valid ? retry_addr : queue_addr;
+    llc_req_tag <= retry_valid ? retry_tag : queue_tag;
   end
 
 endmodule

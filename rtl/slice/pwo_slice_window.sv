@@ -7,7 +7,9 @@
 // in the queue. As the pointer passes an index it is released, and ack_vec
 // reports the committed writes among the 32 sequences from the pointer. The
 // pointer register also keeps the pointer in decoded form, so the release and
-// ack terms of each index are a single AND-OR of registered signals.
+// ack terms of each index are a single AND-OR of registered signals. The
+// per-index state is clocked by one gate per block of 32 indices, open only in
+// a cycle with an event in that block.
 module pwo_slice_window
   import pwo_pkg::*;
 #(
@@ -16,8 +18,8 @@ module pwo_slice_window
   localparam int TAG_W = $clog2(WINDOW_DEPTH)
 ) (
   input  logic                  clk,
-  input  logic                  core_clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic [SEQ_W-1:0]      rel_ptr,
   output logic [ACK_W-1:0]      ack_vec,
@@ -192,20 +194,65 @@ module pwo_slice_window
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      held_q <= '0;
-      wrap_q <= '0;
-      committed_q <= '0;
-      released_q <= '0;
-      early_q <= '0;
-    end else begin
-      held_q <= held_d;
-      wrap_q <= wrap_d;
-      committed_q <= committed_d;
-      released_q <= released_d;
-      early_q <= early_d;
+  // Block clock gates
+  // Every gate sits on the slice's clock pin beside the root gate, since a
+  // gate below the root would force the root gate's clock earlier. Each
+  // enable must hold every event that can change a bit of its block: a free
+  // left out would keep the index held and stop the slice at the next wrap.
+  logic [BLOCKS-1:0] block_enable;
+  logic              pass_first_any;
+  logic              pass_second_any;
+
+  assign pass_first_any = |pass_first_mask_q;
+  assign pass_second_any = |pass_second_mask_q;
+
+  for (genvar block = 0; block < BLOCKS; block++) begin : g_block_gate
+    localparam int LOW = block * ACK_W;
+
+    logic block_clk;
+
+    assign block_enable[block] = (drain_valid & (drain_seq[TAG_W-1:OFFSET_W] == BLOCK_W'(block)))
+                               | (free_valid & (free_index[TAG_W-1:OFFSET_W] == BLOCK_W'(block)))
+                               | (grant_valid & (grant_tag[TAG_W-1:OFFSET_W] == BLOCK_W'(block)))
+                               | (recall_valid & (recall_tag[TAG_W-1:OFFSET_W] == BLOCK_W'(block)))
+                               | (pass_first_block_q[block] & pass_first_any)
+                               | (pass_second_block_q[block] & pass_second_any)
+                               | ~rst_n;
+
+    pwo_clock_gate u_block_gate (
+      .clk       (clk),
+      .enable    (block_enable[block]),
+      .scan_en   (scan_en),
+      .gated_clk (block_clk)
+    );
+
+    logic [ACK_W-1:0] held_block_q;
+    logic [ACK_W-1:0] wrap_block_q;
+    logic [ACK_W-1:0] committed_block_q;
+    logic [ACK_W-1:0] released_block_q;
+    logic [ACK_W-1:0] early_block_q;
+
+    always_ff @(posedge block_clk) begin
+      if (!rst_n) begin
+        held_block_q <= '0;
+        wrap_block_q <= '0;
+        committed_block_q <= '0;
+        released_block_q <= '0;
+        early_block_q <= '0;
+      end else begin
+        held_block_q <= held_d[LOW +: ACK_W];
+        wrap_block_q <= wrap_d[LOW +: ACK_W];
+        committed_block_q <= committed_d[LOW +: ACK_W];
+        released_block_q <= released_d[LOW +: ACK_W];
+        early_block_q <= early_d[LOW +: ACK_W];
+      end
     end
+
+    assign held_q[LOW +: ACK_W] = held_block_q;
+    assign wrap_q[LOW +: ACK_W] = wrap_block_q;
+    assign committed_q[LOW +: ACK_W] = committed_block_q;
+    assign released_q[LOW +: ACK_W] = released_block_q;
+    assign early_q[LOW +: ACK_W] = early_block_q;
   end
 
   // Commit acknowledge
@@ -243,5 +290,25 @@ module pwo_slice_window
   assign order_released = released_q[order_index];
   assign recall_answered = released_q[recall_tag[TAG_W-1:0]] & (wrap_q[recall_tag[TAG_W-1:0]] == recall_tag[SEQ_W-1]);
   assign check_released = released_q[check_tag[TAG_W-1:0]] & (wrap_q[check_tag[TAG_W-1:0]] == check_tag[SEQ_W-1]);
+
+  // Closed blocks hold their state
+  // Assertions count from the first reset, since registers start at any
+  // value. The flag drives nothing else, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  for (genvar block = 0; block < BLOCKS; block++) begin : g_block_check
+    localparam int LOW = block * ACK_W;
+
+    a_closed_block_holds: assert property (@(posedge clk) disable iff (!reset_seen)
+      block_enable[block]
+      || ({held_d[LOW +: ACK_W], wrap_d[LOW +: ACK_W], committed_d[LOW +: ACK_W], released_d[LOW +: ACK_W], early_d[LOW +: ACK_W]}
+          == {held_q[LOW +: ACK_W], wrap_q[LOW +: ACK_W], committed_q[LOW +: ACK_W], released_q[LOW +: ACK_W], early_q[LOW +: ACK_W]}));
+  end
 
 endmodule

@@ -48,6 +48,13 @@ module pwo_slice_writeback
   output logic                  index_free,
   output logic [TAG_W-1:0]      index_free_tag,
 
+  input  logic [SEQ_W-1:0]      request_tag,
+  output logic                  request_started,
+  input  logic [SEQ_W-1:0]      recall_tag,
+  output logic                  recall_started,
+  input  logic [SEQ_W-1:0]      check_tag,
+  output logic                  check_started,
+
   output logic                  llc_wr_valid,
   output logic [SEQ_W-1:0]      llc_wr_tag,
   output logic [ADDR_W-1:0]     llc_wr_addr,
@@ -254,10 +261,25 @@ module pwo_slice_writeback
     end
   end
 
-  // The index is freed two cycles after the line leaves, so that a recall
-  // crossing the write-back still finds the write released.
-  assign index_free = free_stage_q;
-  assign index_free_tag = llc_wr_tag[TAG_W-1:0];
+  // Index free at the header read
+  assign index_free = header_stage_q;
+  assign index_free_tag = read_tag_q[TAG_W-1:0];
+
+  // Started write-backs
+  // The index is gone once the header is read, but the tag stays open at the
+  // agent until the line has left. Each stage's tag register holds the tag
+  // for two cycles, so the four registers cover a write-back from the header
+  // read to one cycle after the send, where a crossing recall can still land.
+  function automatic logic started(input logic [SEQ_W-1:0] tag);
+    return (header_stage_q & (read_tag_q == tag))
+         | ((data_read_q | data_stage_q) & (header_tag_q == tag))
+         | ((syndrome_stage_q | correct_stage_q) & (line_tag_q == tag))
+         | ((sent_q | free_stage_q) & (llc_wr_tag == tag));
+  endfunction
+
+  assign request_started = started(request_tag);
+  assign recall_started = started(recall_tag);
+  assign check_started = started(check_tag);
 
   assign busy = start_q | retry_read_q | header_stage_q | data_read_q | data_stage_q | syndrome_stage_q | correct_stage_q | sent_q | free_stage_q;
 
