@@ -235,6 +235,7 @@ module pwo_slice
   logic [ADDR_W-1:0] retry_addr;
   logic [SEQ_W-1:0]  retry_tag;
   logic              retry_take;
+  logic              request_started;
 
   pwo_slice_request #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
@@ -266,7 +267,6 @@ module pwo_slice
   logic             recall_answered;
   logic [SEQ_W-1:0] check_tag;
   logic             check_released;
-  logic             request_started;
   logic             recall_started;
   logic             check_started;
 
