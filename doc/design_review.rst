@@ -3,7 +3,8 @@ Tain-PWO design review
 
 The plan was reviewed against the requirements before design work began
 (rows R1 to R8), and the architecture changes that followed were reviewed the
-same way (rows S1 to S5). Each row is a concrete case that broke the plan,
+same way (rows S1 to S5), as was the revision after the first full pass
+(rows T1 to T5). Each row is a concrete case that broke the plan,
 with its fix and the test that covers it. The Tain-PWO plan carries every fix.
 
 .. list-table::
@@ -137,3 +138,37 @@ with its fix and the test that covers it. The Tain-PWO plan carries every fix.
      - The ring resends the configuration after a core reset, and
        ``rpN_ready`` stays low until it is applied.
      - run ``core_reset``
+   * - T1
+     - The window's block gates open for a drain, grant, recall and pointer
+       step only. Slice 0 gets a single write (seq 0), whose index free comes
+       15 to 20 cycles after its release, when block 0 has no other event.
+       Index 0 stays held, seq 256 waits at its queue head for ever, and the
+       pointer stops at 256.
+     - high
+     - Each block enable holds every term that changes its bits, the index
+       free included, built from registers and ORed with the registered
+       reset. A simulation assertion checks that no per-index bit changes
+       while its gate is closed.
+     - runs ``sparse`` and ``wrap``, the assertion in every run
+   * - T2
+     - New gates below the root gate put about 2,000 flops two gates deep.
+       To land them at the mean the root gate must be clocked an ICG and a
+       subtree earlier, and its enable from ``bus1_valid`` is already the
+       slice's worst path (-3.0 to -18.5 ps on recent runs, and -361 ps with
+       311 ps of skew when the gates sat below the root).
+     - medium
+     - Every new gate hangs on the slice's clock pin beside the root gate,
+       with its enable from registers.
+     - slice synthesis, every ``ICGx1`` clocked from ``clk``; slice tree stage
+   * - T4
+     - The sustained run measures at a 96-cycle grant bound. At 112 cycles
+       (a round trip of about 119, under 128) the unit gives 1,983 writes per
+       1,000 cycles, because a window index is held until its write-back has
+       left.
+     - high
+     - The index is freed at the header read. The write-back stages' tag
+       registers keep the tags of the started write-backs (at most four), so
+       that a recall crossing the write-back is answered as released and a
+       request cannot reopen a tag that is still open.
+     - run ``sustained`` at 112 and 120 cycles, run ``recall``, model
+       ``pwo_commit_loop``

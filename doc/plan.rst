@@ -88,7 +88,7 @@ The slice holds each of its writes from arrival to write-back.
    attributes, mask and slot number, 128 bits) goes into the window at its
    sequence index. If that index is still held by the write 256 sequence
    numbers earlier, the write waits at the head of the queue until the older
-   one has been written back.
+   one's header has been read for its write-back.
 4. Each window index keeps four bits in flops: the wrap bit of its stamp,
    committed, released and early. A grant sets committed. A grant whose write
    is still in the queue sets early instead, and early turns into committed
@@ -100,8 +100,9 @@ The slice holds each of its writes from arrival to write-back.
    write back once its entry is released. On odd cycles the slice reads the
    header and then the slot, corrects each 64-bit word (Hsiao (72,64), a
    double error sets the poison bit of that word) and sends the line on
-   ``llc_wr_*`` when it holds a write credit. The slot and the window index
-   are then freed.
+   ``llc_wr_*`` when it holds a write credit. The window index is freed as
+   soon as the header has been read, and the slot once the data has been
+   read.
 
 A slice accepts at most one write every other cycle because the single-port
 SRAMs alternate write and read cycles. At two writes a cycle spread over eight
@@ -119,6 +120,19 @@ the sequencer has either moved the pointer past the write or been dropped from
 the next ``ack_vec``. If the pointer did pass, the write is released and the
 recall is answered by its write-back instead. After a return the request goes
 out again with the same tag, and the write commits when the new grant comes.
+
+A recall can also arrive after the header read has freed the index but before
+the line has left, because the agent has not yet seen the write-back. The
+write is released, so the recall must be answered by the write-back, yet the
+window no longer knows the write. The write-back pipeline starts at most one
+write every other cycle and each stage's tag register keeps its tag for two
+cycles, so the four tag registers from the header stage to the output name
+every started write-back (at most four) from the header read until one cycle
+after the send. A recall whose tag matches one of them counts as answered and
+is kept away from the window, where it would otherwise clear the early grant
+of the younger write that waits for the index. A request whose tag matches
+waits as it does for a held index, so a tag is still never open twice on a
+link.
 
 
 Commit loop
@@ -181,15 +195,22 @@ total                                     about 10
 This leaves the home agent about 118 cycles from request to grant at 256
 entries. At 128 entries it gets about 54, because our share does not halve.
 The reference model, which has only the stages above, held 1,990 writes per
-1,000 cycles up to 118 cycles. The RTL does not reach that. A window index
-stays held until its write-back has left the slice, about 20 cycles after the
-grant, and write s + 256 of the same slice cannot drain before then. The
-bench's sustained run gave 1,988 at 112 cycles and 1,995 at 96, so the
-Tain-PWO interface, section Throughput and latency, specifies 96 cycles. The
-round trip from stamp to release is then about 103 cycles. Freeing the index
-when the header has been read, instead of after the write-back, is the change
-that would win the rest back. Beyond the bound the unit stays correct and
-slows down.
+1,000 cycles up to 118 cycles. Write s + 256 of a slice cannot drain until
+the index of write s is free. The slice frees it when the header of s has
+been read, two cycles after the write-back starts. Holding it until the line
+had left cost about 20 cycles, and with that hold the sustained run fell to
+1,983 at 112 cycles (seed 8). With the early free, seeds 1 to 10 give the
+figures in the table below. At 112 cycles nine of the ten seeds reach 1,990
+and seed 10 gives 1,989, so the early free alone does not quite carry the
+bound to 112. Beyond the bound the unit stays correct and slows down.
+
+========================  ===================  ===================
+grant bound (cycles)      index held to send   index freed at read
+========================  ===================  ===================
+96                        1,997 to 2,000       1,997 to 2,000
+112                       1,983 to 1,998       1,989 to 1,999
+120                       1,944 to 1,969       1,958 to 1,973
+========================  ===================  ===================
 
 
 Memories
@@ -274,10 +295,36 @@ Clock gating
 ------------
 
 Each slice has a root clock gate, opened by either bus valid or by pending
-work, and beside it a gate for each queue entry and each write-back stage.
-Every gate hangs on the slice's clock pin directly, not one below another,
-and every enable of an entry or stage gate implies the root gate's enable,
-so the registers see the same edges as they would behind the root gate.
+work, and beside it a gate for each queue entry, each write-back stage, each
+block of 32 window indices, the order FIFO, the request registers and the
+recall unit. Pending work keeps the root gate open at quarter load while
+queued writes wait for their grants, so the large units have gates of their
+own, each opened only by the events that change its registers:
+
+==================  ===========  ============================================
+gate                flops        enable
+==================  ===========  ============================================
+window block (x8)   160          a drain, grant, recall, pointer step or index
+                                 free in the block
+order FIFO          604          a push (drain) or a pop (write-back start)
+request             55           a request sent
+recall              83           a recall arriving, or the unit busy
+==================  ===========  ============================================
+
+Every enable is built from registers, since the enable from ``bus1_valid``
+into the root gate is already the slice's worst path and these gates must not
+add to it. The index free matters most. It comes about two cycles after the
+write-back starts, often in a cycle with no other event in its block, and a
+block gate that missed it would leave the index held until the write 256
+younger waits at its queue head and the slice stops. A simulation assertion
+in the window checks in every bench run that no per-index bit changes while
+its block's gate is closed.
+Every gate hangs on the slice's clock pin directly, not one below another.
+A second gate level would put about 2,000 flops two gates deep, and the root
+gate would have to be clocked earlier to land them at the mean (an early run
+with gates below the root had 311 ps of skew). Every enable of an entry or
+stage gate implies the root gate's enable, so those registers see the same
+edges as they would behind the root gate.
 Each gate stands at the centre of its registers, and the tree gives every
 gated branch the depth of the free ones. Every gate is an ``ICGx1`` behind
 our clock gate wrapper, with its SE pin tied to ``scan_en`` so that every gate
@@ -450,7 +497,12 @@ quarter load     ``quarter``, one port at half rate          40%
 ===============  ==========================================  =====
 
 Idle power is mostly the clock tree down to the root gates and the ungated
-receivers, because every slice's root gate is closed.
+receivers, because every slice's root gate is closed. At quarter load the
+root gate is open most of the time, since writes wait in the queue for
+their grants, and with every flop of the window and order FIFO behind it a
+slice clocked about 2,500 pins at full rate (46.0% of full load on top run
+t17). Behind their own gates these clock only in cycles with an event of
+their own, which we expect to bring quarter load to about 36%.
 
 
 Threshold voltages

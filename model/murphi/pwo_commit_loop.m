@@ -53,6 +53,11 @@ type
 
     wr_credit : boolean;
     ack : array [bit_t] of boolean;
+
+    -- Write-back whose header has been read and whose index is free again,
+    -- sent at the next edge
+    sending : boolean;
+    sent_index : index_t;
   end;
 
 var
@@ -121,6 +126,9 @@ begin
   if slices[k].recall != NoRecall then
     return false;
   end;
+  if slices[k].sending & slices[k].sent_index = i then
+    return true;
+  end;
   if slices[k].entries[i].held then
     return slices[k].entries[i].committed | slices[k].entries[i].released;
   end;
@@ -161,6 +169,9 @@ begin
     for j : bit_t do
       slices[k].ack[(j + ACK - shift % ACK) % ACK] := old[k].ack[j];
     end;
+    if old[k].sending then
+      slices[k].sent_index := (old[k].sent_index + WINDOW - shift % WINDOW) % WINDOW;
+    end;
   end;
   for j : bit_t do
     seq_in[(j + ACK - shift % ACK) % ACK] := old_seq_in[j];
@@ -187,6 +198,7 @@ startstate
     for j : bit_t do
       slices[k].ack[j] := false;
     end;
+    slices[k].sending := false;
   end;
   ack_base := 0;
   for j : bit_t do
@@ -259,7 +271,7 @@ begin
         found := true;
       end;
     end;
-    if found & slices[k].wr_credit
+    if found & slices[k].wr_credit & !slices[k].sending
        & slices[k].entries[index_of(oldest)].released then
       write_back[k] := index_of(oldest);
     end;
@@ -301,7 +313,8 @@ begin
       i := slices[k].recalled;
       if slices[k].recall_timer > 1 then
         slices[k].recall_timer := slices[k].recall_timer - 1;
-      elsif slices[k].entries[i].held & slices[k].entries[i].released then
+      elsif (slices[k].entries[i].held & slices[k].entries[i].released)
+            | (slices[k].sending & slices[k].sent_index = i) then
         slices[k].recall := ByWriteBack;
         undefine slices[k].recall_timer;
       else
@@ -315,7 +328,10 @@ begin
     if event >= RECALLS & event < CREDIT & (event - RECALLS) / WINDOW = k then
       i := (event - RECALLS) % WINDOW;
       slices[k].recalled := i;
-      if slices[k].entries[i].held & slices[k].entries[i].released then
+      if slices[k].sending & slices[k].sent_index = i then
+        -- crosses a started write-back and leaves the window alone
+        slices[k].recall := ByWriteBack;
+      elsif slices[k].entries[i].held & slices[k].entries[i].released then
         slices[k].recall := ByWriteBack;
       else
         if slices[k].entries[i].held then
@@ -342,12 +358,21 @@ begin
       slices[k].wr_credit := true;
     end;
 
-    if write_back[k] != WINDOW then
-      i := write_back[k];
-      if slices[k].recall = ByWriteBack & slices[k].recalled = i then
+    -- Send of the started write-back answers a recall that waits for it
+    if slices[k].sending then
+      if slices[k].recall = ByWriteBack & slices[k].recalled = slices[k].sent_index then
         slices[k].recall := NoRecall;
         undefine slices[k].recalled;
       end;
+      slices[k].sending := false;
+      undefine slices[k].sent_index;
+    end;
+
+    -- Header read frees the index
+    if write_back[k] != WINDOW then
+      i := write_back[k];
+      slices[k].sending := true;
+      slices[k].sent_index := i;
       undefine slices[k].entries[i];
       slices[k].entries[i].held := false;
       slices[k].entries[i].early := false;
