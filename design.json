@@ -18,6 +18,7 @@
   "rtl/slice/pwo_slice_window.sv",
   "rtl/slice/pwo_slice_writeback.sv",
   "rtl/top/pwo_allocator.sv",
+  "rtl/top/pwo_broadcast_stage.sv",
   "rtl/top/pwo_port_buffer.sv",
   "rtl/top/pwo_release_sequencer.sv",
   "rtl/top/tain_pwo.sv"

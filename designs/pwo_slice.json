@@ -47,6 +47,7 @@
   "top": "tain_pwo_tb",
   "files": [
    "rtl/top/pwo_allocator.sv",
+   "rtl/top/pwo_broadcast_stage.sv",
    "rtl/top/pwo_port_buffer.sv",
    "rtl/top/pwo_release_sequencer.sv",
    "rtl/top/tain_pwo.sv",

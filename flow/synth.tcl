@@ -30,6 +30,14 @@ foreach module [split $::env(BLACKBOX)] {
 read_slang {*}$slang_args {*}$::env(RTL)
 hierarchy -check -top $design
 
+# Kept registers
+# A register whose net is marked keep in the RTL stays a register of its
+# own. Synthesis merges registers with equal inputs, and a kept net alone
+# does not stop it (the top's reset copies for each slice became one).
+yosys proc
+setattr -set keep 1 w:* a:keep %i {%ci1:+[Q]} {t:$*dff*} %i
+tee -q -o $::env(REPORTS_DIR)/synth_kept.txt select -list {t:$*dff*} a:keep %i
+
 # Generic optimization
 synth -top $design -flatten -run :fine
 opt -fast -full

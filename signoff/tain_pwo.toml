@@ -93,14 +93,14 @@ reason = "the ring reset enters the ring clock domain only through its pwo_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["slice_ring_rst_n[0]_reg"]
+from = ["node_ring_copy_reg"]
 to = ["u_ring_node.u_ring_reset_sync.stage1_reg"]
 modes = ["func"]
 reason = "the registered ring reset enters the top's core domain through the ring node's pwo_sync"
 
 [[crossing]]
 scheme = "other"
-from = ["slice_ring_rst_n[0]_reg"]
+from = ["g_slice_reset[*].ring_copy_reg"]
 to = ["u_slice*.ring_rst_n"]
 modes = ["func"]
 reason = "inside each slice the ring reset reaches the core domain only through the ring node's pwo_sync, which the slice's own crossings check passes; the slice's Liberty view shows only the pin"

@@ -15,7 +15,8 @@ module pwo_release_sequencer
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic [SLICES-1:0][ACK_W-1:0] ack_vec,
-  output logic [SEQ_W-1:0]             rel_ptr
+  output logic [SEQ_W-1:0]             west_rel_ptr,
+  output logic [SEQ_W-1:0]             east_rel_ptr
 );
 
   localparam int OFFSET_W = $clog2(ACK_W);
@@ -23,6 +24,8 @@ module pwo_release_sequencer
   localparam int SPAN = 2 * ACK_W;
   localparam int STOP_W = OFFSET_W + 1;
 
+  (* keep *) logic [SEQ_W-1:0]  rel_ptr;
+  logic [SEQ_W-1:0]             ptr_next;
   logic [SLICES-1:0][ACK_W-1:0] ack_stage;
   logic [ACK_W-1:0]             ack_word;
   logic [2:0][SEQ_W-1:0]        ptr_history;
@@ -130,14 +133,32 @@ module pwo_release_sequencer
     end
   end
 
-  // Pointer register
+  // Pointer registers
+  // The west copy drives the allocator and slices 0, 1, 4 and 5, the east
+  // copy slices 2, 3, 6 and 7, and rel_ptr only the logic here. All three
+  // load on the same edge, so every slice still takes each pointer in the
+  // same cycle, but the two spine legs get drivers of their own (run t19:
+  // the pointer into slices 3 and 7 missed setup by 66.0 ps). The copies are
+  // kept nets, rel_ptr too, since synthesis merges equal registers.
+  (* keep *) logic [SEQ_W-1:0] west_copy;
+  (* keep *) logic [SEQ_W-1:0] east_copy;
+
+  assign ptr_next = {stop[OFFSET_W] ? block_next : block, stop[OFFSET_W-1:0]};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rel_ptr <= '0;
+      west_copy <= '0;
+      east_copy <= '0;
     end else begin
-      rel_ptr <= {stop[OFFSET_W] ? block_next : block, stop[OFFSET_W-1:0]};
+      rel_ptr <= ptr_next;
+      west_copy <= ptr_next;
+      east_copy <= ptr_next;
     end
   end
+
+  assign west_rel_ptr = west_copy;
+  assign east_rel_ptr = east_copy;
 
   // Assertions count from the first reset, since registers start at any
   // value. The flag drives nothing else, so synthesis removes it.

@@ -2,8 +2,9 @@
 //
 // Writes from the two root ports land in their port buffers, the allocator
 // stamps up to two a cycle in arrival order and broadcasts them to the eight
-// home slices, and the release sequencer folds the slices' ack vectors into
-// rel_ptr. The register ring runs from ring_in through the top's own node and
+// home slices, to slices 2, 3, 6 and 7 through a second register stage at the
+// centre of the spine, and the release sequencer folds the slices' ack vectors
+// into the release pointer. The register ring runs from ring_in through the top's own node and
 // slices 0 to 7 to ring_out, and scan chain k runs through chain k of every
 // slice in the same order.
 module tain_pwo
@@ -194,6 +195,7 @@ module tain_pwo
 );
 
   localparam int WRITE_W = ADDR_W + ATTR_W + MASK_W + DATA_W + ECC_W;
+  localparam int FAR = 4;
 
   logic                           core_rst_n;
   logic                           ring_sync_rst_n;
@@ -219,8 +221,10 @@ module tain_pwo
 
   logic [SEQ_W-1:0]               next_seq;
   logic                           window_full;
-  logic [SEQ_W-1:0]               rel_ptr;
+  logic [SEQ_W-1:0]               west_rel_ptr;
+  logic [SEQ_W-1:0]               east_rel_ptr;
   logic [SLICES-1:0][ACK_W-1:0]   ack_vec;
+  logic [SLICES-1:0][1:0]         slice_queue_credit;
   logic [SLICES-1:0][1:0]         queue_credit;
 
   logic [SLICES-1:0]              bus0_valid;
@@ -238,6 +242,22 @@ module tain_pwo
   logic [DATA_W-1:0]              bus1_data;
   logic [ECC_W-1:0]               bus1_ecc;
 
+  logic [FAR-1:0]                 far_bus0_valid;
+  logic [SEQ_W-1:0]               far_bus0_seq;
+  logic [ADDR_W-1:0]              far_bus0_addr;
+  logic [ATTR_W-1:0]              far_bus0_attr;
+  logic [MASK_W-1:0]              far_bus0_mask;
+  logic [DATA_W-1:0]              far_bus0_data;
+  logic [ECC_W-1:0]               far_bus0_ecc;
+  logic [FAR-1:0]                 far_bus1_valid;
+  logic [SEQ_W-1:0]               far_bus1_seq;
+  logic [ADDR_W-1:0]              far_bus1_addr;
+  logic [ATTR_W-1:0]              far_bus1_attr;
+  logic [MASK_W-1:0]              far_bus1_mask;
+  logic [DATA_W-1:0]              far_bus1_data;
+  logic [ECC_W-1:0]               far_bus1_ecc;
+  logic [FAR-1:0][1:0]            far_queue_credit;
+
   logic [SLICES:0][7:0]           ring_link;
   logic [SLICES:0][7:0]           scan_link;
 
@@ -254,18 +274,36 @@ module tain_pwo
     .sync_out (ring_sync_rst_n)
   );
 
-  // Every slice gets its own reset registers. They are all equal, so the
-  // synthesis script has to keep them from being merged. The top's ring node
-  // takes a registered copy too, so that the first byte it serves is the one
-  // on the fourth ring_clk edge after ring_rst_n rises.
-  always_ff @(posedge clk) begin
-    slice_rst_n <= {SLICES{core_rst_n}};
+  // Reset registers
+  // Every slice gets its own pair, so that each can be placed near that
+  // slice's pins. The copies are equal, and synthesis would merge them into
+  // one register that drives the whole spine (run t19: the merged ring reset
+  // missed the 1176 ps crossing bound into slice 7 by 200.4 ps), so each is a
+  // kept net. The top's ring node takes a copy too, so that the first byte it
+  // serves is the one on the fourth ring_clk edge after ring_rst_n rises.
+  (* keep *) logic node_ring_copy;
+
+  for (genvar k = 0; k < SLICES; k++) begin : g_slice_reset
+    (* keep *) logic core_copy;
+    (* keep *) logic ring_copy;
+
+    always_ff @(posedge clk) begin
+      core_copy <= core_rst_n;
+    end
+
+    always_ff @(posedge ring_clk) begin
+      ring_copy <= ring_sync_rst_n;
+    end
+
+    assign slice_rst_n[k] = core_copy;
+    assign slice_ring_rst_n[k] = ring_copy;
   end
 
   always_ff @(posedge ring_clk) begin
-    slice_ring_rst_n <= {SLICES{ring_sync_rst_n}};
-    node_ring_rst_n <= ring_sync_rst_n;
+    node_ring_copy <= ring_sync_rst_n;
   end
+
+  assign node_ring_rst_n = node_ring_copy;
 
   // Ring node
   pwo_ring_node #(
@@ -345,7 +383,7 @@ module tain_pwo
     .port1_first_home  (port1_first_home),
     .port1_second_home (port1_second_home),
     .port1_drain       (port1_drain),
-    .rel_ptr           (rel_ptr),
+    .rel_ptr           (west_rel_ptr),
     .queue_credit      (queue_credit),
     .next_seq          (next_seq),
     .window_full       (window_full),
@@ -365,15 +403,43 @@ module tain_pwo
     .bus1_ecc          (bus1_ecc)
   );
 
+  // Broadcast stage for slices 2, 3, 6 and 7
+  pwo_broadcast_stage #(
+    .FAR     (FAR),
+    .SEQ_W   (SEQ_W),
+    .WRITE_W (WRITE_W)
+  ) u_broadcast (
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
+    .west_bus0_valid    ({bus0_valid[7:6], bus0_valid[3:2]}),
+    .west_bus0_seq      (bus0_seq),
+    .west_bus0_write    ({bus0_ecc, bus0_data, bus0_mask, bus0_attr, bus0_addr}),
+    .west_bus1_valid    ({bus1_valid[7:6], bus1_valid[3:2]}),
+    .west_bus1_seq      (bus1_seq),
+    .west_bus1_write    ({bus1_ecc, bus1_data, bus1_mask, bus1_attr, bus1_addr}),
+    .bus0_valid         (far_bus0_valid),
+    .bus0_seq           (far_bus0_seq),
+    .bus0_write         ({far_bus0_ecc, far_bus0_data, far_bus0_mask, far_bus0_attr, far_bus0_addr}),
+    .bus1_valid         (far_bus1_valid),
+    .bus1_seq           (far_bus1_seq),
+    .bus1_write         ({far_bus1_ecc, far_bus1_data, far_bus1_mask, far_bus1_attr, far_bus1_addr}),
+    .slice_queue_credit ({slice_queue_credit[7:6], slice_queue_credit[3:2]}),
+    .queue_credit       (far_queue_credit)
+  );
+
+  assign queue_credit = {far_queue_credit[3:2], slice_queue_credit[5:4], far_queue_credit[1:0], slice_queue_credit[1:0]};
+
   // Release sequencer
   pwo_release_sequencer #(
     .WINDOW_DEPTH (WINDOW_DEPTH),
     .SEQ_W        (SEQ_W)
   ) u_sequencer (
-    .clk     (clk),
-    .rst_n   (core_rst_n),
-    .ack_vec (ack_vec),
-    .rel_ptr (rel_ptr)
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .ack_vec      (ack_vec),
+    .west_rel_ptr (west_rel_ptr),
+    .east_rel_ptr (east_rel_ptr)
   );
 
   // Home slices
@@ -403,9 +469,9 @@ module tain_pwo
     .bus1_mask      (bus1_mask),
     .bus1_data      (bus1_data),
     .bus1_ecc       (bus1_ecc),
-    .rel_ptr        (rel_ptr),
+    .rel_ptr        (west_rel_ptr),
     .ack_vec        (ack_vec[0]),
-    .queue_credit   (queue_credit[0]),
+    .queue_credit   (slice_queue_credit[0]),
     .llc_req_valid  (llc0_req_valid),
     .llc_req_addr   (llc0_req_addr),
     .llc_req_tag    (llc0_req_tag),
@@ -450,9 +516,9 @@ module tain_pwo
     .bus1_mask      (bus1_mask),
     .bus1_data      (bus1_data),
     .bus1_ecc       (bus1_ecc),
-    .rel_ptr        (rel_ptr),
+    .rel_ptr        (west_rel_ptr),
     .ack_vec        (ack_vec[1]),
-    .queue_credit   (queue_credit[1]),
+    .queue_credit   (slice_queue_credit[1]),
     .llc_req_valid  (llc1_req_valid),
     .llc_req_addr   (llc1_req_addr),
     .llc_req_tag    (llc1_req_tag),
@@ -483,23 +549,23 @@ module tain_pwo
     .scan_en        (scan_en),
     .scan_in        (scan_link[2]),
     .scan_out       (scan_link[3]),
-    .bus0_valid     (bus0_valid[2]),
-    .bus0_seq       (bus0_seq),
-    .bus0_addr      (bus0_addr),
-    .bus0_attr      (bus0_attr),
-    .bus0_mask      (bus0_mask),
-    .bus0_data      (bus0_data),
-    .bus0_ecc       (bus0_ecc),
-    .bus1_valid     (bus1_valid[2]),
-    .bus1_seq       (bus1_seq),
-    .bus1_addr      (bus1_addr),
-    .bus1_attr      (bus1_attr),
-    .bus1_mask      (bus1_mask),
-    .bus1_data      (bus1_data),
-    .bus1_ecc       (bus1_ecc),
-    .rel_ptr        (rel_ptr),
+    .bus0_valid     (far_bus0_valid[0]),
+    .bus0_seq       (far_bus0_seq),
+    .bus0_addr      (far_bus0_addr),
+    .bus0_attr      (far_bus0_attr),
+    .bus0_mask      (far_bus0_mask),
+    .bus0_data      (far_bus0_data),
+    .bus0_ecc       (far_bus0_ecc),
+    .bus1_valid     (far_bus1_valid[0]),
+    .bus1_seq       (far_bus1_seq),
+    .bus1_addr      (far_bus1_addr),
+    .bus1_attr      (far_bus1_attr),
+    .bus1_mask      (far_bus1_mask),
+    .bus1_data      (far_bus1_data),
+    .bus1_ecc       (far_bus1_ecc),
+    .rel_ptr        (east_rel_ptr),
     .ack_vec        (ack_vec[2]),
-    .queue_credit   (queue_credit[2]),
+    .queue_credit   (slice_queue_credit[2]),
     .llc_req_valid  (llc2_req_valid),
     .llc_req_addr   (llc2_req_addr),
     .llc_req_tag    (llc2_req_tag),
@@ -530,23 +596,23 @@ module tain_pwo
     .scan_en        (scan_en),
     .scan_in        (scan_link[3]),
     .scan_out       (scan_link[4]),
-    .bus0_valid     (bus0_valid[3]),
-    .bus0_seq       (bus0_seq),
-    .bus0_addr      (bus0_addr),
-    .bus0_attr      (bus0_attr),
-    .bus0_mask      (bus0_mask),
-    .bus0_data      (bus0_data),
-    .bus0_ecc       (bus0_ecc),
-    .bus1_valid     (bus1_valid[3]),
-    .bus1_seq       (bus1_seq),
-    .bus1_addr      (bus1_addr),
-    .bus1_attr      (bus1_attr),
-    .bus1_mask      (bus1_mask),
-    .bus1_data      (bus1_data),
-    .bus1_ecc       (bus1_ecc),
-    .rel_ptr        (rel_ptr),
+    .bus0_valid     (far_bus0_valid[1]),
+    .bus0_seq       (far_bus0_seq),
+    .bus0_addr      (far_bus0_addr),
+    .bus0_attr      (far_bus0_attr),
+    .bus0_mask      (far_bus0_mask),
+    .bus0_data      (far_bus0_data),
+    .bus0_ecc       (far_bus0_ecc),
+    .bus1_valid     (far_bus1_valid[1]),
+    .bus1_seq       (far_bus1_seq),
+    .bus1_addr      (far_bus1_addr),
+    .bus1_attr      (far_bus1_attr),
+    .bus1_mask      (far_bus1_mask),
+    .bus1_data      (far_bus1_data),
+    .bus1_ecc       (far_bus1_ecc),
+    .rel_ptr        (east_rel_ptr),
     .ack_vec        (ack_vec[3]),
-    .queue_credit   (queue_credit[3]),
+    .queue_credit   (slice_queue_credit[3]),
     .llc_req_valid  (llc3_req_valid),
     .llc_req_addr   (llc3_req_addr),
     .llc_req_tag    (llc3_req_tag),
@@ -591,9 +657,9 @@ module tain_pwo
     .bus1_mask      (bus1_mask),
     .bus1_data      (bus1_data),
     .bus1_ecc       (bus1_ecc),
-    .rel_ptr        (rel_ptr),
+    .rel_ptr        (west_rel_ptr),
     .ack_vec        (ack_vec[4]),
-    .queue_credit   (queue_credit[4]),
+    .queue_credit   (slice_queue_credit[4]),
     .llc_req_valid  (llc4_req_valid),
     .llc_req_addr   (llc4_req_addr),
     .llc_req_tag    (llc4_req_tag),
@@ -638,9 +704,9 @@ module tain_pwo
     .bus1_mask      (bus1_mask),
     .bus1_data      (bus1_data),
     .bus1_ecc       (bus1_ecc),
-    .rel_ptr        (rel_ptr),
+    .rel_ptr        (west_rel_ptr),
     .ack_vec        (ack_vec[5]),
-    .queue_credit   (queue_credit[5]),
+    .queue_credit   (slice_queue_credit[5]),
     .llc_req_valid  (llc5_req_valid),
     .llc_req_addr   (llc5_req_addr),
     .llc_req_tag    (llc5_req_tag),
@@ -671,23 +737,23 @@ module tain_pwo
     .scan_en        (scan_en),
     .scan_in        (scan_link[6]),
     .scan_out       (scan_link[7]),
-    .bus0_valid     (bus0_valid[6]),
-    .bus0_seq       (bus0_seq),
-    .bus0_addr      (bus0_addr),
-    .bus0_attr      (bus0_attr),
-    .bus0_mask      (bus0_mask),
-    .bus0_data      (bus0_data),
-    .bus0_ecc       (bus0_ecc),
-    .bus1_valid     (bus1_valid[6]),
-    .bus1_seq       (bus1_seq),
-    .bus1_addr      (bus1_addr),
-    .bus1_attr      (bus1_attr),
-    .bus1_mask      (bus1_mask),
-    .bus1_data      (bus1_data),
-    .bus1_ecc       (bus1_ecc),
-    .rel_ptr        (rel_ptr),
+    .bus0_valid     (far_bus0_valid[2]),
+    .bus0_seq       (far_bus0_seq),
+    .bus0_addr      (far_bus0_addr),
+    .bus0_attr      (far_bus0_attr),
+    .bus0_mask      (far_bus0_mask),
+    .bus0_data      (far_bus0_data),
+    .bus0_ecc       (far_bus0_ecc),
+    .bus1_valid     (far_bus1_valid[2]),
+    .bus1_seq       (far_bus1_seq),
+    .bus1_addr      (far_bus1_addr),
+    .bus1_attr      (far_bus1_attr),
+    .bus1_mask      (far_bus1_mask),
+    .bus1_data      (far_bus1_data),
+    .bus1_ecc       (far_bus1_ecc),
+    .rel_ptr        (east_rel_ptr),
     .ack_vec        (ack_vec[6]),
-    .queue_credit   (queue_credit[6]),
+    .queue_credit   (slice_queue_credit[6]),
     .llc_req_valid  (llc6_req_valid),
     .llc_req_addr   (llc6_req_addr),
     .llc_req_tag    (llc6_req_tag),
@@ -718,23 +784,23 @@ module tain_pwo
     .scan_en        (scan_en),
     .scan_in        (scan_link[7]),
     .scan_out       (scan_link[8]),
-    .bus0_valid     (bus0_valid[7]),
-    .bus0_seq       (bus0_seq),
-    .bus0_addr      (bus0_addr),
-    .bus0_attr      (bus0_attr),
-    .bus0_mask      (bus0_mask),
-    .bus0_data      (bus0_data),
-    .bus0_ecc       (bus0_ecc),
-    .bus1_valid     (bus1_valid[7]),
-    .bus1_seq       (bus1_seq),
-    .bus1_addr      (bus1_addr),
-    .bus1_attr      (bus1_attr),
-    .bus1_mask      (bus1_mask),
-    .bus1_data      (bus1_data),
-    .bus1_ecc       (bus1_ecc),
-    .rel_ptr        (rel_ptr),
+    .bus0_valid     (far_bus0_valid[3]),
+    .bus0_seq       (far_bus0_seq),
+    .bus0_addr      (far_bus0_addr),
+    .bus0_attr      (far_bus0_attr),
+    .bus0_mask      (far_bus0_mask),
+    .bus0_data      (far_bus0_data),
+    .bus0_ecc       (far_bus0_ecc),
+    .bus1_valid     (far_bus1_valid[3]),
+    .bus1_seq       (far_bus1_seq),
+    .bus1_addr      (far_bus1_addr),
+    .bus1_attr      (far_bus1_attr),
+    .bus1_mask      (far_bus1_mask),
+    .bus1_data      (far_bus1_data),
+    .bus1_ecc       (far_bus1_ecc),
+    .rel_ptr        (east_rel_ptr),
     .ack_vec        (ack_vec[7]),
-    .queue_credit   (queue_credit[7]),
+    .queue_credit   (slice_queue_credit[7]),
     .llc_req_valid  (llc7_req_valid),
     .llc_req_addr   (llc7_req_addr),
     .llc_req_tag    (llc7_req_tag),
