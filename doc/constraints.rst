@@ -108,9 +108,10 @@ Spine budget
 ~~~~~~~~~~~~
 
 The slice's spine-side inputs come from the top's broadcast register at the
-west end of the spine, which drives about 700 um of M4 and M6 to the eight
-slices in one cycle. We split the cycle by estimating the top's share at the
-slow corner:
+west end of the spine, and for slices 2, 3, 6 and 7 from the second broadcast
+stage at its centre. The budget was set when one register drove about 700 um
+of M4 and M6 to all eight slices in one cycle, and each leg is now about half
+as long. We split the cycle by estimating the top's share at the slow corner:
 
 * clock to output of a ``DFFHQNx2``, about 100 ps;
 * 700 um of wire with ``BUFx12f`` repeaters every 150 um. With the platform's
@@ -129,7 +130,8 @@ sequencer at the middle of the spine and ``rst_n`` from a reset register of
 the top. Both travel less far, and take the same budget.
 
 The outputs run the other way. ``queue_credit`` goes back to the allocator at
-the west end (up to 700 um) and ``ack_vec`` to the sequencer (up to 350 um).
+the west end, or from the east slices to a register at the centre (up to
+about 350 um either way), and ``ack_vec`` to the sequencer (up to 350 um).
 The top's share is then 30 ps of branch, 390 ps of wire, about 21 ps of
 derate, about 30 ps of setup and the same 50 ps of skew, so 521 ps. We take
 530 ps (45 %), which leaves the slice 611 ps for its clock-to-output and its

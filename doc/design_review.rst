@@ -3,7 +3,8 @@ Tain-PWO design review
 
 The plan was reviewed against the requirements before design work began
 (rows R1 to R8), and the architecture changes that followed were reviewed the
-same way (rows S1 to S5). Each row is a concrete case that broke the plan,
+same way (rows S1 to S5). Rows P1 to P3 are faults of structure that the
+first full pass through layout showed. Each row is a concrete case that broke the plan,
 with its fix and the test that covers it. The Tain-PWO plan carries every fix.
 
 .. list-table::
@@ -137,3 +138,36 @@ with its fix and the test that covers it. The Tain-PWO plan carries every fix.
      - The ring resends the configuration after a core reset, and
        ``rpN_ready`` stays low until it is applied.
      - run ``core_reset``
+   * - P1
+     - The allocator's bus registers near the west end (x about 90 um) drive
+       both buses to all eight slices in one cycle. Slices 3 and 7 take the
+       buses at about 705 um, and the data path of about 1,025 ps through 12
+       buffers leaves them short of their input budget.
+     - high
+     - A register stage at the spine's centre drives slices 2, 3, 6 and 7
+       one cycle after slices 0, 1, 4 and 5, with both buses in the same
+       cycle. Their queue credits return through a register there, and the
+       queue depth was checked again with the reference model.
+     - run t19 (-157.5 ps setup on 576 endpoints into slices 3 and 7), top
+       synthesis (1,430 stage flops kept), bench ``sustained``
+   * - P2
+     - ``rel_ptr`` reaches slices 3 and 7 about 320 um from the sequencer,
+       from the register that also drives the sequencer's own logic, and
+       misses setup there.
+     - medium
+     - No pipeline stage, since every slice must take each pointer in the
+       same cycle and the loop would lose a spare stage. The sequencer loads
+       a west and an east copy of the pointer on the same edge, one for each
+       spine leg, and the routing assigns layers by resistance.
+     - run t19 (-66.0 ps), run t20's layer experiment on t19's global route,
+       bench ``wrap`` (one pointer step releases all slices together)
+   * - P3
+     - Synthesis merges the eight equal ring reset registers into one, which
+       drives the whole spine. Its path into slice 7's reset synchronizer
+       misses the 1176 ps crossing bound.
+     - medium
+     - Each slice gets its own core and ring reset register, and the top's
+       ring node its own, kept apart in synthesis so that each can be placed
+       near its slice's pins.
+     - flat timing of run t19 (-200.4 ps, slow func), top synthesis (17 reset
+       copies in the netlist), bench ``ring_reset``

@@ -276,6 +276,25 @@ the LLC in arrival order.
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
+A write reaches its home slice one cycle later when that slice is in the east
+half of the die, because the top registers the write a second time at the
+centre of its spine. Counted in rising edges of ``clk`` from the edge that
+transfers the write to the first edge at which its request is seen on
+``llcK_req_valid``, the shortest latency is this:
+
+=============================  ===============
+home slice (bank K)            edges to request
+=============================  ===============
+0, 1, 4, 5 (west half)         4
+2, 3, 6, 7 (east half)         5
+=============================  ===============
+
+A request leaves later than this only while the slice waits for a request
+credit, for an older request of its own, or for its tag. Every slice holds
+the same ``rel_ptr`` in every cycle, so a pointer step releases writes in all
+slices on the same edge, whichever half they are in.
+
+
 With both ports offering a write every cycle, addresses uniform, and every
 grant arriving at most 96 cycles after its request and every credit at most
 3 cycles after its request or write-back, the unit accepts at least 1,990
@@ -416,8 +435,9 @@ port                dir   bits  description
 ``scan_out``        out   8     scan chain outputs
 ==================  ====  ====  ==============================================
 
-The bus fields other than valid are broadcast to all eight slices. A write on
-bus B enters queue bank B. The top sends a write on bus B only while it holds a
+The bus fields other than valid are broadcast to all eight slices, to slices
+2, 3, 6 and 7 one cycle later than to the others, and each slice sees both
+buses from the same stage. A write on bus B enters queue bank B. The top sends a write on bus B only while it holds a
 credit for that bank (``QUEUE_DEPTH`` after reset), and in one cycle the top
 sends at most one write on each bus. When both buses carry a write in one
 cycle, the write on bus 0 is the older.

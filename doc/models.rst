@@ -26,15 +26,19 @@ request of its slice (the Tain-PWO interface, section Requests). Write-backs
 go out every other cycle against four write credits. The stage counts are
 these:
 
-===========================================  ======
-step                                         cycles
-===========================================  ======
-stamp to the request on ``llcK_req_valid``   2
-request to grant                             L
-grant to the committed flop                  2
-committed flop to the slice pointer          4
-drain to the allocator's queue credit        3
-===========================================  ======
+===========================================  ======  ======
+step                                         west    east
+===========================================  ======  ======
+stamp to the request on ``llcK_req_valid``   2       3
+request to grant                             L       L
+grant to the committed flop                  2       2
+committed flop to the slice pointer          4       4
+drain to the allocator's queue credit        3       4
+===========================================  ======  ======
+
+Slices 2, 3, 6 and 7 (east) sit behind the broadcast stage at the centre of
+the spine, so they get each write one cycle later and return each queue
+credit one cycle later than slices 0, 1, 4 and 5 (west).
 
 The allocator's window check uses the pointer of the same stage as the
 slices' pointer registers. Write s + 256 is stamped 128 cycles after write s,
@@ -50,50 +54,59 @@ Queue depth
 
 At a grant latency of 64 the window never fills, so only the queue and its
 credit loop limit the rate. The credit return counts from the drain to the
-cycle in which the allocator can use the credit. Writes per 1,000 cycles,
-lowest of three seeds of 50,000 cycles:
+cycle in which the allocator can use the credit, for a west slice. An east
+slice takes one cycle more on the return and one more from the stamp to its
+queue. The last column has no broadcast stage, as the design had before it.
+Writes per 1,000 cycles, lowest of three seeds of 50,000 cycles:
 
-=============  =======  =======  =======
-credit return  depth 4  depth 5  depth 6
-=============  =======  =======  =======
-3              1995.7   1999.5   1999.9
-4              1991.9   1999.0   1999.8
-5              1985.6   1998.0   1999.7
-6              1976.6   1996.8   1999.5
-=============  =======  =======  =======
+=============  =======  =======  =======  ===========
+credit return  depth 4  depth 5  depth 6  depth 5, no
+                                          stage
+=============  =======  =======  =======  ===========
+3              1990.6   1998.7   1999.8   1999.5
+4              1983.8   1997.8   1999.6   1999.0
+5              1974.5   1995.7   1999.4   1998.0
+6              1963.1   1993.6   1998.8   1996.8
+=============  =======  =======  =======  ===========
 
-Depth 4 falls below 1,990 with a credit return of five cycles, so we take
-``QUEUE_DEPTH`` = 5. It keeps 1,996.8 at six cycles. Without the lone stamp
-on bus 1, depth 5 gives 1,999.1 and depth 4 gives 1,991.7.
+With the stage, depth 4 is left with 0.6 writes per 1,000 cycles of margin at
+the design's credit return of three cycles and falls below 1,990 at four, so
+``QUEUE_DEPTH`` stays at 5. Depth 5 keeps 1,993.6 even at six cycles. Without
+the lone stamp on bus 1 and without the stage, depth 5 gives 1,999.1 and
+depth 4 gives 1,991.7.
 
 Grant latency bound
 ~~~~~~~~~~~~~~~~~~~
 
 Every grant comes exactly L cycles after its request, which is the worst
-case for a bound on every grant. The columns show the planned loop of four
-stages, the loop with its two spare stages, grants uniform in 1 to L instead,
-and the planned loop with requests that do not wait for their tag (C1 under
-`Counterexamples`_). Depth 5, writes per 1,000 cycles, lowest of three seeds:
+case for a bound on every grant. The columns show the loop of four stages,
+the loop with one or both of its spare stages, grants uniform in 1 to L
+instead, the loop of four with requests that do not wait for their tag (C1
+under `Counterexamples`_), and the loop of four without the broadcast stage.
+Every column but the last has the stage. Depth 5, writes per 1,000 cycles,
+lowest of three seeds:
 
-====  ======  ======  =======  ===========
-L     loop 4  loop 6  uniform  loop 4, no
-                               tag rule
-====  ======  ======  =======  ===========
-112   1999.5  1999.5  1999.6   1999.5
-114   1999.5  1999.3  1999.5   1999.5
-116   1999.3  1995.7  1999.5   1999.5
-117   1998.6  1987.8  1999.5   1999.5
-118   1995.7  1976.2  1999.6   1999.5
-119   1987.8  1962.2  1999.3   1997.5
-120   1976.2  1949.9  1997.9   1986.0
-121   1962.2  1935.5  1988.2   1972.7
-====  ======  ======  =======  ===========
+====  ======  ======  ======  =======  ===========  ========
+L     loop 4  loop 5  loop 6  uniform  loop 4, no   loop 4,
+                                       tag rule     no stage
+====  ======  ======  ======  =======  ===========  ========
+112   1998.7  1998.7  1998.7  1998.8   1998.7       1999.5
+114   1998.7  1998.6  1998.5  1998.9   1998.7       1999.5
+116   1998.5  1997.5  1992.7  1999.0   1998.7       1999.3
+117   1997.5  1992.7  1981.3  1998.8   1998.7       1998.6
+118   1992.7  1981.3  1968.6  1999.0   1997.6       1995.7
+119   1981.3  1968.6  1955.0  1998.0   1987.9       1987.8
+120   1968.6  1955.0  1941.4  1990.7   1974.8       1976.2
+121   1955.0  1941.4  1928.0  1980.8   1961.2       1962.2
+====  ======  ======  ======  =======  ===========  ========
 
-The rate holds at 1,990 up to L = 118 with the planned loop and 116 with six
-stages. We propose a bound of 112 cycles, which leaves four cycles for stages
+The rate holds at 1,990 up to L = 118 with the loop of four, as it did
+without the stage, although the margin at 118 falls from 5.7 to 2.7. The stage
+adds one cycle to the round trip of an east write only. A fifth loop stage
+would take the bound to 117 and a sixth to 116. We propose a bound of 112 cycles, which leaves four cycles for stages
 of the RTL that the model does not have. At ``WINDOW_DEPTH`` = 128 the same
-run holds up to 54 with four stages and 52 with six, so the bound there
-would be 48. The bench's ``sustained`` run gives every grant the bound
+run holds up to 54 with four stages, 53 with five and 52 with six, so the
+bound there would be 48. The bench's ``sustained`` run gives every grant the bound
 exactly. On the RTL it first held 1,990 only up to 96 cycles, because the RTL
 holds a window index until the write-back has left, which the model does not,
 and its allocator had no lone stamp on bus 1. With the lone stamp, seeds 1 to

@@ -55,10 +55,19 @@ A write passes four steps at the top.
 3. The stamp hashes the line address to a slice (the XOR fold given in the
    Tain-PWO interface, section Home slice and hashing) and loads the broadcast
    register. The data bits of both buses go to all eight slices, and each slice
-   gets its own valid bit, so only the home slice takes the write.
+   gets its own valid bit, so only the home slice takes the write. The
+   broadcast register at the west end drives slices 0, 1, 4 and 5. A second
+   register stage at the centre of the spine, beside the release sequencer,
+   drives slices 2, 3, 6 and 7 one cycle later (see `Broadcast stage`_).
 4. The release sequencer at the centre of the spine registers the eight
    ``ack_vec`` words, ORs them and moves ``rel_ptr`` past the run of committed
    entries, at most 32 a cycle.
+
+The top's registers with the same value are kept apart in synthesis. Yosys
+merges registers whose inputs are equal, and a kept net alone does not stop
+it, so the synthesis script gives the keep attribute of an RTL net to the
+register that drives it. This keeps the reset copies of each slice, the ring
+node's reset copy, and the pointer register with its two spine copies.
 
 Arrival order is strict across both ports, and ``rp0`` is older when both
 offer in one cycle. Take rp0 offering A (home slice 3) and rp1 offering B in
@@ -108,8 +117,10 @@ SRAMs alternate write and read cycles. At two writes a cycle spread over eight
 slices each slice sees a quarter of a write a cycle on average, and the queue
 takes up the bursts. The planning cycle model (strict arrival order, credits
 back after three cycles) gave 1.989 writes a cycle with four entries a bank
-and 1.999 with five. The reference model will settle the depth and the credit
-return.
+and 1.999 with five. The reference model, with the broadcast stage and its
+longer credit loop for slices 2, 3, 6 and 7, gives 1,998.7 writes per 1,000
+cycles at five entries and 1,990.6 at four, so the banks keep five entries
+(the Tain-PWO models, section Queue depth).
 
 A recall of a write that is not yet released clears its committed (or early)
 bit, so the release pointer stops at that write and every younger one waits.
@@ -120,6 +131,43 @@ the next ``ack_vec``. If the pointer did pass, the write is released and the
 recall is answered by its write-back instead. After a return the request goes
 out again with the same tag, and the write commits when the new grant comes.
 
+
+Broadcast stage
+---------------
+
+The allocator's bus registers sit near the west end of the spine (x about
+90 um), and slices 3 and 7 take their bus pins at about 705 um. On run t19 the
+broadcast into slices 3 and 7 missed setup by 157.5 ps, with a data path of
+about 1,025 ps through 12 buffers where the slice's input budget leaves about
+860 ps. The top therefore registers both buses once more at the centre of the
+spine (``u_broadcast``), and that stage drives the east half:
+
+========================  ==========================  =====================
+slices                    driven by                   bus valid at the pins
+========================  ==========================  =====================
+0, 1, 4, 5 (west half)    allocator's bus registers   cycle after the stamp
+2, 3, 6, 7 (east half)    ``u_broadcast``             one cycle later
+========================  ==========================  =====================
+
+Each leg is then about 320 um, which fits the 650 ps spine budget of the
+Tain-PWO constraints without upper-layer routing. The stage registers both
+buses in the same cycle, so bus 0 still carries the older write of a pair at
+every slice. Its data registers (two times 707 bits) sit behind two clock
+gates that open on the west valid bits of the east slices, so they clock only
+when a write for the east half passes.
+
+No ordering rule changes. Release follows sequence numbers and the pointer,
+and a write that has not reached its slice has no ack bit, so the pointer
+waits for it like for any other uncommitted write.
+
+The queue credits of slices 2, 3, 6 and 7 come back through a register in the
+same stage. For an east slice the credit loop, from the stamp that spends a
+credit to the cycle in which the allocator can spend it again, is therefore
+two cycles longer than for a west slice. The allocator spends a credit at the
+stamp, so its counters already count the writes that are in the stage and the
+credits on their way back, and the counters need no change. The reference
+model sets the queue depth again with the longer loop (see
+`Home slice`_).
 
 Commit loop
 -----------
@@ -146,6 +194,21 @@ round trip, so an extra stage costs the home agent one cycle of its bound.
 The OR and the pointer advance get a full cycle between the input register
 and the pointer register.
 
+The pointer reaches slices 3 and 7 about 320 um from the sequencer, and on
+run t19 it missed setup there by 66.0 ps. We did not add a pipeline stage for
+it. The miss came from the same route as the broadcast's, whose long segments
+went to M2 and M3, and on that database a global route that assigns layers by
+resistance took the 600 um broadcast into slice 7 from -177.2 to +136.9 ps.
+The pointer's path is half as long and has no logic. On t19 one pointer
+register also drove the sequencer's own next-pointer logic and both spine
+legs. The sequencer now loads two more copies of the pointer on the same edge,
+one for the allocator and the west slices and one for the east slices, so
+each leg has a driver of its own that can be placed toward its loads. Every
+slice still takes each new pointer in the same cycle, and the loop stays at
+four cycles with two spare. If a routed top still misses on the pointer, the
+stage goes in at the top for all eight slices, the loop becomes five of its
+six cycles, and the sequencer's pointer history becomes one deeper.
+
 Bit j of a slice's ``ack_vec`` stands for the sequence s in [P, P + 32) with
 s mod 32 = j, where P is the pointer that the slice holds. With P = 37, bit 5
 stands for sequence 37 and bit 4 for sequence 68. The pointer reaches every
@@ -165,18 +228,18 @@ plus our own cycles would need about 290 entries.
 
 The unit's own share of the round trip is about 10 cycles:
 
-========================================  ======
+========================================  ============================
 step                                      cycles
-========================================  ======
+========================================  ============================
 stamp                                     1
-broadcast to the slice                    1
+broadcast to the slice                    1 (2 for slices 2, 3, 6, 7)
 request out of the slice                  1
 grant capture                             1
 commit loop                               4
 pointer back to the allocator             1
 request wait tail                         about 1
-total                                     about 10
-========================================  ======
+total                                     about 10 (11)
+========================================  ============================
 
 This leaves the home agent about 118 cycles from request to grant at 256
 entries. At 128 entries it gets about 54, because our share does not halve.
@@ -253,7 +316,14 @@ Resets
 Every register of the core has a synchronous reset, because the ASAP7 scan
 flops have no asynchronous one. The top synchronizes ``rst_n`` to ``clk`` and
 ``ring_rst_n`` to ``ring_clk``, and sends every slice registered copies of
-both.
+both. Each slice has a register of its own for each reset, and the top's ring
+node has its own copy of the ring reset. These registers are kept apart in
+synthesis so that each one can be placed near its slice's pins. On run t19
+they had been merged into one register for each reset, and flat timing's
+worst path ran from the ring reset register into slice 7's synchronizer
+(-200.4 ps against the 1176 ps crossing bound). A register for each row
+would still leave about 300 um to the row's far slice, so each slice gets
+one.
 
 Each domain can be reset alone, and the exact behaviour is in the Tain-PWO
 interface, sections Core reset alone and Ring reset alone. ``rst_n`` is the
@@ -474,7 +544,9 @@ top instances                      14,000                        about 20,000 wi
                                                                  28,000)
 slice flops                                                      about 9,300 at four entries a bank (5,700
                                                                  in the queue), 10,700 at five
-top flops                                                        about 4,600 with one skid entry a port
+top flops                                                        about 6,200 with one skid entry a port
+                                                                 and the broadcast stage (6,219 at
+                                                                 synthesis)
 throughput                         at least 1,990 writes per
                                    1,000 cycles, sustained run
 commit loop                        at most 6 cycles              4 cycles
@@ -575,6 +647,10 @@ f182e62  the slice's own root-gate terms are a kept      c12 sign-off, setup -3.
          the slot pointer, not on the incoming valid     ``rp1_valid`` into a slot gate's enable
 ab4b17d  the oldest write goes alone on bus 1 when       ``sustained`` seed 9, 1,985 writes per
          bank 0 of its slice has no credit               1,000 cycles
+fe4196e  broadcast stage at the spine's centre for       t19 sign-off, setup -157.5 ps into
+         slices 2, 3, 6 and 7, a pointer register for    slices 3 and 7 (broadcast) and -66.0 ps
+         each spine leg, reset registers kept apart      (pointer), flat setup -200.4 ps (ring
+         for each slice                                  reset into slice 7)
 =======  ==============================================  =====================================
 
 

@@ -17,6 +17,7 @@ TAG_MASK = 0xFF
 
 # Pipeline stages, in cycles
 STAMP_TO_QUEUE = 2       # broadcast register, then the slice's queue entry
+FAR_SLICES = (2, 3, 6, 7)  # behind the broadcast stage at the spine's centre
 GRANT_TO_COMMIT = 2      # grant capture register, then the committed flop
 LINK_CREDIT_DELAY = 3    # home agent returns request and write credits
 
@@ -165,7 +166,7 @@ class Unit:
     def __init__(self, queue_depth=5, grant_latency=112, seed=1,
                  grant_mode="fixed", credit_delay=3, window=WINDOW_DEPTH,
                  loop_stages=4, tag_wait=True, bus1_alone=True,
-                 hold_bank=None, hold_from=0, hold_cycles=0):
+                 far_stage=True, hold_bank=None, hold_from=0, hold_cycles=0):
         self.rng = random.Random(seed)
         self.grant_latency = grant_latency
         self.grant_mode = grant_mode
@@ -173,6 +174,9 @@ class Unit:
         self.window = window
         self.tag_wait = tag_wait
         self.bus1_alone = bus1_alone
+        # A far slice gets its writes one cycle later and returns its queue
+        # credits one cycle later, through the stage's two registers.
+        self.far_delay = [1 if far_stage and k in FAR_SLICES else 0 for k in range(SLICES)]
         self.hold_bank = hold_bank
         self.hold_from = hold_from
         self.hold_until = hold_from + hold_cycles
@@ -275,7 +279,7 @@ class Unit:
                         sl.index_owner[index] = s
                         self.window_visible[s] = t + 1
                         sl.order.append(s)
-                        self.events[t + self.credit_delay].append(("queue_credit", k, b))
+                        self.events[t + self.credit_delay + self.far_delay[k]].append(("queue_credit", k, b))
 
             # Ownership request, one a cycle in stamp order
             if sl.requests and sl.requests[0][1] <= t and sl.req_credits:
@@ -317,8 +321,9 @@ class Unit:
             self.commit_visible.append(never)
             self.window_visible.append(never)
             sl = self.slices[home]
-            sl.banks[use].append((s, t + STAMP_TO_QUEUE))
-            sl.requests.append((s, t + STAMP_TO_QUEUE))
+            arrival = t + STAMP_TO_QUEUE + self.far_delay[home]
+            sl.banks[use].append((s, arrival))
+            sl.requests.append((s, arrival))
             self.ports[n].popleft()
             if use == 1:
                 break
@@ -383,15 +388,18 @@ def sweep(cycles, seeds, jobs):
         # Queue depth against credit return
         rows = [("credit %d" % delay, 64, {"credit_delay": delay}) for delay in (3, 4, 5, 6)]
         columns = [("depth %d" % depth, depth, {}) for depth in (4, 5, 6)]
+        columns.append(("5 no stage", 5, {"far_stage": False}))
         _table("Grant latency 64, window 256", rows, columns, cycles, seeds, pool)
 
         # Grant latency bound, window 256
         rows = [("L %d" % latency, latency, {}) for latency in range(110, 123)]
         columns = [
             ("loop 4", 5, {}),
+            ("loop 5", 5, {"loop_stages": 5}),
             ("loop 6", 5, {"loop_stages": 6}),
             ("loop 4 unif", 5, {"grant_mode": "uniform"}),
             ("loop 4 no tag", 5, {"tag_wait": False}),
+            ("4 no stage", 5, {"far_stage": False}),
         ]
         _table("Queue depth 5, window 256", rows, columns, cycles, seeds, pool)
 
@@ -399,6 +407,7 @@ def sweep(cycles, seeds, jobs):
         rows = [("L %d" % latency, latency, {}) for latency in range(46, 59)]
         columns = [
             ("loop 4", 5, {"window": 128}),
+            ("loop 5", 5, {"window": 128, "loop_stages": 5}),
             ("loop 6", 5, {"window": 128, "loop_stages": 6}),
             ("loop 4 no tag", 5, {"window": 128, "tag_wait": False}),
         ]
@@ -418,6 +427,8 @@ def main(argv):
     run.add_argument("--loop-stages", type=int, default=4)
     run.add_argument("--no-tag-wait", action="store_true",
                      help="send requests without waiting for their tag")
+    run.add_argument("--no-far-stage", action="store_true",
+                     help="every slice fed from the west registers in one cycle")
     run.add_argument("--cycles", type=int, default=100000)
     run.add_argument("--warmup", type=int, default=2000)
     run.add_argument("--seed", type=int, default=1)
@@ -439,7 +450,8 @@ def main(argv):
                                 args.seed, args.warmup, grant_mode=args.grant_mode,
                                 credit_delay=args.credit_delay, window=args.window,
                                 loop_stages=args.loop_stages,
-                                tag_wait=not args.no_tag_wait)
+                                tag_wait=not args.no_tag_wait,
+                                far_stage=not args.no_far_stage)
         print("%.1f" % rate)
         if args.verbose:
             for reason, count in sorted(unit.stalls.items()):
