@@ -58,6 +58,30 @@ foreach entry [lsort -dictionary -index 0 $slices] {
   incr index
 }
 
+# Broadcast stage at the spine's centre
+# The placer sees no cost in leaving the stage anywhere between the west bus
+# registers and slice 1, since their nets already reach there. We hold it in
+# a 40 um column of the spine over the channel between slices 1 and 2, so
+# that each leg of the far slices' broadcast is about 300 um.
+set centre [expr {$slice_left(2) - $channel / 2}]
+set spine_bottom [expr {$band + $slice_height}]
+set stage_region [odb::dbRegion_create $block broadcast_stage]
+$stage_region setRegionType INCLUSIVE
+odb::dbBox_create $stage_region [expr {round(($centre - 20) * $dbu)}] [expr {round(($spine_bottom + 2.16) * $dbu)}] \
+  [expr {round(($centre + 20) * $dbu)}] [expr {round(($spine_bottom + $spine - 2.16) * $dbu)}]
+set stage_group [odb::dbGroup_create $stage_region broadcast_stage]
+set stage_cells 0
+foreach inst [$block getInsts] {
+  if {[string match u_broadcast.* [$inst getName]]} {
+    $stage_group addInst $inst
+    incr stage_cells
+  }
+}
+if {$stage_cells < 1000} {
+  error "floorplan: only $stage_cells broadcast stage cells found"
+}
+puts "floorplan: $stage_cells broadcast stage cells held at x [format %.1f $centre] um"
+
 # Rows and taps
 cut_rows -halo_width_x 1.0 -halo_width_y 1.08
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
