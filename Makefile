@@ -28,13 +28,14 @@ early: build/pwo_slice/4_place.odb build/tain_pwo/1_synth.v
 	$(SIGNOFF) run signoff/pwo_slice.toml --early build/pwo_slice/4_place.odb --out $(CI_DIR)/pwo_slice_early
 	$(SIGNOFF) run signoff/tain_pwo.toml --early build/tain_pwo/1_synth.v --out $(CI_DIR)/tain_pwo_early
 
-# The check must also reject a slice whose window RAM has been turned
 # Starting utilization is judged on the floorplan's report, the rest on the
-# placed slice, whose repair buffers sit on top of the 54%.
+# placed slice, whose repair buffers sit on top of the 54%. The check must
+# also reject a slice whose window RAM has been turned or whose pin has moved.
 floorplan-check: build/pwo_slice/4_place.odb
 	awk '$$1 == "utilization" {value = $$2} END {if (value == "" || value < 51 || value > 57) {print "FAIL  starting utilization " value; exit 1}; print "PASS  starting utilization " value " %"}' build/pwo_slice/reports/2_floorplan_area.txt
 	CHECK_UTILIZATION=0 openroad -no_init -no_splash -exit -threads 4 -db build/pwo_slice/4_place.odb scripts/check_floorplan.tcl
 	FLOORPLAN_DB=build/pwo_slice/4_place.odb openroad -no_init -no_splash -exit -threads 4 tests/cases/floorplan_flipped_window.tcl
+	FLOORPLAN_DB=build/pwo_slice/4_place.odb openroad -no_init -no_splash -exit -threads 4 tests/cases/floorplan_moved_pin.tcl
 
 # Full sign-off from a clean checkout: both levels to GDS, the command at
 # both levels, and our own checks. Every part runs, and the target fails at

@@ -69,7 +69,7 @@ build/pwo_slice/1_synth.v: build/pwo_slice/.synth.md5
 	yosys -q -l $(@D)/logs/1_synth.log -c flow/synth.tcl
 
 build/pwo_slice/.floorplan.md5: build/pwo_slice/1_synth.v FORCE
-	$(call checksum,$< $(SLICE_SDC_FILES) flow/setup.tcl flow/report.tcl flow/scan_swap.tcl flow/slice_floorplan.tcl,$(FLOW_THREADS))
+	$(call checksum,$< $(SLICE_SDC_FILES) flow/setup.tcl flow/report.tcl flow/scan_swap.tcl flow/slice_pins.tcl flow/slice_floorplan.tcl,$(FLOW_THREADS))
 
 build/pwo_slice/2_floorplan.odb: build/pwo_slice/.floorplan.md5
 	DESIGN=pwo_slice SDC=$(SLICE_SDC) OUT_DIR=$(@D) $(FLOW_ENV) \

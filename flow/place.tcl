@@ -27,6 +27,10 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 # 3% of its free area, so a low density spreads them instead.
 if {$design eq "pwo_slice"} {
   set density 0.60
+  # A trial placement may ask for another density
+  if {[info exists ::env(PLACE_DENSITY)]} {
+    set density $::env(PLACE_DENSITY)
+  }
   set modes {-timing_driven -routability_driven}
 } else {
   set density 0.30
@@ -34,36 +38,29 @@ if {$design eq "pwo_slice"} {
 }
 
 # Pins
-# A first placement without pins gives place_pins the cells to aim at.
-# Pins stay off any stretch of edge that a macro touches.
-global_placement -skip_io -density $density
-
+# The slice's pins come from its fixed plan at the floorplan. At the top a
+# first placement without pins gives place_pins the cells to aim at, and pins
+# stay off any stretch of edge that a macro touches.
 set die [$block getDieArea]
-set excluded {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set left [expr {int(floor([$box xMin] / double($dbu))) - 1}]
-  set right [expr {int(ceil([$box xMax] / double($dbu))) + 1}]
-  if {[$box yMin] - [$die yMin] < 3 * $dbu} {
-    lappend excluded -exclude bottom:$left-$right
+if {$design eq "tain_pwo"} {
+  global_placement -skip_io -density $density
+
+  set excluded {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set left [expr {int(floor([$box xMin] / double($dbu))) - 1}]
+    set right [expr {int(ceil([$box xMax] / double($dbu))) + 1}]
+    if {[$box yMin] - [$die yMin] < 3 * $dbu} {
+      lappend excluded -exclude bottom:$left-$right
+    }
+    if {[$die yMax] - [$box yMax] < 3 * $dbu} {
+      lappend excluded -exclude top:$left-$right
+    }
   }
-  if {[$die yMax] - [$box yMax] < 3 * $dbu} {
-    lappend excluded -exclude top:$left-$right
-  }
+  place_pins -hor_layers {M4 M6} -ver_layers {M3 M5 M7} -min_distance 2 -min_distance_in_tracks \
+    -corner_avoidance 2 {*}$excluded
 }
-# The slice's 1,500 spine-side pins, two tracks apart, gathered over their
-# cells in 10 um stretches of up to 139 pins, and their port and hold buffers
-# left 16,600 violations after five passes of the detailed router there
-# (run c7). Four tracks spread them over the whole edge.
-if {$design eq "pwo_slice"} {
-  set layers {-hor_layers M4 -ver_layers {M3 M5}}
-  set spacing 4
-} else {
-  set layers {-hor_layers {M4 M6} -ver_layers {M3 M5 M7}}
-  set spacing 2
-}
-place_pins {*}$layers -min_distance $spacing -min_distance_in_tracks -corner_avoidance 2 {*}$excluded
 
 # Global placement
 global_placement {*}$modes -density $density

@@ -99,27 +99,11 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
 
-# Pins
-# Spine-side ports leave north on M3 and M5, clk in the middle of that edge.
-# Ring and scan run west to east through the row of slices, so their inputs
-# sit at the west end and their outputs at the east end.
-set middle [expr {$die_width / 2}]
-# The clock pin has the size of the others, since the top's router found no
-# access point on a 48 nm x 400 nm one (DRT-0073, run t10).
-place_pin -pin_name clk -layer M5 -location [list $middle $die_height] \
-  -pin_size {0.024 0.084} -force_to_die_boundary
-set_io_pin_constraint -region top:[expr {round($middle) - 8}]-[expr {round($middle) + 8}] \
-  -pin_names [ports_like rst_n ring_clk ring_rst_n scan_en]
-set_io_pin_constraint -region top:2-14 -pin_names [ports_like scan_in* ring_in*]
-set_io_pin_constraint -region top:[expr {round($die_width) - 14}]-[expr {round($die_width) - 2}] \
-  -pin_names [ports_like scan_out* ring_out*]
-set_io_pin_constraint -region top:* \
-  -pin_names [ports_like bus0_* bus1_* rel_ptr* ack_vec* queue_credit*]
-
-# LLC ports leave south between the window RAM and the data buffer column
-set llc_left [expr {round($window_x + 16.72 + $halo)}]
-set llc_right [expr {round($data_x - $halo)}]
-set_io_pin_constraint -region bottom:$llc_left-$llc_right -pin_names [ports_like llc_*]
+# Pins from the fixed plan
+# The clock pin has the size of the other M5 pins, since the top's router
+# found no access point on a 48 nm x 400 nm one (DRT-0073, run t10).
+source flow/slice_pins.tcl
+place_slice_pins
 
 # Synthesis buffers go, since repair_design sizes every net after placement
 remove_buffers

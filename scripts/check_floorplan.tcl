@@ -362,6 +362,73 @@ if {$level eq "pwo_slice"} {
   set clock_box [[lindex [$clock getBPins] 0] getBBox]
   set off_centre [micron [expr {abs(([$clock_box xMin] + [$clock_box xMax]) / 2 - ([$die xMin] + [$die xMax]) / 2)}]]
   report [expr {$off_centre <= 10.0}] clock_pin [format "clk is %.1f um from the middle of the north edge (at most 10)" $off_centre]
+
+  # Pins against the fixed plan, box by box
+  set plan_file [file join [file dirname [info script]] .. flow slice_pins.tcl]
+  if {[catch {source $plan_file; slice_pin_plan $block} plan]} {
+    report 0 pin_plan "the plan could not be read from $plan_file: $plan"
+  } else {
+    set misses {}
+    foreach entry $plan {
+      lassign $entry name layer x edge
+      set bterm [$block findBTerm $name]
+      set wanted [slice_pin_box $block $layer $x $edge]
+      set found {}
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend found [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      if {$found ne [list [list $layer {*}$wanted]]} {
+        set where [lmap shape $found {format "%s at %.3f" [lindex $shape 0] [micron [expr {([lindex $shape 1] + [lindex $shape 3]) / 2}]]}]
+        lappend misses [format "%s on %s at %.3f, found %s" $name $layer [micron $x] \
+          [expr {[llength $where] ? [join $where ", "] : "no pin"}]]
+      }
+    }
+    report [expr {![llength $misses]}] pin_plan \
+      [describe "[expr {[llength $plan] - [llength $misses]}] of [llength $plan] pins on their planned sites" [lrange $misses 0 4]]
+  }
+
+  # Tracks and spacing, read from the pins alone
+  set tracks {}
+  foreach {layer offset pitch} {M3 0.009 0.036 M5 0.012 0.048} {
+    dict set tracks $layer [list [expr {round($offset * $dbu)}] [expr {round($pitch * $dbu)}]]
+  }
+  set off_track {}
+  set by_row {}
+  dict for {name bterm} $ports {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {![dict exists $tracks $layer]} {
+          lappend off_track "$name on $layer"
+          continue
+        }
+        lassign [dict get $tracks $layer] offset pitch
+        if {($middle - $offset) % $pitch} {
+          lappend off_track [format "%s at %.3f on %s" $name [micron $middle] $layer]
+        }
+        dict lappend by_row "[side_of $die $box] $layer" [list $middle $name]
+      }
+    }
+  }
+  report [expr {![llength $off_track]}] pin_tracks \
+    [describe "[llength $off_track] pins off the M3 and M5 tracks" [lrange $off_track 0 4]]
+  set crowded {}
+  dict for {row pins} $by_row {
+    set pitch [lindex [dict get $tracks [lindex $row 1]] 1]
+    set previous {}
+    foreach pin [lsort -integer -index 0 $pins] {
+      if {$previous ne {} && [lindex $pin 0] - [lindex $previous 0] < 4 * $pitch} {
+        lappend crowded "[lindex $previous 1] and [lindex $pin 1] on [lindex $row 1]"
+      }
+      set previous $pin
+    }
+  }
+  report [expr {![llength $crowded]}] pin_spacing \
+    [describe "[llength $crowded] pairs of pins less than four tracks apart" [lrange $crowded 0 4]]
 }
 
 # Top level

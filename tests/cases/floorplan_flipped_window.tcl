@@ -25,7 +25,7 @@ file mkdir build/tests
 set flipped build/tests/flipped_window.odb
 write_db $flipped
 
-set status [catch {exec openroad -exit -no_init -no_splash -db $flipped scripts/check_floorplan.tcl} output]
+set status [catch {exec openroad -exit -no_init -no_splash -threads 4 -db $flipped scripts/check_floorplan.tcl} output]
 if {!$status || ![regexp {FAIL  macro_orientation: \S+ is R0} $output]} {
   puts $output
   puts "FAIL  check_floorplan.tcl did not reject the flipped window RAM"
