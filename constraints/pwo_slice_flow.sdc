@@ -48,3 +48,12 @@ set_input_delay {*}$core -min 0 [get_ports scan_en]
 # counts the tree's mean latency on one side only, so repair would chase scan_en there
 # and its hold buffers would cost setup that sign-off never asks for.
 set_false_path -setup -from [get_ports scan_en]
+
+# Shift-mode output hold at the ring
+# Shift mode times ring_out from the ring tree, which reaches the ring node about
+# 100 ps ahead of the core tree, against a hold budget that counts from the core
+# registers' mean arrival. Against ring_clk alone the flow saw that margin as slack
+# and left it unrepaired (run c13c: -6.0 ps at FF on ring_out[7]), so the ring outputs
+# also get the core clock's hold budget. The capture edge is the launch edge, as in
+# shift mode, and with no -max the port gains no setup check against clk.
+set_output_delay {*}$core -min 0 -add_delay [get_ports ring_out*]

@@ -143,6 +143,15 @@ The LLC banks abut the slice's outer edge through a buffer of the top in the
 its wire, so 450 ps in and out. Ring bytes travel from node to node once per
 ring cycle, so the slice takes the top's 4000 ps on both sides.
 
+The slice's flow file also holds ``ring_out`` to a minimum of 0 ps against
+``clk``, beside its ``ring_clk`` budget. In shift mode the ring node's output
+registers are clocked by the ring tree, about 100 ps ahead of the core
+registers, while the port's hold budget counts from the core registers' mean
+arrival. Against ``ring_clk`` alone the flow saw that lead as slack, so neither
+its hold repair nor the ECO fixed it, and run c13c missed shift-mode output hold
+at ``ring_out[7]`` by 6.0 ps at FF. The extra delay has no maximum, so the port
+gets no setup check against ``clk``.
+
 ``ring_rst_n`` is a registered copy that the top spreads along the spine like
 ``rst_n``, so it takes the spine budget of 650 ps, against ``ring_clk``. The
 smaller budget matters because the ring node also passes ``ring_rst_n`` into
@@ -285,6 +294,11 @@ slice spine pins           ``bus*``, ``rel_ptr``, ``ack_vec``,
                            M3 or M5
 slice clock pin            middle of the north edge                          10 um
 slice LLC pins             ``llc_*`` on the south edge
+slice pin plan             every signal pin's layer and box as the plan in
+                           ``flow/slice_pins.tcl`` places it
+slice pin tracks           every signal pin on an M3 or M5 track
+slice pin spacing          pins on one edge and layer at least four tracks
+                           apart
 routing layers             highest M6 (slice), M7 (top), no pin above it
 slices                     ``u_slice0`` to ``u_slice3`` west to east in the
                            south row (R0), ``u_slice4`` to ``u_slice7`` in
@@ -301,10 +315,13 @@ scan                       8 chains from ``scan_in[k]`` to ``scan_out[k]``,  1 f
 The top has no keep-out rule, because the LLC port buffers stand in the edge
 bands right against the slices.
 
-``tests/cases/floorplan_flipped_window.tcl`` turns the window RAM of a good
-slice database to R0 and expects the check to reject it:
+Two cases in ``tests/cases`` spoil a good slice database and expect the check
+to reject it. ``floorplan_flipped_window.tcl`` turns the window RAM to R0, and
+``floorplan_moved_pin.tcl`` moves ``bus1_data[100]`` 2.016 um east along its
+track grid, which only the pin plan item can see. ``make floorplan-check`` runs
+the check and both cases:
 
 .. code-block:: sh
 
    FLOORPLAN_DB=<placed slice database> \
-       openroad -exit -no_init -no_splash tests/cases/floorplan_flipped_window.tcl
+       openroad -exit -no_init -no_splash tests/cases/floorplan_moved_pin.tcl
