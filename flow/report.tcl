@@ -20,25 +20,53 @@ proc stage_report {stage} {
     -format full > $reports/${stage}_paths_hold.txt
 
   # Area and utilization
+  # Utilization counts standard cells and macros over the core, as the 54% of
+  # the floorplan does. Taps, endcaps, fill and decap are left out of both.
   set dbu [$block getDbUnitsPerMicron]
-  set cell_area 0.0
-  set macro_area 0.0
+  set areas {cells 0.0 taps 0.0 fill 0.0 macros 0.0}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set type [$master getType]
     if {[$master isBlock]} {
-      set macro_area [expr {$macro_area + $area}]
+      set kind macros
+    } elseif {$type in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      set kind taps
+    } elseif {$type in {CORE_SPACER CORE_ANTENNACELL}} {
+      set kind fill
     } else {
-      set cell_area [expr {$cell_area + $area}]
+      set kind cells
     }
+    dict set areas $kind [expr {[dict get $areas $kind] + $area}]
   }
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set utilization [expr {100 * ([dict get $areas cells] + [dict get $areas macros]) / $core_area}]
   set handle [open $reports/${stage}_area.txt w]
-  puts $handle [format "core            %10.1f um2" $core_area]
-  puts $handle [format "standard cells  %10.1f um2" $cell_area]
-  puts $handle [format "macros          %10.1f um2" $macro_area]
-  puts $handle [format "utilization     %10.1f %%" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+  puts $handle [format "core              %10.1f um2" $core_area]
+  puts $handle [format "standard cells    %10.1f um2" [dict get $areas cells]]
+  puts $handle [format "macros            %10.1f um2" [dict get $areas macros]]
+  puts $handle [format "taps and endcaps  %10.1f um2" [dict get $areas taps]]
+  puts $handle [format "fill and decap    %10.1f um2" [dict get $areas fill]]
+  puts $handle [format "utilization       %10.1f %%" $utilization]
+  close $handle
+
+  # One line a stage in area.txt, so the growth shows in one place
+  set lines {}
+  if {[file exists $reports/area.txt]} {
+    set handle [open $reports/area.txt]
+    foreach line [split [string trimright [read $handle] \n] \n] {
+      if {[lindex $line 0] ne $stage && ![string match "stage *" $line]} {
+        lappend lines $line
+      }
+    }
+    close $handle
+  }
+  lappend lines [format "%-22s %10.1f %10.1f %8.1f" $stage [dict get $areas cells] \
+    [dict get $areas macros] $utilization]
+  set handle [open $reports/area.txt w]
+  puts $handle [format "%-22s %10s %10s %8s" stage "cells um2" "macros um2" "util %"]
+  puts $handle [join $lines \n]
   close $handle
 
   # Cells by type and threshold voltage
