@@ -414,6 +414,48 @@ per slice
 The core clock pin is on the south edge between the LLC ports of slices 1
 and 2.
 
+Slice pin plan
+~~~~~~~~~~~~~~
+
+Every slice pin stands at a fixed site, so a slice run that keeps its ports
+keeps its abstract and the top can be placed once on it. Earlier the pins were
+placed from each run's own cells, and two runs' abstracts differed in about
+10,000 lines. ``flow/slice_pins.tcl`` computes the sites at the floorplan and
+the floorplan check compares every pin with them.
+
+A site is every fourth track of M3 or M5 (0.144 um and 0.192 um), so pins on
+one layer are at least four tracks apart, as run c8 needed to relieve the
+spine edge. Both layers' sites in a stretch are merged west to east, and a
+group's pins are spread evenly over them in order. The slice's origin is on
+the 0.432 um grid, so the sites stay on the top's tracks in every copy, and
+the north row's MX mirror keeps the west-to-east order.
+
+==============  ======  =================================  =====  =====  ==========================================
+group           edge    stretch (um)                       pins   sites  order, west to east
+==============  ======  =================================  =====  =====  ==========================================
+chain in        north   2.0 to 4.0                         16     24     ``ring_in[k]``, ``scan_in[k]``, k from 0
+spine           north   4.4 to 84.0 and 88.8 to 168.4      1,459  1,936  the spine's bit order (below)
+resets, clocks  north   85.452 to 87.372, on M5            5      fixed  ``rst_n``, ``ring_rst_n``, ``clk``,
+                                                                         ``ring_clk``, ``scan_en``, 0.48 um apart
+chain out       north   168.8 to 170.8                     16     24     ``ring_out[k]``, ``scan_out[k]``
+LLC             south   20.0 to 96.0 and 107.0 to 136.0    740    1,276  the top's LLC port order, low bit first
+==============  ======  =================================  =====  =====  ==========================================
+
+The ``clk`` pin is at 86.412 um, the M5 track nearest the middle of the edge.
+The LLC stretches keep 2 um from the window RAM and the data column and leave
+out the register file, whose south side stands 2.16 um from the edge.
+
+The spine's bit order puts the window's ports first, next to the window RAM:
+``rel_ptr``, ``ack_vec`` and ``queue_credit``. The buses follow bit by bit,
+with ``bus0`` and ``bus1`` side by side, since every queue entry takes the same
+bit from either bus. First come ``valid``, ``seq``, ``addr`` and ``attr``, then
+the eight 64-bit data words. Within word w each byte b has its mask bit
+(``mask[8w+b]``) just ahead of its eight data bits, and the word's check bits
+``ecc[8w]`` to ``ecc[8w+7]`` follow its last byte. For example the spine
+reads ``bus0_mask[8]``, ``bus1_mask[8]``, ``bus0_data[64]``, ``bus1_data[64]``
+at the start of word 1. ``spine_order`` in the same script gives the order,
+so that the top's spine can follow it.
+
 
 Power
 -----

@@ -57,6 +57,11 @@ standard-cell area                     n/a                 15,046.7 um2
 utilization                            n/a                 96.2%
 =====================================  ==================  ==================
 
+The standard-cell area and utilization above come from the area report of
+the time, which counted taps, endcaps, fill and decap as standard cells, and
+macros in the utilization. They describe a filled core, and the cells' own area
+without fill was not read.
+
 The abstract LEF written from c13c was identical to c13's: the ECO moves no
 pin.
 

@@ -1,35 +1,37 @@
-run,level,commit,stage reached,setup WNS ps (SS),TNS ps (SS),hold WNS ps (SS/FF),overflow,DRC,cells,core area um2,note
-p1,pwo_slice,971145c,placement,-178.2,-247500,+9.5/-1.2,0 (trial global route),not run,40167,18100.7,bus inputs into request credits and rst_n into write-back start
-p2,tain_pwo,971145c,placement,-18.1,-18339,+13.4/+4.7,0 (trial global route),not run,46236,266346,platform average wire model; 12121 spine repeaters
-p3,tain_pwo,9fb409d,placement,+0.6,0,+12.7/+4.0,0 (trial global route),not run,44096,266346,M4 to M7 wire model; 9960 spine repeaters; old slice abstract
-p4,pwo_slice,9fb409d,placement,-2.1,-7.7,+10.1/-0.9,0 (trial global route),not run,42846,20588.4,requests from queue entries and registered rst_n
-c1,pwo_slice,9fb409d,clock tree (failed),-151.9,-3450000,-51 after 8871 hold buffers,n/a,not run,n/a,20588.4,gated branches unbalanced: 311 ps skew; RSZ-0060
-c2,tain_pwo,9fb409d,clock tree (trial),-257,n/a,-679 (no repair),n/a,not run,n/a,266346,gated branches unbalanced: 414 ps skew
-c3,pwo_slice,446353a,clock tree (failed),-190.7 before repair,n/a,-54 before repair; RSZ-0060 after 8864 buffers,n/a,not run,n/a,20588.4,every gate on clk at its registers' centroid: skew 61 ps; scan hops across gated branches
-c4,pwo_slice,446353a,clock tree,-38.5,-1197,+17.2/+5.5,n/a,not run,n/a,20588.4,chains ordered by clock gate: 4043 hold buffers
-t9,tain_pwo,4d1e464,clock tree,-147.3,-3982,+28.6/+3.5,n/a,not run,n/a,266346,own trunk and H-tree; top registers 573-696 ps; 8245 hold buffers; slice view from its clock tree
-c5,pwo_slice,4d1e464,global route (stopped),-39.1 before repair,-1705,+2.7/-20.0 before repair,0,not run,n/a,20588.4,adjustment 0.15; hold repair with incremental routing stopped after 35 min
-c6,pwo_slice,4d1e464,global route (failed),+0.7 (placement parasitics),0,+8.0 (placement parasitics),311 after repair,not run,n/a,20588.4,GRT-0116 after repair and a full route again
-t10,tain_pwo,fe5b6c7,detailed route (failed),-284.2 at global route,-53793,+36.4/-42.8 at global route,n/a,not run,n/a,266346,DRT-0073: no access point on the slice's 48 nm clock pin and its neighbours
-t11,tain_pwo,fe5b6c7,clock tree (stopped),n/a,n/a,n/a,n/a,not run,n/a,266346,delay aim crept: registers 950-1105 ps with 72 delay buffers
-t12,tain_pwo,9f059ba,detailed route (development),-312.1 at global route,-96700,+27.9/-246.5 at global route,919 (allowed),not run,n/a,266346,top on the c7 slice view; repair on placement parasitics missed routed clock and spine delays
-c7,pwo_slice,fe5b6c7,detailed route (stopped),-62.2 at global route,-1778,-47.0/-76.8 at global route,365 (allowed),16633 after 5 passes,n/a,20588.4,bus pins two tracks apart gathered over their cells: congestion at the spine edge
-c8,pwo_slice,ecbbebc,detailed route (stopped),-88.9 at global route,-9777,-48.8/-64.9 at global route,202 (allowed),53097 after 1 pass,n/a,20588.4,pins four tracks apart; hot spot moved in front of the data RAM's pin edge
-t13,tain_pwo,ecbbebc,detailed route (stopped),-277.5 at global route,-73780,-72.8/-243.8 at global route,0,19753 after 1 pass,n/a,266346,on the slice view of c8's clock tree; 12312 hold buffers
-c8x,pwo_slice,795170c,final and GDS (two router passes),-105.7 (sign-off SS),-7111 (150 endpoints),-30.6/-61.5 (sign-off SS/FF),202 (allowed),27993,47492 cells,20588.4,c8's global route with -droute_end_iter 1 outside make; no ECO; whole sign-off run with 8 checks failing
-c9,pwo_slice,unlanded,final and GDS (no ECO); whole sign-off run,-43.1 (sign-off SS),-1346 (94 endpoints),-0.1/-7.7 (sign-off SS/FF); shift -108.9,0,0 router violations after 9 passes; sign-off drc passes,45922 cells,20588.4,HB4xp67 hold buffers (1450); 40 ps spine input minimum; pin-lane blockage; ECO stage crashed; 23 sign-off checks pass
-t14,tain_pwo,unlanded,final and GDS (three router passes; no ECO),-317.7 (extracted SS),-132230,-0.9/-101.5 (extracted),0,1209 after 3 passes,n/a,266346,on c8x slice views; 4481+2509 hold buffers; HB4 hold buffers cost root-port setup
-t15,tain_pwo,unlanded,final and GDS (no ECO); whole sign-off run,-238.2 (sign-off SS),-21820 (590 endpoints),+18.7/-16.7 (extracted); flat shift -203.6,0,0 router violations after 7 passes,32791 cells,266346,on c9 views; 3514+38 hold buffers; flat insertion 651.8 ps and skew 125.2 ps
-t16,tain_pwo,unlanded,final and GDS (no ECO); whole sign-off run (recorded),-250.9 (sign-off SS),-21820 (582 endpoints),+20.2/-15.5 (sign-off); shift -209.8,0,0 router violations after 7 passes; deck: 2 markers at the clk pin,n/a,266346,t15 from placement with no other-tree chain run ending on a synchronizer's first stage; 22 sign-off checks pass
-c10,pwo_slice,d5478cb,final and GDS with ECO; whole sign-off run (recorded) and a slack-only run,-18.7 (sign-off SS),-25.9 (2 endpoints),+10.3/+9.4 (sign-off SS/FF); shift met after the 40 ps spine budget,0,0 router violations after 9 passes; ECO route clean after 4 tries,n/a,20588,tree and global route before the lockup-latch hold exception; ECO: 60 slew buffers, 77 sized, 193 hold buffers
-c11,pwo_slice,ae5e9c1,detailed route (stopped in its first pass),-44.9 at global route,-2529,-0.8/-8.2 at global route,0,n/a,n/a,20588,register-file macro grid and two more M7 pairs; stopped to free the machine; 4 threads
-t17,tain_pwo,923debb,final and GDS (ECO tried and stopped); whole sign-off run (recorded),-227.8 (sign-off SS),-20610 (508 endpoints),-17.4 TT/-33.9 FF (sign-off); shift hold met at the ring synchronizers,0,0 router violations after 7 passes,n/a,266346,on c10 views (tree-stage views to route); 4195+47 hold buffers; ECO: 1600 slew buffers and 493 hold buffers but its reroute stopped on DRT-1231
-c12,pwo_slice,0d6d249,final and GDS with ECO; whole sign-off run,-3.0 (sign-off SS),-3.0 (1 endpoint),+10.4/+5.5 (sign-off SS/FF); shift met,0,0 router violations after 8 passes; ECO route clean with no retry,n/a,20588,register-file grid; ring leaves at their registers; 15 ps setup margin; ECO: 103 slew buffers on 60 nets; 11 cells swapped; 361 hold buffers; 476 cells padded by a site; drop 0.255%/0.332%
-t18,tain_pwo,0734b1a,final and GDS (no ECO; ECO tried on a copy); whole sign-off run (recorded),-209.6 (sign-off SS),-23390 (532 endpoints),-11.7 FF (sign-off); output setup -149.8 at scan_out,0,0 router violations after 7 passes,n/a,266346,on c12 views (tree-stage views to route); snake chains; ring H-tree; 120 um wire rule (6546 buffers) and 25 ps hold margin (4830+2330 hold buffers); new M8/M9 grid; final stage renamed 8 nets off the scan_out port names
-c13,pwo_slice,f182e62,final and GDS without ECO (ECO reroute stalled at 814 violations); no whole sign-off run,-30.2 (final report SS),-463.9,-14.1/-13.7 (final report),0,0 router violations after 10 passes; ECO reroute 814 after two DRT-1231 retries (set aside),n/a,20588,kept root-gate enable net; one-row register-file vias (72 nm M4 landing); 19 far clock pins buffered; pins moved from c12 so no top can take it without its own run
-c12b,pwo_slice,747076f,c12's final database with the register-file vias trimmed to one row (flow/regfile_via_eco.tcl); whole sign-off run (recorded),-3.0 (sign-off SS),-3.0 (1 endpoint),+10.4/+5.5 (sign-off SS/FF); shift met,0,0 (c12's route),n/a,20588,drop 0.276%/0.349% (c12: 0.255%/0.332%); SIGNOFF OPEN on slack and clocks as c12
-t19,tain_pwo,3ca6eb0,final and GDS (no ECO) on c12b; whole sign-off run (recorded),-157.5 (sign-off SS),-19530 (576 endpoints),-9.7 FF (sign-off); output setup met,0,0 router violations after 7 passes,n/a,266346,on c12 views; slot gates on ready (RTL); hold loads split onto own buffers (80 landing + 11 bus); 8 ps hold margin with 25 ps on the bus registers in the flow SDC (5578+29 hold buffers); 47 far clock pins buffered; scan_out west; drc passes; routing check killed by OOM and rerun alone
-c13b,pwo_slice,cdc002f,ECO round one with every signal net routed again (outputs lost with the machine),-12.1 (final report SS),n/a,-4.6/-0.8 (final report SS/FF),0,0 router violations after 11 passes,448 ECO cells,20588,c13's route; 34 slew buffers; 37 resized; 381 hold buffers; a routing-only second round stopped on DRT-1231
-c13c,pwo_slice,841d2e8,ECO round two with every signal net routed again; whole sign-off run (verdict not read; outputs lost with the machine),+4.1 (final report SS),n/a,+14.6/+9.5 (final report SS/FF); sign-off shift output hold -6.0 FF at ring_out[7],0,0 router violations after 17 passes,1552 ECO cells,20588,on c13b; margins 15 ps setup and 20 ps hold; 1489 hold buffers; utilization 96.2%; LEF as c13
-t19g,tain_pwo,532d78f,global route again on t19's database with -resistance_aware,-101.4 at global route,-3800,-1.1 FF at global route,n/a,n/a,n/a,266346,default layer assignment read -177.2 and -43.5 ns; broadcast into slice 7 from -177.2 to +136.9
-t20,tain_pwo,344185c,detailed route (machine shut down at 2 to 6 violations; outputs lost),-38.2 at global route,-1130,-21.9/-9.0 at global route,401 edges,2 to 6 after about 10 passes,12783 after synthesis,266346,RTL of ab4b17d (lone stamp); on c13's final views; resistance-aware layers; global-route sizing of 1051 cells
+run,level,commit,stage reached,setup WNS ps (SS),TNS ps (SS),hold WNS ps (SS/FF),overflow,DRC,cells,cell area um2 (utilization),note
+p1,pwo_slice,971145c,placement,-178.2,-247500,+9.5/-1.2,0 (trial global route),not run,40167,core 18100.7,bus inputs into request credits and rst_n into write-back start
+p2,tain_pwo,971145c,placement,-18.1,-18339,+13.4/+4.7,0 (trial global route),not run,46236,core 266346,platform average wire model; 12121 spine repeaters
+p3,tain_pwo,9fb409d,placement,+0.6,0,+12.7/+4.0,0 (trial global route),not run,44096,core 266346,M4 to M7 wire model; 9960 spine repeaters; old slice abstract
+p4,pwo_slice,9fb409d,placement,-2.1,-7.7,+10.1/-0.9,0 (trial global route),not run,42846,core 20588.4,requests from queue entries and registered rst_n
+c1,pwo_slice,9fb409d,clock tree (failed),-151.9,-3450000,-51 after 8871 hold buffers,n/a,not run,n/a,core 20588.4,gated branches unbalanced: 311 ps skew; RSZ-0060
+c2,tain_pwo,9fb409d,clock tree (trial),-257,n/a,-679 (no repair),n/a,not run,n/a,core 266346,gated branches unbalanced: 414 ps skew
+c3,pwo_slice,446353a,clock tree (failed),-190.7 before repair,n/a,-54 before repair; RSZ-0060 after 8864 buffers,n/a,not run,n/a,core 20588.4,every gate on clk at its registers' centroid: skew 61 ps; scan hops across gated branches
+c4,pwo_slice,446353a,clock tree,-38.5,-1197,+17.2/+5.5,n/a,not run,n/a,core 20588.4,chains ordered by clock gate: 4043 hold buffers
+t9,tain_pwo,4d1e464,clock tree,-147.3,-3982,+28.6/+3.5,n/a,not run,n/a,core 266346,own trunk and H-tree; top registers 573-696 ps; 8245 hold buffers; slice view from its clock tree
+c5,pwo_slice,4d1e464,global route (stopped),-39.1 before repair,-1705,+2.7/-20.0 before repair,0,not run,n/a,core 20588.4,adjustment 0.15; hold repair with incremental routing stopped after 35 min
+c6,pwo_slice,4d1e464,global route (failed),+0.7 (placement parasitics),0,+8.0 (placement parasitics),311 after repair,not run,n/a,core 20588.4,GRT-0116 after repair and a full route again
+t10,tain_pwo,fe5b6c7,detailed route (failed),-284.2 at global route,-53793,+36.4/-42.8 at global route,n/a,not run,n/a,core 266346,DRT-0073: no access point on the slice's 48 nm clock pin and its neighbours
+t11,tain_pwo,fe5b6c7,clock tree (stopped),n/a,n/a,n/a,n/a,not run,n/a,core 266346,delay aim crept: registers 950-1105 ps with 72 delay buffers
+t12,tain_pwo,9f059ba,detailed route (development),-312.1 at global route,-96700,+27.9/-246.5 at global route,919 (allowed),not run,n/a,core 266346,top on the c7 slice view; repair on placement parasitics missed routed clock and spine delays
+c7,pwo_slice,fe5b6c7,detailed route (stopped),-62.2 at global route,-1778,-47.0/-76.8 at global route,365 (allowed),16633 after 5 passes,n/a,core 20588.4,bus pins two tracks apart gathered over their cells: congestion at the spine edge
+c8,pwo_slice,ecbbebc,detailed route (stopped),-88.9 at global route,-9777,-48.8/-64.9 at global route,202 (allowed),53097 after 1 pass,n/a,core 20588.4,pins four tracks apart; hot spot moved in front of the data RAM's pin edge
+t13,tain_pwo,ecbbebc,detailed route (stopped),-277.5 at global route,-73780,-72.8/-243.8 at global route,0,19753 after 1 pass,n/a,core 266346,on the slice view of c8's clock tree; 12312 hold buffers
+c8x,pwo_slice,795170c,final and GDS (two router passes),-105.7 (sign-off SS),-7111 (150 endpoints),-30.6/-61.5 (sign-off SS/FF),202 (allowed),27993,47492 cells,core 20588.4,c8's global route with -droute_end_iter 1 outside make; no ECO; whole sign-off run with 8 checks failing
+c9,pwo_slice,unlanded,final and GDS (no ECO); whole sign-off run,-43.1 (sign-off SS),-1346 (94 endpoints),-0.1/-7.7 (sign-off SS/FF); shift -108.9,0,0 router violations after 9 passes; sign-off drc passes,45922 cells,core 20588.4,HB4xp67 hold buffers (1450); 40 ps spine input minimum; pin-lane blockage; ECO stage crashed; 23 sign-off checks pass
+t14,tain_pwo,unlanded,final and GDS (three router passes; no ECO),-317.7 (extracted SS),-132230,-0.9/-101.5 (extracted),0,1209 after 3 passes,n/a,core 266346,on c8x slice views; 4481+2509 hold buffers; HB4 hold buffers cost root-port setup
+t15,tain_pwo,unlanded,final and GDS (no ECO); whole sign-off run,-238.2 (sign-off SS),-21820 (590 endpoints),+18.7/-16.7 (extracted); flat shift -203.6,0,0 router violations after 7 passes,32791 cells,core 266346,on c9 views; 3514+38 hold buffers; flat insertion 651.8 ps and skew 125.2 ps
+t16,tain_pwo,unlanded,final and GDS (no ECO); whole sign-off run (recorded),-250.9 (sign-off SS),-21820 (582 endpoints),+20.2/-15.5 (sign-off); shift -209.8,0,0 router violations after 7 passes; deck: 2 markers at the clk pin,n/a,core 266346,t15 from placement with no other-tree chain run ending on a synchronizer's first stage; 22 sign-off checks pass
+c10,pwo_slice,d5478cb,final and GDS with ECO; whole sign-off run (recorded) and a slack-only run,-18.7 (sign-off SS),-25.9 (2 endpoints),+10.3/+9.4 (sign-off SS/FF); shift met after the 40 ps spine budget,0,0 router violations after 9 passes; ECO route clean after 4 tries,n/a,core 20588,tree and global route before the lockup-latch hold exception; ECO: 60 slew buffers, 77 sized, 193 hold buffers
+c11,pwo_slice,ae5e9c1,detailed route (stopped in its first pass),-44.9 at global route,-2529,-0.8/-8.2 at global route,0,n/a,n/a,core 20588,register-file macro grid and two more M7 pairs; stopped to free the machine; 4 threads
+t17,tain_pwo,923debb,final and GDS (ECO tried and stopped); whole sign-off run (recorded),-227.8 (sign-off SS),-20610 (508 endpoints),-17.4 TT/-33.9 FF (sign-off); shift hold met at the ring synchronizers,0,0 router violations after 7 passes,n/a,core 266346,on c10 views (tree-stage views to route); 4195+47 hold buffers; ECO: 1600 slew buffers and 493 hold buffers but its reroute stopped on DRT-1231
+c12,pwo_slice,0d6d249,final and GDS with ECO; whole sign-off run,-3.0 (sign-off SS),-3.0 (1 endpoint),+10.4/+5.5 (sign-off SS/FF); shift met,0,0 router violations after 8 passes; ECO route clean with no retry,n/a,core 20588,register-file grid; ring leaves at their registers; 15 ps setup margin; ECO: 103 slew buffers on 60 nets; 11 cells swapped; 361 hold buffers; 476 cells padded by a site; drop 0.255%/0.332%
+t18,tain_pwo,0734b1a,final and GDS (no ECO; ECO tried on a copy); whole sign-off run (recorded),-209.6 (sign-off SS),-23390 (532 endpoints),-11.7 FF (sign-off); output setup -149.8 at scan_out,0,0 router violations after 7 passes,n/a,core 266346,on c12 views (tree-stage views to route); snake chains; ring H-tree; 120 um wire rule (6546 buffers) and 25 ps hold margin (4830+2330 hold buffers); new M8/M9 grid; final stage renamed 8 nets off the scan_out port names
+c13,pwo_slice,f182e62,final and GDS without ECO (ECO reroute stalled at 814 violations); no whole sign-off run,-30.2 (final report SS),-463.9,-14.1/-13.7 (final report),0,0 router violations after 10 passes; ECO reroute 814 after two DRT-1231 retries (set aside),n/a,core 20588,kept root-gate enable net; one-row register-file vias (72 nm M4 landing); 19 far clock pins buffered; pins moved from c12 so no top can take it without its own run
+c12b,pwo_slice,747076f,c12's final database with the register-file vias trimmed to one row (flow/regfile_via_eco.tcl); whole sign-off run (recorded),-3.0 (sign-off SS),-3.0 (1 endpoint),+10.4/+5.5 (sign-off SS/FF); shift met,0,0 (c12's route),n/a,core 20588,drop 0.276%/0.349% (c12: 0.255%/0.332%); SIGNOFF OPEN on slack and clocks as c12
+t19,tain_pwo,3ca6eb0,final and GDS (no ECO) on c12b; whole sign-off run (recorded),-157.5 (sign-off SS),-19530 (576 endpoints),-9.7 FF (sign-off); output setup met,0,0 router violations after 7 passes,n/a,core 266346,on c12 views; slot gates on ready (RTL); hold loads split onto own buffers (80 landing + 11 bus); 8 ps hold margin with 25 ps on the bus registers in the flow SDC (5578+29 hold buffers); 47 far clock pins buffered; scan_out west; drc passes; routing check killed by OOM and rerun alone
+c13b,pwo_slice,cdc002f,ECO round one with every signal net routed again (outputs lost with the machine),-12.1 (final report SS),n/a,-4.6/-0.8 (final report SS/FF),0,0 router violations after 11 passes,448 ECO cells,core 20588,c13's route; 34 slew buffers; 37 resized; 381 hold buffers; a routing-only second round stopped on DRT-1231
+c13c,pwo_slice,841d2e8,ECO round two with every signal net routed again; whole sign-off run (verdict not read; outputs lost with the machine),+4.1 (final report SS),n/a,+14.6/+9.5 (final report SS/FF); sign-off shift output hold -6.0 FF at ring_out[7],0,0 router violations after 17 passes,1552 ECO cells,core 20588,on c13b; margins 15 ps setup and 20 ps hold; 1489 hold buffers; utilization 96.2%; LEF as c13
+t19g,tain_pwo,532d78f,global route again on t19's database with -resistance_aware,-101.4 at global route,-3800,-1.1 FF at global route,n/a,n/a,n/a,core 266346,default layer assignment read -177.2 and -43.5 ns; broadcast into slice 7 from -177.2 to +136.9
+t20,tain_pwo,344185c,detailed route (machine shut down at 2 to 6 violations; outputs lost),-38.2 at global route,-1130,-21.9/-9.0 at global route,401 edges,2 to 6 after about 10 passes,12783 after synthesis,core 266346,RTL of ab4b17d (lone stamp); on c13's final views; resistance-aware layers; global-route sizing of 1051 cells
+c14,pwo_slice,e9b42f4,clock tree,+16.7,0,+7.1/+6.7,0 (trial global route after placement),not run,45309,7489.4 (59.5%),fixed pin plan; abstract LEF the same as c14b's; ring_out hold against clk in the flow SDC; 736 hold buffers
+c14b,pwo_slice,e9b42f4,clock tree (outside make),-2.9,-2.9,+5.4/+6.0,0 (trial global route after placement),not run,45485,7511.3 (59.6%),c14's netlist placed at density 0.55; 39647 of 41814 shared instances moved; same abstract LEF as c14
