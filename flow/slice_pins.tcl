@@ -1,16 +1,12 @@
-# Slice pin plan
-# Every slice port has a fixed site here, so a slice run that keeps its ports
-# keeps its abstract. The spine side (north) carries the spine's bit order,
-# which the top's spine follows, and the LLC side (south) the top's LLC port
-# order. Pins on both edges stand on M3 and M5 tracks, at least four tracks
-# apart on a layer, because pins two tracks apart and gathered over their
-# cells left the router 16,600 violations at the spine edge (run c7).
+# Fixed sites of every slice pin, for the floorplan and the floorplan check
 
 # Vertical pin layers: track offset, pitch, pin width and length (um)
 set slice_pin_layers {
   M3 {offset 0.009 pitch 0.036 width 0.018 length 0.038}
   M5 {offset 0.012 pitch 0.048 width 0.024 length 0.084}
 }
+# Pins two tracks apart and gathered over their cells left the router 16,600
+# violations at the spine edge (run c7), so sites are four tracks apart.
 set slice_pin_spacing 4
 
 # Fixed sites on the spine side, all on M5. The clock pin stands at the middle

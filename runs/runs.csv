@@ -34,4 +34,4 @@ c13c,pwo_slice,841d2e8,ECO round two with every signal net routed again; whole s
 t19g,tain_pwo,532d78f,global route again on t19's database with -resistance_aware,-101.4 at global route,-3800,-1.1 FF at global route,n/a,n/a,n/a,core 266346,default layer assignment read -177.2 and -43.5 ns; broadcast into slice 7 from -177.2 to +136.9
 t20,tain_pwo,344185c,detailed route (machine shut down at 2 to 6 violations; outputs lost),-38.2 at global route,-1130,-21.9/-9.0 at global route,401 edges,2 to 6 after about 10 passes,12783 after synthesis,core 266346,RTL of ab4b17d (lone stamp); on c13's final views; resistance-aware layers; global-route sizing of 1051 cells
 c14,pwo_slice,e9b42f4,clock tree,+16.7,0,+7.1/+6.7,0 (trial global route after placement),not run,45309,7489.4 (59.5%),fixed pin plan; abstract LEF the same as c14b's; ring_out hold against clk in the flow SDC; 736 hold buffers
-c14b,pwo_slice,e9b42f4,clock tree (outside make),-2.9,-2.9,+5.4/+6.0,0 (trial global route after placement),not run,45485,7511.3 (59.6%),c14's netlist placed at density 0.55; 39647 of 41814 shared instances moved; same abstract LEF as c14
+c14b,pwo_slice,e9b42f4,clock tree (outside make),-2.9,-2.9,+5.4/+6.0,0 (trial global route after placement),not run,45485,7511.3 (59.6%),c14's netlist placed at density 0.55; 39647 of 41814 common instances moved; same abstract LEF as c14
