@@ -4,7 +4,7 @@ Tain-PWO design review
 The plan was reviewed against the requirements before design work began
 (rows R1 to R8), and the architecture changes that followed were reviewed the
 same way (rows S1 to S5), as was the revision after the first full pass
-(rows T1 to T5). Rows P1 to P8 are the faults that the first full pass
+(rows T1 to T5). Rows P1 to P7 are the faults that the first full pass
 through layout showed. Each row is a concrete case that broke the plan,
 with its fix and the test that covers it. The Tain-PWO plan carries every fix.
 
@@ -173,6 +173,19 @@ with its fix and the test that covers it. The Tain-PWO plan carries every fix.
        request cannot reopen a tag that is still open.
      - run ``sustained`` at 112 and 120 cycles, run ``recall``, model
        ``pwo_commit_loop``
+   * - T5
+     - The fixed pin plan covered the spine side only. The 735 LLC pins and
+       the ring, scan and reset pins still moved with each placement, so the
+       top's LLC band buffers and edge pins had to be placed again after each
+       slice run (run c13's abstract differed from c12's in 10,482 lines).
+     - low
+     - Every slice pin is placed by one committed script: the spine side in
+       the spine's bit order, the LLC side in the top's LLC port order
+       between the window RAM and the data column, and the ring, scan, clock
+       and reset pins at fixed sites. The floorplan check compares every pin
+       with it.
+     - CI floorplan check (2,236 of 2,236 pins on their sites, a moved pin
+       rejected); runs c14 and c14b, two placements with the same LEF pins
    * - P1
      - The allocator's bus registers near the west end (x about 90 um) drive
        both buses to all eight slices in one cycle. Slices 3 and 7 take the
@@ -206,3 +219,37 @@ with its fix and the test that covers it. The Tain-PWO plan carries every fix.
        near its slice's pins.
      - flat timing of run t19 (-200.4 ps, slow func), top synthesis (17 reset
        copies in the netlist), bench ``ring_reset``
+   * - P4
+     - The flow SDC timed ``ring_out`` against ``ring_clk`` only, while the
+       slice's shift mode times it against ``clk`` with a zero hold budget.
+       Neither hold repair nor the ECO saw the path, and sign-off read
+       shift-mode output hold at ``ring_out[7]`` 6.0 ps short at FF.
+     - medium
+     - The flow SDC gives ``ring_out`` the core clock's hold budget as well
+       (0 ps against ``clk``, no maximum), with its reason beside it.
+     - run c13c sign-off (-6.0 ps); run c14's tree (+13.8 ps against
+       ``clk`` with the flow SDC, +13.0 ps with the shift SDC)
+   * - P5
+     - The top was never repaired on its routed database: slew up to
+       0.427 ns on 54 pins, hold -9.7 ps at FF and port skew 60.6 ps against
+       58.8 ps at run t19.
+     - medium
+     - The ECO stage, which routes the touched nets or, failing that, every
+       net again, runs at both levels as a scripted stage of ``make``.
+     - the next top run to GDS
+   * - P6
+     - The run table's area column held the core area (20,588 um2) for every
+       slice run, and c13c's record gave 96.2% utilization of a filled core,
+       so the growth from the 54% start could not be seen.
+     - low
+     - The flow reports the standard-cell area without fill, taps and
+       macros, and the utilization on the floorplan's basis, at every stage.
+     - run c14 (55.5% at floorplan, 57.7% placed, 59.5% after the tree)
+   * - P7
+     - Runs c13c and t20 were lost with the session they ran in, before
+       their databases and reports were kept, so their figures stand only in
+       their records.
+     - low
+     - Long runs start early in a session, keep their databases in the
+       build folder, and their records land before the session's sixth hour.
+     - run records of each session's runs
