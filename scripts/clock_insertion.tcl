@@ -1,4 +1,170 @@
-# Insertion delay and skew of clk from the top's port, flat through all eight slices (sta)
+# Insertion delay and skew of clk, flat from the top's port (sta) or by level at a tree stage (openroad)
+
+set insertion_limit 590.0
+set skew_limit 100.0
+
+# Budget of each level at SS, floor and ceiling in ps
+# Slice sinks count from the earliest cell that the slice's clock pin feeds.
+set level_budget {
+  "slice pins" {260 280}
+  "slice sinks" {190 240}
+  "top registers" {450 530}
+}
+
+proc spread {values} {
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  return [format "%d pins, %.1f to %.1f ps, skew %.1f ps" [llength $values] $low $high [expr {$high - $low}]]
+}
+
+# State and text of one level against its budget
+proc judge_level {level values {name ""}} {
+  global level_budget
+  lassign [dict get $level_budget $level] floor ceiling
+  if {$name eq ""} {
+    set name $level
+  }
+  if {![llength $values]} {
+    return [list FAIL $name "no pins"]
+  }
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set state [expr {$low >= $floor && $high <= $ceiling ? "PASS" : "FAIL"}]
+  return [list $state $name [format "%s (floor %.0f, ceiling %.0f)" [spread $values] $floor $ceiling]]
+}
+
+proc print_level {state level text} {
+  puts [format "%-5s %s: %s" $state $level $text]
+}
+
+# Tree stage
+# The tree stages source this file for the procedures below and stop here.
+# They time the placed tree with propagated clocks at both corners, so the
+# late arrival is the slow corner's.
+
+proc late_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || abs($arrival) > 1e6} {
+    return ""
+  }
+  return $arrival
+}
+
+# Edge-triggered register and SRAM clock pins on the clock, latches and gates left out
+proc clock_sinks {clock} {
+  set sinks {}
+  foreach pin [get_pins -hierarchical {*/CLK */clk */wclk */rclk}] {
+    set master [get_property [$pin instance] ref_name]
+    if {![regexp {^(DFF|SDF|fake)} $master]} continue
+    if {[$pin net] eq "NULL"} continue
+    set clocks [lmap item [get_property $pin clocks] {get_name $item}]
+    if {$clock ni $clocks} continue
+    lappend sinks $pin
+  }
+  return $sinks
+}
+
+# Slice: clk pin to every sink
+proc slice_tree_levels {} {
+  set entry ""
+  set net [[[ord::get_db_block] findBTerm clk] getNet]
+  foreach load [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+    if {[get_property $load direction] ne "input"} continue
+    set time [late_arrival $load]
+    if {$time ne "" && ($entry eq "" || $time < $entry)} {
+      set entry $time
+    }
+  }
+  if {$entry eq ""} {
+    error "clk reaches no cell from its pin"
+  }
+  puts [format "clk pin to its first cells: %.1f ps" $entry]
+  set values {}
+  set untimed 0
+  foreach pin [clock_sinks clk] {
+    set time [late_arrival $pin]
+    if {$time eq ""} {
+      incr untimed
+      continue
+    }
+    lappend values [expr {$time - $entry}]
+  }
+  print_level {*}[judge_level "slice sinks" $values]
+  puts "$untimed clk sinks untimed"
+}
+
+# Top: clk port to every slice pin and to every top register
+proc top_tree_levels {slice_low slice_high} {
+  set slice_pins {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == pwo_slice" *] -filter "name == clk"] {
+    lappend slice_pins [late_arrival $pin]
+  }
+  print_level {*}[judge_level "slice pins" $slice_pins]
+  set registers [lmap pin [clock_sinks clk] {late_arrival $pin}]
+  print_level {*}[judge_level "top registers" [lsearch -all -inline -not $registers ""]]
+  set low [tcl::mathfunc::min {*}$slice_pins]
+  set high [tcl::mathfunc::max {*}$slice_pins]
+  puts [format "slice sinks by the view's arcs: %.1f to %.1f ps" [expr {$low + $slice_low}] [expr {$high + $slice_high}]]
+}
+
+# Cells from the port to the latest clk sink
+proc tree_longest_path {} {
+  set latest ""
+  foreach pin [clock_sinks clk] {
+    set time [late_arrival $pin]
+    if {$time ne "" && ($latest eq "" || $time > $latest_time)} {
+      set latest $pin
+      set latest_time $time
+    }
+  }
+  puts [format "longest path: %d levels to %s at %.1f ps" [llength [set cells [clock_path $latest]]] \
+    [get_full_name $latest] $latest_time]
+  foreach line $cells {
+    puts "  $line"
+  }
+}
+
+proc clock_path {pin} {
+  set cells {}
+  set iterm [sta::sta_to_db_pin $pin]
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set input [expr {[string match ICG* $master] ? "CLK" : "A"}]
+    set name [$inst getName]
+    lappend cells [format "%-60s %-22s %7.1f %7.1f ps" $name $master \
+      [late_arrival [get_pins $name/$input]] [late_arrival [get_pins $name/[[$driver getMTerm] getName]]]]
+    set iterm [$inst findITerm $input]
+  }
+  return [lreverse $cells]
+}
+
+# Clock arrival and enable slack of every clock gate
+proc tree_gates {} {
+  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+  puts "clock gates: [llength $gates]"
+  foreach gate $gates {
+    set name [get_full_name $gate]
+    puts [format "  %-60s clock %7.1f ps, enable slack %7.1f ps" $name [late_arrival [get_pins $name/CLK]] \
+      [get_property [get_pins $name/ENA] slack_max]]
+  }
+}
+
+# A tree report must hold every section, or the stage stops
+proc check_tree_report {file sections} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  foreach section $sections {
+    if {![regexp -line "^(PASS |FAIL )?\\s*[string map {. \\.} $section]\\y" $text]} {
+      error "$file has no '$section' section"
+    }
+  }
+}
+
+if {[info exists ::tree_stage]} return
 
 # Judged at the slow corner in functional mode, on the propagated tree
 set ::env(CORNER) slow
@@ -6,9 +172,6 @@ set ::env(MODE) func
 set flat_load_only 1
 source [file join [file dirname [info script]] flat_timing.tcl]
 set sinks_report [setting SINKS_REPORT build/targets/clock_insertion_sinks.txt]
-
-set insertion_limit 590.0
-set skew_limit 100.0
 
 if {[catch load_flat_design error]} {
   result FAIL load $error
@@ -38,12 +201,6 @@ proc rise_arrival {pin} {
   }
   $paths finish
   return $arrival
-}
-
-proc spread {values} {
-  set low [tcl::mathfunc::min {*}$values]
-  set high [tcl::mathfunc::max {*}$values]
-  return [format "%d pins, %.1f to %.1f ps, skew %.1f ps" [llength $values] $low $high [expr {$high - $low}]]
 }
 
 # Sinks
@@ -144,12 +301,9 @@ for {set index 0} {$index < 8} {incr index} {
   dict set entry_arrival u_slice$index [tcl::mathfunc::min {*}$times]
   lappend entries [expr {[tcl::mathfunc::min {*}$times] - $port_arrival}]
 }
-if {[dict exists $latency top]} {
-  result INFO "top registers" [spread [dict values [dict get $latency top]]]
-}
-if {[llength $entries]} {
-  result INFO "top slice pins" [spread $entries]
-}
+set top_registers [expr {[dict exists $latency top] ? [dict values [dict get $latency top]] : {}}]
+result {*}[judge_level "top registers" $top_registers]
+result {*}[judge_level "slice pins" $entries]
 
 # Inside each slice, from its clock pin
 dict for {slice time} $entry_arrival {
@@ -158,7 +312,7 @@ dict for {slice time} $entry_arrival {
     continue
   }
   set inside [lmap value [dict values [dict get $latency $slice]] {expr {$value + $port_arrival - $time}}]
-  result INFO "$slice inside" [spread $inside]
+  result {*}[judge_level "slice sinks" $inside "$slice sinks"]
 }
 
 # Every sink's latency, latest first, for the record
