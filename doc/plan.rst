@@ -225,18 +225,63 @@ the channel between slices 1 and 2 to the centre of the spine, and from there
 as a balanced tree to the registers of the top and to the clock pin of each
 slice, which sits at the middle of its spine-side edge. The limit is 590 ps
 from the top clock port to every flop and SRAM, and skew is at most 100 ps.
-Both limits match the root ports and LLC banks. We first planned 200 ps
-inside a slice, but its tree with the clock gates came out at 285 to 345 ps
-(run c3), so the top has about 245 ps to the slice pins.
+Both limits match the root ports and LLC banks.
 
-At the top the trunk and the H-tree are placed by our own script with a
-BUFx16f about every 90 um. The top's free registers fall into three clusters
-along the spine and each clock gate into a branch of its own, with the tree
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+The first full pass built each level as fast as it could and balanced only
+the top against the slices. Flat insertion came to 701.4 ps with 170.9 ps of
+skew (top run t19 on slice run c12b): the trunk reached the slice pins at 299
+to 323 ps, the slices added 273 to 332 ps, and the top's registers spread from
+530.5 to 701.4 ps. A budget that caps only the latest arrival does not help,
+because two spreads that each sit under their caps can still add up to more
+than the skew limit. Every level therefore gets a floor as well as a ceiling,
+at SS, measured on the tree stage's database and again on the routed flat
+design:
+
+==============================  ==============================  =====  =======
+from                            to                              floor  ceiling
+==============================  ==============================  =====  =======
+top clock port                  every slice clock pin           260    280
+slice clock pin                 every flop and SRAM in a slice  190    240
+top clock port                  every top register              450    530
+==============================  ==============================  =====  =======
+
+A slice register then sees 260 + 190 = 450 ps at the earliest and
+280 + 240 = 520 ps at the latest, inside the top registers' band. Flat
+insertion is at most 530 ps and skew at most 530 - 450 = 80 ps. This leaves
+60 ps of the insertion limit and 20 ps of the skew limit for routing and for
+a slice view whose clock arcs differ from the routed slice. Note that a
+slice abstract written after its tree stage carries the tree's latency on
+placement parasitics, which is not the routed slice's.
+
+A slice clock pin is taken at the earliest cell input that the pin drives,
+so the wire from the slice's edge to its root buffer belongs to the top. The
+root-port slot registers are top registers and stay in the band. They may lead
+the mean of the top registers by up to 35 ps, which covers their input hold
+without buffers. At 60 ps ahead they gave about 102 ps of skew.
+
+The levels are met with fewer and stronger stages rather than with delay. At
+the top the trunk and the H-tree are placed by our own script with a BUFx16f
+about every 90 um. The top's free registers fall into three clusters along
+the spine and each clock gate into a branch of its own, with the tree
 builder's trees below them, and delay buffers ahead of each group bring its
-mean arrival to the latest of the groups and the slices' registers. The
-root-port registers behind the slot gates aim 60 ps earlier, because their
-input budgets start at the mean arrival and would otherwise need a hold
-buffer on every input bit.
+mean arrival into the top registers' band. In the slice one BUFx16f at the
+clock pin drives every clock gate on the pin and a root buffer for the free
+registers. Below each of them the tree builder grows a tree of its own, with
+leaf clusters of up to 30 sinks so that a 707-flop queue entry is three
+levels deep, and delay buffers ahead of the shallower groups bring every
+group's mean to the deepest one. Trunk nets (every clock net that drives
+another buffer or a gate) are routed on M4 and above with a non-default rule
+of twice the width and twice the spacing.
+
+The insertion check (``make clock-insertion``) judges each level against
+its band on the routed flat design, beside the 590 ps and 100 ps limits. The
+tree stage of each level prints the same items into ``reports/5_cts_tree.txt``
+on its own database, with the cells on the longest clock path and each clock
+gate's clock arrival and enable slack, and the stage stops if any of those
+sections is missing from the report.
 
 Timing is closed at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF. Setup
 uncertainty is 35 ps and hold uncertainty 8 ps. In ``shift`` mode one 10 ns
