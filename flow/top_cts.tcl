@@ -78,8 +78,11 @@ puts "cts: [llength $slice_pins] slice pins, [llength $gate_pins] clock gates an
 # which is also the centre of the four slice columns. A trunk runs up that
 # channel to the spine's centre and an H-tree from there to a hub for each
 # half, and from each hub to the middle of each column, whose buffer drives
-# the south and the north slice's pins 43 um away. A repeater stands every
-# 90 um or so, which keeps the slew at the slow corner under 70 ps.
+# the south and the north slice's pins 43 um away. Six BUFx16f levels with a
+# repeater every 90 um brought the slice pins to 299 to 323 ps (run t19),
+# over the 280 ps that the budget allows. The trunk now has four BUFx24
+# levels, port, centre, hub and column, on wires of twice the width and
+# spacing, and delay ahead of the hubs brings the pins into their band.
 proc place_buffer {name master x y input_net} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -94,7 +97,7 @@ proc place_buffer {name master x y input_net} {
   return $net
 }
 set spine_y [expr {[[$block getDieArea] dy] / 2.0 / $dbu}]
-set buffer BUFx16f_ASAP7_75t_L
+set buffer BUFx24_ASAP7_75t_L
 proc port_x {name} {
   global dbu
   set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
@@ -114,13 +117,11 @@ proc slice_htree {prefix source_net trunk_x pins} {
     error "$prefix: slice pins stand in [llength $column_x] columns, not 4"
   }
   set net [place_buffer ${prefix}_trunk_0 $buffer $trunk_x 2.16 $source_net]
-  set net [place_buffer ${prefix}_trunk_1 $buffer $trunk_x [expr {$spine_y / 2}] $net]
   set centre [place_buffer ${prefix}_centre $buffer $trunk_x $spine_y $net]
   set taps [list [list $centre $trunk_x]]
   foreach side {west east} first {0 2} {
     set hub_x [expr {([lindex $column_x $first] + [lindex $column_x [expr {$first + 1}]]) / 2}]
-    set net [place_buffer ${prefix}_half_$side $buffer [expr {($trunk_x + $hub_x) / 2}] $spine_y $centre]
-    set hub [place_buffer ${prefix}_hub_$side $buffer $hub_x $spine_y $net]
+    set hub [place_buffer ${prefix}_hub_$side $buffer $hub_x $spine_y $centre]
     lappend taps [list $hub $hub_x]
     foreach column [list $first [expr {$first + 1}]] {
       set x [lindex $column_x $column]
@@ -162,9 +163,9 @@ set ring_taps [slice_htree ringtree $ring_net [port_x ring_clk] $ring_slice_pins
 # The top's free registers fall into three clusters along the spine, each
 # with a root buffer at the centre of its bounding box, and the clock gates
 # share a fourth. Each root takes the nearest tap of the H-tree (the centre
-# or a hub) through a repeater every 90 um. The tree builder then builds
-# each cluster's tree and each gated branch from the listed nets, and the
-# groups are balanced by delay below.
+# or a hub) through a repeater every 150 um of wide wire. The tree builder
+# then builds each cluster's tree and each gated branch from the listed nets,
+# and the groups are balanced by delay below.
 proc pin_box {iterms} {
   set box {inf inf -inf -inf}
   foreach iterm $iterms {
@@ -192,7 +193,7 @@ proc root_branch {name iterms {tap_list ""}} {
       set best_length $length
     }
   }
-  set steps [expr {int($best_length / 90.0)}]
+  set steps [expr {int($best_length / 150.0)}]
   set net $best
   for {set step 1} {$step <= $steps} {incr step} {
     set fraction [expr {double($step) / ($steps + 1)}]
@@ -270,15 +271,13 @@ proc report_top_clock {} {
 }
 
 # Groups balanced by delay
-# Each group of top registers, a cluster of free ones or a clock gate's,
-# gets buffers ahead of its root until its mean arrival is within one
-# buffer's delay of the slices' registers (pin arrival plus the slice view's
-# latest tree arc, since the view's arcs read about 30 ps below the flat
-# figures). The root-port registers behind the slot gates aim 60 ps earlier.
-# Their inputs' budgets start at the mean arrival midway between early and
-# late latency, about 5% below the late figures here, and hold is checked
-# against the late capture latency, so 30 ps left 2,800 inputs short of hold. If the top's registers come out later than the slices,
-# the slices' half branches get the delay instead.
+# The slice pins aim at 270 ps, the middle of their band of 260 to 280 ps,
+# and each group of top registers (a cluster of free ones or a clock gate's)
+# at 490 ps, the middle of 450 to 530 ps. The root-port registers behind the
+# slot gates aim 30 ps earlier. Their inputs' budgets start at the mean
+# arrival, and a lead of up to 35 ps covers their input hold without buffers
+# while it keeps them in the band (aimed 60 ps early, they gave about 102 ps
+# of skew). Delay can only be added, so a group that comes out late stays.
 proc group_arrivals {} {
   set arrivals [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
@@ -321,36 +320,28 @@ proc add_delay {name input_iterm} {
   set out [place_buffer $name BUFx4_ASAP7_75t_L [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $net]
   $input_iterm connect $out
 }
-# The target is fixed once, at the latest of the slices' registers and the
-# top's groups, since a group can only be delayed. A target that followed
-# each round's latest group crept up by a buffer at a time (run t11 reached
-# 1,000 ps with 72 delay buffers).
-set slices [expr {[report_top_clock] + $slice_tree(max)}]
-set target $slices
-dict for {group mean} [group_arrivals] {
-  if {![string match *slot*_gate* $group]} {
-    set target [expr {max($target, $mean)}]
-  }
-}
-puts [format "cts: target %.1f ps, slice registers %.1f ps" $target $slices]
+set slice_aim 270.0
+set register_aim 490.0
+set slot_lead 30.0
 set delays 0
 for {set round 0} {$round < 40} {incr round} {
   set short {}
   dict for {group mean} [group_arrivals] {
-    set aim [expr {[string match *slot*_gate* $group] ? $target - 60 : $target}]
+    set aim [expr {[string match *slot*_gate* $group] ? $register_aim - $slot_lead : $register_aim}]
     puts [format "cts: %-40s %7.1f ps, aim %7.1f ps" $group $mean $aim]
     if {$mean < $aim - 12} {
       lappend short $group
     }
   }
-  set slices [expr {[report_top_clock] + $slice_tree(max)}]
-  if {$slices < $target - 12} {
+  set slices [report_top_clock]
+  set slices_short [expr {$slices < $slice_aim - 10}]
+  if {$slices_short} {
     foreach side {west east} {
-      add_delay clktree_delay_$delays [[$block findInst clktree_half_$side] findITerm A]
+      add_delay clktree_delay_$delays [[$block findInst clktree_hub_$side] findITerm A]
       incr delays
     }
   }
-  if {[llength $short] == 0 && $slices >= $target - 12} break
+  if {[llength $short] == 0 && !$slices_short} break
   foreach group $short {
     set inst [$block findInst $group]
     set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
@@ -410,12 +401,18 @@ puts "cts: $ring_delays ring clock delay buffers"
 detailed_placement
 estimate_parasitics -placement
 
+set ::tree_stage 1
+source scripts/clock_insertion.tcl
 utl::teeFileBegin $reports/5_cts_tree.txt
 report_top_clock
 dict for {group mean} [group_arrivals] {
   puts [format "%-40s mean %7.1f ps" $group $mean]
 }
+top_tree_levels $slice_tree(min) $slice_tree(max)
+tree_longest_path
+tree_gates
 utl::teeFileEnd
+check_tree_report $reports/5_cts_tree.txt {"slice pins" "top registers" "longest path" "clock gates"}
 write_db $out_dir/5_cts_tree.odb
 
 # Setup and hold repair at both corners
@@ -432,6 +429,26 @@ repair_hold -hold_margin 8 -allow_setup_violations -max_buffer_percent 60
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Wide clock trunks
+# Every clock net that drives a buffer, a gate or a slice gets twice the
+# width and spacing on M4 to M7. The rule comes after repair, which can stop on
+# such wires (ODB-0445).
+create_ndr -name clock_wide -spacing {M4:M7 *2} -width {M4:M7 *2}
+set rule [$block findNonDefaultRule clock_wide]
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ([$master isBlock] || [regexp {^(BUF|ICG)} [$master getName]])} {
+      $net setNonDefaultRule $rule
+      incr trunks
+      break
+    }
+  }
+}
+puts "cts: $trunks clock trunk nets on clock_wide"
 
 estimate_parasitics -placement
 stage_report 5_cts
