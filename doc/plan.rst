@@ -267,14 +267,17 @@ the top the trunk and the H-tree are placed by our own script with a BUFx16f
 about every 90 um. The top's free registers fall into three clusters along
 the spine and each clock gate into a branch of its own, with the tree
 builder's trees below them, and delay buffers ahead of each group bring its
-mean arrival into the top registers' band. In the slice one BUFx16f at the
-clock pin drives every clock gate on the pin and a root buffer for the free
-registers. Below each of them the tree builder grows a tree of its own, with
-leaf clusters of up to 30 sinks so that a 707-flop queue entry is three
-levels deep, and delay buffers ahead of the shallower groups bring every
-group's mean to the deepest one. Trunk nets (every clock net that drives
-another buffer or a gate) are routed on M4 and above with a non-default rule
-of twice the width and twice the spacing.
+mean arrival into the top registers' band. In the slice two BUFx24 roots,
+one among the gates of each half, take the clock pin and drive every clock
+gate on the pin alike, and one of them also drives a root buffer for the
+free registers. Below each gate the tree builder grows a tree of its own in
+SLVT buffers, with leaf clusters of up to 30 sinks so that a 707-flop queue
+entry is three levels deep, and delay buffers ahead of the earlier groups
+bring every group's mean to the latest one. A register left far from its
+leaf moves to a nearer leaf of the same tree rather than getting a buffer
+below it. Trunk nets (every clock net that drives another buffer, a gate, an
+SRAM or a slice) are routed on M4 and above with a non-default rule of twice
+the width and twice the spacing.
 
 The insertion check (``make clock-insertion``) judges each level against
 its band on the routed flat design, beside the 590 ps and 100 ps limits. The
@@ -326,7 +329,8 @@ so the registers see the same edges as they would behind the root gate.
 Each gate stands at the centre of its registers, and the tree gives every
 gated branch the depth of the free ones. Every gate is an ``ICGx1`` behind
 our clock gate wrapper, with its SE pin tied to ``scan_en`` so that every gate
-is open in shift.
+is open in shift. The tree stage sizes each gate up to an ``ICGx3`` of the
+same pins, which drives the root of its tree faster.
 
 The slice's boundary receivers stay on the ungated clock, because a pulse that
 arrives while the slice is idle must not be lost:

@@ -18,9 +18,12 @@ set_wire_rc -clock -layer M5
 # Clock gates at the centre of their registers
 # Every gate hangs on the port's clock one level down, so a gate in the
 # middle of its own registers gives the gated branches about the same depth
-# as the free ones.
+# as the free ones. Each gate is sized up from the wrapper's ICGx1 to an
+# ICGx3 of the same pins, which drives its tree's root buffer 11 ps sooner
+# at the latest sink.
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
+  $inst swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
   set sum_x 0.0
   set sum_y 0.0
   set count 0
@@ -57,12 +60,91 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
 
-# Tree
-# Without a non-default rule, because repair_timing after the tree can stop
-# on the rule's wires (ODB-0445).
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
-  -sink_clustering_enable -balance_levels -apply_ndr none
+# Root buffer among the gates
+# The tree builder put an H-tree of three levels and up to five delay
+# buffers ahead of the gates on the clock pin, which clocked them at 122 to
+# 221 ps and the sinks at 273 to 329 ps after the pin (run c14, before). One
+# BUFx24 at the centre of the gates drives every gate on the pin alike and a
+# root of its own for the free registers, and the builder grows a tree below
+# each of them. At the pin instead, the root's wires to the write-back gates
+# 100 um south clocked them at 104 ps with a slow edge, and those gates took
+# 58 ps.
+proc clock_buffer {name master x y input_net} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {int($x * $dbu) - [[$inst getMaster] getWidth] / 2}] [expr {int($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+set clock_net [[$block findBTerm clk] getNet]
+set gate_pins {}
+set free_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gate_pins $iterm
+  } else {
+    lappend free_pins $iterm
+  }
+  $iterm disconnect
+}
+proc pin_centre {iterms} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] - x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms] / $dbu}] [expr {$sum_y / [llength $iterms] / $dbu}]]
+}
+
+set half_y [expr {[[$block getDieArea] yCenter] / double($dbu)}]
+set halves [dict create north {} south {}]
+foreach iterm $gate_pins {
+  lassign [$iterm getAvgXY] - x y
+  dict lappend halves [expr {$y / double($dbu) >= $half_y ? "north" : "south"}] $iterm
+}
+set free_centre [pin_centre $free_pins]
+dict lappend halves [expr {[lindex $free_centre 1] >= $half_y ? "north" : "south"}] free
+dict for {half members} $halves {
+  set gates [lsearch -all -inline -not $members free]
+  set root_net [clock_buffer clkroot_$half BUFx24_ASAP7_75t_SL {*}[pin_centre [expr {[llength $gates] ? $gates : $free_pins}]] $clock_net]
+  foreach iterm $gates {
+    $iterm connect $root_net
+  }
+  if {"free" in $members} {
+    set free_net [clock_buffer clkroot_free BUFx16f_ASAP7_75t_L {*}$free_centre $root_net]
+    foreach iterm $free_pins {
+      $iterm connect $free_net
+    }
+  }
+  puts "cts: [llength $gates] clock gates on clkroot_$half[expr {"free" in $members ? " with the free registers' root" : ""}]"
+}
+
+# Trees below the root
+# The builder finds no net by an escaped bus name, so the gated nets are
+# renamed first. Larger leaf clusters keep each 707-flop queue entry to
+# three levels below its gate. The tree is built without a non-default rule,
+# because repair_timing after the tree can stop on the rule's wires
+# (ODB-0445); the rule is assigned once the stage's repair is done.
+set tree_nets [list [$free_net getName] [[[$block findBTerm ring_clk] getNet] getName]]
+foreach iterm $gate_pins {
+  set gated [[[$iterm getInst] findITerm GCLK] getNet]
+  $gated rename [string map {\\ "" [ _ ] ""} [$gated getName]]
+  lappend tree_nets [$gated getName]
+}
+detailed_placement
+clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 40 \
+  -balance_levels -apply_ndr none
 leaves_to_sinks ring_clk
 
 # SRAM clock pins onto the register tree
@@ -91,14 +173,59 @@ foreach entry $sram_clocks {
     continue
   }
   set feed [[$best findITerm A] getNet]
-  $iterm connect $feed
-  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [$feed getName] -load_pins [list $pin_name] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name clkbuf_sram_$index -net_name clknet_sram_$index
+  $iterm connect [clock_buffer clkbuf_sram_$index BUFx16f_ASAP7_75t_SL [expr {$x / double($dbu)}] \
+    [expr {$y / double($dbu)}] $feed]
   puts "cts: $pin_name on clkbuf_sram_$index from [$feed getName]"
   incr index
 }
 
+# Far sinks onto the nearest leaf of their own tree
+# A register more than 25 um from its leaf buffer would get a buffer of its
+# own below the leaf, a level deeper than the rest (49 such buffers set the
+# slice's latest sinks 25 ps late). It moves to the nearest leaf of the same
+# root instead, if one stands within 25 um, and otherwise gets a leaf of its
+# own beside it, fed from its old leaf's input.
+set leaves [clock_leaves]
+set moved 0
+set own_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [$driver getAvgXY] - driver_x driver_y
+  set root [clock_source $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] - x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= 25 * $dbu} continue
+    set best ""
+    set best_distance [expr {25 * $dbu}]
+    foreach leaf $leaves {
+      lassign $leaf buffer leaf_root leaf_x leaf_y
+      if {$leaf_root ne $root} continue
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $buffer
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    if {$best eq ""} {
+      set parent [[[$driver getInst] findITerm A] getNet]
+      $iterm connect [clock_buffer clkbuf_far_leaf_$own_leaves BUFx6f_ASAP7_75t_L [expr {$x / double($dbu)}] \
+        [expr {$y / double($dbu)}] $parent]
+      incr own_leaves
+    } else {
+      $iterm connect [[$best findITerm Y] getNet]
+      incr moved
+    }
+  }
+}
+puts "cts: $moved far sinks moved to a nearer leaf of their tree, $own_leaves given a leaf of their own"
+
+# The buffers placed through odb leave the estimator with stale nets, and
+# insert_buffer then stops (EST-0104)
+estimate_parasitics -placement
 buffer_far_sinks 25
 detailed_placement
 
@@ -114,11 +241,70 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+set ::tree_stage 1
+source scripts/clock_insertion.tcl
+
+# Groups balanced by delay
+# Each gate's registers and the free registers form a group, and their
+# trees differ by up to a level. A group whose mean arrival lies more than
+# 10 ps before the latest group's gets a BUFx2 ahead of its gate or root, one
+# a round.
+proc group_means {} {
+  set arrivals [dict create]
+  foreach pin [clock_sinks clk] {
+    set arrival [late_arrival $pin]
+    if {$arrival ne ""} {
+      dict lappend arrivals [clock_group [[sta::sta_to_db_pin $pin] getNet]] $arrival
+    }
+  }
+  set means [dict create]
+  dict for {group values} $arrivals {
+    dict set means $group [expr {[::tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+# The target is fixed at the latest group's first mean. A target that
+# followed the latest group crept up by about 12 ps a round, because the
+# BUFx4 delay buffers loaded the root more than the gates they stood for.
+set target [tcl::mathfunc::max {*}[dict values [group_means]]]
+set delays 0
+for {set round 0} {$round < 8} {incr round} {
+  set means [group_means]
+  set short {}
+  dict for {group mean} $means {
+    if {$mean < $target - 10} {
+      lappend short $group
+    }
+  }
+  puts [format "cts: round %d, target %.1f ps, latest group mean %.1f ps, %d groups short" $round $target \
+    [tcl::mathfunc::max {*}[dict values $means]] [llength $short]]
+  if {![llength $short]} break
+  foreach group $short {
+    if {$group eq "clk"} {
+      set input [[$block findInst clkroot_free] findITerm A]
+    } else {
+      set input [[$block findInst $group] findITerm CLK]
+    }
+    set net [$input getNet]
+    lassign [$input getAvgXY] - x y
+    $input disconnect
+    $input connect [clock_buffer clkdelay_$delays BUFx2_ASAP7_75t_L [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}] $net]
+    incr delays
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "cts: $delays delay buffers"
+
 utl::teeFileBegin $reports/5_cts_tree.txt
 report_clock_groups clk
+slice_tree_levels
+tree_longest_path
+tree_gates
 report_clock_skew -setup
-report_clock_latency -include_internal_latency
 utl::teeFileEnd
+check_tree_report $reports/5_cts_tree.txt {"slice sinks" "longest path" "clock gates"}
 write_db $out_dir/5_cts_tree.odb
 
 # Setup and hold repair at both corners
@@ -135,10 +321,32 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Wide clock trunks
+# Every clock net that drives a buffer, a gate or an SRAM gets twice the
+# width and spacing on M4 to M6. The rule comes after repair, which can stop on
+# such wires (ODB-0445).
+create_ndr -name clock_wide -spacing {M4:M6 *2} -width {M4:M6 *2}
+set rule [$block findNonDefaultRule clock_wide]
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ([$master isBlock] || [regexp {^(BUF|ICG)} [$master getName]])} {
+      $net setNonDefaultRule $rule
+      incr trunks
+      break
+    }
+  }
+}
+puts "cts: $trunks clock trunk nets on clock_wide"
+
 estimate_parasitics -placement
 stage_report 5_cts
 utl::teeFileBegin $reports/5_cts_clock.txt
 report_clock_groups clk
+slice_tree_levels
+tree_gates
 report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency -include_internal_latency
