@@ -60,15 +60,15 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
 
-# Root buffer among the gates
+# Roots among the gates
 # The tree builder put an H-tree of three levels and up to five delay
 # buffers ahead of the gates on the clock pin, which clocked them at 122 to
-# 221 ps and the sinks at 273 to 329 ps after the pin (run c14, before). One
-# BUFx24 at the centre of the gates drives every gate on the pin alike and a
-# root of its own for the free registers, and the builder grows a tree below
-# each of them. At the pin instead, the root's wires to the write-back gates
-# 100 um south clocked them at 104 ps with a slow edge, and those gates took
-# 58 ps.
+# 221 ps and the sinks at 273 to 329 ps after the pin (run c14, before).
+# Instead the pin drives one BUFx24 among the gates of each half, and each
+# drives its gates alike; the half with the free registers also drives
+# their root. The builder grows a tree below each gate and that root. One
+# root at the pin left the write-back gates 100 um south at 104 ps with a
+# slow edge, and one at the centre of all gates missed the ceiling by 16 ps.
 proc clock_buffer {name master x y input_net} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -115,7 +115,8 @@ set free_centre [pin_centre $free_pins]
 dict lappend halves [expr {[lindex $free_centre 1] >= $half_y ? "north" : "south"}] free
 dict for {half members} $halves {
   set gates [lsearch -all -inline -not $members free]
-  set root_net [clock_buffer clkroot_$half BUFx24_ASAP7_75t_SL {*}[pin_centre [expr {[llength $gates] ? $gates : $free_pins}]] $clock_net]
+  set centre [pin_centre [expr {[llength $gates] ? $gates : $free_pins}]]
+  set root_net [clock_buffer clkroot_$half BUFx24_ASAP7_75t_SL {*}$centre $clock_net]
   foreach iterm $gates {
     $iterm connect $root_net
   }
@@ -125,10 +126,10 @@ dict for {half members} $halves {
       $iterm connect $free_net
     }
   }
-  puts "cts: [llength $gates] clock gates on clkroot_$half[expr {"free" in $members ? " with the free registers' root" : ""}]"
+  puts "cts: [llength $gates] clock gates on clkroot_$half"
 }
 
-# Trees below the root
+# Trees below the roots
 # The builder finds no net by an escaped bus name, so the gated nets are
 # renamed first. Larger leaf clusters keep each 707-flop queue entry to
 # three levels below its gate. The tree is built without a non-default rule,
