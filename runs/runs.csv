@@ -33,3 +33,4 @@ c13b,pwo_slice,cdc002f,ECO round one with every signal net routed again (outputs
 c13c,pwo_slice,841d2e8,ECO round two with every signal net routed again; whole sign-off run (verdict not read; outputs lost with the machine),+4.1 (final report SS),n/a,+14.6/+9.5 (final report SS/FF); sign-off shift output hold -6.0 FF at ring_out[7],0,0 router violations after 17 passes,1552 ECO cells,20588,on c13b; margins 15 ps setup and 20 ps hold; 1489 hold buffers; utilization 96.2%; LEF as c13
 t19g,tain_pwo,532d78f,global route again on t19's database with -resistance_aware,-101.4 at global route,-3800,-1.1 FF at global route,n/a,n/a,n/a,266346,default layer assignment read -177.2 and -43.5 ns; broadcast into slice 7 from -177.2 to +136.9
 t20,tain_pwo,344185c,detailed route (machine shut down at 2 to 6 violations; outputs lost),-38.2 at global route,-1130,-21.9/-9.0 at global route,401 edges,2 to 6 after about 10 passes,12783 after synthesis,266346,RTL of ab4b17d (lone stamp); on c13's final views; resistance-aware layers; global-route sizing of 1051 cells
+c14,pwo_slice,31baed4,tree stage (5_cts) from synthesis; old tree script on the same placement for the before figures,+17.6 (tree-stage report SS),0,+9.7/+6.1 (tree-stage report SS/FF),n/a,not run,43775,20588.4,sinks 200.4 to 236.7 ps after the pin (before 267.7 to 327.1) with 36.3 ps skew and 7 levels on the longest path (12); two SLVT BUFx24 roots among the gates; ICGx3; SLVT trees with clusters of 30; far registers onto a nearer leaf; 30 BUFx2 delay buffers; root-gate enable +62.3 ps (+15.3); 292 hold buffers (769); trunk NDR not routed
