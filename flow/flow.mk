@@ -92,7 +92,7 @@ build/pwo_slice/4_place.odb: build/pwo_slice/.place.md5
 SLICE_STAGE = DESIGN=pwo_slice SDC=$(SLICE_SDC) OUT_DIR=build/pwo_slice $(FLOW_ENV)
 
 build/pwo_slice/.cts.md5: build/pwo_slice/4_place.odb FORCE
-	$(call checksum,$< $(SLICE_SDC_FILES) flow/setup.tcl flow/report.tcl flow/clock_groups.tcl flow/slice_cts.tcl,$(FLOW_THREADS))
+	$(call checksum,$< $(SLICE_SDC_FILES) flow/setup.tcl flow/report.tcl flow/clock_groups.tcl scripts/clock_insertion.tcl flow/slice_cts.tcl,$(FLOW_THREADS))
 
 build/pwo_slice/5_cts.odb: build/pwo_slice/.cts.md5
 	$(SLICE_STAGE) $(OPENROAD) -log $(@D)/logs/5_cts.log flow/slice_cts.tcl
@@ -252,7 +252,7 @@ build/tain_pwo/4_place.odb: build/tain_pwo/.place.md5
 	$(OPENROAD) -log $(@D)/logs/4_place.log flow/place.tcl
 
 build/tain_pwo/.cts.md5: build/tain_pwo/4_place.odb FORCE
-	$(call checksum,$< $(SLICE_VIEWS) $(TOP_SDC_FILES) flow/setup.tcl flow/report.tcl flow/clock_groups.tcl flow/top_cts.tcl,$(FLOW_THREADS))
+	$(call checksum,$< $(SLICE_VIEWS) $(TOP_SDC_FILES) flow/setup.tcl flow/report.tcl flow/clock_groups.tcl scripts/clock_insertion.tcl flow/top_cts.tcl,$(FLOW_THREADS))
 
 build/tain_pwo/5_cts.odb: build/tain_pwo/.cts.md5
 	DESIGN=tain_pwo SDC=$(TOP_SDC) OUT_DIR=$(@D) $(FLOW_ENV) \

@@ -35,3 +35,4 @@ t19g,tain_pwo,532d78f,global route again on t19's database with -resistance_awar
 t20,tain_pwo,344185c,detailed route (machine shut down at 2 to 6 violations; outputs lost),-38.2 at global route,-1130,-21.9/-9.0 at global route,401 edges,2 to 6 after about 10 passes,12783 after synthesis,core 266346,RTL of ab4b17d (lone stamp); on c13's final views; resistance-aware layers; global-route sizing of 1051 cells
 c14,pwo_slice,e9b42f4,clock tree,+16.7,0,+7.1/+6.7,0 (trial global route after placement),not run,45309,7489.4 (59.5%),fixed pin plan; abstract LEF the same as c14b's; ring_out hold against clk in the flow SDC; 736 hold buffers
 c14b,pwo_slice,e9b42f4,clock tree (outside make),-2.9,-2.9,+5.4/+6.0,0 (trial global route after placement),not run,45485,7511.3 (59.6%),c14's netlist placed at density 0.55; 39647 of 41814 common instances moved; same abstract LEF as c14
+c15,pwo_slice,31baed4,tree stage (5_cts) from synthesis, before the fixed pin plan; old tree script on the same placement for the before figures,+17.6 (tree-stage report SS),0,+9.7/+6.1 (tree-stage report SS/FF),n/a,not run,43775,core 20588.4,sinks 200.4 to 236.7 ps after the pin (before 267.7 to 327.1) with 36.3 ps skew and 7 levels on the longest path (12); two SLVT BUFx24 roots among the gates; ICGx3; SLVT trees with clusters of 30; far registers onto a nearer leaf; 30 BUFx2 delay buffers; root-gate enable +62.3 ps (+15.3); 292 hold buffers (769); trunk NDR not routed
