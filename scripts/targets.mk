@@ -102,6 +102,7 @@ SLOW_SLICE_CLOCK_RUN = TIMING_SDC=tests/cases/targets_slow_slice_clock.sdc \
 
 targets-negative-clock:
 	$(call target_reject,slow_slice_clock,$(SLOW_SLICE_CLOCK_RUN),FAIL  insertion)
+	tclsh tests/cases/tree_report_missing_section.tcl
 
 targets-negative-slvt:
 	@mkdir -p $(TARGETS_NEGATIVE)
