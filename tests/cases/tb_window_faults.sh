@@ -23,7 +23,9 @@ for file in $files; do
   esac
 done
 
-if ! timeout 1200 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+# The window's own assertion also fires on the early-grant fault. It is left
+# out here, since these runs judge the bench's checks, not the RTL's.
+if ! timeout 1200 verilator --binary --no-assert --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 --build-jobs 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
     --Mdir "$out/obj" --top-module tain_pwo_tb -o bench \
     sim/ICGx1_ASAP7_75t_R.sv sim/fakeram7_64x256.sv sim/fakeram_256x128.sv sim/fakeregfile_64x64.sv \
