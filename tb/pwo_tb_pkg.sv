@@ -7,7 +7,10 @@ package pwo_tb_pkg;
   localparam int TAG_REUSE = 512;
   localparam int REQ_CREDITS = 8;
   localparam int WR_CREDITS = 4;
-  localparam int GRANT_BOUND = 96;
+  // Grant bound: the 118 cycles that a round trip under 128 leaves the home
+  // agent, less four for stages that the reference model does not have
+  localparam int GRANT_BOUND = 112;
+  localparam int GRANT_LATE = 120;
   localparam int RETURN_MIN = 8;
   localparam int RETURN_MAX = 64;
   localparam int SLOTS = 64;

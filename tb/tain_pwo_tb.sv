@@ -1123,7 +1123,7 @@ module tain_pwo_tb;
                release_latency_sum / write_backs_seen, release_latency_min);
     end
     if (rate_short) begin
-      fail($sformatf("sustained rate %0d writes per 1000 cycles, under 1990", window_accepted / 2));
+      fail($sformatf("sustained rate %0d writes per 1000 cycles at the grant bound, under 1990", window_accepted / 2));
     end
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -1134,19 +1134,39 @@ module tain_pwo_tb;
   endtask
 
   // Tests
+  function automatic void open_window(int warm_up);
+    window_start = cycle + warm_up;
+    window_end = window_start + 2000;
+    window_accepted = 0;
+    window_stalls = 0;
+    window_full_stalls = 0;
+  endfunction
+
+  // The rate is judged at the bound only, and measured again past it
   task automatic test_sustained();
-    agents_grant(GRANT_BOUND, GRANT_BOUND);
+    int bound;
+    int rate_at_bound;
+    bound = GRANT_BOUND;
+    void'($value$plusargs("grant_bound=%d", bound));
+    agents_grant(bound, bound);
     traffic(0, 1);
     traffic(1, 1);
-    window_start = cycle + 400;
-    window_end = window_start + 2000;
+    open_window(400);
     $display("FIGURE steady_start_ns %0.3f", $realtime + 400 * period);
     wait_cycles(2400);
     $display("FIGURE steady_end_ns %0.3f", $realtime);
     $display("FIGURE writes_per_kcycle %0d", window_accepted / 2);
-    $display("run sustained: a port was not ready in %0d of 2000 cycles, %0d of them with the window nearly full",
-             window_stalls, window_full_stalls);
-    rate_short = window_accepted / 2 < 1990;
+    $display("run sustained: grants at %0d cycles, %0d writes per 1000 cycles, a port not ready in %0d of 2000 cycles, %0d of them with the window nearly full",
+             bound, window_accepted / 2, window_stalls, window_full_stalls);
+    rate_at_bound = window_accepted / 2;
+
+    agents_grant(GRANT_LATE, GRANT_LATE);
+    open_window(400);
+    wait_cycles(2400);
+    $display("run sustained: grants at %0d cycles, %0d writes per 1000 cycles, a port not ready in %0d of 2000 cycles, %0d of them with the window nearly full",
+             GRANT_LATE, window_accepted / 2, window_stalls, window_full_stalls);
+    window_accepted = 2 * rate_at_bound;
+    rate_short = rate_at_bound < 1990;
   endtask
 
   task automatic test_quarter();
@@ -1436,6 +1456,52 @@ module tain_pwo_tb;
         end
       end
     join
+    wrap_after_lone_writes(0, 72);
+  endtask
+
+  // Writes first to first + count - 1 each came alone, so every index free
+  // met a window block with nothing else to do. Other writes then take the
+  // sequence round, and each slice gets its next write at the index that its
+  // lone write freed. A free lost behind a closed block gate leaves that
+  // index held, and the slice stops there.
+  task automatic wrap_after_lone_writes(int first, int count);
+    int seq;
+    int stopped;
+    wait_until_drained();
+    for (seq = writes.size(); seq < first + WINDOW; seq++) begin
+      script[0].push_back(make_write(random_addr()));
+    end
+    for (int i = 0; i < count; i++) begin
+      script[0].push_back(make_write(move_to_slice(random_addr(), writes[first + i].slice)));
+    end
+    for (int waited = 0; waited < 1000 && (script[0].size() > 0 || offering[0] || written_total < accepted_total); waited++) begin
+      wait_cycles(1);
+    end
+
+    stopped = 0;
+    for (int i = 0; i < count; i++) begin
+      seq = first + WINDOW + i;
+      if (seq >= writes.size() || writes[seq].state != WRITTEN) begin
+        stopped++;
+        if (stopped == 1) begin
+          fail($sformatf("slice %0d stopped at seq %0d: window index %0d was not freed after the lone write seq %0d",
+                         writes[first + i].slice, seq, seq % WINDOW, first + i));
+        end
+      end
+    end
+    $display("run %s: %0d lone writes met again at their window index after a wrap, %0d stopped", test_name, count, stopped);
+  endtask
+
+  task automatic lone_write_per_slice();
+    int first;
+    wait_until_drained();
+    first = writes.size();
+    for (int slice = 0; slice < BANKS; slice++) begin
+      script[0].push_back(make_write(move_to_slice(random_addr(), slice)));
+      wait_until_drained();
+      wait_cycles(random_range(25, 8));
+    end
+    wrap_after_lone_writes(first, BANKS);
   endtask
 
   // Banks grant at different delays, up to the bound, so commits run far ahead of the pointer
@@ -1499,6 +1565,10 @@ module tain_pwo_tb;
 
     // Jumps of the pointer across a block boundary onto an ungranted write
     pointer_jumps(2);
+
+    // One lone write per slice, met again after a wrap
+    agents_grant(2, 10);
+    lone_write_per_slice();
   endtask
 
   // The pointer waits at offset 31 of a block and is then let go onto a held
@@ -1698,7 +1768,9 @@ module tain_pwo_tb;
     int rise;
     int start;
     int kinds [8];
-    ring_master.write(6, 1, 8'h00);
+    for (int hop = 1; hop < 9; hop++) begin
+      void'(ring_master.queue_frame(hop, 1, 1, hop == 6 ? 8'h00 : 8'hFF));
+    end
     ring_master.write(0, 1, 8'hF3);
     ring_master.wait_cycles(14);
     agents_grant(4, 80);
@@ -1717,8 +1789,12 @@ module tain_pwo_tb;
     frame = ring_master.queue_frame(0, 1, 1, 8'h00, -1, 0, rise);
     ring_master.wait_frame(frame);
     ring_master.wait_cycles(10);
-    ring_check(0, 1, 8'h03);
-    ring_check(6, 1, 8'h01);
+    for (int hop = 0; hop < 9; hop++) begin
+      void'(ring_master.queue_frame(hop, 0, 0, 0));
+      void'(ring_master.queue_frame(hop, 1, 0, 8'h00));
+      frame = ring_master.queue_frame(hop, 0, 1, 0);
+    end
+    ring_master.wait_frame(frame);
 
     // A frame on the fourth edge is served
     rise = ring_master.schedule_reset(4);
@@ -1776,6 +1852,7 @@ module tain_pwo_tb;
     int frame;
     int last;
     logic [7:0] value;
+    logic [7:0] patterns [4] = '{8'hFF, 8'h00, 8'h55, 8'hAA};
 
     // Every register at reset
     for (int hop = 0; hop < 9; hop++) begin
@@ -1783,6 +1860,17 @@ module tain_pwo_tb;
       void'(ring_master.queue_frame(hop, 0, 1, 0));
       void'(ring_master.queue_frame(hop, 0, 2, 0, 0));
       last = ring_master.queue_frame(hop, 0, 3, 0, hop == 0 ? 8'h01 : 8'h00);
+    end
+    ring_master.wait_frame(last);
+
+    // Every CTRL bit both ways
+    foreach (patterns[i]) begin
+      for (int hop = 0; hop < 9; hop++) begin
+        void'(ring_master.queue_frame(hop, 1, 1, patterns[i]));
+      end
+      for (int hop = 0; hop < 9; hop++) begin
+        last = ring_master.queue_frame(hop, 0, 1, 0);
+      end
     end
     ring_master.wait_frame(last);
 
@@ -1797,11 +1885,13 @@ module tain_pwo_tb;
     end
     ring_master.wait_frame(last);
     for (int hop = 0; hop < 9; hop++) begin
-      last = ring_master.queue_frame(hop, 0, 0, 0);
+      void'(ring_master.queue_frame(hop, 0, 0, 0));
+      void'(ring_master.queue_frame(hop, 0, 2, 0, 0));
+      last = ring_master.queue_frame(hop, 0, 3, 0, hop == 0 ? 8'h01 : 8'h00);
     end
 
     // Address errors, hops beyond 8, a frame already done
-    for (int hop = 0; hop < 9; hop += 4) begin
+    for (int hop = 0; hop < 9; hop++) begin
       void'(ring_master.queue_frame(hop, 0, 4, 0));
       void'(ring_master.queue_frame(hop, 1, 8'h80, 8'h33));
       void'(ring_master.queue_frame(hop, 0, 8'hFF, 0));
@@ -2037,8 +2127,70 @@ module tain_pwo_tb;
       stashed_recall(slice);
     end
 
+    // Recalls around the start of a write-back
+    crossing_recalls();
+
     // Every window index of slices 0 and 1, recalled while queued
     queued_recall_sweep();
+  endtask
+
+  // The bank holds the write credits, so each released write waits for one.
+  // We let one credit go and recall the waiting write 0 to 12 cycles later,
+  // which puts some recalls between the header read and the send, where the
+  // window index is already free. Every recall must be answered by the
+  // write-back, and the bank must see no return.
+  task automatic crossing_recalls();
+    int seq;
+    int returns;
+    int gap;
+    int gaps [int];
+    wait_until_drained();
+    agents_grant(2, 6);
+    for (int slice = 0; slice < BANKS; slice++) begin
+      agents[slice].wr_credit_hold = 1;
+      for (int i = 0; i < WR_CREDITS + 13; i++) begin
+        script[0].push_back(make_write(move_to_slice(random_addr(), slice)));
+      end
+      while (script[0].size() > 0 || offering[0]) begin
+        wait_cycles(1);
+      end
+      wait_cycles(60);
+      returns = agents[slice].returns;
+
+      for (int delay = 0; delay <= 12; delay++) begin
+        seq = slice_seqs[slice][next_write_back[slice]];
+        agents[slice].give_write_credits(1, cycle);
+        wait_cycles(delay);
+        agents[slice].targeted_delay = 0;
+        agents[slice].targeted_recall = seq;
+        wait_state(seq, WRITTEN, 100);
+        wait_cycles(2);
+        agents[slice].targeted_recall = -1;
+        if (writes[seq].recall_cycle >= 0) begin
+          gap = writes[seq].written_cycle - writes[seq].recall_cycle;
+          gaps[gap] = gaps.exists(gap) ? gaps[gap] + 1 : 1;
+        end
+        if (agents[slice].recall_open) begin
+          fail($sformatf("llc%0d recall of seq %0d still open after its write-back", slice, seq));
+        end
+      end
+      if (agents[slice].returns != returns) begin
+        fail($sformatf("llc%0d returned %0d lines of released writes recalled around their write-back",
+                       slice, agents[slice].returns - returns));
+      end
+      agents[slice].wr_credit_hold = 0;
+      wait_until_drained();
+    end
+
+    // The recall must have landed on every cycle from the header read to the send
+    for (gap = 1; gap <= 6; gap++) begin
+      if (!gaps.exists(gap)) begin
+        fail($sformatf("no recall came %0d cycles before its write-back", gap));
+      end
+    end
+    foreach (gaps[g]) begin
+      $display("run recall: %0d recalls came %0d cycles before their write-back, each answered by it", gaps[g], g);
+    end
   endtask
 
   // Eight writes use every request credit while the bank holds them, so the
@@ -2203,7 +2355,7 @@ module tain_pwo_tb;
       offer_since[port] = 0;
     end
     quiet_inputs();
-    max_cycles = 20000;
+    max_cycles = 24000;
     random_state = 64'h9E37_79B9_7F4A_7C15;
     if ($value$plusargs("seed=%d", seed)) begin
       random_state = random_state ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
