@@ -125,6 +125,103 @@ after the frame's last byte has passed the node and that a frame in flight is
 lost, so this case is open. The bench does not set it up, and its model would
 expect the new value there.
 
+Revision checks
+---------------
+
+The slice's revision frees a window index when the header of its write-back
+is read, answers a recall that crosses a started write-back from the tags it
+keeps, and gates each block of 32 window indices on its own. These checks were
+added for it.
+
+Sustained rate
+~~~~~~~~~~~~~~
+
+A round trip from stamp to release must stay under 128 cycles, which leaves
+the home agent about 118 cycles (Tain-PWO plan, section Round trip and
+window). We keep four of them for stages of the RTL that the reference model
+does not have, so the bench's grant bound is 112 cycles (``GRANT_BOUND``).
+``sustained`` grants every request exactly 112 cycles after it, counts the
+writes accepted in the 2,000 cycles after a warm-up of 400, and fails under
+1,990 writes per 1,000 cycles. It then grants at 120 cycles (``GRANT_LATE``)
+and measures again, which is printed but not judged. The first bound can be
+changed with ``+grant_bound=N`` to measure other points.
+
+=======  ====================================  ==============
+grants   writes per 1,000 cycles, seeds 1-5    default seed
+=======  ====================================  ==============
+96       1,998  1,999  1,999  1,999  1,999     not run
+112      1,998  1,999  1,999  1,990  1,999     1,991
+120      1,973  1,969  1,970  1,965  1,973     1,969
+=======  ====================================  ==============
+
+At 120 cycles the round trip is about 127, so the window runs nearly full and
+the rate falls as the model predicts. Note that the rate at 112 is close to
+the limit for some seeds, so one more cycle in the unit's share will show
+here first.
+
+Recall across a write-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A recall that reaches a slice after the header of its write was read finds
+the window index already free. ``recall`` sets this up in every slice. The
+bank holds its write credits while 17 writes arrive, so four leave and the
+other 13 wait, granted and released. For each waiting write the bank lets one
+credit go and recalls the write 0 to 12 cycles later. Every recall must be
+answered by the write-back, the bank must see no return, and the write-backs
+must keep the release rule and sequence order. The phase fails unless recalls
+came at each distance from 1 to 6 cycles before their write-back, which
+covers the header read to the send. It adds about 2,100 cycles.
+
+Lone writes across a wrap
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An index free that finds its block gate closed leaves the index held, and
+the slice stops the next time a write lands on that index. In ``sparse`` the
+72 isolated writes (sequences 0 to 71, each one to slice ``seq mod 8``) are
+followed by writes to random slices up to sequence 255, and then sequences
+256 to 327 go to the slices of 0 to 71 again. For example, seq 0 and seq 256
+both use index 0 of slice 0. ``wrap`` ends with one lone write to each slice
+and the same round. Each run fails naming the slice and sequence that did not
+leave within 1,000 cycles.
+
+Register ring
+~~~~~~~~~~~~~
+
+``ring`` writes 0xFF, 0x00, 0x55 and 0xAA to CTRL at every node and reads
+each back, so every CTRL bit is seen set and clear. After the writes to the
+read-only registers it reads all four registers of every node again, and it
+sends the address errors to every node. ``ring_reset`` first moves every
+node's CTRL away from its default, keeping the bits that act on the core
+(0xF3 at the top, 0xFF in the slices, 0x00 in slice 5). After the ring reset
+it checks ID and CTRL at every node against the defaults of the Tain-PWO
+interface, section Register ring, and writes ID, which must be refused with
+the error bit.
+
+Cost
+~~~~
+
+Sign-off's bench check at the top (``--only lock,design,bench``), default
+seeds, before and after these checks. The after figure of 7.6 s was taken
+while four fault copies were being built on the same machine. The top's
+coverage run, with only the slice's coverage run beside it, gave 5.9 s.
+
+===============================  ========  ========
+figure                           before    after
+===============================  ========  ========
+bench simulation, 12 runs (s)    5.9       7.6
+bench check (s)                  75.5      94.9
+``sustained`` run (cycles)       2,649     5,077
+``recall`` run (cycles)          13,710    15,804
+``ring`` run (cycles)            6,448     10,402
+``ring_reset`` run (cycles)      3,991     5,001
+``sparse`` run (cycles)          3,667     3,967
+``wrap`` run (cycles)            9,441     10,045
+===============================  ========  ========
+
+The bench's watchdog now ends a run at 24,000 cycles. Coverage passes at both
+levels (top 99.4% of lines and 98.3% of branches, slice 99.5% and 98.2%).
+The mutant checks have not been run again with these checks.
+
 Clock gating
 ------------
 
@@ -320,3 +417,26 @@ two deliberate faults (``tests/cases/tb_window_faults.patch``): index 242 of
 every slice keeps an early grant, and the queue lookup loses address bit 22.
 It passes only when ``wrap`` fails on the release rule and ``recall`` fails on
 the address of a new request. It runs in ``make function``.
+
+``tests/cases/tb_revision_faults.sh`` does the same for the revision checks,
+with one fault in each of four copies of the RTL. It also runs in
+``make function``.
+
+========================================  ==================  ==============================================
+fault (patch in ``tests/cases/``)         run                 first failure
+========================================  ==================  ==============================================
+block gate enable without the index       ``sparse``          ``slice 0 stopped at seq 256: window index 0
+free, block assertion removed                                 was not freed after the lone write seq 0``
+(``tb_gate_free_fault.patch``)            ``wrap``            stops in its random phase, on the watchdog
+recall unit ignores started write-backs   ``recall``          ``llc3 return of tag 239 without a recall of
+(``tb_started_recall_fault.patch``)                           it``
+top CTRL bit 4 stuck at 0 on a write      ``ring``            ``ring_out byte 2 of frame 45 is ef, expected
+(``tb_ctrl_bit_fault.patch``)                                 ff``, the top's CTRL read after 0xFF
+ring reset keeps CTRL bits 3:2            ``ring_reset``      ``ring_out byte 2 of frame 19 is 0d, expected
+(``tb_ctrl_reset_fault.patch``)                               01``, slice 0's CTRL after the ring reset
+========================================  ==================  ==============================================
+
+The gate fault passed the old ``sparse``, which never reuses an index. The
+recall fault is already caught by the recall phases ahead of the new one.
+Run alone on that copy, the new phase fails at its first trial (``llc0 return
+of tag 8 without a recall of it``).
