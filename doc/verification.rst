@@ -155,9 +155,11 @@ grants   writes per 1,000 cycles, seeds 1-5    default seed
 =======  ====================================  ==============
 
 At 120 cycles the round trip is about 127, so the window runs nearly full and
-the rate falls as the model predicts. Note that the rate at 112 is close to
-the limit for some seeds, so one more cycle in the unit's share will show
-here first.
+the rate falls as the model predicts. The rate at 112 is close to the limit.
+Over seeds 1 to 20 it ranges from 1,989 to 1,999, and seed 10 fails the run
+with 1,989. The default seed passes with 1,991. One more cycle in the unit's
+share, such as a register stage on the spine, will show here first. At 116
+cycles seeds 1 to 3 gave 1,996, 1,986 and 1,998.
 
 Recall across a write-back
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -24,7 +24,7 @@ for file in $files; do
 done
 
 if ! timeout 1200 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 --build-jobs 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
+    -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -j 3 --build-jobs 3 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
     --Mdir "$out/obj" --top-module tain_pwo_tb -o bench \
     sim/ICGx1_ASAP7_75t_R.sv sim/fakeram7_64x256.sv sim/fakeram_256x128.sv sim/fakeregfile_64x64.sv \
     $sources tb/pwo_tb_pkg.sv tb/pwo_tb_ring.sv tb/tain_pwo_tb.sv > "$out/build.log" 2>&1; then
