@@ -149,7 +149,7 @@ changed with ``+grant_bound=N`` to measure other points.
 =======  ====================================  ==============
 grants   writes per 1,000 cycles, seeds 1-5    default seed
 =======  ====================================  ==============
-96       1,998  1,999  1,999  1,999  1,999     not run
+96       1,998  1,999  1,999  1,999  1,999     1,998
 112      1,998  1,999  1,999  1,990  1,999     1,991
 120      1,973  1,969  1,970  1,965  1,973     1,969
 =======  ====================================  ==============
@@ -193,11 +193,11 @@ Register ring
 each back, so every CTRL bit is seen set and clear. After the writes to the
 read-only registers it reads all four registers of every node again, and it
 sends the address errors to every node. ``ring_reset`` first moves every
-node's CTRL away from its default, keeping the bits that act on the core
-(0xF3 at the top, 0xFF in the slices, 0x00 in slice 5). After the ring reset
-it checks ID and CTRL at every node against the defaults of the Tain-PWO
-interface, section Register ring, and writes ID, which must be refused with
-the error bit.
+node's CTRL away from its default. The top gets 0xF3 and the slices 0xFF,
+which leave the ports and ``CORRECT`` as they were, and slice 5 gets 0x00,
+which clears its ``CORRECT``. After the ring reset it checks ID and CTRL at
+every node against the defaults of the Tain-PWO interface, section Register
+ring, and writes ID, which must be refused with the error bit.
 
 Cost
 ~~~~

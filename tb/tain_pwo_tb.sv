@@ -325,6 +325,7 @@ module tain_pwo_tb;
   int     window_stalls;
   int     window_full_stalls;
   bit     rate_short;
+  int     rate_at_bound;
 
   // A read of a missing key would create it, so test with exists() first
   function automatic logic [511:0] memory_line(line_t line);
@@ -1123,7 +1124,7 @@ module tain_pwo_tb;
                release_latency_sum / write_backs_seen, release_latency_min);
     end
     if (rate_short) begin
-      fail($sformatf("sustained rate %0d writes per 1000 cycles at the grant bound, under 1990", window_accepted / 2));
+      fail($sformatf("sustained rate %0d writes per 1000 cycles at the grant bound, under 1990", rate_at_bound));
     end
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -1145,7 +1146,6 @@ module tain_pwo_tb;
   // The rate is judged at the bound only, and measured again past it
   task automatic test_sustained();
     int bound;
-    int rate_at_bound;
     bound = GRANT_BOUND;
     void'($value$plusargs("grant_bound=%d", bound));
     agents_grant(bound, bound);
@@ -1165,7 +1165,6 @@ module tain_pwo_tb;
     wait_cycles(2400);
     $display("run sustained: grants at %0d cycles, %0d writes per 1000 cycles, a port not ready in %0d of 2000 cycles, %0d of them with the window nearly full",
              GRANT_LATE, window_accepted / 2, window_stalls, window_full_stalls);
-    window_accepted = 2 * rate_at_bound;
     rate_short = rate_at_bound < 1990;
   endtask
 
