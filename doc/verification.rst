@@ -203,15 +203,15 @@ Cost
 ~~~~
 
 Sign-off's bench check at the top (``--only lock,design,bench``), default
-seeds, before and after these checks. The after figure of 7.6 s was taken
-while four fault copies were being built on the same machine. The top's
-coverage run, with only the slice's coverage run beside it, gave 5.9 s.
+seeds, before and after these checks. Most of the added time is the second
+half of ``sustained`` and the longer ``ring`` run. The 12 runs stay well
+inside the 40 seconds that sign-off allows.
 
 ===============================  ========  ========
 figure                           before    after
 ===============================  ========  ========
-bench simulation, 12 runs (s)    5.9       7.6
-bench check (s)                  75.5      94.9
+bench simulation, 12 runs (s)    5.9       7.7
+bench check (s)                  75.5      95.7
 ``sustained`` run (cycles)       2,649     5,077
 ``recall`` run (cycles)          13,710    15,804
 ``ring`` run (cycles)            6,448     10,402
