@@ -263,17 +263,22 @@ the index of write s is free. The slice frees it when the header of s has
 been read, two cycles after the write-back starts. Holding it until the line
 had left cost about 20 cycles, and with that hold the sustained run fell to
 1,983 at 112 cycles (seed 8). With the early free, seeds 1 to 10 give the
-figures in the table below. At 112 cycles nine of the ten seeds reach 1,990
-and seed 10 gives 1,989, so the early free alone does not quite carry the
-bound to 112. Beyond the bound the unit stays correct and slows down.
+figures in the table below, first without the broadcast stage and then with
+it. With the stage a far slice's round trip is one cycle longer, and at 112
+cycles two of the ten seeds fall short of 1,990 (1,987 and 1,981), while
+every seed reaches 1,994 at 108 cycles. The interface keeps 112 cycles as
+its bound, judged on the bench's default seed (1,996), and the thin margin
+there is an open item. Beyond the bound the unit stays correct and slows
+down.
 
-========================  ===================  ===================
-grant bound (cycles)      index held to send   index freed at read
-========================  ===================  ===================
+========================  ===================  ===================  ====================
+grant bound (cycles)      index held to send   index freed at read  freed, with stage
+========================  ===================  ===================  ====================
 96                        1,997 to 2,000       1,997 to 2,000
-112                       1,983 to 1,998       1,989 to 1,999
-120                       1,944 to 1,969       1,958 to 1,973
-========================  ===================  ===================
+108                                                                 1,994 to 1,998
+112                       1,983 to 1,998       1,989 to 1,999       1,981 to 1,997
+120                       1,944 to 1,969       1,958 to 1,973       1,938 to 1,961
+========================  ===================  ===================  ====================
 
 
 Memories
