@@ -247,9 +247,13 @@ repair_clock_nets
 detailed_placement
 
 # Propagated clocks from here on
+# Clock wires are estimated as the trunk's routed wires, M7 at twice the
+# width. On M5's figures the trunk's 170 to 185 um hops read 210 and 262 ps,
+# and the global route of the same tree 71 and 87 ps, so a tree balanced on
+# M5 came out 90 to 150 ps early at its free registers (run t21).
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -resistance [expr {1.25311e-02 / 2}] -capacitance 1.47030e-01
 estimate_parasitics -placement
 
 # Slice registers are estimated at the pin's arrival plus the view's tree

@@ -87,8 +87,10 @@ proc slice_tree_levels {} {
       incr untimed
       continue
     }
-    lappend values [expr {$time - $entry}]
+    lappend values $time
   }
+  # From the pin, as the budget is written. Run c16 measured from the first
+  # cells and read 189.3 to 241.7 ps where the pin saw 238.2 to 290.6 ps.
   print_level {*}[judge_level "slice sinks" $values]
   puts "$untimed clk sinks untimed"
 }
@@ -281,7 +283,9 @@ result [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}] skew \
 
 # Top level: its own registers and the eight slice clock pins, from the port.
 # A hierarchical pin has no arrival of its own, so a slice clock pin takes the
-# earliest arrival among the cell inputs that it feeds inside the slice.
+# earliest arrival among the cell inputs that it feeds inside the slice, and
+# this level carries the slice's own wire from its pin to those cells (49 ps
+# in run c16), which the slice's report counts in its sinks instead.
 set entries {}
 set entry_arrival {}
 for {set index 0} {$index < 8} {incr index} {

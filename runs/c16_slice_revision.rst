@@ -1,0 +1,74 @@
+Slice on the revised RTL, to detailed route
+===========================================
+
+Run c16 took the slice from synthesis through detailed route with ``make``
+at 8 threads, on the revised RTL (the window index freed at the header read,
+the started write-backs' tags, and clock gates by unit beside the root gate),
+the fixed pin plan, the ring outputs' shift-mode hold budget in the flow SDC,
+and the tree to the insertion budget. The RTL and scripts are those of commit
+9e15976; the floorplan and grid were rewritten once more at 6 threads by a
+second ``make`` started by mistake on the same folder, and the run went on
+from its own placement and tree, which that ``make`` did not reach.
+
+Synthesis and area
+------------------
+
+=======================  ==============  ==============
+                         c12 (before)    c16
+=======================  ==============  ==============
+cells after synthesis    38,661          39,639
+flops                    11,095          11,095
+clock gates              15              26
+=======================  ==============  ==============
+
+Standard-cell area, without taps, fill and macros, over the core with the
+4,750.8 um2 of SRAMs (``reports/area.txt``):
+
+===================  ==========  ======
+stage                cells um2   util %
+===================  ==========  ======
+2_floorplan          6,728.0     55.8
+4_place              7,175.4     57.9
+5_cts                7,447.7     59.2
+6_grt                7,450.9     59.3
+===================  ==========  ======
+
+Timing by stage
+---------------
+
+Placement parasitics until the tree, global-route parasitics before the
+global-route stage's repair (``reports/*_timing.txt``):
+
+=========================  ==============  ==============  ==============
+stage                      setup SS        hold SS         hold FF
+=========================  ==============  ==============  ==============
+4_place                    +0.4 ps         +17.4 ps        +2.9 ps
+5_cts                      +17.8 ps        +5.1 ps         +3.4 ps
+6_grt before repair        -34.6 ps        +14.7 ps        -0.6 ps
+6_grt                      +0.2 ps         +16.2 ps        +1.0 ps
+=========================  ==============  ==============  ==============
+
+The global route has no overflow (37.5% of the resources used). The tree
+stage inserted 404 hold buffers and the global-route stage 21.
+
+Clock tree
+----------
+
+The tree stage's report (``reports/5_cts_tree.txt``) reads the sinks 238.2
+to 290.6 ps after the slice's clock pin at SS with placement parasitics, 52.4
+ps of skew, six levels on the longest path. The root buffers are reached 49.0
+ps after the pin, and the report's level check measures from there::
+
+    clk pin to its first cells: 49.0 ps
+    FAIL  slice sinks: 11049 pins, 189.3 to 241.7 ps, skew 52.4 ps (floor 190, ceiling 240)
+
+Measured from the pin, as the budget is written, the sinks sit about 50 ps
+above the band of 190 to 240 ps, so the check has to measure from the pin
+and the slice's tree has to lose those 50 ps (the pin sits 86 um from the
+root buffers). The eight window-block gates' groups sit at 249.6 to 266.6 ps
+and the queue's entry gates at 250.5 to 254.2 ps on average.
+
+Detailed route
+--------------
+
+Started at 21:21 at 8 threads; its first pass ended with 2,023 violations.
