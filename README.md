@@ -21,48 +21,39 @@ The top level of run t19 on eight copies of that slice, without ECO.
 
 ## Targets and results
 
-Figures come from the runs in [runs/runs.csv](runs/runs.csv), each with a
-record in `runs/`, at the commits named there. The latest are top run t19,
-on slice c12 with its register-file vias trimmed by
-`flow/regfile_via_eco.tcl` (c12b), and slice run c13, whose ECO did not
-route. The table's figures are those of t19 and c12b unless a row names
-another run. t19 ran on the RTL and scripts of 3ca6eb0 to detailed route and
-its final stage on those of 747076f; c12 ran on the scripts of 0d6d249 and
-its via ECO on 747076f; c13 ran on f182e62. Runs c9, t14, t15 and t16 ran on
-scripts whose commits did not land (marked `unlanded`); their scripts landed
-unchanged in 4239ab1 and 131fea9.
+The design went through a revision after its first full pass, in which five
+misses came from its structure: a broadcast stage at the spine's centre for
+the far slices, a pointer copy for each spine leg, a reset register for each
+slice, clock gates by unit inside the slice, the window index freed at the
+header read, a fixed slice pin plan, and clock trees built to a budget with
+floors as well as ceilings (the plan, sections Broadcast stage, Clock tree
+budget and Slice pin plan; design review rows T1 to T5 and P1 to P7). The
+revised RTL and scripts are at commit 9850c38 and later.
 
-The RTL was frozen at commit 446353a. Its later changes, each with the
-report or test that called for it, are listed in the plan (section
-Verification): three top assertions (04e5253), the slice's root-gate enable
-(f182e62, in c13 but not in c12), the root ports' slot gates (3ca6eb0, in
-t19), and the allocator's lone stamp on bus 1 (ab4b17d), which no
-layout run has used yet.
+No whole run has been made on the revision yet. Slice run c16 took it from
+synthesis into detailed route (runs/c16_slice_revision.rst), and top runs
+t21 and t21b took the top to global route on c16's tree-stage views
+(runs/t21_top_broadcast_stage.rst): no overflow, setup -2.6 ps at SS after
+repair, the broadcast into the far slices at +188.4 ps and the pointer at
++48.7 ps, where t19 missed by 157.5 and 66.0 ps. Those figures rest on
+global-route parasitics and an abstract from a tree stage, so they are
+estimates.
 
-The scripts have moved on from t19 in ways that no run with a kept database
-has used: after hold repair, a load with failing setup goes back ahead of its
-hold buffers (0c8da2b, 84c0bcb); the top's global route assigns layers by
-resistance (532d78f) and then sizes cells on its own parasitics (344185c);
-and the ECO stage routes every signal net again when an incremental reroute
-stops, in up to two rounds with margins for the reroute (cdc002f, 79c29d7,
-841d2e8). Slice runs c13b and c13c (runs/c13c_slice_full_reroute.rst) and
-top run t20 (runs/t20_top_resistance_aware.rst) used them, but the machine
-they ran on was shut down before their outputs were kept: c13c's final report
-read setup +4.1 ps and hold +14.6 / +9.5 ps at SS / FF with a clean route,
-and its sign-off run had met setup and functional hold, with shift-mode
-output hold at `ring_out[7]` 6.0 ps short, when it was lost; t20's global
-route read -38.2 ps of setup (t19: -177.2 ps) with 401 edges of overflow,
-and its detailed route was at 2 to 6 violations. No figure in the table
-below comes from those runs.
+The table's figures therefore still come from the last whole runs of the
+first pass, top run t19 on slice c12b, unless a row names another run; those
+ran on the RTL and scripts of 3ca6eb0 and 747076f, before the revision. The
+runs in [runs/runs.csv](runs/runs.csv) each have a record in `runs/` and name
+their commit. Runs c13b, c13c and t20 lost their outputs with their machine,
+and no table figure comes from them.
 
 | target | specified | measured | run |
 |---|---|---|---|
-| sustained writes per 1,000 cycles | at least 1,990 | 1,995 at a 96-cycle grant bound on the RTL of t19; 1,998 with the lone stamp, and 1,992 to 2,000 over seeds 1 to 40 | bench `sustained`; runs/s2_other_seeds.rst |
-| bench runs | 12 pass | 12 pass with the default seeds; with seeds 1 to 10, 132 of 132 passed after two bench fixes and the lone stamp (124 before), on the bench before its directed recall and pointer phases, which have not run with other seeds since | t19 and c12b sign-off, ab4b17d with `--only bench`; runs/s2_other_seeds.rst |
-| mutants caught, all modules / control | 85% / 70% | top 96.7% (29 of 30) / 90% (18 of 20); slice 93.3% (28 of 30) / 90% | t19 and c12b sign-off |
-| coverage, lines / branches | 90% / 90% | top 99.3% / 99.1%, slice 99.5% / 99.4% | t19 and c12b sign-off |
-| slice cells after synthesis | 22,000 planned (44,000 ceiling) | 38,661 (11,095 flops); 43,583 in the final database | c12 |
-| slice utilization at floorplan, aspect | 54%, 1.4:1 | 55.5%, 1.407:1 | `make slice-shape`, c12 |
+| sustained writes per 1,000 cycles | at least 1,990 | 1,996 at a 112-cycle grant bound on the revised RTL (the bench's default seed); seeds 1 to 10 give 1,981 to 1,997 at 112 (seeds 1 and 10 under 1,990), 1,994 to 1,998 at 108, and 1,938 to 1,961 at 120 | bench `sustained`, 9b9ea3d; the interface, section Throughput and latency |
+| bench runs | 12 pass | 12 pass with the default seeds on the revised RTL and bench, and each of the revision's planted faults is caught by its run (`tests/cases/tb_revision_faults.sh`) | `make function`, 9b9ea3d |
+| mutants caught, all modules / control | 85% / 70% | top 100% (30 of 30) / 85% (17 of 20), survivors 98, 104 and 106 in the slices' gate and busy enables; slice 90% (27 of 30) / 95% (19 of 20) on the bench before its revision checks, survivors 18, 21, 24 and 90 | `make function`, 9b9ea3d (top); slice with `--only mutants` on 4dcb0f4 |
+| coverage, lines / branches | 90% / 90% | top 99.4% / 98.3%, slice 99.5% / 98.2% | `make function`, 9b9ea3d |
+| slice cells after synthesis | 22,000 planned (44,000 ceiling) | 39,639 (11,095 flops, 26 clock gates); 45,140 after the global-route stage | c16 |
+| slice utilization at floorplan, aspect | 54%, 1.4:1 | 55.8% (standard cells without taps and fill, with the SRAMs, over the core), 59.3% after the global-route stage; 1.407:1 | `make floorplan-check`, c16 |
 | channels between slices | at most 12 um | 11.664 um | `make channels`, t19 |
 | slice routing | no router violations | none after eight passes and after the ECO's reroute (c12); c13's route clean after ten passes, its ECO's reroute left 814 | c12, c13 |
 | slice timing, extracted, with ECO | setup and hold met | setup -3.0 ps at SS on 1 endpoint (the root clock gate's enable); hold met in both modes at every corner | c12b sign-off |
@@ -70,6 +61,8 @@ below comes from those runs.
 | slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack (-3.0 ps) and clocks (79.3 ps at `scan_lockup_7`) open | c12b |
 | SLVT share | at most 32% per level | slice 1.1% (466 of 43,583 cells); top 1.2% (506 of 41,836) | `make slvt-share`, c12b and t19 |
 | clock insertion and skew, flat | 590 ps, 100 ps | insertion 701.4 ps to the latest of 93,091 sinks, skew 170.9 ps; slice pins 299.2 to 322.8 ps, inside the slices 272.8 to 332.2 ps, top registers 530.5 to 701.4 ps (t18: 724.5 and 150.5 ps) | `make clock-insertion`, t19 and c12b |
+| top timing at global route, revised RTL (estimate) | setup and hold met | setup -2.6 ps at SS (3 endpoints, root-port address inputs into the home hash), broadcast into slices 2, 3, 6, 7 +188.4 ps, pointer +48.7 ps; hold +13.5 ps at SS and -2.0 ps at FF; no overflow; 2,368 hold buffers (t19: 5,578) | t21b, on c16's tree-stage views |
+| die area | slice at most 21,300 um2, top at most 272,000 um2 | slice 172.8 x 123.12 um (21,275 um2), top 770.7 x 345.6 um (266,349 um2), by the floorplan scripts; not yet judged by a sign-off run | `flow/slice_floorplan.tcl`, `flow/top_floorplan.tcl` |
 | top routing | no router violations | none after seven passes | t19 |
 | top timing, extracted, no ECO | setup and hold met | setup -157.5 ps at SS (576 endpoints, led by the broadcast registers into slices 3 and 7, then the root-port address inputs into `u_port*.first_home`); output setup met; hold -9.7 ps at FF (12 endpoints, slot registers into the bus registers) | t19 sign-off |
 | top drop | 1.9% | 0.767% on VSS and 0.850% on VDD (t18: 1.26% and 1.18%) | t19 sign-off |
@@ -83,74 +76,55 @@ below comes from those runs.
 
 Closed: the interface contract, the specification and review table, the
 protocol models (`make model`), the reference model, the RTL of both levels
-(frozen, with the changes listed above), the self-checking bench with twelve
-runs, coverage and mutants in CI, constraints by level and mode, and our own
-checks, each seen to fail on a bad input: flat timing, insertion and skew,
-SLVT share, slice shape, channels, scan shift, four-state reset and the power
-ratios. Both levels route clean and stream to GDS. The slice's drop,
-electrical, drc, routing and lvs checks pass (c12b). At the top, t19 passes
-drop, structure, drc, routing and lvs, and its clock slew now passes at
-every pin (runs/t19_top_hold_branches.rst). The
-register-file vias that broke M4.W.3 at t18 land on M4 at 72 nm in the grid
-stage and, for c12, by the via ECO. The seeded bench failures are diagnosed:
-two were bench faults and one an allocator fault, all fixed
-(runs/s2_other_seeds.rst).
+with the revision after the first full pass, the self-checking bench with
+twelve runs and its checks for the revision, coverage and mutants in CI,
+constraints by level and mode, and our own checks, each seen to fail on a bad
+input: flat timing, insertion and skew (now by level, against floors and
+ceilings), SLVT share, slice shape, channels, scan shift, four-state reset,
+the power ratios, and the floorplan check with the slice's pin plan. Both
+levels routed clean and streamed to GDS in the first pass (c12b, t19). The
+slice's pins now come from a fixed plan, so two placements give the same
+abstract (runs/c14_slice_pin_plan.rst).
+
+The revision's RTL changes are named in their commits with the finding
+behind each: the broadcast stage, the pointer copies and the reset registers
+at the top (fe4196e), and the slice's early index free and clock gates by
+unit (bda9174), with the bench's checks for them (d36cf17).
 
 Open, with the next step for each:
-- Top setup -157.5 ps at SS (576 endpoints). The broadcast registers reach
-  slices 3 and 7, about 600 um, in one cycle (a data path of about 1,025 ps
-  with 12 buffers). This needs the broadcast register stage or a copy of the
-  bus registers at the spine's centre, both RTL, and the spine's west half
-  would need about 3,180 tracks against its 3,154. Next come the root-port
-  address inputs into `first_home` (-126.8 ps), where hold buffers still sit
-  ahead of the home hash; the step of 0c8da2b moves such loads back and
-  brought one such path from -108 to +32 ps at global route.
-- Top hold -9.7 ps at FF (12 endpoints, slot registers into the bus
-  registers) and slew up to 0.427 ns at SS on 54 pins, without ECO. The port
-  skew at the top's port registers is 60.6 ps against 58.8 ps at
-  `u_allocator.first_select[3]_reg`, the only clocks item open.
-- Slice setup -3.0 ps at SS on the root clock gate's enable and 79.3 ps of
-  clock slew at `scan_lockup_7` (c12b). Run c13 carries both fixes and
-  routed clean; its ECO now routes (c13c, two rounds that route every net
-  again, final report +4.1 ps setup, +9.5 ps FF hold), and at sign-off only
-  shift-mode output hold at `ring_out[7]` (-6.0 ps, 2 endpoints) was seen
-  open before the outputs were lost. Next: budget that output hold in the
-  flow SDC so the ECO repairs it, then run the slice again from synthesis
-  (its inputs changed) and keep its outputs.
-- Top: t20 (lone stamp, layers by resistance, sizing at global route) read
-  -38.2 ps at global route against t19's -177.2 ps, but with 401 edges of
-  overflow, and its route was lost; it needs a run to GDS on the next slice's
-  views, an overflow-free global route and an ECO stage of its own.
-- Clock insertion and skew, 701.4 and 170.9 ps against 590 and 100 ps. The
-  top's trunk reaches the slice pins at 299 to 323 ps and the slices add 273
-  to 332 ps, while the top's registers spread from 530.5 to 701.4 ps. Both
-  trees need fewer levels, and the top's groups a tighter balance.
-- Quarter-load power 46.0% against 40% on the routed top (t17): the slices'
-  root gates stay open while pending work waits through the grant round
-  trip, so 19,908 of 93,613 register clock pins still run at full rate. The
-  power ratios have not run on t18 or t19.
-- The allocator's lone stamp (ab4b17d) has passed the bench, coverage,
-  mutants and the top's early constraint checks, and reached detailed route
-  only in the lost run t20. It adds a select ahead of the 707 bus 1
-  registers, and the top's synthesis grows from 11,193 to 12,783 cells.
+- No whole run on the revision. Next: the slice from c16's route through its
+  ECO and whole sign-off, then the top on that slice's routed views through
+  its ECO and sign-off, and `make signoff` from a clean checkout.
+- Top setup -2.6 ps at global route (t21b) on the root-port address inputs
+  into the home hash; the broadcast and pointer have 188.4 and 48.7 ps. Not
+  routed in detail; the top's ECO stage has still never run on a routed top
+  (slew 0.427 ns on 54 pins, hold -9.7 ps at FF and port skew 60.6 ps
+  against 58.8 ps at t19).
+- Clock trees against their budget. The slice's sinks sit 238.2 to 290.6 ps
+  after its pin (c16, tree stage, band 190 to 240), 49 ps of it the wire from
+  the pin to the root buffers. The top's slice pins read 278.0 to 293.9 ps
+  and its registers 481.2 to 564.6 ps on t21b's global route (bands 260 to
+  280 and 450 to 530). Flat insertion and skew were last measured at t19
+  (701.4 and 170.9 ps).
+- The grant bound of 112 cycles holds on the bench's default seed (1,996)
+  but not on every seed (1,981 and 1,987 of ten), and the unit gives 1,938 to
+  1,961 at 120 cycles, where a far slice's round trip reaches about 128.
+- Quarter-load power 46.0% at t17 against 40%, before the slice's clock
+  gates by unit; not measured on the revision, which needs a routed top.
+- Slice shift-mode output hold at `ring_out[7]` (-6.0 ps at c13c) now has
+  its budget in the flow SDC; its repair is not yet shown on a routed slice.
 - Sign-off's levels check at the top stays open while the slice's own run is
   open.
-- The home-agent bound is 96 cycles, not the plan's 118, because a window
-  index is held until its write-back leaves (runs/s1_sustained_rate.rst).
-- The slice has 38,661 cells after synthesis against the planned 22,000,
-  inside the ceiling.
-- Surviving mutants: at the top 10, 96 and 104 (96 and 104 only keep a root
-  clock gate open, which no port shows, and 10 is equivalent under the link
-  rules); in the slice 90 and 109 of its own draw (c12b), which only move a
-  return or a valid by one cycle inside the interface's bounds. Slice
-  mutants 3 and 21 are now caught by directed checks in `ring_reset` and
-  `wrap` (doc/verification.rst).
-- Known bench weaknesses, found while adding those checks and not yet
-  covered: a CTRL write is dropped if a ring reset reaches the node one edge
-  after its status byte has passed with its ack (the interface does not say
-  which side keeps it, and no run sets this up); one-cycle shifts inside the
-  interface's bounds are not visible at the ports; and the `wrap` check for
-  mutant 21 assumes the same write-back timing in every slice.
+- Surviving mutants: at the top 98, 104 and 106, which only keep a slice's
+  gate or busy enable open; in the slice's own draw 18, 21, 24 and 90 on the
+  bench before its revision checks (21 is the header stage's started-tag
+  match, which the new recall phase is meant to reach; not rerun).
+- Known bench weaknesses: a CTRL write is dropped if a ring reset reaches
+  the node one edge after its status byte has passed with its ack; one-cycle
+  shifts inside the interface's bounds are not visible at the ports; the
+  `wrap` check for slice mutant 21 assumes the same write-back timing in
+  every slice; and the lone-write phase of `wrap` has not been seen failing
+  on its own, since the gate fault stops `wrap` earlier.
 
 signoff/pending lists every check that the last whole runs failed, with its
 figure.
