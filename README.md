@@ -19,6 +19,13 @@ the ECO stage (see Status). Nothing is signed off.
 
 The top level of run t19 on eight copies of that slice, without ECO.
 
+![Placed top level of run t21](doc/images/tain_pwo_placed.png)
+
+The top level of run t21 after placement, on the revised RTL, as drawn by the
+placement stage (`reports/place.png`, scaled down): the root-port registers
+fill the spine's west end and the broadcast stage is the dense column at its
+centre, over the channel between slices 1 and 2.
+
 ## Targets and results
 
 The design went through a revision after its first full pass, in which five
