@@ -71,4 +71,24 @@ and the queue's entry gates at 250.5 to 254.2 ps on average.
 Detailed route
 --------------
 
-Started at 21:21 at 8 threads; its first pass ended with 2,023 violations.
+The detailed route started at 21:21 at 8 threads and was stopped in its
+17th pass at 23:05. Earlier slice routes came clean in 8 to 11 passes
+(c12: 31,048 violations after the first, then 8,660 and so on to 0). This
+one fell from 33,552 to 2,023 and then stalled near 400 (455, 435, 420, 413,
+395, 389), every one of them on M4 and M5::
+
+    Viol/Layer          M4     M5
+    Metal Spacing        8      2
+    Rect Only          171    204
+    Short                1      2
+    eolKeepOut           1      0
+
+The cause is the tree's wide rule. The tree stage gives its 180 trunk nets a
+non-default rule of twice the width and spacing on M4 to M6, but the kit's
+width tables allow only 24 nm or 120 nm and wider on M4 and M5 (32 nm or
+160 nm on M6 and M7), and those layers are rectangle-only. A 48 nm wire is
+therefore never legal, and each of its bends and ends stays a violation.
+
+To confirm it, c16x routes c16's global-route database again with the rule
+taken off those 180 nets, a fresh global route and six passes, by a short
+script outside the flow.
