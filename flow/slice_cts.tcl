@@ -322,11 +322,13 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Wide clock trunks
+# Spaced clock trunks
 # Every clock net that drives a buffer, a gate or an SRAM gets twice the
-# width and spacing on M4 to M6. The rule comes after repair, which can stop on
-# such wires (ODB-0445).
-create_ndr -name clock_wide -spacing {M4:M6 *2} -width {M4:M6 *2}
+# spacing on M4 to M6, at the layers' own width. Twice the width asked for
+# 48 nm wires, which the width tables of M4 and M5 do not allow (24 nm, or
+# 120 nm and wider), and run c16's route stalled near 400 violations on
+# them. The rule comes after repair, which can stop on such wires (ODB-0445).
+create_ndr -name clock_wide -spacing {M4:M6 *2}
 set rule [$block findNonDefaultRule clock_wide]
 set trunks 0
 foreach net [$block getNets] {
