@@ -83,13 +83,17 @@ puts "cts: [llength $slice_pins] slice pins, [llength $gate_pins] clock gates an
 # over the 280 ps that the budget allows. The trunk now has four BUFx24
 # levels, port, centre, hub and column, on wires of twice the width and
 # spacing, and delay ahead of the hubs brings the pins into their band.
-proc place_buffer {name master x y input_net} {
+proc place_buffer {name master x y input_net {status PLACED}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set width [[$inst getMaster] getWidth]
-  $inst setLocation [expr {int($x * $dbu) - $width / 2}] [expr {int($y * $dbu)}]
-  $inst setPlacementStatus PLACED
+  set row [lindex [$block getRows] 0]
+  set site [[$row getSite] getWidth]
+  set origin [lindex [$row getOrigin] 0]
+  set left [expr {int($x * $dbu) - $width / 2}]
+  $inst setLocation [expr {$origin + ($left - $origin) / $site * $site}] [expr {int($y * $dbu)}]
+  $inst setPlacementStatus $status
   [$inst findITerm A] connect $input_net
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
@@ -104,7 +108,7 @@ proc port_x {name} {
   return [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
 }
 # One tree from a port's net to eight slice pins; returns its taps (the
-# centre and the hubs) as {net x} pairs
+# centre and the branches beside the hubs) as {net x} pairs
 proc slice_htree {prefix source_net trunk_x pins} {
   global spine_y buffer dbu
   set column_x {}
@@ -116,13 +120,21 @@ proc slice_htree {prefix source_net trunk_x pins} {
   if {[llength $column_x] != 4} {
     error "$prefix: slice pins stand in [llength $column_x] columns, not 4"
   }
-  set net [place_buffer ${prefix}_trunk_0 $buffer $trunk_x 2.16 $source_net]
-  set centre [place_buffer ${prefix}_centre $buffer $trunk_x $spine_y $net]
+  # The port's buffer and the centre are locked where they stand. Legalized
+  # among the centre stage's cells, the centre moved 20 um east, so the west
+  # hub's wire was 41 um longer than the east one's and slices 0, 1, 4 and 5
+  # came 12 ps later than the rest. The hubs and columns stay movable, since
+  # the ring tree's stand on the same sites.
+  set net [place_buffer ${prefix}_trunk_0 $buffer $trunk_x 2.16 $source_net LOCKED]
+  set centre [place_buffer ${prefix}_centre $buffer $trunk_x $spine_y $net LOCKED]
   set taps [list [list $centre $trunk_x]]
   foreach side {west east} first {0 2} {
     set hub_x [expr {([lindex $column_x $first] + [lindex $column_x [expr {$first + 1}]]) / 2}]
     set hub [place_buffer ${prefix}_hub_$side $buffer $hub_x $spine_y $centre]
-    lappend taps [list $hub $hub_x]
+    # The register branches take a buffer of their own beside each hub, so
+    # that both hubs drive their two columns alone.
+    set branch [place_buffer ${prefix}_branch_$side $buffer $hub_x [expr {$spine_y + 2.16}] $centre]
+    lappend taps [list $branch $hub_x]
     foreach column [list $first [expr {$first + 1}]] {
       set x [lindex $column_x $column]
       set column_net($column) [place_buffer ${prefix}_column_$column $buffer $x $spine_y $hub]
@@ -163,7 +175,7 @@ set ring_taps [slice_htree ringtree $ring_net [port_x ring_clk] $ring_slice_pins
 # The top's free registers fall into three clusters along the spine, each
 # with a root buffer at the centre of its bounding box, and the clock gates
 # share a fourth. Each root takes the nearest tap of the H-tree (the centre
-# or a hub) through a repeater every 150 um of wide wire. The tree builder
+# or a branch beside a hub) through a repeater every 150 um of wide wire. The tree builder
 # then builds each cluster's tree and each gated branch from the listed nets,
 # and the groups are balanced by delay below.
 proc pin_box {iterms} {
@@ -221,11 +233,35 @@ foreach index {0 1 2} {
   }
 }
 root_branch clktree_gates $gate_pins
+
+# Far sinks of the clock gates
+# Scan lockup latches at the next chain's head can stand 250 um from the gate
+# whose registers they follow. The tree builder then clones the gate beside
+# them on the gates' branch net, outside any balanced tree (the broadcast
+# gates' clones clocked four lockups at 317 ps, their enables at -140 ps).
+# Such sinks leave the gate's net here and get a leaf beside them after the
+# tree is built.
+set far_gate_sinks [dict create]
 foreach iterm $gate_pins {
-  set gated [[[$iterm getInst] findITerm GCLK] getNet]
+  set gate [$iterm getInst]
+  set gated [[$gate findITerm GCLK] getNet]
   # The tree builder finds no net by an escaped bus name
   $gated rename [string map {\\ "" [ _ ] ""} [$gated getName]]
   lappend tree_nets [$gated getName]
+  lassign [[$gate findITerm GCLK] getAvgXY] - gate_x gate_y
+  foreach sink [$gated getITerms] {
+    if {![$sink isInputSignal]} continue
+    lassign [$sink getAvgXY] - x y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > 100 * $dbu} {
+      dict lappend far_gate_sinks $gated $sink
+    }
+  }
+}
+dict for {gated sinks} $far_gate_sinks {
+  foreach sink $sinks {
+    $sink disconnect
+  }
+  puts "cts: [llength $sinks] sinks of [$gated getName] over 100 um from their gate taken off"
 }
 if {[llength $ring_register_pins] > 0} {
   lappend tree_nets [[root_branch ringtree_registers $ring_register_pins $ring_taps] getName]
@@ -233,10 +269,112 @@ if {[llength $ring_register_pins] > 0} {
 detailed_placement
 
 # Trees of the listed nets
+# The tree builder clones any clock gate that it may move, so the gates are
+# held while it runs.
+set gates [lmap iterm $gate_pins {$iterm getInst}]
+foreach gate $gates {
+  $gate setPlacementStatus LOCKED
+}
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $buffer \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels -apply_ndr none
+foreach gate $gates {
+  $gate setPlacementStatus PLACED
+}
 leaves_to_sinks ring_clk
+
+# Far gate sinks onto leaves of their own
+set index 0
+dict for {gated sinks} $far_gate_sinks {
+  lassign [pin_box $sinks] x0 y0 x1 y1
+  set net [place_buffer clktree_gate_leaf_$index BUFx6f_ASAP7_75t_L [expr {($x0 + $x1) / 2.0 / $dbu}] \
+    [expr {($y0 + $y1) / 2.0 / $dbu}] $gated]
+  foreach sink $sinks {
+    $sink connect $net
+  }
+  incr index
+}
+
+# Far registers onto a nearer leaf of their own tree
+# A register more than 25 um from its leaf would get a buffer of its own
+# below the leaf. The per-slice reset copies stand by the slice pins, 43 um
+# off the spine, and came out a level deeper and up to 544 ps late. Each one
+# moves to the nearest leaf of the same root within 25 um, or gets a leaf of
+# its own beside it, level with its old leaf.
+proc register_tree {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match clktree_registers_? [$inst getName]]} {
+      return [$inst getName]
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+set leaves {}
+foreach leaf [clock_leaves] {
+  lassign $leaf inst - x y
+  set root [register_tree [[$inst findITerm Y] getNet]]
+  if {$root ne ""} {
+    lappend leaves [list $inst $root $x $y]
+  }
+}
+set moved 0
+set own_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set root [register_tree $net]
+  if {$root eq ""} continue
+  lassign [$driver getAvgXY] - driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] - x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= 25 * $dbu} continue
+    set best ""
+    set best_distance [expr {25 * $dbu}]
+    foreach leaf $leaves {
+      lassign $leaf leaf_buffer leaf_root leaf_x leaf_y
+      if {$leaf_root ne $root} continue
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf_buffer
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    if {$best eq ""} {
+      # Level with the driver's other loads if they are buffers, else with the driver
+      set parent [[[$driver getInst] findITerm A] getNet]
+      foreach load [$net getITerms] {
+        set load_inst [$load getInst]
+        if {[$load isInputSignal] && ![string match clkload* [$load_inst getName]]
+            && [string match BUF* [[$load_inst getMaster] getName]]} {
+          set parent $net
+          break
+        }
+      }
+      $iterm connect [place_buffer clktree_far_leaf_$own_leaves BUFx6f_ASAP7_75t_L [expr {$x / double($dbu)}] \
+        [expr {$y / double($dbu)}] $parent]
+      incr own_leaves
+    } else {
+      $iterm connect [[$best findITerm Y] getNet]
+      incr moved
+    }
+  }
+}
+puts "cts: $moved far registers moved to a nearer leaf, $own_leaves given a leaf of their own"
+
+# The buffers placed through odb leave the estimator with stale nets, and
+# insert_buffer then stops (EST-0104)
+estimate_parasitics -placement
 buffer_far_sinks 25 1
 detailed_placement
 
