@@ -38,3 +38,4 @@ c14b,pwo_slice,e9b42f4,clock tree (outside make),-2.9,-2.9,+5.4/+6.0,0 (trial gl
 c15,pwo_slice,31baed4,tree stage (5_cts) from synthesis, before the fixed pin plan; old tree script on the same placement for the before figures,+17.6 (tree-stage report SS),0,+9.7/+6.1 (tree-stage report SS/FF),n/a,not run,43775,core 20588.4,sinks 200.4 to 236.7 ps after the pin (before 267.7 to 327.1) with 36.3 ps skew and 7 levels on the longest path (12); two SLVT BUFx24 roots among the gates; ICGx3; SLVT trees with clusters of 30; far registers onto a nearer leaf; 30 BUFx2 delay buffers; root-gate enable +62.3 ps (+15.3); 292 hold buffers (769); trunk NDR not routed
 t21,tain_pwo,9e15976,global route on c16's tree-stage views,-71.6 (global route SS),-1381,-7.3/-13.2,0,not run,15760 after synthesis,4607.2 placed (66.3% with the slices),revised RTL: broadcast stage at the spine's centre; tree balanced on M5 clock wires put free registers at 361 to 405 ps on the global route
 t21b,tain_pwo,b9c292b,global route from t21's placement,-2.6 (global route SS),-3.3,+13.5/-2.0,0,not run,56661,n/a,clock wires estimated as M7 at twice the width; broadcast +188.4 ps into slices 2 3 6 7; pointer +48.7 ps; 2055 + 313 hold buffers (t19: 5578); slice pins 278.0 to 293.9 ps and top registers 481.2 to 564.6 ps on the global route
+t22,tain_pwo,0f88a1d,tree stage and a global route of its database (no repair),-118.7 (global route SS before repair),n/a,-5.8/n/a (global route); +27.2/+6.7 at the tree stage,not recorded,not run,n/a,n/a,centre buffer locked at the trunk (slice pins 280.9 to 284.2 ps on the global route against 277.7 to 292.2); far reset copies on leaves of their own; gate lockups off the tree builder so no gate is cloned; top registers 478.6 to 562.8 ps
