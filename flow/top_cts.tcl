@@ -175,9 +175,9 @@ set ring_taps [slice_htree ringtree $ring_net [port_x ring_clk] $ring_slice_pins
 # The top's free registers fall into three clusters along the spine, each
 # with a root buffer at the centre of its bounding box, and the clock gates
 # share a fourth. Each root takes the nearest tap of the H-tree (the centre
-# or a branch beside a hub) through a repeater every 150 um of wide wire. The tree builder
-# then builds each cluster's tree and each gated branch from the listed nets,
-# and the groups are balanced by delay below.
+# or a branch beside a hub) through a repeater every 150 um of wide wire.
+# The tree builder then builds each cluster's tree and each gated branch from
+# the listed nets, and the groups are balanced by delay below.
 proc pin_box {iterms} {
   set box {inf inf -inf -inf}
   foreach iterm $iterms {
