@@ -345,15 +345,18 @@ a slice view whose clock arcs differ from the routed slice. Note that a
 slice abstract written after its tree stage carries the tree's latency on
 placement parasitics, which is not the routed slice's.
 
-A slice clock pin is taken at the earliest cell input that the pin drives,
-so the wire from the slice's edge to its root buffer belongs to the top. The
+The slice's own tree stage measures its sinks from the clock pin, as the
+budget is written. The flat check sees no arrival at a hierarchical pin, so
+it takes a slice clock pin at the earliest cell input that the pin drives,
+and the wire from the slice's edge to its root buffers (49 ps in run c16)
+then counts in the top's level there. The
 root-port slot registers are top registers and stay in the band. They may lead
 the mean of the top registers by up to 35 ps, which covers their input hold
 without buffers. At 60 ps ahead they gave about 102 ps of skew.
 
 The levels are met with fewer and stronger stages rather than with delay. At
-the top the trunk and the H-tree are placed by our own script with a BUFx16f
-about every 90 um. The top's free registers fall into three clusters along
+the top the trunk and the H-tree are placed by our own script, four BUFx24
+levels from the port to the column buffers. The top's free registers fall into three clusters along
 the spine and each clock gate into a branch of its own, with the tree
 builder's trees below them, and delay buffers ahead of each group bring its
 mean arrival into the top registers' band. In the slice two BUFx24 roots,
@@ -366,7 +369,9 @@ bring every group's mean to the latest one. A register left far from its
 leaf moves to a nearer leaf of the same tree rather than getting a buffer
 below it. Trunk nets (every clock net that drives another buffer, a gate, an
 SRAM or a slice) are routed on M4 and above with a non-default rule of twice
-the width and twice the spacing.
+the spacing at the layers' own width. Twice the width is not a legal wire in
+the kit (the width tables of M4 and M5 allow 24 nm, or 120 nm and wider), and
+run c16's route stalled on it.
 
 The insertion check (``make clock-insertion``) judges each level against
 its band on the routed flat design, beside the 590 ps and 100 ps limits. The

@@ -8,7 +8,7 @@ constrain_design
 set_wire_rc -clock -layer M5
 if {$design eq "tain_pwo"} {
   set_wire_rc -signal -layers {M4 M5 M6 M7}
-  set_wire_rc -clock -resistance [expr {1.25311e-02 / 2}] -capacitance 1.47030e-01
+  set_wire_rc -clock -resistance 1.25311e-02 -capacitance 1.47030e-01
 }
 
 # Signals on M1 to M6 in the slice and M1 to M7 at the top, clocks from M4

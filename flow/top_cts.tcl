@@ -81,8 +81,8 @@ puts "cts: [llength $slice_pins] slice pins, [llength $gate_pins] clock gates an
 # the south and the north slice's pins 43 um away. Six BUFx16f levels with a
 # repeater every 90 um brought the slice pins to 299 to 323 ps (run t19),
 # over the 280 ps that the budget allows. The trunk now has four BUFx24
-# levels, port, centre, hub and column, on wires of twice the width and
-# spacing, and delay ahead of the hubs brings the pins into their band.
+# levels, port, centre, hub and column, on wires of twice the spacing, and
+# delay ahead of the hubs brings the pins into their band.
 proc place_buffer {name master x y input_net {status PLACED}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -175,7 +175,7 @@ set ring_taps [slice_htree ringtree $ring_net [port_x ring_clk] $ring_slice_pins
 # The top's free registers fall into three clusters along the spine, each
 # with a root buffer at the centre of its bounding box, and the clock gates
 # share a fourth. Each root takes the nearest tap of the H-tree (the centre
-# or a branch beside a hub) through a repeater every 150 um of wide wire.
+# or a branch beside a hub) through a repeater every 150 um of spaced wire.
 # The tree builder then builds each cluster's tree and each gated branch from
 # the listed nets, and the groups are balanced by delay below.
 proc pin_box {iterms} {
@@ -385,13 +385,15 @@ repair_clock_nets
 detailed_placement
 
 # Propagated clocks from here on
-# Clock wires are estimated as the trunk's routed wires, M7 at twice the
-# width. On M5's figures the trunk's 170 to 185 um hops read 210 and 262 ps,
-# and the global route of the same tree 71 and 87 ps, so a tree balanced on
-# M5 came out 90 to 150 ps early at its free registers (run t21).
+# Clock wires are estimated as the trunk's routed wires, on M7. On M5's
+# figures the trunk's 170 to 185 um hops read 210 and 262 ps, and the global
+# route of the same tree 71 and 87 ps, so a tree balanced on M5 came out 90
+# to 150 ps early at its free registers (run t21). Runs t21b and t22 took M7
+# at twice the width, and the global route then read the slice pins about
+# 17 ps later than the estimate.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-set_wire_rc -clock -resistance [expr {1.25311e-02 / 2}] -capacitance 1.47030e-01
+set_wire_rc -clock -resistance 1.25311e-02 -capacitance 1.47030e-01
 estimate_parasitics -placement
 
 # Slice registers are estimated at the pin's arrival plus the view's tree
@@ -572,11 +574,13 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Wide clock trunks
+# Spaced clock trunks
 # Every clock net that drives a buffer, a gate or a slice gets twice the
-# width and spacing on M4 to M7. The rule comes after repair, which can stop on
-# such wires (ODB-0445).
-create_ndr -name clock_wide -spacing {M4:M7 *2} -width {M4:M7 *2}
+# spacing on M4 to M7, at the layers' own width, since the kit's width tables
+# allow no wire between one and five times the minimum (the slice's route
+# stalled on 48 nm trunks, run c16). The rule comes after repair, which can
+# stop on such wires (ODB-0445).
+create_ndr -name clock_wide -spacing {M4:M7 *2}
 set rule [$block findNonDefaultRule clock_wide]
 set trunks 0
 foreach net [$block getNets] {
