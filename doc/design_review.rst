@@ -4,7 +4,7 @@ Tain-PWO design review
 The plan was reviewed against the requirements before design work began
 (rows R1 to R8), and the architecture changes that followed were reviewed the
 same way (rows S1 to S5), as was the revision after the first full pass
-(rows T1 to T5). Rows P1 to P7 are the faults that the first full pass
+(rows T1 to T5). Rows P1 to P8 are the faults that the first full pass
 through layout showed. Each row is a concrete case that broke the plan,
 with its fix and the test that covers it. The Tain-PWO plan carries every fix.
 
@@ -253,3 +253,13 @@ with its fix and the test that covers it. The Tain-PWO plan carries every fix.
      - Long runs start early in a session, keep their databases in the
        build folder, and their records land before the session's sixth hour.
      - run records of each session's runs
+   * - P8
+     - The revised trees give their trunk nets a rule of twice the width, so
+       that the long hops lose resistance. The kit's width tables allow 24 nm
+       or 120 nm and wider on M4 and M5 (32 nm or 160 nm on M6 and M7), so a
+       48 nm wire is never legal, and the slice's route stalled near 400
+       Rect Only and spacing violations on M4 and M5.
+     - medium
+     - Trunk nets get twice the spacing at the layers' own width, and the
+       top's clock estimate takes M7's own resistance.
+     - run c16 (stalled route), run c16x (the same route without the rule)
