@@ -99,9 +99,13 @@ at the top (fe4196e), and the slice's early index free and clock gates by
 unit (bda9174), with the bench's checks for them (d36cf17).
 
 Open, with the next step for each:
-- No whole run on the revision. Next: the slice from c16's route through its
-  ECO and whole sign-off, then the top on that slice's routed views through
-  its ECO and sign-off, and `make signoff` from a clean checkout.
+- No whole run on the revision. Slice run c16's detailed route stalled near
+  400 violations on M4 and M5, because the tree's trunk rule of twice the
+  width is not a legal wire width in the kit; the rule now widens only the
+  spacing (afadaaf and the commit before it). Next: the slice again from its
+  tree stage through route, ECO and whole sign-off, then the top on that
+  slice's routed views through its ECO and sign-off, and `make signoff` from
+  a clean checkout.
 - Top setup -2.6 ps at global route (t21b) on the root-port address inputs
   into the home hash; the broadcast and pointer have 188.4 and 48.7 ps. Not
   routed in detail; the top's ECO stage has still never run on a routed top
@@ -109,10 +113,13 @@ Open, with the next step for each:
   against 58.8 ps at t19).
 - Clock trees against their budget. The slice's sinks sit 238.2 to 290.6 ps
   after its pin (c16, tree stage, band 190 to 240), 49 ps of it the wire from
-  the pin to the root buffers. The top's slice pins read 278.0 to 293.9 ps
-  and its registers 481.2 to 564.6 ps on t21b's global route (bands 260 to
-  280 and 450 to 530). Flat insertion and skew were last measured at t19
-  (701.4 and 170.9 ps).
+  the pin to the root buffers; the best of fifteen tree attempts on c16's
+  placement reached 203.3 to 246.2 ps, with a few registers placed far from
+  their gate's group over the ceiling (runs/c17_slice_tree_from_pin.rst,
+  script unchanged). The top's slice pins read 280.9 to 284.2 ps and its
+  registers 478.6 to 562.8 ps on t22's global route (bands 260 to 280 and
+  450 to 530; runs/t22_top_tree_bands.rst). Flat insertion and skew were last
+  measured at t19 (701.4 and 170.9 ps).
 - The grant bound of 112 cycles holds on the bench's default seed (1,996)
   but not on every seed (1,981 and 1,987 of ten), and the unit gives 1,938 to
   1,961 at 120 cycles, where a far slice's round trip reaches about 128.
