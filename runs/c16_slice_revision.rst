@@ -89,6 +89,21 @@ width tables allow only 24 nm or 120 nm and wider on M4 and M5 (32 nm or
 160 nm on M6 and M7), and those layers are rectangle-only. A 48 nm wire is
 therefore never legal, and each of its bends and ends stays a violation.
 
-To confirm it, c16x routes c16's global-route database again with the rule
-taken off those 180 nets, a fresh global route and six passes, by a short
-script outside the flow.
+To confirm it, run c16x routed c16's global-route database again with the
+rule taken off those 180 nets, after a fresh global route, for six passes at
+6 threads, by a short script outside the flow (``setNonDefaultRule NULL`` on
+each such net, ``global_route``, ``detailed_route -droute_end_iter 6``). It
+came down as the earlier slices did, in about 25 minutes::
+
+    passes     0       1      2      3     4    5    6
+    c16        33,552  2,023  ...    455   435  420  413 (389 at 16)
+    c16x       30,128  7,471  6,300  354   28   3    3
+
+The three left after the sixth pass are two M3 spacing violations and one
+M3 short, which later passes would be expected to clear; the run stopped
+there by design. The tree's rule now widens only the spacing, at both
+levels.
+
+What failed or was not run: c16's route was stopped, so c16 has no ECO,
+final views or sign-off, and c16x's database is a diagnostic, not a flow
+stage.

@@ -40,3 +40,5 @@ t21,tain_pwo,9e15976,global route on c16's tree-stage views,-71.6 (global route 
 t21b,tain_pwo,b9c292b,global route from t21's placement,-2.6 (global route SS),-3.3,+13.5/-2.0,0,not run,56661,n/a,clock wires estimated as M7 at twice the width; broadcast +188.4 ps into slices 2 3 6 7; pointer +48.7 ps; 2055 + 313 hold buffers (t19: 5578); slice pins 278.0 to 293.9 ps and top registers 481.2 to 564.6 ps on the global route
 c17,pwo_slice,9850c38,tree stage (5_cts) only on c16's placement; c16 rerun and 15 attempts; none in the band,+16.3 (tree-stage report SS; attempt g),0,+7.5/+3.9 (tree-stage report SS/FF; attempt g),n/a,not run,45120 (attempt g),7447.4 (59.2%),script unchanged; best attempt g read sinks 203.3 to 246.2 ps from the pin with 42.9 ps skew and 6 levels (c16: 238.2 to 290.6 ps and 52.4 ps); SLVT BUFx24 at the pin; SLVT ICGx3; leaves measured at their output pin; registers far from their gate's tree stay over the ceiling; root-gate enable +46.0 ps (+7.0); 407 hold buffers (404)
 t22,tain_pwo,0f88a1d,tree stage and a global route of its database (no repair),-118.7 (global route SS before repair),n/a,-5.8/n/a (global route); +27.2/+6.7 at the tree stage,not recorded,not run,n/a,n/a,centre buffer locked at the trunk (slice pins 280.9 to 284.2 ps on the global route against 277.7 to 292.2); far reset copies on leaves of their own; gate lockups off the tree builder so no gate is cloned; top registers 478.6 to 562.8 ps
+c16,pwo_slice,9e15976,detailed route stopped in pass 17 (stalled near 400 violations),+0.2 (global route SS),0,+16.2/+1.0 (global route SS/FF),0,389 after 16 passes (Rect Only and spacing on M4 and M5),45140,7450.9 (59.3%),revised RTL (early index free; clock gates by unit); fixed pin plan; trunk rule of twice the width that the kit's width tables do not allow
+c16x,pwo_slice,2e63285,detailed route of c16's global route without the trunk rule (6 passes; diagnostic outside the flow),n/a,n/a,n/a,0,3 after 6 passes (30128 7471 6300 354 28 3),45140,7450.9 (59.3%),shows the trunk rule as the cause of c16's stall
