@@ -101,8 +101,9 @@ unit (bda9174), with the bench's checks for them (d36cf17).
 Open, with the next step for each:
 - No whole run on the revision. Slice run c16's detailed route stalled near
   400 violations on M4 and M5, because the tree's trunk rule of twice the
-  width is not a legal wire width in the kit; the rule now widens only the
-  spacing (afadaaf and the commit before it). Next: the slice again from its
+  width is not a legal wire width in the kit; without it the same global
+  route came down to 3 violations in six passes (c16x), and the rule now
+  widens only the spacing (afadaaf and the commit before it). Next: the slice again from its
   tree stage through route, ECO and whole sign-off, then the top on that
   slice's routed views through its ECO and sign-off, and `make signoff` from
   a clean checkout.
