@@ -107,3 +107,25 @@ levels.
 What failed or was not run: c16's route was stopped, so c16 has no ECO,
 final views or sign-off, and c16x's database is a diagnostic, not a flow
 stage.
+
+Tree and global route with the spacing-only rule (c18)
+------------------------------------------------------
+
+Run c18 took c16's placement through the tree and global-route stages again
+with ``make`` at 8 threads on commit afadaaf, whose trunk rule widens only
+the spacing. The tree stage gave c16's figures exactly (sinks 238.2 to
+290.6 ps from the pin, now failing the level check as measured from the pin;
+180 trunk nets on the rule). At global route:
+
+=========================  ==============  ==============
+at global route            c16             c18
+=========================  ==============  ==============
+setup SS before repair     -34.6 ps        -36.6 ps
+setup SS after repair      +0.2 ps         +6.9 ps
+hold SS / FF after repair  +16.2 / +1.0    +19.0 / -8.7 ps
+overflow                   0               0
+=========================  ==============  ==============
+
+FF hold after repair reads -8.7 ps (212 ps TNS), which the global-route
+stage's repair on placement parasitics does not see; the ECO repairs on
+extracted ones. c18 was not routed in detail in this session.

@@ -42,3 +42,4 @@ c17,pwo_slice,9850c38,tree stage (5_cts) only on c16's placement; c16 rerun and 
 t22,tain_pwo,0f88a1d,tree stage and a global route of its database (no repair),-118.7 (global route SS before repair),n/a,-5.8/n/a (global route); +27.2/+6.7 at the tree stage,not recorded,not run,n/a,n/a,centre buffer locked at the trunk (slice pins 280.9 to 284.2 ps on the global route against 277.7 to 292.2); far reset copies on leaves of their own; gate lockups off the tree builder so no gate is cloned; top registers 478.6 to 562.8 ps
 c16,pwo_slice,9e15976,detailed route stopped in pass 17 (stalled near 400 violations),+0.2 (global route SS),0,+16.2/+1.0 (global route SS/FF),0,389 after 16 passes (Rect Only and spacing on M4 and M5),45140,7450.9 (59.3%),revised RTL (early index free; clock gates by unit); fixed pin plan; trunk rule of twice the width that the kit's width tables do not allow
 c16x,pwo_slice,2e63285,detailed route of c16's global route without the trunk rule (6 passes; diagnostic outside the flow),n/a,n/a,n/a,0,3 after 6 passes (30128 7471 6300 354 28 3),45140,7450.9 (59.3%),shows the trunk rule as the cause of c16's stall
+c18,pwo_slice,afadaaf,global route from c16's placement with the spacing-only trunk rule,+6.9 (global route SS),0,+19.0/-8.7 (global route SS/FF),0,not run,45140,7450.9 (59.3%),tree stage as c16 (sinks 238.2 to 290.6 ps from the pin); FF hold -8.7 ps after the stage's repair on placement parasitics
