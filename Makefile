@@ -10,7 +10,7 @@ include flow/flow.mk
 SIGNOFF ?= signoff
 CI_DIR := build/ci
 
-.PHONY: all ci function early floorplan-check signoff signoff-runs own-checks handoff bumps clean
+.PHONY: all ci function early floorplan-check signoff signoff-runs own-checks handoff handoff-check bumps clean
 
 # Both levels to GDS, and the hand-off views
 all: handoff
@@ -56,11 +56,13 @@ signoff-runs:
 	exit $$status
 
 own-checks:
-	@status=0; for target in targets targets-negative scan-shift reset-xsim gatesim-negative power-ratio power-negative; do \
+	@status=0; for target in targets targets-negative scan-shift reset-xsim gatesim-negative power-ratio power-negative handoff-check; do \
 	  $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
 
 # Hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist,
 # SPEF and the constraints of each mode
+# The kit has one extraction model, so the SPEF of each corner is the same
+# extraction under the corner's name.
 HANDOFF_DIR := build/handoff
 
 handoff: build/pwo_slice/6_final.gds build/tain_pwo/6_final.gds $(SLICE_VIEWS) $(SLICE_TYPICAL_VIEW) $(TOP_VIEWS)
@@ -68,11 +70,35 @@ handoff: build/pwo_slice/6_final.gds build/tain_pwo/6_final.gds $(SLICE_VIEWS) $
 	for level in pwo_slice tain_pwo; do \
 	  cp build/$$level/6_final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
 	  cp build/$$level/6_final.v $(HANDOFF_DIR)/$$level/$$level.v; \
-	  cp build/$$level/6_final.spef $(HANDOFF_DIR)/$$level/$$level.spef; \
-	  cp build/$$level/$$level.lef build/$$level/$${level}_*.lib $(HANDOFF_DIR)/$$level/; \
+	  for corner in slow typical fast; do \
+	    cp build/$$level/6_final.spef $(HANDOFF_DIR)/$$level/$${level}_$$corner.spef; \
+	    cp build/$$level/$${level}_$$corner.lib $(HANDOFF_DIR)/$$level/; \
+	  done; \
+	  cp build/$$level/$$level.lef $(HANDOFF_DIR)/$$level/; \
 	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF_DIR)/$$level/; \
 	done
 	ls -l $(HANDOFF_DIR)/*
+
+# Hand-off views read back: the slice's LEF and Liberty must be the files
+# that the top's timing ECO read, and flat timing runs on the handed-off
+# netlists and SPEF
+HANDOFF_CHECK_DIR := build/handoff_check
+
+handoff-check:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@status=0; \
+	test -s build/tain_pwo/.eco.md5 || { echo "FAIL  no top ECO checksum"; exit 1; }; \
+	for view in pwo_slice.lef pwo_slice_slow.lib pwo_slice_fast.lib; do \
+	  test -s $(HANDOFF_DIR)/pwo_slice/$$view || { echo "FAIL  $$view missing from the hand-off"; status=1; continue; }; \
+	  sum=$$(md5sum < $(HANDOFF_DIR)/pwo_slice/$$view | cut -d' ' -f1); \
+	  if grep -q "^$$sum  build/pwo_slice/$$view$$" build/tain_pwo/.eco.md5; then \
+	    echo "PASS  $$view is the view that the top's ECO read"; \
+	  else echo "FAIL  $$view differs from the view that the top's ECO read"; status=1; fi; \
+	done; \
+	$(MAKE) --no-print-directory flat-timing TARGETS_DIR=$(HANDOFF_CHECK_DIR) \
+	  SLICE_NETLIST=$(HANDOFF_DIR)/pwo_slice/pwo_slice.v SLICE_SPEF=$(HANDOFF_DIR)/pwo_slice/pwo_slice_slow.spef \
+	  TOP_NETLIST=$(HANDOFF_DIR)/tain_pwo/tain_pwo.v TOP_SPEF=$(HANDOFF_DIR)/tain_pwo/tain_pwo_slow.spef || status=1; \
+	exit $$status
 
 # Bump feed points for the drop analysis, generated from the top's grid and
 # committed with this rule

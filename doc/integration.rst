@@ -13,25 +13,34 @@ the Tain-PWO interface.
 Views
 -----
 
-``make views`` builds the hand-off views from the routed top and writes them
-to ``build/views/tain_pwo/``. They are build outputs and are never kept in the
-repository.
+``make`` builds both levels to GDS and writes the hand-off views to
+``build/handoff/tain_pwo/`` and ``build/handoff/pwo_slice/``. They are build
+outputs and are never kept in the repository.
 
-============  =====================================================
+============  ==============================================================
 view          file
-============  =====================================================
+============  ==============================================================
 layout        ``tain_pwo.gds``, with the slices merged in
 abstract      ``tain_pwo.lef``
-timing model  ``tain_pwo.lib``
+timing model  ``tain_pwo_slow.lib``, ``tain_pwo_typical.lib``,
+              ``tain_pwo_fast.lib`` (SS, TT and FF)
 netlist       ``tain_pwo.v``
-parasitics    ``tain_pwo.spef``
-constraints   ``tain_pwo.func.sdc`` and ``tain_pwo.shift.sdc``
-============  =====================================================
+parasitics    ``tain_pwo_slow.spef``, ``tain_pwo_typical.spef``,
+              ``tain_pwo_fast.spef``
+constraints   ``tain_pwo_func.sdc`` and ``tain_pwo_shift.sdc``
+============  ==============================================================
 
-The slice's own GDS is written in ``build/views/pwo_slice/``. Timing through
-the SRAMs rests on the kit's typical-only views, so the Liberty model is an
-estimate wherever a path passes through a macro.
+The slice's views have the same names under ``pwo_slice``. The kit has one
+extraction model, so the three SPEF files of a level hold the same
+extraction. Each timing model is written in a session of its own corner, from
+the functional constraints without their driving cell, so the model's arcs
+carry no input transition of ours. Timing through the SRAMs rests on the
+kit's typical-only views, so every model is an estimate wherever a path
+passes through a macro.
 
+``make handoff-check`` reads the views back. It checks that the slice's LEF
+and Liberty in the hand-off are the files that the top's timing ECO read,
+and it runs flat timing on the handed-off netlists and SPEF.
 
 Clocks and resets
 -----------------

@@ -196,7 +196,8 @@ build/pwo_slice/pwo_slice_%.lib: build/pwo_slice/.abstract.md5
 	$(OPENROAD) -log $(@D)/logs/7_abstract_$*.log flow/abstract.tcl
 
 # Top views for hand-off, from the routed top
-TOP_VIEWS := build/tain_pwo/tain_pwo.lef build/tain_pwo/tain_pwo_slow.lib build/tain_pwo/tain_pwo_fast.lib
+TOP_VIEWS := build/tain_pwo/tain_pwo.lef build/tain_pwo/tain_pwo_slow.lib build/tain_pwo/tain_pwo_fast.lib \
+  build/tain_pwo/tain_pwo_typical.lib
 
 build/tain_pwo/.abstract.md5: build/tain_pwo/6_final.odb FORCE
 	$(call checksum,$< build/tain_pwo/6_final.spef constraints/tain_pwo_func.sdc flow/setup.tcl flow/abstract.tcl,$(FLOW_THREADS))
@@ -208,6 +209,11 @@ build/tain_pwo/tain_pwo.lef build/tain_pwo/tain_pwo_slow.lib &: build/tain_pwo/.
 build/tain_pwo/tain_pwo_fast.lib: build/tain_pwo/.abstract.md5
 	CORNER=fast ABSTRACT_SOURCE=6_final DESIGN=tain_pwo FUNC_SDC=constraints/tain_pwo_func.sdc OUT_DIR=$(@D) $(FLOW_ENV) \
 	$(OPENROAD) -log $(@D)/logs/7_abstract_fast.log flow/abstract.tcl
+
+build/tain_pwo/tain_pwo_typical.lib: build/tain_pwo/.abstract.md5 build/flow/lib_typical/.linked
+	CORNER=fast VIEW_CORNER=typical ABSTRACT_SOURCE=6_final DESIGN=tain_pwo FUNC_SDC=constraints/tain_pwo_func.sdc OUT_DIR=$(@D) \
+	PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=build/flow/lib_typical THREADS=$(FLOW_THREADS) \
+	$(OPENROAD) -log $(@D)/logs/7_abstract_typical.log flow/abstract.tcl
 
 # Top level, with the slice as a macro
 .PHONY: top top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-gds

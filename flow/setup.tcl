@@ -41,7 +41,8 @@ foreach corner $corners {
     read_liberty -corner $corner $platform/lib/NLDM/$master.lib
   }
   if {$design eq "tain_pwo"} {
-    read_liberty -corner $corner build/pwo_slice/pwo_slice_$corner.lib
+    set slice_view [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : $corner}]
+    read_liberty -corner $corner build/pwo_slice/pwo_slice_$slice_view.lib
   }
 }
 
