@@ -108,7 +108,55 @@ def read_header(handle, scope, hierarchy):
     raise ValueError("VCD header has no $enddefinitions")
 
 
-def count(handle, wanted, widths, start, end):
+class EdgeSampler:
+    """Enabled cycles of each SRAM port, from its enables as they stood just before
+    each rising edge of its clock pin inside the window."""
+
+    def __init__(self, ports, clock):
+        self.ports = ports
+        self.clock_of = defaultdict(list)
+        self.enables = set()
+        for sram, sram_ports in ports.items():
+            for clock_key, enable_keys in sram_ports:
+                self.clock_of[clock_key].append(sram)
+                self.enables.update(enable_keys)
+        self.clock = clock
+        self.watched = set(self.clock_of) | self.enables | ({clock} if clock else set())
+        self.level = {}
+        self.before = {}
+        self.rising = set()
+        self.clock_edges = 0
+        self.edges = dict.fromkeys(ports, 0)
+        self.enabled = dict.fromkeys(ports, 0)
+
+    def change(self, key, old, new):
+        # Zero-delay netlists move enables in the same time step as the edge,
+        # so the level before the step is the one that the SRAM samples.
+        if key in self.enables and key not in self.before:
+            self.before[key] = old
+        self.level[key] = new
+        if old == "0" and new == "1":
+            self.rising.add(key)
+
+    def close_step(self, counted):
+        if counted and self.rising:
+            if self.clock in self.rising:
+                self.clock_edges += 1
+            clocked = defaultdict(set)
+            for clock_key in self.rising:
+                for sram in self.clock_of.get(clock_key, ()):
+                    clocked[sram].add(clock_key)
+            for sram, clock_keys in clocked.items():
+                self.edges[sram] += 1
+                if any(self.before.get(enable, self.level.get(enable)) == "1"
+                       for clock_key, enable_keys in self.ports[sram] if clock_key in clock_keys
+                       for enable in enable_keys):
+                    self.enabled[sram] += 1
+        self.before.clear()
+        self.rising.clear()
+
+
+def count(handle, wanted, widths, start, end, sampler=None):
     """Toggle count and high time of each wanted (id, bit) between start and end."""
     scalars = {code for code in wanted if widths[code] == 1}
     value = dict.fromkeys(scalars)
@@ -117,9 +165,21 @@ def count(handle, wanted, widths, start, end):
     toggles = dict.fromkeys(scalars, 0.0)
     time = 0
     inside = False
+
+    # Sampled bits by VCD id, scalars apart
+    watched_scalars = set()
+    watched_bits = defaultdict(list)
+    if sampler:
+        for code, index in sampler.watched:
+            if code in scalars:
+                watched_scalars.add(code)
+            else:
+                watched_bits[code].append(index)
     for line in handle:
         first = line[0]
         if first == "#":
+            if sampler:
+                sampler.close_step(inside)
             time = int(line[1:])
             if time >= end:
                 break
@@ -134,6 +194,8 @@ def count(handle, wanted, widths, start, end):
                 continue
             old = value[code]
             value[code] = first
+            if code in watched_scalars and old != first:
+                sampler.change((code, 0), old, first)
             if inside and old is not None and old != first:
                 if old == "1":
                     high[code] += time - since[code]
@@ -149,6 +211,10 @@ def count(handle, wanted, widths, start, end):
         bits = bits.rjust(widths[code], bits[0] if bits[0] in "xz" else "0")
         old = value.get(code)
         value[code] = bits
+        for index in watched_bits.get(code, ()):
+            before = old[index] if old else None
+            if before != bits[index]:
+                sampler.change((code, index), before, bits[index])
         if not inside or old is None:
             continue
         for index in wanted[code]:
@@ -175,6 +241,14 @@ def count(handle, wanted, widths, start, end):
                 level_high += end - since.get(key, start)
             results[(code, index)] = (level_high, toggles.get(key, 0))
     return results
+
+
+# Clock and enable pins of each port of the SRAM masters
+SRAM_PORTS = {
+    "fakeram7_64x256": (("clk", ("ce_in",)),),
+    "fakeram_256x128": (("clk", ("ce_in",)),),
+    "fakeregfile_64x64": (("rclk", ("ren_in",)), ("wclk", ("wen_in",))),
+}
 
 
 def saif_name(name):
@@ -243,8 +317,24 @@ def main():
         wanted = defaultdict(set)
         for code, bit in sources.values():
             wanted[code].add(bit)
+
+        # SRAM clock and enable pins by instance; one without activity on any of them is not sampled
+        srams = {}
+        for pin in pins:
+            path, instance, port, net, master = pin
+            if master in SRAM_PORTS:
+                srams.setdefault(f"{path}/{instance}".lstrip("/"), {"master": master, "pins": {}})["pins"][port] = sources.get(pin)
+        ports = {}
+        for name, sram in srams.items():
+            needed = [pin for clock, enables in SRAM_PORTS[sram["master"]] for pin in (clock, *enables)]
+            sram["without_activity"] = [pin for pin in needed if not sram["pins"].get(pin)]
+            if not sram["without_activity"]:
+                ports[name] = [(sram["pins"][clock], [sram["pins"][enable] for enable in enables])
+                               for clock, enables in SRAM_PORTS[sram["master"]]]
+        sampler = EdgeSampler(ports, sources.get(("", "", args.clock, args.clock, "port")))
+
         try:
-            results = count(handle, wanted, widths, start, end)
+            results = count(handle, wanted, widths, start, end, sampler)
         except ValueError as error:
             print(f"FAIL  {args.vcd}: {error}", file=sys.stderr)
             return 1
@@ -292,11 +382,21 @@ def main():
                 counts["from_register_names"] += 1
         elif port.upper() in ("CLK", "GCLK") or master.startswith("ICG"):
             summary["clock_pins_without_activity"].append(f"{path}/{instance}/{port}".lstrip("/"))
+
+    # SRAM cycles: clk edges of the window, and edges of each SRAM's own clock with and without an enable
+    summary["clock_cycles"] = sampler.clock_edges
+    summary["srams"] = {}
+    for name, sram in sorted(srams.items()):
+        summary["srams"][name] = {"master": sram["master"], "pins_without_activity": sram["without_activity"],
+                                  "clock_edges": sampler.edges.get(name), "enabled_cycles": sampler.enabled.get(name)}
     with open(args.summary, "w") as out:
         json.dump(summary, out, indent=1)
     for level, counts in summary["levels"].items():
         print(f"{level}: {counts['annotated']} of {counts['pins']} pins annotated, "
               f"{counts['from_register_names']} of them through register names")
+    without = [name for name, sram in srams.items() if sram["without_activity"]]
+    print(f"SRAMs: {len(srams) - len(without)} of {len(srams)} sampled over {sampler.clock_edges} cycles of {args.clock}"
+          + (f", first without activity {without[0]}" if without else ""))
     return 0
 
 
