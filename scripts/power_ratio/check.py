@@ -36,7 +36,7 @@ def read_run(folder):
     figures["groups_w"] = {group: design[group]["total"] for group in ("Sequential", "Combinational", "Clock", "Macro")}
     figures["sram_count"] = len(srams)
     figures["sram_w"] = sum(sram["total"] for sram in srams)
-    figures["cell_w"] = figures["total_w"] - figures["sram_w"]
+    figures["cell_w"] = sum(figures["groups_w"][group] for group in ("Sequential", "Combinational", "Clock"))
 
     annotation = (folder / "annotation.txt").read_text()
     taken = re.search(r"^saif\s+(\d+)$", annotation, re.M)

@@ -84,8 +84,8 @@ report_activity_annotation > $out/annotation.txt
 elapsed activity
 
 # Power of the whole design and of the SRAMs alone
-report_power -format json > $out/design.json
-report_power -format json -instances [get_cells -hierarchical -filter "ref_name =~ fake*"] > $out/srams.json
+report_power -format json -digits 6 > $out/design.json
+report_power -format json -digits 6 -instances [get_cells -hierarchical -filter "ref_name =~ fake*"] > $out/srams.json
 elapsed power
 
 # Clock gates and register clock pins as the power analysis sees them
