@@ -9,6 +9,7 @@ POWER_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 POWER_PERIOD_NS := 1.176
 POWER_RUNS := sustained quarter idle
 POWER_MIN_ANNOTATED ?= 95
+POWER_JOBS ?= 4
 
 # A top netlist that predates the RTL cannot run the bench, so the RTL top can
 # stand in for it (POWER_TOP_SOURCE=rtl). The slices stay gate level, and the
@@ -69,7 +70,7 @@ $(POWER_SIM): $(POWER_DIR)/cells.v $(filter-out $(TOP_NETLIST) $(SLICE_NETLIST),
 	{ echo '/* verilator tracing_off */'; cat $<; } > $(@D)/cells.v
 	$(call timed,verilator --binary --timing --trace --trace-underscore --timescale 1ns/1ps \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-	  --top-module power_dump --Mdir $(@D)/obj -o ../Vpower_dump -j 4 --build-jobs 4 \
+	  --top-module power_dump --Mdir $(@D)/obj -o ../Vpower_dump -j $(POWER_JOBS) --build-jobs $(POWER_JOBS) \
 	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 	  $(@D)/cells.v $(POWER_SRAM_MODELS) $(POWER_DESIGN) $(POWER_BENCH) $(POWER_TOOLS)/power_dump.sv \
 	  > $(@D)/build.log 2>&1,$(@D)/build.seconds)
@@ -124,3 +125,55 @@ power-dev-netlists:
 	PLATFORM_DIR=$(POWER_PLATFORM) PLACED_DB=build/tain_pwo/$(POWER_DEV_STAGE).odb SLICE_LIBERTY=build/pwo_slice/pwo_slice_slow.lib \
 	  OUT_VERILOG=$(POWER_DIR)/dev/tain_pwo.v OUT_SPEF=$(POWER_DIR)/dev/tain_pwo.spef openroad -no_init -no_splash -exit -threads 1 \
 	  $(POWER_TOOLS)/dev_netlist.tcl > $(POWER_DIR)/dev/tain_pwo.log 2>&1
+
+# Reports of the full, quarter and idle loads on the same runs, their check,
+# and an excerpt for the integration notes. POWER_RUN_NAME names the physical
+# run whose netlists and parasitics were read.
+POWER_REPORT_DIR ?= build/power_reports
+POWER_RUN_NAME ?= unnamed
+POWER_SRAM_COUNT := 32
+
+.PHONY: power-reports power-reports-negative
+
+power-reports: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run)/figures.txt)
+	python3 $(POWER_TOOLS)/report.py --run full=$(POWER_DIR)/sustained --run quarter=$(POWER_DIR)/quarter --run idle=$(POWER_DIR)/idle \
+	  --name $(POWER_RUN_NAME) --commit $$(git describe --always --dirty --abbrev=7) \
+	  --netlists $(POWER_DIR)/netlists.md5 --parasitics $(POWER_DIR)/parasitics.md5 --out $(POWER_REPORT_DIR)
+	python3 $(POWER_TOOLS)/check_reports.py --reports $(POWER_REPORT_DIR) --srams $(POWER_SRAM_COUNT) \
+	  --min-annotated $(POWER_MIN_ANNOTATED) | tee $(POWER_REPORT_DIR)/check.txt; exit $${PIPESTATUS[0]}
+
+# The SRAM count must match the hand count of a small VCD, and the reports
+# must be refused without an SRAM section, without a run's activity, or with
+# an SRAM whose enable has no activity. The fixture has one slice of four SRAMs.
+POWER_FIXTURE := tests/cases/power_reports
+POWER_NEGATIVE_DIR := $(POWER_REPORT_DIR)/negative
+power_report_runs = --run full=$(1)/sustained --run quarter=$(1)/quarter --run idle=$(1)/idle --name fixture --commit none
+
+power-reports-negative:
+	@rm -rf $(POWER_NEGATIVE_DIR) && mkdir -p $(POWER_NEGATIVE_DIR)
+	python3 $(POWER_TOOLS)/activity.py --vcd tests/cases/power_sram.vcd --log tests/cases/power_sram.log \
+	  --netlist tests/cases/power_sram.v --period-ns 1.0 --saif $(POWER_NEGATIVE_DIR)/sram.saif \
+	  --summary $(POWER_NEGATIVE_DIR)/sram.json > $(POWER_NEGATIVE_DIR)/sram.txt
+	python3 -c 'import json, sys; found = json.load(open(sys.argv[1])); expected = json.load(open(sys.argv[2])); \
+	  sys.exit(any(found[key] != expected[key] for key in expected))' $(POWER_NEGATIVE_DIR)/sram.json tests/cases/power_sram.json
+	@echo "PASS  SRAM cycles of the small VCD match its hand count"
+	python3 $(POWER_TOOLS)/report.py $(call power_report_runs,$(POWER_FIXTURE)) --out $(POWER_NEGATIVE_DIR)/good > /dev/null
+	python3 $(POWER_TOOLS)/check_reports.py --reports $(POWER_NEGATIVE_DIR)/good --srams 4 > $(POWER_NEGATIVE_DIR)/good.txt
+	@echo "PASS  the fixture's reports pass"
+	cp -r $(POWER_NEGATIVE_DIR)/good $(POWER_NEGATIVE_DIR)/no_srams
+	sed -i -f tests/cases/power_reports_no_srams.sed $(POWER_NEGATIVE_DIR)/no_srams/idle.rpt
+	! python3 $(POWER_TOOLS)/check_reports.py --reports $(POWER_NEGATIVE_DIR)/no_srams --srams 4 > $(POWER_NEGATIVE_DIR)/no_srams.txt
+	grep -q '^FAIL  idle: idle.rpt has every section and figure; missing \[srams\]' $(POWER_NEGATIVE_DIR)/no_srams.txt
+	@echo "PASS  a report without its SRAM section is rejected"
+	cp -r $(POWER_FIXTURE) $(POWER_NEGATIVE_DIR)/no_activity
+	rm $(POWER_NEGATIVE_DIR)/no_activity/idle/activity.json
+	! python3 $(POWER_TOOLS)/report.py $(call power_report_runs,$(POWER_NEGATIVE_DIR)/no_activity) \
+	  --out $(POWER_NEGATIVE_DIR)/no_activity/reports 2> $(POWER_NEGATIVE_DIR)/no_activity.txt
+	grep -q '^FAIL  idle: activity.json missing in' $(POWER_NEGATIVE_DIR)/no_activity.txt
+	@echo "PASS  a run without its activity file is rejected"
+	cp -r $(POWER_FIXTURE) $(POWER_NEGATIVE_DIR)/unsampled
+	sed -i '0,/"pins_without_activity": \[\]/s//"pins_without_activity": ["ren_in"]/' $(POWER_NEGATIVE_DIR)/unsampled/quarter/activity.json
+	! python3 $(POWER_TOOLS)/report.py $(call power_report_runs,$(POWER_NEGATIVE_DIR)/unsampled) \
+	  --out $(POWER_NEGATIVE_DIR)/unsampled/reports 2> $(POWER_NEGATIVE_DIR)/unsampled.txt
+	grep -q '^FAIL  quarter: SRAM pins without activity' $(POWER_NEGATIVE_DIR)/unsampled.txt
+	@echo "PASS  an SRAM whose enable has no activity is rejected"
