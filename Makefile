@@ -56,7 +56,8 @@ signoff-runs:
 	exit $$status
 
 own-checks:
-	@status=0; for target in targets targets-negative scan-shift reset-xsim gatesim-negative power-ratio power-negative; do \
+	@status=0; for target in targets targets-negative scan-shift reset-xsim gatesim-negative power-ratio power-negative \
+	    power-reports power-reports-negative ir-map ir-map-negative; do \
 	  $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
 
 # Hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist,

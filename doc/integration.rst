@@ -167,19 +167,78 @@ Placement at chip level
 Power
 -----
 
-The power figures come from the bench's sustained, quarter and idle runs on
-the routed top. SRAM power rests on typical-only views and is an estimate.
+The block has one supply, ``VDD`` at the kit's 0.7 V, and its ground
+``VSS``, in a single voltage domain. Both are block pins on the M9 straps of
+the top's mesh, which alternate VDD and VSS under every bump column, so each
+bump of the 50 um grid lands on a strap of its own rail. Below the mesh, M8
+straps reach each slice's M7 supply straps, and each slice feeds its SRAMs'
+M4 supply pins from its own M5 straps. The drop analysis takes every bump as
+an ideal source, so the drop in the bumps and the package belongs to the chip.
 
-==============  ==============  ================  ==================  ==================
-load            bench run       standard cells    SRAMs               ratio to full load
-==============  ==============  ================  ==================  ==================
-full            ``sustained``   not yet measured  not yet measured
-quarter         ``quarter``     not yet measured  not yet measured    not yet measured
-idle            ``idle``        not yet measured  not yet measured    not yet measured
-==============  ==============  ================  ==================  ==================
+The static drop on each rail is limited to 3% of the supply at 1.25 times
+full-load power, where full load is the bench's sustained run (derived in the
+Tain-PWO plan, section Power). Sign-off analyses the drop at the sustained
+run's own power, so the limits of each level are held as shares at that
+power. The two levels' drops add, because a slice's grid hangs from the
+top's.
 
-The static IR drop per rail at 1.25 times full load is also not yet measured.
-The limits are given in the Tain-PWO plan, section Power.
+=========  =======================  ==============================
+level      drop limit at full load  the same at 1.25 x full load
+=========  =======================  ==============================
+top        1.9%                     2.375%
+slice      0.5%                     0.625%
+together   2.4%                     3%
+=========  =======================  ==============================
+
+The 32 SRAMs are the kit's fake macros, and their views are typical-only, so
+every SRAM power figure and any drop that includes their current is an
+estimate. The slice's drop analysis takes every SRAM at 3.0 mW, its enabled
+power, whatever the workload does. The power reports count SRAM cycles
+instead. An SRAM cycle is enabled when an enable of a port (``ce_in``, or
+``ren_in`` and ``wen_in`` of the register file) is high at a rising edge of
+that port's clock pin, and every other ``clk`` cycle of the window, gated
+ones included, is disabled. Enabled cycles are priced at 3.0 mW and disabled
+ones at 0.15 mW. For example, an SRAM enabled in half of the cycles draws
+0.15 + 2.85 x 0.5 = 1.575 mW. The SRAM power in the kit's Liberty is not used.
+
+Power is reported at three loads, each from its own bench run:
+
+=========  ==========  ======================================  ==================================
+load       bench run   traffic                                 limit on standard-cell power
+=========  ==========  ======================================  ==================================
+full       sustained   both root ports at the sustained rate
+quarter    quarter     one root port at half rate              40% of full load
+idle       idle        clocks running, every SRAM enable low   15% of full load
+=========  ==========  ======================================  ==================================
+
+``make power-reports`` runs the three benches at gate level on the routed
+netlists of both levels, takes each run's activity over its steady window,
+and analyses power with OpenSTA at the typical corner with the extracted
+parasitics of both levels. ``POWER_RUN_NAME`` names the physical run that
+made the netlists. The reports are written to ``build/power_reports/``:
+
+=================  ==================================================================
+file               contents
+=================  ==================================================================
+``LOAD.rpt``       one for each of full, quarter and idle: run, commit, netlists and
+                   window; standard cells as clock network, registers, combinational
+                   and leakage; enabled and disabled SRAM cycles and their power; the
+                   idle and quarter-load ratios
+``check.txt``      every report complete, parasitics read, idle with no enabled SRAM
+                   cycle, and both ratios within their limits
+``excerpt.rst``    a table of the three loads for these notes, naming its run and
+                   commit
+=================  ==================================================================
+
+``make ir-map`` reads the sign-off runs' voltage files of both levels (from
+``build/signoff_runs``, or another checkout's through ``IR_RUNS``) and
+writes a drop map for each rail and level to ``build/ir_map/``, with the worst
+pin of each and the two levels' sum at 1.25 times full load against the 3%.
+
+No power or drop figure is given here yet. They will come from the closing
+run of both levels, through the excerpt that ``make power-reports`` writes
+and the summary of ``make ir-map``, and until then the README holds the
+latest figures of earlier runs.
 
 
 Status

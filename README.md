@@ -159,7 +159,8 @@ the top's (t19) read 0.767% on VSS and 0.850% on VDD (t18: 1.26% and 1.18%) agai
 Tools: the machine's `signoff` command (the project's sign-off), Yosys with
 read_slang, OpenROAD and OpenSTA, Icarus Verilog and Verilator, KLayout, GNU
 make, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts at
-`$FLOW_HOME`. `make model` also needs Debian's `rumur`.
+`$FLOW_HOME`. `make model` also needs Debian's `rumur`, and `make ir-map`
+needs matplotlib from PyPI (`python3 -m pip install matplotlib`).
 
 | command | what it does |
 |---|---|
@@ -167,6 +168,7 @@ make, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts at
 | `make` | both levels to GDS and the hand-off views in `build/handoff` |
 | `make signoff` | `make`, then `signoff run` at both levels and every own check |
 | `make targets`, `make scan-shift`, `make reset-xsim`, `make power-ratio` | our own checks; `targets-negative`, `gatesim-negative` and `power-negative` run them on bad inputs |
+| `make power-reports`, `make ir-map` | power of the full, quarter and idle loads in `build/power_reports`, and drop maps of both levels from the sign-off runs in `build/ir_map` (the integration notes, section Power); `power-reports-negative` and `ir-map-negative` run them on bad inputs |
 | `make model` | both Murphi models and their fault runs |
 
 Documents are in `doc/`: the plan (specification), the interface, the models,
