@@ -8,7 +8,7 @@ from pathlib import Path
 
 LOADS = ("full", "quarter", "idle")
 SECTIONS = {
-    "run": ("load", "bench_run", "physical_run", "commit", "netlists", "parasitics", "corner", "window_ns",
+    "run": ("load", "bench_run", "physical_run", "commit", "netlists", "top_activity", "parasitics", "corner", "window_ns",
             "clock_period_ns", "annotated_pct"),
     "standard_cells": ("clock_network_mw", "registers_mw", "combinational_mw", "leakage_mw", "total_mw"),
     "srams": ("estimate", "instances", "clock_cycles", "enabled_cycles", "disabled_cycles", "enabled_mw",
@@ -59,6 +59,7 @@ def main():
     for load, report in reports.items():
         run, cells, srams = report["run"], report["standard_cells"], report["srams"]
         verdict(run["load"] == load, f"{load}: report of load {run['load']}")
+        verdict(run["top_activity"] == "netlist", f"{load}: top activity from its {run['top_activity']}, the netlist needed")
         verdict(run["parasitics"] == "read", f"{load}: parasitics {run['parasitics']}, extracted ones needed")
         lowest = min(run["annotated_pct"].values(), default=0.0)
         verdict(lowest >= args.min_annotated, f"{load}: pins with simulated activity at least {lowest:.1f}% by level, "
