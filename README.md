@@ -125,7 +125,11 @@ Open, with the next step for each:
   but not on every seed (1,981 and 1,987 of ten), and the unit gives 1,938 to
   1,961 at 120 cycles, where a far slice's round trip reaches about 128.
 - Quarter-load power 46.0% at t17 against 40%, before the slice's clock
-  gates by unit; not measured on the revision, which needs a routed top.
+  gates by unit; not measured on the revision, which needs a routed top. On
+  the revision's synthesis netlists, with no tree and no wires, the power
+  reports read quarter load at 35.7% and idle at 8.0%, and the ports' slot 0
+  gates clock in idle (runs/w1_power_on_synthesis.rst). Next: `make
+  power-reports` and `make ir-map` on the closing run of both levels.
 - Slice shift-mode output hold at `ring_out[7]` (-6.0 ps at c13c) now has
   its budget in the flow SDC; its repair is not yet shown on a routed slice.
 - Sign-off's levels check at the top stays open while the slice's own run is
