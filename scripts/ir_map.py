@@ -98,7 +98,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        import matplotlib  # noqa: F401
+        import matplotlib
     except ImportError:
         print(f"FAIL  matplotlib is not installed for {sys.executable} (python3 -m pip install matplotlib)")
         return 1

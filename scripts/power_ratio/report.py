@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check import read_run  # noqa: E402
+from check import read_run
 
 LOADS = {"full": "sustained", "quarter": "quarter", "idle": "idle"}
 LIMITS_PCT = {"idle": 15.0, "quarter": 40.0}
