@@ -193,13 +193,14 @@ together   2.4%                     3%
 The 32 SRAMs are the kit's fake macros, and their views are typical-only, so
 every SRAM power figure and any drop that includes their current is an
 estimate. For the drop analysis the slice's sign-off limits give every SRAM
-3.0 mW, its enabled power, whatever the workload does. The power reports
-count SRAM cycles instead. An SRAM cycle is enabled when an enable of a port (``ce_in``, or
-``ren_in`` and ``wen_in`` of the register file) is high at a rising edge of
-that port's clock pin, and every other ``clk`` cycle of the window, gated
-ones included, is disabled. Enabled cycles are priced at 3.0 mW and disabled
-ones at 0.15 mW. For example, an SRAM enabled in half of the cycles draws
-0.15 + 2.85 x 0.5 = 1.575 mW. The SRAM power in the kit's Liberty is not used.
+3.0 mW, its enabled power, whatever the workload does. The power reports count
+SRAM cycles instead. An SRAM cycle is enabled when an enable of a port
+(``ce_in``, or ``ren_in`` and ``wen_in`` of the register file) is high at a
+rising edge of that port's clock pin, and every other ``clk`` cycle of the
+window, gated ones included, is disabled. Enabled cycles are priced at 3.0 mW
+and disabled ones at 0.15 mW. For example, an SRAM enabled in half of the
+cycles draws 0.15 + 2.85 x 0.5 = 1.575 mW. The reports leave out the SRAM
+power of the kit's Liberty.
 
 Power is reported at three loads, each from its own bench run:
 
