@@ -125,7 +125,11 @@ Open, with the next step for each:
   but not on every seed (1,981 and 1,987 of ten), and the unit gives 1,938 to
   1,961 at 120 cycles, where a far slice's round trip reaches about 128.
 - Quarter-load power 46.0% at t17 against 40%, before the slice's clock
-  gates by unit; not measured on the revision, which needs a routed top.
+  gates by unit; not measured on the revision, which needs a routed top. On
+  the revision's synthesis netlists, with no tree and no wires, the power
+  reports read quarter load at 35.7% and idle at 8.0%, and the ports' slot 0
+  gates clock in idle (runs/w1_power_on_synthesis.rst). Next: `make
+  power-reports` and `make ir-map` on the closing run of both levels.
 - Slice shift-mode output hold at `ring_out[7]` (-6.0 ps at c13c) now has
   its budget in the flow SDC; its repair is not yet shown on a routed slice.
 - Sign-off's levels check at the top stays open while the slice's own run is
@@ -159,7 +163,8 @@ the top's (t19) read 0.767% on VSS and 0.850% on VDD (t18: 1.26% and 1.18%) agai
 Tools: the machine's `signoff` command (the project's sign-off), Yosys with
 read_slang, OpenROAD and OpenSTA, Icarus Verilog and Verilator, KLayout, GNU
 make, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts at
-`$FLOW_HOME`. `make model` also needs Debian's `rumur`.
+`$FLOW_HOME`. `make model` also needs Debian's `rumur`, and `make ir-map`
+needs matplotlib from PyPI (`python3 -m pip install matplotlib`).
 
 | command | what it does |
 |---|---|
@@ -167,6 +172,7 @@ make, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts at
 | `make` | both levels to GDS and the hand-off views in `build/handoff` |
 | `make signoff` | `make`, then `signoff run` at both levels and every own check |
 | `make targets`, `make scan-shift`, `make reset-xsim`, `make power-ratio` | our own checks; `targets-negative`, `gatesim-negative` and `power-negative` run them on bad inputs |
+| `make power-reports`, `make ir-map` | power of the full, quarter and idle loads in `build/power_reports`, and drop maps of both levels from the sign-off runs in `build/ir_map` (the integration notes, section Power); `power-reports-negative` and `ir-map-negative` run them on bad inputs |
 | `make model` | both Murphi models and their fault runs |
 
 Documents are in `doc/`: the plan (specification), the interface, the models,
