@@ -126,9 +126,12 @@ proc slice_htree {prefix source_net trunk_x pins} {
   # came 12 ps later than the rest. The hubs and columns stay movable, since
   # the ring tree's stand on the same sites.
   set net [place_buffer ${prefix}_trunk_0 $buffer $trunk_x 2.16 $source_net LOCKED]
-  set centre [place_buffer ${prefix}_centre $buffer $trunk_x $spine_y $net LOCKED]
-  set taps [list [list $centre $trunk_x]]
-  foreach side {west east} first {0 2} {
+  set taps {}
+  foreach side {west east} first {0 2} row {0 1} {
+    # Each half has a centre of its own. One centre for both hubs and both
+    # branches took 53 ps at 51 ps of slew (run t23's tree stage).
+    set centre [place_buffer ${prefix}_centre_$side $buffer $trunk_x [expr {$spine_y + 2.16 * $row}] $net LOCKED]
+    lappend taps [list $centre $trunk_x]
     set hub_x [expr {([lindex $column_x $first] + [lindex $column_x [expr {$first + 1}]]) / 2}]
     set hub [place_buffer ${prefix}_hub_$side $buffer $hub_x $spine_y $centre]
     # The register branches take a buffer of their own beside each hub, so
@@ -465,7 +468,7 @@ proc add_delay {name input_iterm} {
   $input_iterm connect $out
 }
 set slice_aim 270.0
-set register_aim 490.0
+set register_aim 520.0
 set slot_lead 30.0
 set delays 0
 for {set round 0} {$round < 40} {incr round} {
