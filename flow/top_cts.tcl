@@ -420,8 +420,10 @@ proc report_top_clock {} {
 # Groups balanced by delay
 # The slice pins aim at 270 ps, the middle of their band of 260 to 280 ps,
 # and each group of top registers (a cluster of free ones or a clock gate's)
-# at 490 ps, the middle of 450 to 530 ps. The root-port registers behind the
-# slot gates aim 30 ps earlier. Their inputs' budgets start at the mean
+# at 520 ps, near the top of 450 to 530 ps. The slices' own trees end 238 to
+# 291 ps after the pin, so the slices' registers come late in the flat tree,
+# and top groups aimed at 490 ps stood 120 ps of skew from them (run t23).
+# The root-port registers behind the slot gates aim 30 ps earlier. Their inputs' budgets start at the mean
 # arrival, and a lead of up to 35 ps covers their input hold without buffers
 # while it keeps them in the band (aimed 60 ps early, they gave about 102 ps
 # of skew). Delay can only be added, so a group that comes out late stays.
