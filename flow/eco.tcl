@@ -180,14 +180,15 @@ dict for {name net} $touched {
 puts "eco: [llength $moved] cells new, resized or moved; [dict size $touched] nets to route, $destroyed wires removed"
 
 # Routing of the touched nets, then fill
-# The router first routes only the touched nets. On slice run c13 it stopped
-# twice on a scan-enable pin without access point (DRT-1231); removing every
-# wire of that cell's nets, scan enable and clock leaf included, and routing
-# again then left 814 violations that some sixty passes did not reduce. So a
-# route that stops, or ends with violations, is not retried cell by cell:
-# every signal wire goes and the whole design is routed again along a fresh
-# global route, as the route stage would. ECO_FULL_ROUTE=1 goes there at once,
-# in every round.
+# The router first routes only the touched nets. It can stop on a pin of an
+# untouched cell without access point (DRT-1231, c19 on a flop's D pin beside
+# a new hold buffer). The wires of every net on that cell then go too and the
+# touched nets are routed again, up to five times. On c13 that retry left 814
+# violations, but c13 carried the trunk rule of twice the width that the kit
+# does not allow, which stalled c16's route the same way. A route that still
+# stops, or ends with violations, falls back to routing every signal net
+# again along a fresh global route, as the route stage would, which costs a
+# whole route. ECO_FULL_ROUTE=1 goes there at once, in every round.
 proc route_violations {report} {
   if {![file exists $report]} {
     return 0
@@ -196,6 +197,40 @@ proc route_violations {report} {
   set count [regexp -all -line {^violation type:} [read $file]]
   close $file
   return $count
+}
+# Instances named by DRT-1231 in a route report
+proc unreachable_instances {report} {
+  set block [ord::get_db_block]
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set instances {}
+  foreach {- pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $name]]
+    }
+    if {$inst ne "NULL"} {
+      lappend instances $inst
+    }
+  }
+  return $instances
+}
+proc destroy_instance_wires {instances} {
+  set destroyed 0
+  foreach inst $instances {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+      }
+    }
+  }
+  return $destroyed
 }
 proc destroy_signal_wires {block} {
   set destroyed 0
@@ -225,6 +260,19 @@ if {[dict size $touched] > 0} {
   set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
   utl::teeFileEnd
   set violations [route_violations $drc_report]
+  set attempt 0
+  while {!$full && $failed && $attempt < 5} {
+    set instances [unreachable_instances $reports/${tag}_route_$attempt.txt]
+    if {![llength $instances]} break
+    incr attempt
+    puts "eco: DRT-1231 on [join [lmap inst $instances {$inst getName}] {, }];\
+      [destroy_instance_wires $instances] wires of their nets removed, route attempt $attempt"
+    file delete -force $drc_report
+    utl::teeFileBegin $reports/${tag}_route_$attempt.txt
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    utl::teeFileEnd
+    set violations [route_violations $drc_report]
+  }
   if {!$full && ($failed || $violations > 0)} {
     if {$failed} {
       puts "eco: detailed_route of the touched nets stopped ($message)"
@@ -237,7 +285,7 @@ if {[dict size $touched] > 0} {
     global_route {*}$grt_layer_args -congestion_iterations 10 -allow_congestion -verbose
     utl::teeFileEnd
     file delete -force $drc_report
-    utl::teeFileBegin $reports/${tag}_route_1.txt
+    utl::teeFileBegin $reports/${tag}_route_full.txt
     set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
     utl::teeFileEnd
     set violations [route_violations $drc_report]
