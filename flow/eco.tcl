@@ -232,6 +232,36 @@ proc destroy_instance_wires {instances} {
   }
   return $destroyed
 }
+# Signal nets named as sources of the violations in a route report
+proc violating_nets {report} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  if {![file exists $report]} {
+    return {}
+  }
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {![regexp {srcs:(.*)} $line -> sources]} continue
+    foreach source [regexp -all -inline {\S+} $sources] {
+      set net NULL
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        set net [$block findNet $name]
+      } elseif {[regexp {^iterm:(.+)/([^/]+)$} $source -> inst_name pin]} {
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL"} {
+          set net [[$inst findITerm $pin] getNet]
+        }
+      } elseif {![string match *:* $source]} {
+        set net [$block findNet $source]
+      }
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  close $file
+  return [dict values $nets]
+}
 proc destroy_signal_wires {block} {
   set destroyed 0
   foreach net [$block getNets] {
@@ -269,6 +299,30 @@ if {[dict size $touched] > 0} {
       [destroy_instance_wires $instances] wires of their nets removed, route attempt $attempt"
     file delete -force $drc_report
     utl::teeFileBegin $reports/${tag}_route_$attempt.txt
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    utl::teeFileEnd
+    set violations [route_violations $drc_report]
+  }
+  # Violations left by a partial route sit between new wires and kept ones,
+  # which the router does not rip up (c19: 183 in every pass, each pass a
+  # few seconds). The wires of every net that a violation names go, and the
+  # touched nets are routed again, up to three times.
+  set cleanup 0
+  while {!$full && !$failed && $violations > 0 && $cleanup < 3} {
+    set nets [violating_nets $drc_report]
+    if {![llength $nets]} break
+    incr cleanup
+    set removed 0
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
+      }
+    }
+    puts "eco: $violations violations on [llength $nets] nets, $removed wires removed, cleanup route $cleanup"
+    file delete -force $drc_report
+    utl::teeFileBegin $reports/${tag}_route_cleanup_$cleanup.txt
     set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
     utl::teeFileEnd
     set violations [route_violations $drc_report]
