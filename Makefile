@@ -24,6 +24,7 @@ function:
 	$(SIGNOFF) run signoff/pwo_slice.toml --only lock,design,bench,coverage --out $(CI_DIR)/pwo_slice_function
 	tests/cases/tb_window_faults.sh $(CI_DIR)/tb_window_faults
 	tests/cases/tb_revision_faults.sh $(CI_DIR)/tb_revision_faults
+	tests/cases/tb_mutant_faults.sh $(CI_DIR)/tb_mutant_faults
 
 early: build/pwo_slice/4_place.odb build/tain_pwo/1_synth.v
 	$(SIGNOFF) run signoff/pwo_slice.toml --early build/pwo_slice/4_place.odb --out $(CI_DIR)/pwo_slice_early

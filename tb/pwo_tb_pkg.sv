@@ -191,6 +191,7 @@ package pwo_tb_pkg;
     bit         rcl_valid;
     tag_t       rcl_tag;
     int         rcl_seq;
+    bit         rcl_crossing;
     bit         wr_credit;
   } agent_drive_t;
 
@@ -211,6 +212,7 @@ package pwo_tb_pkg;
     bit foreign_line [line_t];
     int targeted_recall = -1;
     int targeted_delay = 1;
+    int crossing_recall = -1;
     int early_recall_permille = 0;
     int grant_spacing = 0;
 
@@ -228,6 +230,9 @@ package pwo_tb_pkg;
     int early_recall_seq;
     int early_recall_at;
     int last_grant;
+    bit crossing_due;
+    tag_t crossing_tag;
+    int crossing_seq;
 
     // Counts for the run summary
     int grants;
@@ -254,6 +259,8 @@ package pwo_tb_pkg;
       recall_seq = -1;
       recall_cycle = 0;
       targeted_recall = -1;
+      crossing_recall = -1;
+      crossing_due = 0;
       early_recall_seq = -1;
       early_recall_at = 0;
       last_grant = -1000;
@@ -366,6 +373,12 @@ package pwo_tb_pkg;
       requests.delete(index);
       if (recall_open && recall_tag == tag) begin
         recall_open = 0;
+      end
+      if (seq == crossing_recall) begin
+        crossing_due = 1;
+        crossing_tag = tag;
+        crossing_seq = seq;
+        crossing_recall = -1;
       end
       return seq;
     endfunction
@@ -487,6 +500,21 @@ package pwo_tb_pkg;
           pick = -1;
         end
       end
+
+      // A recall sent in the cycle of the write-back, which the agent has not
+      // yet taken in. The write-back answers it, so it never opens, and it is
+      // dropped when another recall goes out in that cycle.
+      if (crossing_due) begin
+        crossing_due = 0;
+        if (!recall_open && pick < 0) begin
+          out.rcl_valid = 1;
+          out.rcl_tag = crossing_tag;
+          out.rcl_seq = crossing_seq;
+          out.rcl_crossing = 1;
+          recalls++;
+        end
+      end
+
       if (pick >= 0) begin
         recall_open = 1;
         recall_tag = requests[pick].tag;

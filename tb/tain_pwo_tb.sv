@@ -902,7 +902,7 @@ module tain_pwo_tb;
         advance_front();
       end
       if (drive.rcl_valid) begin
-        writes[drive.rcl_seq].recall_pending = 1;
+        writes[drive.rcl_seq].recall_pending = !drive.rcl_crossing;
         writes[drive.rcl_seq].recall_cycle = now;
       end
     end
@@ -1456,6 +1456,51 @@ module tain_pwo_tb;
       end
     join
     wrap_after_lone_writes(0, 72);
+    tag_reuse_after_idle(0);
+    tag_reuse_after_idle(4);
+  endtask
+
+  // Slices low to low + 3 each get a write and, 512 sequences later, the
+  // next write with the same tag, with no write of their own in between. The
+  // older write-back left long before, so the new request must leave as soon
+  // after its transfer as the older one did. The writes between go to the
+  // other four slices, from rp0 alone so that every sequence is known.
+  task automatic tag_reuse_after_idle(int low);
+    int first;
+    int older;
+    int younger;
+    int slice;
+    bit requested;
+    wait_until_drained();
+    agents_grant(1, 4);
+    first = writes.size();
+    for (int i = 0; i < TAG_REUSE + 4; i++) begin
+      slice = i < 4 || i >= TAG_REUSE ? low + i % 4 : (low + 4 + random_range(3)) % BANKS;
+      script[0].push_back(make_write(move_to_slice(random_addr(), slice)));
+    end
+
+    requested = 0;
+    for (int waited = 0; !requested && waited < 2000; waited++) begin
+      wait_cycles(1);
+      requested = writes.size() >= first + TAG_REUSE + 4;
+      for (int i = 0; requested && i < 4; i++) begin
+        requested = writes[first + TAG_REUSE + i].request_cycle >= 0;
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      older = first + i;
+      younger = first + TAG_REUSE + i;
+      if (younger >= writes.size() || writes[younger].request_cycle < 0) begin
+        fail($sformatf("llc%0d request of seq %0d never left, though seq %0d with its tag was written back long before",
+                       low + i, younger, older));
+      end else if (writes[younger].request_cycle - writes[younger].arrival
+                   != writes[older].request_cycle - writes[older].arrival) begin
+        fail($sformatf("llc%0d request of seq %0d left %0d cycles after its transfer, seq %0d with the same tag %0d cycles after",
+                       low + i, younger, writes[younger].request_cycle - writes[younger].arrival,
+                       older, writes[older].request_cycle - writes[older].arrival));
+      end
+    end
+    wait_until_drained();
   endtask
 
   // Writes first to first + count - 1 each came alone, so every index free
@@ -1645,6 +1690,15 @@ module tain_pwo_tb;
         fail($sformatf("jump %0d: the writes around seq %0d were not granted in time", j, stop));
         return;
       end
+
+      // Every slice idle before the grant, so that each first write-back can be timed
+      for (int waited = 0; !written_before(first + ACK_W * j); waited++) begin
+        if (waited > 300) begin
+          fail($sformatf("jump %0d: the writes before seq %0d were not written back in time", j, first + ACK_W * j));
+          return;
+        end
+        wait_cycles(1);
+      end
       wait_cycles(10);
 
       // A wrong release shows as a write-back before the held write's grant
@@ -1666,7 +1720,9 @@ module tain_pwo_tb;
   function automatic void check_one_step(int front, int stop);
     bit seen [BANKS];
     int slice;
-    if (!slice_idle_before(front, writes[front].grant_cycle)) begin
+    if (!slice_idle_before(front, writes[front].grant_cycle) || writes[front].written_cycle < 0) begin
+      fail($sformatf("seq %0d of slice %0d cannot be timed: an older write of its slice was still open at its grant, or it was not written back within 30 cycles",
+                     front, writes[front].slice));
       return;
     end
     seen = '{default: 0};
@@ -1694,6 +1750,15 @@ module tain_pwo_tb;
       if (slice_seqs[slice][i] == seq) begin
         return writes[slice_seqs[slice][i - 1]].written_cycle >= 0
                && writes[slice_seqs[slice][i - 1]].written_cycle < now;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic bit written_before(int seq);
+    for (int older = seq - 1; older >= 0 && older >= seq - 2 * WINDOW; older--) begin
+      if (writes[older].state != WRITTEN) begin
+        return 0;
       end
     end
     return 1;
@@ -2136,8 +2201,9 @@ module tain_pwo_tb;
   // The bank holds the write credits, so each released write waits for one.
   // We let one credit go and recall the waiting write 0 to 12 cycles later,
   // which puts some recalls between the header read and the send, where the
-  // window index is already free. Every recall must be answered by the
-  // write-back, and the bank must see no return.
+  // window index is already free. One more recall goes out in the very cycle
+  // of the write-back. Every recall must be answered by the write-back, and
+  // the bank must see no return.
   task automatic crossing_recalls();
     int seq;
     int returns;
@@ -2147,7 +2213,7 @@ module tain_pwo_tb;
     agents_grant(2, 6);
     for (int slice = 0; slice < BANKS; slice++) begin
       agents[slice].wr_credit_hold = 1;
-      for (int i = 0; i < WR_CREDITS + 13; i++) begin
+      for (int i = 0; i < WR_CREDITS + 14; i++) begin
         script[0].push_back(make_write(move_to_slice(random_addr(), slice)));
       end
       while (script[0].size() > 0 || offering[0]) begin
@@ -2173,6 +2239,17 @@ module tain_pwo_tb;
           fail($sformatf("llc%0d recall of seq %0d still open after its write-back", slice, seq));
         end
       end
+
+      // Crossing the write-back on the link
+      seq = slice_seqs[slice][next_write_back[slice]];
+      agents[slice].give_write_credits(1, cycle);
+      agents[slice].crossing_recall = seq;
+      wait_state(seq, WRITTEN, 100);
+      wait_cycles(2);
+      if (writes[seq].recall_cycle == writes[seq].written_cycle) begin
+        gaps[0] = gaps.exists(0) ? gaps[0] + 1 : 1;
+      end
+      wait_cycles(RETURN_MAX);
       if (agents[slice].returns != returns) begin
         fail($sformatf("llc%0d returned %0d lines of released writes recalled around their write-back",
                        slice, agents[slice].returns - returns));
@@ -2181,8 +2258,8 @@ module tain_pwo_tb;
       wait_until_drained();
     end
 
-    // The recall must have landed on every cycle from the header read to the send
-    for (gap = 1; gap <= 6; gap++) begin
+    // The recall must have landed on every cycle from the header read to one after the send
+    for (gap = 0; gap <= 6; gap++) begin
       if (!gaps.exists(gap)) begin
         fail($sformatf("no recall came %0d cycles before its write-back", gap));
       end
