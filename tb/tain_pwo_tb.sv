@@ -1775,6 +1775,7 @@ module tain_pwo_tb;
   task automatic test_core_reset();
     offer_t first;
     int rise;
+    int frame;
     agents_grant(4, GRANT_BOUND);
     error_permille[0] = 150;
     error_permille[1] = 150;
@@ -1796,16 +1797,16 @@ module tain_pwo_tb;
     while (written_total < accepted_total) begin
       wait_cycles(10);
     end
-    ring_master.wait_cycles(14);
-    for (int slice = 0; slice < BANKS; slice++) begin
-      ring_check(1 + slice, 2, 0);
-      ring_check(1 + slice, 3, 0);
-    end
-    ring_check(0, 2, accepted_total % 256);
 
-    // Idle slices, rp1 disabled and CORRECT cleared in slice 6 before the reset
-    ring_master.write(0, 1, 8'h01);
-    ring_master.write(7, 1, 8'h00);
+    // The counters start again from 0 and the registers keep their defaults
+    read_every_register();
+
+    // Idle slices, with CTRL of every node away from its default: rp1
+    // disabled at the top and CORRECT cleared in slice 6
+    for (int hop = 0; hop < 9; hop++) begin
+      frame = ring_master.queue_frame(hop, 1, 1, hop == 0 ? 8'hB1 : hop == 7 ? 8'h78 : 8'(16 * hop + 9));
+    end
+    ring_master.wait_frame(frame);
     ring_master.wait_cycles(14);
     rise = schedule_core_reset(18);
     wait_cycles(5);
@@ -1818,13 +1819,61 @@ module tain_pwo_tb;
     if (!offering[1] || accepted_total != 1) begin
       fail("rp1 took a write after the core reset although CTRL keeps it disabled");
     end
-    ring_check(0, 1, 8'h01);
-    ring_check(7, 2, ce_expected[6]);
+
+    // Every CTRL as written, and the status of the one write since the reset
+    read_every_register();
     ring_master.write(0, 1, 8'h03);
     wait_cycles(100);
+    error_permille[0] = 150;
+    error_permille[1] = 150;
     traffic(0, 3, 300);
     traffic(1, 3, 300);
     wait_cycles(300);
+    traffic(0, 0);
+    traffic(1, 0);
+    error_permille[0] = 0;
+    error_permille[1] = 0;
+    wait_until_drained();
+    status_across_core_reset();
+  endtask
+
+  // A long core reset of an idle unit. While rst_n is low the status
+  // crossing is stopped, so a status register reads either its old value or
+  // its reset value. From 12 ring cycles after rst_n rises every register
+  // reads the values of the new start.
+  task automatic status_across_core_reset();
+    int old_status [9][4];
+    int status_frames [9][4];
+    int rise;
+    logic [7:0] value;
+    read_every_register();
+    for (int hop = 0; hop < 9; hop++) begin
+      for (int address = 2; address < 4; address++) begin
+        old_status[hop][address] = idle_status(hop, address);
+      end
+    end
+    rise = schedule_core_reset(800);
+    wait_cycles(40);
+    for (int hop = 0; hop < 9; hop++) begin
+      for (int address = 2; address < 4; address++) begin
+        status_frames[hop][address] = ring_master.queue_frame(hop, 0, address, 0);
+      end
+    end
+    ring_master.wait_frame(status_frames[8][3]);
+    for (int hop = 0; hop < 9; hop++) begin
+      for (int address = 2; address < 4; address++) begin
+        value = ring_master.frames[status_frames[hop][address]].seen[2];
+        if (int'(value) != old_status[hop][address] && value !== (hop == 0 && address == 3 ? 8'h01 : 8'h00)) begin
+          fail($sformatf("hop %0d register %0d reads %02h during a core reset, neither its old value %02h nor its reset value",
+                         hop, address, value, old_status[hop][address]));
+        end
+      end
+    end
+    if (cycle >= rise) begin
+      fail("the reads during the core reset outlasted it");
+    end
+    wait_until(rise);
+    read_every_register(ring_master.ring_cycle + 12);
   endtask
 
   task automatic test_ring_reset();
@@ -1832,10 +1881,13 @@ module tain_pwo_tb;
     int rise;
     int start;
     int kinds [8];
+
+    // The top keeps rp1 disabled and slice 5 keeps CORRECT cleared through
+    // the ring resets below, until their next CTRL write
     for (int hop = 1; hop < 9; hop++) begin
       void'(ring_master.queue_frame(hop, 1, 1, hop == 6 ? 8'h00 : 8'hFF));
     end
-    ring_master.write(0, 1, 8'hF3);
+    ring_master.write(0, 1, 8'hF1);
     ring_master.wait_cycles(14);
     agents_grant(4, 80);
     error_permille[0] = 300;
@@ -1910,6 +1962,41 @@ module tain_pwo_tb;
       script[word % 2].push_back(ecc_write(7, kinds));
     end
     wait_cycles(200);
+
+    // The core's sequence and error counts outlive the ring resets
+    traffic(0, 0);
+    traffic(1, 0);
+    error_permille[0] = 0;
+    error_permille[1] = 0;
+    wait_until_drained();
+    read_every_register();
+  endtask
+
+  // Status of an idle unit: the next sequence, configuration applied and
+  // the window not full at the top, the error counters at a slice
+  function automatic int idle_status(int hop, int address);
+    if (address == 0 || address == 1) begin
+      return -1;
+    end
+    if (hop == 0) begin
+      return address == 2 ? accepted_total % 256 : 8'h01;
+    end
+    return address == 2 ? ce_expected[hop - 1] : ue_expected[hop - 1];
+  endfunction
+
+  // Every register of every node, in an idle unit whose status has had time
+  // to cross, or from the ring cycle given
+  task automatic read_every_register(int not_before = -1);
+    int last;
+    if (not_before < 0) begin
+      ring_master.wait_cycles(14);
+    end
+    for (int hop = 0; hop < 9; hop++) begin
+      for (int address = 0; address < 4; address++) begin
+        last = ring_master.queue_frame(hop, 0, address, 0, idle_status(hop, address), 0, not_before);
+      end
+    end
+    ring_master.wait_frame(last);
   endtask
 
   task automatic test_ring();
@@ -1919,13 +2006,7 @@ module tain_pwo_tb;
     logic [7:0] patterns [4] = '{8'hFF, 8'h00, 8'h55, 8'hAA};
 
     // Every register at reset
-    for (int hop = 0; hop < 9; hop++) begin
-      void'(ring_master.queue_frame(hop, 0, 0, 0));
-      void'(ring_master.queue_frame(hop, 0, 1, 0));
-      void'(ring_master.queue_frame(hop, 0, 2, 0, 0));
-      last = ring_master.queue_frame(hop, 0, 3, 0, hop == 0 ? 8'h01 : 8'h00);
-    end
-    ring_master.wait_frame(last);
+    read_every_register();
 
     // Every CTRL bit both ways
     foreach (patterns[i]) begin
@@ -1938,36 +2019,38 @@ module tain_pwo_tb;
     end
     ring_master.wait_frame(last);
 
-    // Writes to every register, read back
+    // Writes to every register. CTRL comes first, and each read-only register
+    // then gets other data and is read in the next frame, before a status
+    // refresh could mend a wrong write.
     for (int hop = 0; hop < 9; hop++) begin
+      void'(ring_master.queue_frame(hop, 1, 1, hop == 0 ? 8'hA7 : 8'h5A + hop));
       for (int address = 0; address < 4; address++) begin
-        last = ring_master.queue_frame(hop, 1, address, hop == 0 && address == 1 ? 8'hA7 : 8'h5A + hop);
+        if (address != 1) begin
+          void'(ring_master.queue_frame(hop, 1, address, 8'hC0 + hop));
+          last = ring_master.queue_frame(hop, 0, address, 0, idle_status(hop, address));
+        end
       end
     end
-    for (int hop = 0; hop < 9; hop++) begin
-      last = ring_master.queue_frame(hop, 0, 1, 0);
-    end
     ring_master.wait_frame(last);
-    for (int hop = 0; hop < 9; hop++) begin
-      void'(ring_master.queue_frame(hop, 0, 0, 0));
-      void'(ring_master.queue_frame(hop, 0, 2, 0, 0));
-      last = ring_master.queue_frame(hop, 0, 3, 0, hop == 0 ? 8'h01 : 8'h00);
-    end
+    read_every_register();
 
-    // Address errors, hops beyond 8, a frame already done
+    // Address errors, among them the aliases of CTRL, hops beyond 8, a frame already done
     for (int hop = 0; hop < 9; hop++) begin
       void'(ring_master.queue_frame(hop, 0, 4, 0));
       void'(ring_master.queue_frame(hop, 1, 8'h80, 8'h33));
       void'(ring_master.queue_frame(hop, 0, 8'hFF, 0));
       void'(ring_master.queue_frame(hop, 1, 8'h7F, 8'hC5));
+      void'(ring_master.queue_frame(hop, 1, 8'h05, 8'h3C));
+      void'(ring_master.queue_frame(hop, 0, 8'h41, 0));
+      void'(ring_master.queue_frame(hop, 1, 8'h81, 8'h96));
+      void'(ring_master.queue_frame(hop, 1, 8'hFD, 8'h69));
     end
     for (int hop = 9; hop < 16; hop++) begin
       void'(ring_master.queue_frame(hop, hop % 2, 1, 8'h80 + hop));
     end
     last = ring_master.queue_frame(0, 1, 1, 8'h00, -1, 1);
     ring_master.wait_frame(last);
-    ring_master.wait_cycles(14);
-    ring_check(0, 1, 8'hA7);
+    read_every_register();
 
     // Traffic, with each port disabled in turn
     agents_grant(4, 60);
@@ -1991,14 +2074,7 @@ module tain_pwo_tb;
     end
 
     // Status after traffic
-    ring_master.wait_cycles(14);
-    void'(ring_master.queue_frame(0, 0, 2, 0, accepted_total % 256));
-    void'(ring_master.queue_frame(0, 0, 3, 0, 8'h01));
-    for (int slice = 0; slice < BANKS; slice++) begin
-      void'(ring_master.queue_frame(1 + slice, 0, 2, 0, ce_expected[slice]));
-      last = ring_master.queue_frame(1 + slice, 0, 3, 0, ue_expected[slice]);
-    end
-    ring_master.wait_frame(last);
+    read_every_register();
   endtask
 
   function automatic int seq_of(addr_t addr);

@@ -9,15 +9,20 @@ mkdir -p "$out"
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 status=0
 
+# A build takes the patch of its own name, or the patches named after it
 build() {
   local name=$1
+  shift
   local dir=$out/$name
+  local patches=${*:-$name}
   mkdir -p "$dir"
   cp -r rtl "$dir/rtl"
-  if ! patch -s -d "$dir" -p1 < "tests/cases/tb_$name.patch"; then
-    echo "FAIL  tb_$name.patch no longer applies to rtl/"
-    return 1
-  fi
+  for fault in $patches; do
+    if ! patch -s -d "$dir" -p1 < "tests/cases/tb_$fault.patch"; then
+      echo "FAIL  tb_$fault.patch no longer applies to rtl/"
+      return 1
+    fi
+  done
 
   local sources=""
   for file in $files; do
@@ -31,7 +36,7 @@ build() {
       -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --Mdir "$dir/obj" --top-module tain_pwo_tb -o bench \
       sim/ICGx1_ASAP7_75t_R.sv sim/fakeram7_64x256.sv sim/fakeram_256x128.sv sim/fakeregfile_64x64.sv \
       $sources tb/pwo_tb_pkg.sv tb/pwo_tb_ring.sv tb/tain_pwo_tb.sv > "$dir/build.log" 2>&1; then
-    echo "FAIL  the bench did not build on tb_$name.patch, see $dir/build.log"
+    echo "FAIL  the bench did not build on $patches, see $dir/build.log"
     return 1
   fi
 }
@@ -76,6 +81,20 @@ fi
 
 if build ctrl_reset_fault; then
   expect ctrl_reset_fault ring_reset "ring_out byte 2 of frame [0-9]+ is [0-9a-f]+, expected" "CTRL bits that a ring reset leaves as they were"
+else
+  status=1
+fi
+
+# The two faults of this build act in different runs, one each
+if build register_faults read_only_write_fault ring_reset_config_fault; then
+  expect register_faults ring "ring_out byte 2 of frame [0-9]+ is [0-9a-f]+, expected" "a write to a read-only register that loads CTRL"
+  expect register_faults ring_reset "rp1_ready is high while the port is disabled" "a ring reset that puts the top's applied CTRL back to its default"
+else
+  status=1
+fi
+
+if build address_alias_fault; then
+  expect address_alias_fault ring "ring_out byte 3 of frame [0-9]+ is 01, expected 02" "a write above address 3 that is taken as a write to CTRL"
 else
   status=1
 fi
