@@ -363,7 +363,7 @@ no idle byte between them.
 byte    contents
 ======  =====================================================================
 B0      bit 7 start (1), bit 6 write, bit 5 done, bit 4 zero, bits 3:0 hop
-B1      register address, 0 to 3
+B1      register address, 0 to 3; the whole byte is decoded
 B2      write data, or 0 for a read
 B3      status: bit 0 ack, bit 1 error; 0 when sent
 ======  =====================================================================
@@ -374,8 +374,10 @@ B0, and counts the next three bytes as B1 to B3. If done is 0 and hop is not
 node is the target: it sets done in B0, performs the access, replaces B2 with
 the register's value after the access, and sets ack in B3, or sets error in B3
 and leaves B2 and the register unchanged for an address above 3 or a write to
-a read-only register. Every other byte is passed on unchanged. A frame that
-comes back with done still 0 named a hop above 8.
+a read-only register. An address above 3 is an error even when its low two
+bits name a register (0x81 does not reach ``CTRL``). Every other byte is
+passed on unchanged. A frame that comes back with done still 0 named a hop
+above 8.
 
 Registers of the top (hop 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -386,10 +388,18 @@ address  name        type  default  description
 0        ``ID``      RO    0xA1     identifies the top node
 1        ``CTRL``    RW    0x03     bit 0 enables ``rp0``, bit 1 enables
                                     ``rp1``; bits 7:2 read as written
-2        ``SEQ``     RO    0x00     low byte of the next sequence number
+2        ``SEQ``     RO    0x00     low byte of the next sequence number,
+                                    which is the count of writes accepted
+                                    since the last core reset
 3        ``STATE``   RO    0x00     bit 0 configuration applied, bit 1
-                                    window full, bits 7:2 zero
+                                    window full (256 writes stamped and not
+                                    yet released, so neither port is
+                                    ready), bits 7:2 zero
 =======  ==========  ====  =======  =========================================
+
+The default of a read-only status register is the value of its ring-side
+copy after a ring reset. The first refresh replaces it with the core's value,
+so a configured and idle unit reads 0x01 in ``STATE``.
 
 Registers of each slice (hops 1 to 8)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -400,8 +410,10 @@ address  name          type  default  description
 0        ``ID``        RO    0x51     identifies a slice node
 1        ``CTRL``      RW    0x01     bit 0 ``CORRECT``; bits 7:1 read as
                                       written
-2        ``CE_COUNT``  RO    0x00     corrected words, stops at 255, cleared
-                                      by core reset
+2        ``CE_COUNT``  RO    0x00     words with a single error, also with
+                                      ``CORRECT`` cleared (see `Check
+                                      bits`_), stops at 255, cleared by core
+                                      reset
 3        ``UE_COUNT``  RO    0x00     poisoned words, stops at 255, cleared
                                       by core reset
 =======  ============  ====  =======  =======================================
@@ -434,14 +446,23 @@ register      node      takes effect in   core reset alone           ring reset 
 ``STATE``     top       (status)          bit 0 falls until the      as for ``SEQ``
                                           configuration is applied
                                           again
-``CE_COUNT``  slice     (status)          cleared to 0               as for ``SEQ``
-``UE_COUNT``  slice     (status)          cleared to 0               as for ``SEQ``
+``CE_COUNT``  slice     (status)          the core's count is        as for ``SEQ``
+                                          cleared, and the copy
+                                          follows as for ``SEQ``
+``UE_COUNT``  slice     (status)          as for ``CE_COUNT``        as for ``SEQ``
 ============  ========  ================  =========================  ==========================
 
 Note the one case where the ring and the core disagree: after a ring reset
 alone, ``CTRL`` reads its default while the core still runs on the value
 written before the reset. Software that resets the ring should write ``CTRL``
 again.
+
+The status crossing stops while ``rst_n`` is low, so during a core reset
+``SEQ``, ``STATE``, ``CE_COUNT`` and ``UE_COUNT`` still read the values from
+before it. A read sent 12 ``ring_clk`` cycles after ``rst_n`` rises returns
+the values of the new start. The configuration can be applied again before
+the first refresh, so the fall of ``STATE`` bit 0 need not be seen on the
+ring at all.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
