@@ -52,10 +52,20 @@ back therefore sends its first write of the run in the cycle in which the
 write at offset 31 is written back. With the pointer at offset 31 of block 0,
 the writes at offsets 0 to k - 1 of block 1 reach the ack word only through
 the window's second-block term of block 1. Without that term (slice mutant
-21) the pointer stops at the block boundary for one more turn of the commit
-loop, and those writes leave four cycles late but still in order, so only
-their timing shows the fault. The pointer waits in block 0 of the window in
-one jump out of every eight.
+22 of the current draw) the pointer stops at the block boundary for one more
+turn of the commit loop, and those writes leave four cycles late but still in
+order, so only their timing shows the fault. The pointer waits in block 0 of
+the window in one jump out of every eight.
+
+The timing can only be judged for a slice that has nothing older left to
+write back, so the phase waits before each jump until every write older than
+the one at offset 31 has been written back. Every slice is then idle, and
+every jump is timed. A jump whose write at offset 31 still has an older write
+of its slice open at its grant, or has not been written back 30 cycles after
+it, fails the run. The bench before this only timed the jumps in which the
+slices happened to be idle, 12 of the 65 in the default seed's run. The only
+one of them out of block 0 had k = 0, with no write to time, so the mutant
+survived. The wait adds about 1,500 cycles to ``wrap``.
 
 ``recall`` takes the slices in pairs (0 and 4, 1 and 5 and so on). Each bank
 of a pair keeps its write credits while its slice receives 68 writes, which
@@ -170,9 +180,32 @@ bank holds its write credits while 17 writes arrive, so four leave and the
 other 13 wait, granted and released. For each waiting write the bank lets one
 credit go and recalls the write 0 to 12 cycles later. Every recall must be
 answered by the write-back, the bank must see no return, and the write-backs
-must keep the release rule and sequence order. The phase fails unless recalls
-came at each distance from 1 to 6 cycles before their write-back, which
-covers the header read to the send. It adds about 2,100 cycles.
+must keep the release rule and sequence order.
+
+After those 13 trials one more write waits, and the bank recalls it in the
+very cycle in which its write-back is on the link. A home agent that registers
+its inputs has not yet seen that write-back when it decides the recall, so
+the recall is legal, and the write-back answers it. In the slice the recall
+then meets the write-back in the cycle after the send, which only the output
+stage's tag register still covers (the Tain-PWO plan, section Home slice).
+The bench's agent takes the recall as answered at once, so a return that
+follows fails the run. The phase fails unless recalls came at each distance
+from 0 to 6 cycles before their write-back, which covers the header read to
+one cycle after the send. It adds about 2,700 cycles.
+
+Tag reuse after an idle stretch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request reuses the tag of the write 512 sequences older. It waits only while
+that older write is in its slice and not yet sent (the Tain-PWO interface,
+section Requests). ``sparse`` ends with four slices at a time getting one
+write and then, 512 sequences later, the next write with the same tag, with
+no write of their own in between. For example, slice 0 takes seq 328 and
+seq 840, slices 1 to 3 take the three sequences after each, and the 508
+writes from seq 332 to seq 839 go to slices 4 to 7. The older
+write-back left long before, so the new request must leave as soon after its
+transfer as the older one did. The writes come from ``rp0`` alone, so every
+sequence number is known in advance. The phase adds about 1,100 cycles.
 
 Lone writes across a wrap
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -189,15 +222,58 @@ leave within 1,000 cycles.
 Register ring
 ~~~~~~~~~~~~~
 
-``ring`` writes 0xFF, 0x00, 0x55 and 0xAA to CTRL at every node and reads
-each back, so every CTRL bit is seen set and clear. After the writes to the
-read-only registers it reads all four registers of every node again, and it
-sends the address errors to every node. ``ring_reset`` first moves every
-node's CTRL away from its default. The top gets 0xF3 and the slices 0xFF,
-which leave the ports and ``CORRECT`` as they were, and slice 5 gets 0x00,
-which clears its ``CORRECT``. After the ring reset it checks ID and CTRL at
-every node against the defaults of the Tain-PWO interface, section Register
-ring, and writes ID, which must be refused with the error bit.
+The ring runs check every register of every node against the Tain-PWO
+interface, section Register ring. A read of ID or CTRL is compared with the
+bench's register model, and a read of a status register with the bench's own
+count: the writes accepted since the last core reset for ``SEQ``, 0x01 for
+``STATE`` in an idle unit, and the corrected and poisoned words of each slice
+for ``CE_COUNT`` and ``UE_COUNT``. Every frame's four bytes are compared as
+they come back, so each access is also checked for its ack or error bit and
+for B2 left unchanged after an error. One task reads all 36 registers, and
+the runs call it at the points below.
+
+=====================================  ==============  ==========================================
+what is checked                        run             how
+=====================================  ==============  ==========================================
+every register's value at reset        ``ring``        all 36 read after power-up
+RW: ``CTRL`` reads back what was       ``ring``        0xFF, 0x00, 0x55 and 0xAA at every node
+written
+RO: a write is refused and changes     ``ring``        ``CTRL`` written first, each RO register
+nothing                                                then written with other data and read in
+                                                       the next frame, then all 36 read
+addresses above 3 are refused          ``ring``        4, 0x41 and 0xFF read, 0x05, 0x7F, 0x80,
+                                                       0x81 and 0xFD written, then all 36 read
+core reset alone: ``CTRL`` survives    ``core_reset``  every node's ``CTRL`` away from its
+and is applied                                         default, rp1 must stay disabled and slice
+                                                       6 must not correct, then all 36 read
+core reset alone: counts start again   ``core_reset``  all 36 read once the traffic after a
+                                                       reset in mid-traffic has drained, and
+                                                       from 12 ring cycles after a reset of 800
+                                                       cycles
+ring reset alone: registers return to  ``ring_reset``  ID and ``CTRL`` at every node, ID written
+their defaults                                         and refused
+ring reset alone: the core keeps its   ``ring_reset``  the top keeps rp1 disabled and slice 5
+configuration                                          keeps ``CORRECT`` cleared until the next
+                                                       write
+ring reset alone: the core's counts    ``ring_reset``  all 36 read after the last of four ring
+are kept                                               resets
+=====================================  ==============  ==========================================
+
+A read-only register is read in the frame right after the write to it,
+because the status crossing refreshes the copy within a few ring cycles and
+would mend a write that wrongly reached it. The writes to the read-only
+registers carry other data than the ``CTRL`` write before them, since a
+write that wrongly reaches ``CTRL`` would otherwise leave it as it was. The
+addresses 0x05, 0x81 and 0xFD end in 01, so a node that decodes only the
+low two bits takes them as writes to ``CTRL``.
+
+During the long core reset ``core_reset`` reads every status register and
+accepts its old value or its reset value. The status crossing is stopped in
+that time, and the RTL returns the old values (``SEQ`` 0xBC where 0x00 is
+the new start). The interface now says this, since it gave the core's side
+alone. The short time after a ring reset in which a status copy still reads
+0x00 is not checked, because the first refresh can come before the first
+frame that the node serves.
 
 Cost
 ~~~~
@@ -224,11 +300,136 @@ The bench's watchdog now ends a run at 24,000 cycles. Coverage passes at both
 levels (top 99.4% of lines and 98.3% of branches, slice 99.5% and 98.2%).
 The mutant checks have not been run again with these checks.
 
+Mutants of the current draw
+---------------------------
+
+Both levels' mutant checks were run on the RTL of eff6973 (unchanged since),
+first with the bench of that commit and then with the bench of 4308126. That
+bench adds the pointer jump timing of ``wrap``, the recall in the cycle of
+its write-back and the tag reuse phase described above. Each level was run
+with its own output folder, for example ``signoff run
+signoff/pwo_slice.toml --only mutants --out build/mut/slice_final``, on four
+cores of a machine shared with layout runs. The top draws its mutants on
+single slice instances, while the slice's own draw puts each mutant in all
+eight copies. ``make function`` on 4308126 drew the top's mutants again with
+the same result (740 s).
+
+==========================  ==================  ==================
+figure                      bench of eff6973    bench of 4308126
+==========================  ==================  ==================
+top, all modules            30 of 30 (100%)     30 of 30 (100%)
+top, control                17 of 20 (85%)      18 of 20 (90%)
+slice, all modules          27 of 30 (90%)      29 of 30 (96.7%)
+slice, control              19 of 20 (95%)      19 of 20 (95%)
+top mutant check            710 s               680 s
+slice mutant check          262 s               260 s
+==========================  ==================  ==================
+
+Besides these, the top's draw replaced one mutant that its proof showed to
+change no output (a clock gate's ``scan_en`` pin stuck at 1), and the slice's
+control draw replaced one.
+
+=====  ======  ==============================================  ==========================================
+draw   mutant  change                                          status
+=====  ======  ==============================================  ==========================================
+top    98      slice 3, the root gate's own terms              survives, keeps the root gate open
+               (``queue_busy | order_valid | writeback_busy
+               | recall_busy``) stuck at 1
+top    104     slice 0, the write-back's ``free_stage_q``      caught in ``sparse``, tag reuse after an
+               read inverted                                   idle stretch
+top    106     slice 4, ``start_q | retry_read_q`` inverted    survives, keeps the root gate open
+               in the write-back's busy term
+slice  18      ``sent_q`` stuck at 0 into ``free_stage_q``     caught in ``recall``, a recall in the
+                                                               cycle of its write-back
+slice  21      the header stage's term stuck at 0 in           survives, equivalent
+               ``request_started``
+slice  22      bit 0 of ``new_block + 1`` stuck at 0 in the    caught in ``wrap``, the pointer jumps
+               window's second-block match of block 1          timed with every slice idle
+slice  90      ``~stash_valid_q`` inverted in the recall's     survives, every return one cycle later
+               ``start_arrival``
+=====  ======  ==============================================  ==========================================
+
+Mutant 104 keeps the tag of the slice's last write-back among the started
+write-backs in every cycle but the one after the send. A request with that
+tag, from the write 512 sequences younger, then waits until another
+write-back of the slice replaces the tag. When the younger write is the
+slice's next write, no such write-back comes and the slice stops. The random
+runs never send a slice two writes 512 apart with none between them, which
+the tag reuse phase does for every slice.
+
+Mutant 18 loses the output stage's tag in the cycle after the send, where a
+recall sent in the cycle of the write-back lands. The window no longer holds
+the index, so the recall passed to the window would clear the early grant of
+the write waiting for that index, and the recall unit returns a line that has
+been written back. The bench's agent could not send such a recall before.
+
+Mutant 22 is the old slice mutant 21 under a new number. The pointer jump
+check that was meant for it timed too few jumps (see ``wrap`` in Directed
+phases).
+
+Mutants 98 and 106 change only the enable of a slice's root clock gate. The
+write-back's busy term feeds nothing but that enable, and with either mutant
+the enable is nearly always 1. A register behind an open gate reloads its own
+value in every cycle in which the gate would have been closed, because every
+event that changes it is among the enable's terms (the Tain-PWO plan, section
+Clock gating). The only effect is power, which the RTL bench cannot see, and
+the gate itself can only be watched from inside the design (see Clock
+gating).
+
+Mutant 21 is equivalent. In the cycle of the header stage the window still
+holds the index of the write being written back, with its wrap bit, because
+the index free that the header stage sends clears it only at the next edge.
+A request with the same tag therefore already waits on ``request_held`` in
+that cycle, and the header term of ``request_started`` adds nothing. The
+held bit is set by the drain and cleared only by that free, and the write-back
+could only start once the index was released, which implies held. The
+mutant's other two copies of the same function, in ``recall_started`` and
+``check_started``, are not changed by it.
+
+Mutant 90 sends a recall that finds the recall unit idle through the stash,
+so the unit starts one cycle later with the same tag. The stash follows
+write-backs of its tag from the cycle after the arrival, as the unit does in
+its wait, so the answer is the same. Only the return and the new request move
+by one cycle. In the earlier draw of c12b the shortest return came 11 cycles
+after its recall, and 12 with the mutant, where the interface allows 8 to 64
+(not measured again). Catching it would need a check of the exact return
+latency, which neither the interface nor the plan gives, so it stays a
+survivor.
+
+The new checks lengthen six runs. The cycles below are the runs' own counts
+with the default seeds, from a Verilator build of the bench outside sign-off.
+The other six runs are unchanged.
+
+==============  ==========  ==========
+run             eff6973     4308126
+==============  ==========  ==========
+``sparse``      3,967       5,089
+``wrap``        10,097      11,609
+``recall``      15,750      16,379
+``core_reset``  4,692       9,092
+``ring_reset``  5,005       6,414
+``ring``        10,419      14,671
+==============  ==========  ==========
+
+In ``make function`` on 4308126 sign-off's bench check read 8.0 s of
+simulation for the 12 runs (5.9 s with the bench of 6235fea), inside the
+40 s that it allows. Coverage passes at the top with 99.4% of lines and
+98.3% of branches, and at the slice with 99.5% and 98.2%. With Verilator builds outside sign-off, ``wrap``,
+``recall`` and ``sparse`` pass with seeds 1 to 5 and ``ring``, ``ring_reset`` and ``core_reset`` with
+seeds 1 to 10. Gate-level simulation, the other seeds of the other runs and
+every sign-off check outside lock, design, bench, coverage and mutants were
+not run for these changes.
+
+``make function`` passed on 4308126 in 30 min 6 s on four cores (the RTL's
+sign-off sections at both levels and the three fault scripts, whose 13 runs
+on faulty copies each failed on its own check).
+
 Clock gating
 ------------
 
-Mutants 96 and 104 only keep a slice's root clock gate open, so no port of
-the design shows them. A check of the gate against the plan (a slice that
+Mutants 96 and 104 of run t19's draw, and 98 and 106 of the current one,
+only keep a slice's root clock gate open, so no port of the design shows
+them. A check of the gate against the plan (a slice that
 holds no write closes its root gate within five cycles of its last write-back
 or of reset) was tried with a probe bound to every clock gate cell. Sign-off's
 design check rejects a bench that reaches inside the design (``bench/inside``
@@ -274,11 +475,11 @@ bench simulation, 12 runs (s)    10.9      10.6
 
 The slice's mutant check has not been run again with these checks.
 
-Surviving mutants
------------------
+Earlier mutant draws
+--------------------
 
 Mutants are drawn on single instances and single window indices. Run cov19
-left seven survivors on the current RTL. Four of them are now caught, each by
+left seven survivors on the RTL of that time. Four of them are now caught, each by
 the run named, two change only a clock gate's enable, and the seventh is
 equivalent under the rules of the LLC link.
 
@@ -430,8 +631,9 @@ fault (patch in ``tests/cases/``)         run                 first failure
 block gate enable without the index       ``sparse``          ``slice 0 stopped at seq 256: window index 0
 free, block assertion removed                                 was not freed after the lone write seq 0``
 (``tb_gate_free_fault.patch``)            ``wrap``            stops in its random phase, on the watchdog
-recall unit ignores started write-backs   ``recall``          ``llc3 return of tag 239 without a recall of
-(``tb_started_recall_fault.patch``)                           it``
+recall unit ignores started write-backs   ``recall``          ``llc6 return of tag 328 without a recall of
+(``tb_started_recall_fault.patch``)                           it`` (``llc3`` and tag 239 before the bench
+                                                              of 6235fea)
 top CTRL bit 4 stuck at 0 on a write      ``ring``            ``ring_out byte 2 of frame 45 is ef, expected
 (``tb_ctrl_bit_fault.patch``)                                 ff``, the top's CTRL read after 0xFF
 ring reset keeps CTRL bits 3:2            ``ring_reset``      ``ring_out byte 2 of frame 19 is 0d, expected
@@ -442,3 +644,44 @@ The gate fault passed the old ``sparse``, which never reuses an index. The
 recall fault is already caught by the recall phases ahead of the new one.
 Run alone on that copy, the new phase fails at its first trial (``llc0 return
 of tag 8 without a recall of it``).
+
+The register map checks of the Register ring section above added three faults
+to this script, in two more copies of the RTL. The read-only write fault and
+the ring reset fault act in different runs, so they share one copy. Each of
+the three passed its run on the bench of 6235fea, whose ring runs are those
+of eff6973, and each fails it on the bench of 4308126.
+
+============================================  ================  ==================================================
+fault (patch in ``tests/cases/``)             run               first failure
+============================================  ================  ==================================================
+a write to ``CE_COUNT`` or ``UE_COUNT`` of a  ``ring``          ``ring_out byte 2 of frame 176 is c1,``
+slice also loads ``CTRL``                                       ``expected 5b``, slice 0's ``CTRL`` after the
+(``tb_read_only_write_fault.patch``)                            read-only writes
+a ring reset puts the top's applied           ``ring_reset``    ``rp1_ready is high while the port is disabled``
+``CTRL`` back to its default
+(``tb_ring_reset_config_fault.patch``)
+writes decode only address bits 1:0           ``ring``          ``ring_out byte 3 of frame 211 is 01,``
+(``tb_address_alias_fault.patch``)                              ``expected 02``, the ack of a write to 0x05
+============================================  ================  ==================================================
+
+``tests/cases/tb_mutant_faults.sh`` builds the bench on a copy of the RTL with
+the change of each mutant that the current draw's new checks catch, and
+expects the run named to fail on its own check. It runs in ``make function``.
+
+============================================  ================  ==================================================
+fault (patch in ``tests/cases/``)             run               first failure
+============================================  ================  ==================================================
+slice mutant 18, ``free_stage_q`` stuck at 0  ``recall``        ``llc0 return of tag 254 without a recall of it``
+(``tb_crossing_recall_fault.patch``)
+slice mutant 22, no second-block term for     ``wrap``          ``seq 3359 of slice 1 written back at cycle``
+block 1 (``tb_second_block_fault.patch``)                       ``6695, seq 3360 of slice 2 at 6699, though``
+                                                                ``one pointer step released both``
+top mutant 104, ``free_stage_q`` read         ``sparse``        ``llc0 request of seq 840 never left, though``
+inverted (``tb_stale_tag_fault.patch``)                         ``seq 328 with its tag was written back long``
+                                                                ``before``
+============================================  ================  ==================================================
+
+The patches put each change in all eight slices. With flops at zero after
+power-up the stale tag of mutant 104 is 0, so the first write to slice 0
+already stops and only the watchdog reports it. That run therefore starts
+from all ones (``+verilator+rand+reset+1``), as sign-off's mutant check does.

@@ -56,9 +56,9 @@ and no table figure comes from them.
 | target | specified | measured | run |
 |---|---|---|---|
 | sustained writes per 1,000 cycles | at least 1,990 | 1,996 at a 112-cycle grant bound on the revised RTL (the bench's default seed); seeds 1 to 10 give 1,981 to 1,997 at 112 (seeds 1 and 10 under 1,990), 1,994 to 1,998 at 108, and 1,938 to 1,961 at 120 | bench `sustained`, 9b9ea3d; the interface, section Throughput and latency |
-| bench runs | 12 pass | 12 pass with the default seeds on the revised RTL and bench, and each of the revision's planted faults is caught by its run (`tests/cases/tb_revision_faults.sh`) | `make function`, 9b9ea3d |
-| mutants caught, all modules / control | 85% / 70% | top 100% (30 of 30) / 85% (17 of 20), survivors 98, 104 and 106 in the slices' gate and busy enables; slice 90% (27 of 30) / 95% (19 of 20) on the bench before its revision checks, survivors 18, 21, 24 and 90 | `make function`, 9b9ea3d (top); slice with `--only mutants` on 4dcb0f4 |
-| coverage, lines / branches | 90% / 90% | top 99.4% / 98.3%, slice 99.5% / 98.2% | `make function`, 9b9ea3d |
+| bench runs | 12 pass | 12 pass with the default seeds, 8.0 s of simulation; each planted fault is caught by its run, among them three ring node faults and the changes of the three mutants that the current bench newly catches (`tests/cases/tb_revision_faults.sh`, `tests/cases/tb_mutant_faults.sh`) | `make function`, 4308126 (30 min on four cores) |
+| mutants caught, all modules / control | 85% / 70% | top 100% (30 of 30) / 90% (18 of 20), survivors 98 and 106, which only keep a slice's root gate open; slice 96.7% (29 of 30) / 95% (19 of 20), survivors 21 (equivalent) and 90 (a return one cycle later); on the bench of eff6973 top 17 of 20 control and slice 27 of 30 | `--only mutants` at both levels, 4308126 (doc/verification.rst, section Mutants of the current draw) |
+| coverage, lines / branches | 90% / 90% | top 99.4% / 98.3%, slice 99.5% / 98.2% | `make function`, 4308126 |
 | slice cells after synthesis | 22,000 planned (44,000 ceiling) | 39,639 (11,095 flops, 26 clock gates); 45,140 after the global-route stage | c16 |
 | slice utilization at floorplan, aspect | 54%, 1.4:1 | 55.8% (standard cells without taps and fill, with the SRAMs, over the core), 59.3% after the global-route stage; 1.407:1 | `make floorplan-check`, c16 |
 | channels between slices | at most 12 um | 11.664 um | `make channels`, t19 |
@@ -130,14 +130,13 @@ Open, with the next step for each:
   its budget in the flow SDC; its repair is not yet shown on a routed slice.
 - Sign-off's levels check at the top stays open while the slice's own run is
   open.
-- Surviving mutants: at the top 98, 104 and 106, which only keep a slice's
-  gate or busy enable open; in the slice's own draw 18, 21, 24 and 90 on the
-  bench before its revision checks (21 is the header stage's started-tag
-  match, which the new recall phase is meant to reach; not rerun).
+- Surviving mutants: at the top 98 and 106, which only keep a slice's root
+  gate open; in the slice's own draw 21, which is equivalent, and 90, which
+  sends every return one cycle later within the interface's bounds.
 - Known bench weaknesses: a CTRL write is dropped if a ring reset reaches
   the node one edge after its status byte has passed with its ack; one-cycle
   shifts inside the interface's bounds are not visible at the ports; the
-  `wrap` check for slice mutant 21 assumes the same write-back timing in
+  `wrap` check for slice mutant 22 assumes the same write-back timing in
   every slice; and the lone-write phase of `wrap` has not been seen failing
   on its own, since the gate fault stops `wrap` earlier.
 
