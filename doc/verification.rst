@@ -422,7 +422,10 @@ not run for these changes.
 
 ``make function`` passed on 4308126 in 30 min 6 s on four cores (the RTL's
 sign-off sections at both levels and the three fault scripts, whose 13 runs
-on faulty copies each failed on its own check).
+on faulty copies each failed on its own check). The rest of ``make ci``
+(``make early floorplan-check``, on the same RTL, constraints and flow)
+passed in 12 min 32 s, with the slice synthesized and placed again in its own
+build folder.
 
 Clock gating
 ------------
