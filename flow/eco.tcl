@@ -136,6 +136,20 @@ foreach inst [$block getInsts] {
   incr padded
 }
 puts "eco: $padded new or resized cells padded by a site"
+
+# Placement groups go before legalization. With the top's broadcast-stage
+# group in place, detailed_placement stopped with signal 11 in its padding
+# check (run t23, after 854 hold buffers). Every old cell is locked here, so
+# the group holds nothing that could move.
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
