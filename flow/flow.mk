@@ -99,6 +99,11 @@ build/pwo_slice/5_cts.odb: build/pwo_slice/.cts.md5
 
 # Global route, detailed route, timing ECO and final database, the same
 # scripts at both levels
+# The slice's ECO routes every net again at once. Its partial routes held
+# 183 violations between new and kept wires through every pass and three
+# cleanups (run c19), and its whole reroute converges as the route stage's.
+ECO_FULL_ROUTE_pwo_slice := 1
+ECO_FULL_ROUTE_tain_pwo :=
 define later_stages
 build/$(1)/.grt.md5: build/$(1)/5_cts.odb FORCE
 	$$(call checksum,$$< $(2) flow/setup.tcl flow/report.tcl flow/grt.tcl,$$(FLOW_THREADS))
@@ -115,10 +120,10 @@ build/$(1)/6_route.odb: build/$(1)/.route.md5
 	$$(OPENROAD) -log build/$(1)/logs/6_route.log flow/route.tcl
 
 build/$(1)/.eco.md5: build/$(1)/6_route.odb FORCE
-	$$(call checksum,$$< $(2) flow/setup.tcl flow/report.tcl flow/extract.tcl flow/eco.tcl,$$(FLOW_THREADS))
+	$$(call checksum,$$< $(2) flow/setup.tcl flow/report.tcl flow/extract.tcl flow/eco.tcl,$$(FLOW_THREADS)$$(if $$(ECO_FULL_ROUTE_$(1)), full route))
 
 build/$(1)/6_eco.odb: build/$(1)/.eco.md5
-	DESIGN=$(1) SDC=$(3) OUT_DIR=build/$(1) $$(FLOW_ENV) \
+	DESIGN=$(1) SDC=$(3) OUT_DIR=build/$(1) ECO_FULL_ROUTE=$$(ECO_FULL_ROUTE_$(1)) $$(FLOW_ENV) \
 	$$(OPENROAD) -log build/$(1)/logs/6_eco.log flow/eco.tcl
 
 build/$(1)/.final.md5: build/$(1)/6_eco.odb FORCE
