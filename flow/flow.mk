@@ -100,7 +100,7 @@ build/pwo_slice/5_cts.odb: build/pwo_slice/.cts.md5
 # Global route, detailed route, timing ECO and final database, the same
 # scripts at both levels
 # The slice's ECO routes every net again at once. Its partial routes held
-# 183 violations between new and kept wires through every pass and three
+# 183 violations between new and kept wires through every pass and two
 # cleanups (run c19), and its whole reroute converges as the route stage's.
 ECO_FULL_ROUTE_pwo_slice := 1
 ECO_FULL_ROUTE_tain_pwo :=
