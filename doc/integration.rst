@@ -65,6 +65,24 @@ most 590 ps, with at most 100 ps of skew. The root ports and LLC banks must be
 clocked at the same insertion, because the port budgets below are counted from
 the mean clock arrival at the block's port registers.
 
+On the routed top of run t23d with eight slices of run c19c (not signed off,
+top without its ECO), flat at SS on the extracted netlists:
+
+==============================  ===================  ==========================
+point                           arrival at SS        note
+==============================  ===================  ==========================
+slice ``clk`` pins              290.1 to 292.9 ps    where the top's tree meets
+                                                     each slice
+registers inside the slices     462 to 535 ps        172 to 242 ps after the pin
+top registers                   466.2 to 542.0 ps    root-port slot registers
+                                                     aimed 30 ps early
+latest sink, skew               542.0 ps, 79.6 ps
+==============================  ===================  ==========================
+
+The root-port and LLC port registers sit within 25.6 ps of their mean
+arrival at SS (sign-off's port-skew check). A neighbour that clocks its own
+registers at that mean arrival keeps the budgets below as written.
+
 
 Port budgets
 ------------

@@ -1,33 +1,33 @@
 name,figure,value
 pwo_slice,bench_steady_end_ns,2902.96
 pwo_slice,bench_steady_start_ns,550.956
-pwo_slice,bench_writes_per_kcycle,1995
-pwo_slice,cell_area_um2,7523.05
+pwo_slice,bench_writes_per_kcycle,1996
+pwo_slice,cell_area_um2,7602.25
 pwo_slice,core_area_um2,20588.4
 pwo_slice,die_area_um2,21275.1
 pwo_slice,excepted_endpoints,50
 pwo_slice,exceptions,6
-pwo_slice,hold_slack_ns,0.002577
+pwo_slice,hold_slack_ns,-0.004498
 pwo_slice,max_delays_ns,1.176
 pwo_slice,period_ns,1.176
-pwo_slice,power_mw,35.5374
-pwo_slice,setup_slack_ns,-0.002965
-pwo_slice,synth_cells,38661
-pwo_slice,timed_endpoints,47436
-pwo_slice,wire_length_um,484122
+pwo_slice,power_mw,33.5396
+pwo_slice,setup_slack_ns,0.007048
+pwo_slice,synth_cells,39635
+pwo_slice,timed_endpoints,47458
+pwo_slice,wire_length_um,521014
 tain_pwo,bench_steady_end_ns,2902.96
 tain_pwo,bench_steady_start_ns,550.956
 tain_pwo,bench_writes_per_kcycle,1995
-tain_pwo,cell_area_um2,6664.93
+tain_pwo,cell_area_um2,6356.78
 tain_pwo,core_area_um2,263795
 tain_pwo,die_area_um2,266350
 tain_pwo,excepted_endpoints,81
 tain_pwo,exceptions,11
-tain_pwo,hold_slack_ns,-0.009656
+tain_pwo,hold_slack_ns,-0.008485
 tain_pwo,max_delays_ns,11.176
 tain_pwo,period_ns,1.176
-tain_pwo,power_mw,55.7108
-tain_pwo,setup_slack_ns,-0.157505
+tain_pwo,power_mw,314.847
+tain_pwo,setup_slack_ns,-0.04714
 tain_pwo,synth_cells,11193
-tain_pwo,timed_endpoints,54098
-tain_pwo,wire_length_um,1.80454e+06
+tain_pwo,timed_endpoints,59986
+tain_pwo,wire_length_um,1.8047e+06

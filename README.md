@@ -12,12 +12,15 @@ correction. The design is two levels in ASAP7 at 850 MHz: the top level
 
 ![Routed home slice](doc/images/pwo_slice_routed.png)
 
-The home slice of run c12, routed with no router violation and repaired by
-the ECO stage (see Status). Nothing is signed off.
+The home slice of run c19c on the revised RTL, after the ECO's whole
+reroute with no router violation, as drawn by the final stage
+(`reports/route.png`, scaled down; power nets hidden). Nothing is signed off.
 
 ![Routed top level](doc/images/tain_pwo_routed.png)
 
-The top level of run t19 on eight copies of that slice, without ECO.
+The top level of run t23d on eight copies of that slice, routed with no
+router violation and without ECO; the spine's routing fills the band between
+the two rows of slices.
 
 ![Placed top level of run t21](doc/images/tain_pwo_placed.png)
 
@@ -37,21 +40,24 @@ floors as well as ceilings (the plan, sections Broadcast stage, Clock tree
 budget and Slice pin plan; design review rows T1 to T5 and P1 to P7). The
 revised RTL and scripts are at commit 9850c38 and later.
 
-No whole run has been made on the revision yet. Slice run c16 took it from
-synthesis into detailed route (runs/c16_slice_revision.rst), and top runs
-t21 and t21b took the top to global route on c16's tree-stage views
-(runs/t21_top_broadcast_stage.rst): no overflow, setup -2.6 ps at SS after
-repair, the broadcast into the far slices at +188.4 ps and the pointer at
-+48.7 ps, where t19 missed by 157.5 and 66.0 ps. Those figures rest on
-global-route parasitics and an abstract from a tree stage, so they are
-estimates.
+Runs c19 (slice) and t23 (top) are the first to take the revision past
+global route. Both started from a clean build folder at commit 943acfd and
+routed in detail with no violation: the slice in nine passes, now that its
+clock trunks widen only their spacing (runs/c19_slice_whole_run.rst), and
+the top in eight, on the slice's tree-stage views, since the pin plan keeps
+the slice's LEF the same from every stage (runs/t23_top_whole_run.rst). Their
+ECO stages then needed three fixes to the ECO script, each named in its
+commit: a retry after DRT-1231, a whole reroute for the slice, and the
+top's placement group removed before legalization. Where the runs
+ended at this commit, and what each figure below rests on, is in the Status section.
 
-The table's figures therefore still come from the last whole runs of the
-first pass, top run t19 on slice c12b, unless a row names another run; those
-ran on the RTL and scripts of 3ca6eb0 and 747076f, before the revision. The
-runs in [runs/runs.csv](runs/runs.csv) each have a record in `runs/` and name
-their commit. Runs c13b, c13c and t20 lost their outputs with their machine,
-and no table figure comes from them.
+The table's physical figures come from slice run c19c (whole sign-off) and
+top run t23d (the routed top without ECO, with a partial sign-off of its
+layout and timing) at commit 82aaec3, and the function rows from
+`make function`, unless a row names another run. The runs in
+[runs/runs.csv](runs/runs.csv) each have a record in `runs/` and name their
+commit. Runs c13b, c13c and t20 lost their outputs with their machine, and
+no table figure comes from them.
 
 | target | specified | measured | run |
 |---|---|---|---|
@@ -61,20 +67,20 @@ and no table figure comes from them.
 | coverage, lines / branches | 90% / 90% | top 99.4% / 98.3%, slice 99.5% / 98.2% | `make function`, 4308126 |
 | slice cells after synthesis | 22,000 planned (44,000 ceiling) | 39,639 (11,095 flops, 26 clock gates); 45,140 after the global-route stage | c16 |
 | slice utilization at floorplan, aspect | 54%, 1.4:1 | 55.8% (standard cells without taps and fill, with the SRAMs, over the core), 59.3% after the global-route stage; 1.407:1 | `make floorplan-check`, c16 |
-| channels between slices | at most 12 um | 11.664 um | `make channels`, t19 |
-| slice routing | no router violations | none after eight passes and after the ECO's reroute (c12); c13's route clean after ten passes, its ECO's reroute left 814 | c12, c13 |
-| slice timing, extracted, with ECO | setup and hold met | setup -3.0 ps at SS on 1 endpoint (the root clock gate's enable); hold met in both modes at every corner | c12b sign-off |
-| slice drop | 0.5% | 0.276% on VSS, 0.349% on VDD (c12: 0.255% and 0.332%, before the vias lost a row of cuts) | c12b sign-off |
-| slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack (-3.0 ps) and clocks (79.3 ps at `scan_lockup_7`) open | c12b |
-| SLVT share | at most 32% per level | slice 1.1% (466 of 43,583 cells); top 1.2% (506 of 41,836) | `make slvt-share`, c12b and t19 |
-| clock insertion and skew, flat | 590 ps, 100 ps | insertion 701.4 ps to the latest of 93,091 sinks, skew 170.9 ps; slice pins 299.2 to 322.8 ps, inside the slices 272.8 to 332.2 ps, top registers 530.5 to 701.4 ps (t18: 724.5 and 150.5 ps) | `make clock-insertion`, t19 and c12b |
-| top timing at global route, revised RTL (estimate) | setup and hold met | setup -2.6 ps at SS (3 endpoints, root-port address inputs into the home hash), broadcast into slices 2, 3, 6, 7 +188.4 ps, pointer +48.7 ps; hold +13.5 ps at SS and -2.0 ps at FF; no overflow; 2,368 hold buffers (t19: 5,578) | t21b, on c16's tree-stage views |
-| die area | slice at most 21,300 um2, top at most 272,000 um2 | slice 172.8 x 123.12 um (21,275 um2), top 770.7 x 345.6 um (266,349 um2), by the floorplan scripts; not yet judged by a sign-off run | `flow/slice_floorplan.tcl`, `flow/top_floorplan.tcl` |
-| top routing | no router violations | none after seven passes | t19 |
-| top timing, extracted, no ECO | setup and hold met | setup -157.5 ps at SS (576 endpoints, led by the broadcast registers into slices 3 and 7, then the root-port address inputs into `u_port*.first_home`); output setup met; hold -9.7 ps at FF (12 endpoints, slot registers into the bus registers) | t19 sign-off |
-| top drop | 1.9% | 0.767% on VSS and 0.850% on VDD (t18: 1.26% and 1.18%) | t19 sign-off |
-| flat timing, both levels | setup and hold met | slow func setup -200.4 ps (4,915 endpoints, led by the ring reset into slice 7's synchronizer and the broadcast into slice 7's queue), fast func hold -9.7 ps (39), fast shift hold -19.7 ps (95); slow hold met in both modes (t18: -254.5 ps, 3,226; -17.7 ps; -18.4 ps) | `make flat-timing`, t19 and c12b |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, recorded: 23 checks pass, drop, structure, lvs and clock slew among them; drc failed only on its pending row, now removed, with no M4.W.3 marker; routing's rule check was killed for memory in that run and passed alone (6 of 6); open: slack, clocks (port skew 60.6 ps against 58.8 ps), electrical and levels | t19 |
+| channels between slices | at most 12 um | 11.664 um | `make channels`, t23 |
+| slice routing | no router violations | none after nine passes (c19), and none after the ECO's whole reroute in eight (c19c); sign-off's routing check passes | c19, c19c |
+| slice timing, extracted, with ECO | setup and hold met | setup +7.0 ps at SS; hold -4.5 ps at FF in both modes on 1 endpoint (`u_writeback.raw_check_q[11]_reg` into `raw_check_q[54]_reg/SI`), the shift-mode output hold at `ring_out[7]` met | c19c sign-off |
+| slice drop | 0.5% | 0.279% on VSS, 0.353% on VDD, worst at the check-bit register file | c19c sign-off |
+| slice sign-off | SIGNOFF PASS | SIGNOFF FAIL on its first run: 25 checks pass (drc, lvs, ir, gatesim, mutants among them), clocks failed only on its stale pending row, electrical on slew (0.350 ns on 13 pins) and fanout (37 on 15 clock leaves); slack open on the hold miss above. With the clocks row removed, the same run again gives SIGNOFF OPEN: 26 checks pass, slack and electrical open | c19c |
+| SLVT share | at most 32% per level | slice 2.2% (986 of 44,486 cells); top 1.1% (453 of 41,283) | `make slvt-share`, c19c and t23d |
+| clock insertion and skew, flat | 590 ps, 100 ps | insertion 542.0 ps to the latest of 94,554 sinks, skew 79.6 ps; every level outside its budget: slice pins 290.1 to 292.9 ps (260 to 280), inside the slices 172.2 to 242.1 ps after the pin (190 to 240), top registers 466.2 to 542.0 ps (450 to 530) | `make clock-insertion`, t23d and c19c |
+| top timing at global route, revised RTL (estimate) | setup and hold met | setup -8.1 ps at SS after repair (5 endpoints, root-port address inputs into the home hash), hold -13.4 ps at FF; no overflow | t23, on c19's tree-stage views |
+| die area | slice at most 21,300 um2, top at most 272,000 um2 | slice 21,275 um2, top 266,350 um2, both passed by sign-off's goals | c19c sign-off, t23d partial sign-off |
+| top routing | no router violations | none after eight passes; sign-off's routing check passes (no open, no short) | t23, t23d |
+| top timing, extracted, no ECO | setup and hold met | setup -47.1 ps at SS on 11 endpoints (`u_allocator.order[0]_reg` into `bus1_write[235]_reg`); hold -8.5 ps at FF on 2 (`u_sequencer.ack_stage` scan hops); slew 0.392 ns on 80 scan inputs; 14 root-port address inputs without a buffer | t23d partial sign-off, on c19c's views |
+| top drop | 1.9% | 1.181% on VSS and 1.110% on VDD, worst under slices 3 and 7; added to the slice's drop on the same rail, 1.460% (VSS) and 1.463% (VDD) at full load, 1.825% and 1.828% at 1.25 times, against 3% (`make ir-map`) | t23d partial sign-off |
+| flat timing, both levels | setup and hold met | slow func setup -47.1 ps (7 endpoints), fast func hold -8.5 ps (10), fast shift hold -8.5 ps (6); slow hold and both shift setups met (t19 with c12b: -200.4, -9.7 and -19.7 ps) | `make flat-timing`, t23d and c19c |
+| top sign-off | SIGNOFF PASS | not run whole on the revision. t23d's partial run (layout and timing groups) is FAIL: 10 checks pass, clocks (port skew 25.6 ps against 58.8 ps), routing, grid, ir and power among them; macros fails because the top was routed on the slice's tree-stage LEF, goals because a partial run has no bench figure; slack and electrical open | t23d |
 | idle and quarter-load power | 15% and 40% of full load | idle 5.6% (8.37 of 148.98 mW of standard cells), quarter 46.0% (68.57 mW), flat gate level with extracted parasitics | `make power-ratio`, t17 |
 | four-state reset | no control output unknown | RTL of ab4b17d and the top netlist of t19 with eight c12 slices pass (Icarus, known from cycle 6); the slice netlist is c12's, which passed before | `make reset-xsim` |
 | scan shift | every chain flushes | slice passes on c12's netlist (8 chains, 2,966 cycles, Icarus); top on t19's, through the slices in a snake (8 chains, 23,572 cycles, Verilator) | `make scan-shift` |
@@ -99,28 +105,39 @@ at the top (fe4196e), and the slice's early index free and clock gates by
 unit (bda9174), with the bench's checks for them (d36cf17).
 
 Open, with the next step for each:
-- No whole run on the revision. Slice run c16's detailed route stalled near
-  400 violations on M4 and M5, because the tree's trunk rule of twice the
-  width is not a legal wire width in the kit; without it the same global
-  route came down to 3 violations in six passes (c16x), and the rule now
-  widens only the spacing (afadaaf and the commit before it). Next: the slice again from its
-  tree stage through route, ECO and whole sign-off, then the top on that
-  slice's routed views through its ECO and sign-off, and `make signoff` from
-  a clean checkout.
-- Top setup -2.6 ps at global route (t21b) on the root-port address inputs
-  into the home hash; the broadcast and pointer have 188.4 and 48.7 ps. Not
-  routed in detail; the top's ECO stage has still never run on a routed top
-  (slew 0.427 ns on 54 pins, hold -9.7 ps at FF and port skew 60.6 ps
-  against 58.8 ps at t19).
+- Runs c19c and t23d at commit 82aaec3 (and the ECO scripts up to it) are
+  the revision's first routed pair. The slice's whole sign-off is SIGNOFF
+  OPEN (26 checks pass, drc, lvs, ir, gatesim and mutants among them, slack
+  and electrical open): hold -4.5 ps at FF on one scan
+  hop, slew up to 0.350 ns on 13 scan inputs and fanout 37 on 15 clock
+  leaves (limit 32). The first two come from the ECO's whole reroute, which
+  runs after its repair, so the ECO needs a repair pass on the rerouted
+  wires; the fanout needs the slice tree's clusters capped at 32 sinks.
+- The top's ECO does not finish. Its partial route, like the slice's, stalls
+  at a fixed count (293 at the top, 183 at the slice) after a DRT-1231
+  retry, and a whole reroute costs an hour at the top. t23d is therefore the
+  routed top without ECO, timed on the routed slice's views by a partial
+  sign-off run (layout and timing groups; function, logic, drc and lvs not
+  run): setup -47.1 ps at SS on 11 endpoints, hold -8.5 ps at FF, slew 0.392
+  ns on 80 scan inputs, 14 root-port inputs without a buffer, and the
+  slice's LEF obstructions 0.2 to 0.7 um wider than the top was routed
+  against. Clocks pass (port skew 25.6 ps against 58.8 ps), as do routing,
+  grid, placement, power and drop (1.181% against 1.9%). Next: find why
+  the partial routes stall (the router's report of the stalled pass names
+  the objects), then the top on the routed slice's views through its ECO
+  and a whole sign-off.
 - Clock trees against their budget. The slice's sinks sit 238.2 to 290.6 ps
-  after its pin (c16, tree stage, band 190 to 240), 49 ps of it the wire from
-  the pin to the root buffers; the best of fifteen tree attempts on c16's
-  placement reached 203.3 to 246.2 ps, with a few registers placed far from
-  their gate's group over the ceiling (runs/c17_slice_tree_from_pin.rst,
-  script unchanged). The top's slice pins read 280.9 to 284.2 ps and its
-  registers 478.6 to 562.8 ps on t22's global route (bands 260 to 280 and
-  450 to 530; runs/t22_top_tree_bands.rst). Flat insertion and skew were last
-  measured at t19 (701.4 and 170.9 ps).
+  after its pin (c16, c19; band 190 to 240), and the best of fifteen tree
+  attempts reached 203.3 to 246.2 ps (runs/c17_slice_tree_from_pin.rst).
+  The top's tree stage put the slice pins at 301.1 to 308.4 ps and its
+  registers at 480.6 to 543.9 ps (t23b; bands 260 to 280 and 450 to 530):
+  at the trunk's own width the four hops to the pins cost more than the
+  band allows. Flat on the extracted netlists of t23d and c19c, insertion is
+  542.0 ps and skew 79.6 ps, inside the 590 and 100 ps limits, but every
+  level misses its budget (slice pins 290.1 to 292.9 ps, the slices' sinks
+  172.2 to 242.1 ps after their pin, top registers 466.2 to 542.0 ps), so
+  `make clock-insertion` fails. Next: either tree meets its band, or the
+  budget in the plan is derived again from what the trunk can do.
 - The grant bound of 112 cycles holds on the bench's default seed (1,996)
   but not on every seed (1,981 and 1,987 of ten), and the unit gives 1,938 to
   1,961 at 120 cycles, where a far slice's round trip reaches about 128.
@@ -130,10 +147,6 @@ Open, with the next step for each:
   reports read quarter load at 35.7% and idle at 8.0%, and the ports' slot 0
   gates clock in idle (runs/w1_power_on_synthesis.rst). Next: `make
   power-reports` and `make ir-map` on the closing run of both levels.
-- Slice shift-mode output hold at `ring_out[7]` (-6.0 ps at c13c) now has
-  its budget in the flow SDC; its repair is not yet shown on a routed slice.
-- Sign-off's levels check at the top stays open while the slice's own run is
-  open.
 - Surviving mutants: at the top 98 and 106, which only keep a slice's root
   gate open; in the slice's own draw 21, which is equivalent, and 90, which
   sends every return one cycle later within the interface's bounds.
