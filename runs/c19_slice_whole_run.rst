@@ -87,3 +87,28 @@ Not checked
 Why the partial route's 183 violations did not clear. The top's ECO keeps
 the partial route and its retries, so its record shows whether the same
 happens there.
+
+Sign-off
+--------
+
+The whole sign-off of c19c (``signoff run signoff/pwo_slice.toml --record``,
+793 s) first read SIGNOFF FAIL with 25 checks passing: clocks failed only
+because nothing failed under its pending row (clock slew 49.8 ps at TT
+against 60 ps, port skew 40.9 ps against 58.8 ps), and electrical on slew
+and fanout::
+
+    fail slew/func/SS: 13 pins over; worst u_queue.g_bank[0].g_entry[0].entry_q[686]_reg/SI 0.3503 ns (at most 0.32)
+    fail fanout/func/SS: 15 pins over; worst clkbuf_leaf_19_u_writeback.raw_clk/Y 37 (at most 32)
+    fail hold/func/FF: -0.004498 ns (at least 0), u_writeback.raw_check_q[11]_reg/QN to u_writeback.raw_check_q[54]_reg/SI
+
+With the clocks row removed and rows for the slack and electrical misses,
+the same run again (880 s) reads::
+
+    SIGNOFF OPEN pwo_slice (not signed off): 26 passed; open: slack, electrical
+
+drc, lvs, equiv, rtl, gatesim, mutants (survivors 21 and 90), ir (0.279% on
+VSS, 0.353% on VDD at the check-bit register file) and power (33.54 mW at TT
+on the sustained run) pass. The slew misses are scan inputs on long hops,
+which the ECO repaired on the route before its whole reroute; the fanout
+misses are leaves of the tree builder's clusters. The ring output's
+shift-mode hold, open since c13c, is met.

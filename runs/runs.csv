@@ -47,3 +47,4 @@ c19,pwo_slice,943acfd,detailed route (then ECO),-12.0 (extracted SS before ECO),
 c19c,pwo_slice,82aaec3,final and GDS (ECO routes every net again),+7.0 (final SS),0,+11.2/-4.5 (final SS/FF; 1 endpoint),0,0 after 8 passes of the ECO's whole reroute,n/a (with fill),7602.2 (60.0%),1433 hold buffers at a 20 ps margin; FF hold miss u_writeback.raw_check_q[11] into raw_check_q[54]
 t23,tain_pwo,d473d63,detailed route,-12.1 (extracted SS before ECO),-24.8,+28.9/-13.6 (extracted before ECO),0,0 after 8 passes (21661 3522 2402 50 6 5 5 0),56965 (global route),6356.8 (66.9%),on c19's tree-stage views; tree stage t23a (one centre) slice pins 307.7 to 313.2 ps and t23b (a centre per half; groups aimed at 520 ps) 301.1 to 308.4 ps; global route -8.1 ps SS and -13.4 ps FF after repair
 t23c,tain_pwo,136b97d,ECO stopped in its partial route,n/a,n/a,n/a,n/a,293 in every pass after a DRT-1231 retry,n/a,n/a,854 hold buffers; the first try (t23b) stopped with signal 11 in detailed_placement's padding check with the broadcast-stage group in place
+t23d,tain_pwo,82aaec3,final and GDS from the routed database without ECO (diagnostic outside the flow); partial sign-off,-47.1 (sign-off SS),-205.4,+13.8/-8.5 (flat SS/FF; sign-off FF -8.5),0,0 (sign-off routing check),n/a (with fill),6356.8 (66.9%),on c19c's routed views; flat insertion 542.0 ps and skew 79.6 ps; slice pins 290.1 to 292.9 ps; drop 1.181% VSS and 1.110% VDD; port skew 25.6 ps
