@@ -137,7 +137,7 @@ POWER_SRAM_COUNT := 32
 
 power-reports: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run)/figures.txt)
 	python3 $(POWER_TOOLS)/report.py --run full=$(POWER_DIR)/sustained --run quarter=$(POWER_DIR)/quarter --run idle=$(POWER_DIR)/idle \
-	  --name $(POWER_RUN_NAME) --commit $$(git describe --always --dirty --abbrev=7) \
+	  --name '$(POWER_RUN_NAME)' --commit $$(git describe --always --dirty --abbrev=7) \
 	  --netlists $(POWER_DIR)/netlists.md5 --parasitics $(POWER_DIR)/parasitics.md5 --out $(POWER_REPORT_DIR)
 	python3 $(POWER_TOOLS)/check_reports.py --reports $(POWER_REPORT_DIR) --srams $(POWER_SRAM_COUNT) \
 	  --min-annotated $(POWER_MIN_ANNOTATED) | tee $(POWER_REPORT_DIR)/check.txt; exit $${PIPESTATUS[0]}

@@ -181,7 +181,8 @@ needs matplotlib from PyPI (`python3 -m pip install matplotlib`).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, a bench on planted faults, early constraint checks, slice placed and held to its floorplan targets |
-| `make` | both levels to GDS and the hand-off views in `build/handoff` |
+| `make` | both levels to GDS and the hand-off views in `build/handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF under each corner's name, SDC by mode) |
+| `make handoff-check` | reads the hand-off back: the slice's LEF and Liberty must be those that the top's ECO read, and flat timing runs on the handed-off netlists and SPEF |
 | `make signoff` | `make`, then `signoff run` at both levels and every own check |
 | `make targets`, `make scan-shift`, `make reset-xsim`, `make power-ratio` | our own checks; `targets-negative`, `gatesim-negative` and `power-negative` run them on bad inputs |
 | `make power-reports`, `make ir-map` | power of the full, quarter and idle loads in `build/power_reports`, and drop maps of both levels from the sign-off runs in `build/ir_map` (the integration notes, section Power); `power-reports-negative` and `ir-map-negative` run them on bad inputs |
