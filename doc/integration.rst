@@ -263,10 +263,49 @@ file               contents
 writes a drop map for each rail and level to ``build/ir_map/``, with the worst
 pin of each and the two levels' sum at 1.25 times full load against the 3%.
 
-No power or drop figure is given here yet. They will come from the closing
-run of both levels, through the excerpt that ``make power-reports`` writes
-and the summary of ``make ir-map``, and until then the README holds the
-latest figures of earlier runs.
+The figures below come from the routed top of run t23d (without its ECO)
+with eight slices of run c19c, neither signed off. Power is at the typical
+corner, from each bench run's gate-level activity with extracted parasitics,
+as written by ``make power-reports`` (excerpt generated at commit 5d7618e).
+SRAM power is an estimate.
+
+=======  =============  =========  =============  =======  ======  ========  ========
+load     clock network  registers  combinational  leakage  cells   SRAMs     to full
+=======  =============  =========  =============  =======  ======  ========  ========
+full     19.93 mW       34.11 mW   64.85 mW       0.64 mW  119.52  50.32 mW
+quarter  11.76 mW       12.97 mW   17.32 mW       0.70 mW  42.75   16.17 mW  35.8%
+idle     6.18 mW        4.36 mW    0.02 mW        0.76 mW  11.32   4.80 mW   9.5%
+=======  =============  =========  =============  =======  ======  ========  ========
+
+In idle the slot 0 clock gates of both root ports stay open, because their
+enable follows the port's ready, so 2 of the 216 clock gates clock at full
+rate.
+
+Static drop at the sustained run, from sign-off's per-pin results, drawn by
+``make ir-map``:
+
+=========  ========  ========  ========================================
+level      VDD       VSS       worst point
+=========  ========  ========  ========================================
+pwo_slice  0.353%    0.279%    the check-bit register file (101.8, 16.1) um
+tain_pwo   1.110%    1.181%    the M7 supply pins of slices 7 and 3
+together   1.463%    1.460%    1.828% and 1.825% at 1.25 times full load
+=========  ========  ========  ========================================
+
+Scan
+----
+
+Each level has eight scan chains (``scan_in[7:0]``, ``scan_out[7:0]``),
+shifted at 100 MHz with ``scan_en`` high and one test clock on both clock
+ports. At the top, chain k runs through the top's own segment k and then
+through chain k of every slice in a snake along the spine: slices 0 to 3
+west to east, then slices 7 to 4 east to west. A ``DLLx1`` lockup latch
+(``scan_lockup_*``) sits wherever a chain changes clock tree, at the step
+from the top's segment to slice 0 and between slices. The scan flop
+``SDFHx1`` has only a QN output, so every chain inverts at each flop and the
+pattern generator must count the inversions. The chains' lengths and order
+are checked by ``make scan-shift``, which shifts a pattern through every
+chain of both levels' final netlists.
 
 
 Status

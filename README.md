@@ -81,7 +81,7 @@ no table figure comes from them.
 | top drop | 1.9% | 1.181% on VSS and 1.110% on VDD, worst under slices 3 and 7; added to the slice's drop on the same rail, 1.460% (VSS) and 1.463% (VDD) at full load, 1.825% and 1.828% at 1.25 times, against 3% (`make ir-map`) | t23d partial sign-off |
 | flat timing, both levels | setup and hold met | slow func setup -47.1 ps (7 endpoints), fast func hold -8.5 ps (10), fast shift hold -8.5 ps (6); slow hold and both shift setups met (t19 with c12b: -200.4, -9.7 and -19.7 ps) | `make flat-timing`, t23d and c19c |
 | top sign-off | SIGNOFF PASS | not run whole on the revision. t23d's partial run (layout and timing groups) is FAIL: 10 checks pass, clocks (port skew 25.6 ps against 58.8 ps), routing, grid, ir and power among them; macros fails because the top was routed on the slice's tree-stage LEF, goals because a partial run has no bench figure; slack and electrical open | t23d |
-| idle and quarter-load power | 15% and 40% of full load | idle 5.6% (8.37 of 148.98 mW of standard cells), quarter 46.0% (68.57 mW), flat gate level with extracted parasitics | `make power-ratio`, t17 |
+| idle and quarter-load power | 15% and 40% of full load | idle 9.5% (11.32 of 119.52 mW of standard cells), quarter 35.8% (42.75 mW), flat gate level with extracted parasitics; `make power-ratio` still fails on the ports' slot 0 gates, open in idle (doc/reports/power_reports.rst) | `make power-reports`, t23d on c19c |
 | four-state reset | no control output unknown | RTL of ab4b17d and the top netlist of t19 with eight c12 slices pass (Icarus, known from cycle 6); the slice netlist is c12's, which passed before | `make reset-xsim` |
 | scan shift | every chain flushes | slice passes on c12's netlist (8 chains, 2,966 cycles, Icarus); top on t19's, through the slices in a snake (8 chains, 23,572 cycles, Verilator) | `make scan-shift` |
 
@@ -94,10 +94,13 @@ twelve runs and its checks for the revision, coverage and mutants in CI,
 constraints by level and mode, and our own checks, each seen to fail on a bad
 input: flat timing, insertion and skew (now by level, against floors and
 ceilings), SLVT share, slice shape, channels, scan shift, four-state reset,
-the power ratios, and the floorplan check with the slice's pin plan. Both
-levels routed clean and streamed to GDS in the first pass (c12b, t19). The
-slice's pins now come from a fixed plan, so two placements give the same
-abstract (runs/c14_slice_pin_plan.rst).
+the power ratios, the three-load power reports, the drop maps, the
+hand-off read-back, and the floorplan check with the slice's pin plan. The
+ring register map in the interface is checked register by register at every
+node by the bench's ring runs. Both levels of the revision routed clean and
+streamed to GDS (c19c, t23d), and the hand-off views of both are written by
+`make`. The slice's pins come from a fixed plan, so the routed slice's LEF
+has the same pins as its tree stage's (runs/c14_slice_pin_plan.rst).
 
 The revision's RTL changes are named in their commits with the finding
 behind each: the broadcast stage, the pointer copies and the reset registers
@@ -141,12 +144,15 @@ Open, with the next step for each:
 - The grant bound of 112 cycles holds on the bench's default seed (1,996)
   but not on every seed (1,981 and 1,987 of ten), and the unit gives 1,938 to
   1,961 at 120 cycles, where a far slice's round trip reaches about 128.
-- Quarter-load power 46.0% at t17 against 40%, before the slice's clock
-  gates by unit; not measured on the revision, which needs a routed top. On
-  the revision's synthesis netlists, with no tree and no wires, the power
-  reports read quarter load at 35.7% and idle at 8.0%, and the ports' slot 0
-  gates clock in idle (runs/w1_power_on_synthesis.rst). Next: `make
-  power-reports` and `make ir-map` on the closing run of both levels.
+- Power on the routed top (t23d, no ECO): quarter load 35.8% and idle 9.5%
+  of full load, both inside their limits, but the ports' slot 0 clock gates
+  stay open in idle because their enable follows the port's ready, so `make
+  power-ratio` fails (2 of 216 gates). Next: gate those registers on the
+  port's valid, as an RTL change with this report as its reason.
+- Hand-off: `make handoff` writes both levels' views and `make
+  handoff-check` reads them back. On t23d it fails, as it should, because
+  the top's ECO read the slice's tree-stage views; flat timing on the
+  handed-off netlists and SPEF gives the figures above.
 - Surviving mutants: at the top 98 and 106, which only keep a slice's root
   gate open; in the slice's own draw 21, which is equivalent, and 90, which
   sends every return one cycle later within the interface's bounds.
@@ -166,9 +172,11 @@ sustained run, so 3 / 1.25 = 2.4% at the sustained run's power. The two levels'
 drops add, and the share is 1.9% for the top and 0.5% for the slice. The top's
 supplies are fed at its bumps, on a 50 um pitch with VDD and VSS alternating,
 as feed points on the M9 straps under each pad (signoff/tain_pwo_bumps.toml,
-generated by `make bumps`). The slice's whole run (c12b) read 0.276% on VSS
-and 0.349% on VDD against its 0.5%, worst at the check-bit register file;
-the top's (t19) read 0.767% on VSS and 0.850% on VDD (t18: 1.26% and 1.18%) against its 1.9%.
+generated by `make bumps`). The slice's whole run (c19c) read 0.279% on VSS
+and 0.353% on VDD against its 0.5%, worst at the check-bit register file;
+the top's partial run (t23d) read 1.181% on VSS and 1.110% on VDD against
+its 1.9%. `make ir-map` draws each rail of each level
+(doc/images/ir/, with doc/reports/ir_map.txt).
 
 ## Using it
 
