@@ -45,11 +45,13 @@ global route. Both started from a clean build folder at commit 943acfd and
 routed in detail with no violation: the slice in nine passes, now that its
 clock trunks widen only their spacing (runs/c19_slice_whole_run.rst), and
 the top in eight, on the slice's tree-stage views, since the pin plan keeps
-the slice's LEF the same from every stage (runs/t23_top_whole_run.rst). Their
-ECO stages then needed three fixes to the ECO script, each named in its
-commit: a retry after DRT-1231, a whole reroute for the slice, and the
-top's placement group removed before legalization. Where the runs
-ended at this commit, and what each figure below rests on, is in the Status section.
+the slice's pins the same from every stage (runs/t23_top_whole_run.rst).
+Their ECO stages then needed three changes to the ECO script, each named in
+its commit: a retry after DRT-1231, a whole reroute for the slice, and the
+top's placement group removed before legalization. The slice's ECO now
+finishes (c19c); the top's partial route still stalls, so the routed top
+was measured without its ECO (t23d). What each figure below rests on is in
+the Status section.
 
 The table's physical figures come from slice run c19c (whole sign-off) and
 top run t23d (the routed top without ECO, with a partial sign-off of its
