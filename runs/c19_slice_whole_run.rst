@@ -43,13 +43,13 @@ are routed again. The retry got past the access point, but the partial route
 then held 183 violations (50 shorts and 33 end-of-line keep-outs on M2, 26
 spacing on M3) through some sixty passes of a few seconds each, because the
 router does not rip up kept wires. Two cleanups that removed the wires of
-the 153 nets that the report named (commit 82aaec3's parent) came back to
+the 153 nets that the report named (commit b345502's parent) came back to
 the same 183. The report was deleted by the next attempt, so which objects
 the violations touched was not read.
 
 The slice's ECO now routes every net again at once, with the margins of a
 whole reroute (15 ps setup, 20 ps hold), in the ECO's single round (commit
-82aaec3). Run c19c did so: 69 cells sized, 51 buffers on 50 nets and 1,433
+b345502). Run c19c did so: 69 cells sized, 51 buffers on 50 nets and 1,433
 hold buffers, then 43,317 signal wires removed and the whole slice routed
 again in eight passes and about 50 minutes::
 

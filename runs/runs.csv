@@ -44,7 +44,7 @@ c16,pwo_slice,9e15976,detailed route stopped in pass 17 (stalled near 400 violat
 c16x,pwo_slice,2e63285,detailed route of c16's global route without the trunk rule (6 passes; diagnostic outside the flow),n/a,n/a,n/a,0,3 after 6 passes (30128 7471 6300 354 28 3),45140,7450.9 (59.3%),shows the trunk rule as the cause of c16's stall
 c18,pwo_slice,afadaaf,global route from c16's placement with the spacing-only trunk rule,+6.9 (global route SS),0,+19.0/-8.7 (global route SS/FF),0,not run,45140,7450.9 (59.3%),tree stage as c16 (sinks 238.2 to 290.6 ps from the pin); FF hold -8.7 ps after the stage's repair on placement parasitics
 c19,pwo_slice,943acfd,detailed route (then ECO),-12.0 (extracted SS before ECO),-74.6,+2.6/-9.9 (extracted before ECO),0,0 after 9 passes (33143 7995 6439 351 27 7 7 1 0),45140,7450.9 (59.3%),clean build; stages to global route repeat c18 exactly; partial ECO route stopped on DRT-1231 and after a retry held 183 violations through every pass
-c19c,pwo_slice,82aaec3,final and GDS (ECO routes every net again),+7.0 (final SS),0,+11.2/-4.5 (final SS/FF; 1 endpoint),0,0 after 8 passes of the ECO's whole reroute,n/a (with fill),7602.2 (60.0%),1433 hold buffers at a 20 ps margin; FF hold miss u_writeback.raw_check_q[11] into raw_check_q[54]
+c19c,pwo_slice,b345502,final and GDS (ECO routes every net again),+7.0 (final SS),0,+11.2/-4.5 (final SS/FF; 1 endpoint),0,0 after 8 passes of the ECO's whole reroute,n/a (with fill),7602.2 (60.0%),1433 hold buffers at a 20 ps margin; FF hold miss u_writeback.raw_check_q[11] into raw_check_q[54]
 t23,tain_pwo,d473d63,detailed route,-12.1 (extracted SS before ECO),-24.8,+28.9/-13.6 (extracted before ECO),0,0 after 8 passes (21661 3522 2402 50 6 5 5 0),56965 (global route),6356.8 (66.9%),on c19's tree-stage views; tree stage t23a (one centre) slice pins 307.7 to 313.2 ps and t23b (a centre per half; groups aimed at 520 ps) 301.1 to 308.4 ps; global route -8.1 ps SS and -13.4 ps FF after repair
 t23c,tain_pwo,136b97d,ECO stopped in its partial route,n/a,n/a,n/a,n/a,293 in every pass after a DRT-1231 retry,n/a,n/a,854 hold buffers; the first try (t23b) stopped with signal 11 in detailed_placement's padding check with the broadcast-stage group in place
-t23d,tain_pwo,82aaec3,final and GDS from the routed database without ECO (diagnostic outside the flow); partial sign-off,-47.1 (sign-off SS),-205.4,+13.8/-8.5 (flat SS/FF; sign-off FF -8.5),0,0 (sign-off routing check),n/a (with fill),6356.8 (66.9%),on c19c's routed views; flat insertion 542.0 ps and skew 79.6 ps; slice pins 290.1 to 292.9 ps; drop 1.181% VSS and 1.110% VDD; port skew 25.6 ps
+t23d,tain_pwo,b345502,final and GDS from the routed database without ECO (diagnostic outside the flow); partial sign-off,-47.1 (sign-off SS),-205.4,+13.8/-8.5 (flat SS/FF; sign-off FF -8.5),0,0 (sign-off routing check),n/a (with fill),6356.8 (66.9%),on c19c's routed views; flat insertion 542.0 ps and skew 79.6 ps; slice pins 290.1 to 292.9 ps; drop 1.181% VSS and 1.110% VDD; port skew 25.6 ps

@@ -55,7 +55,7 @@ the Status section.
 
 The table's physical figures come from slice run c19c (whole sign-off) and
 top run t23d (the routed top without ECO, with a partial sign-off of its
-layout and timing) at commit 82aaec3, and the function rows from
+layout and timing) at commit b345502, and the function rows from
 `make function`, unless a row names another run. The runs in
 [runs/runs.csv](runs/runs.csv) each have a record in `runs/` and name their
 commit. Runs c13b, c13c and t20 lost their outputs with their machine, and
@@ -110,7 +110,7 @@ at the top (fe4196e), and the slice's early index free and clock gates by
 unit (bda9174), with the bench's checks for them (d36cf17).
 
 Open, with the next step for each:
-- Runs c19c and t23d at commit 82aaec3 (and the ECO scripts up to it) are
+- Runs c19c and t23d at commit b345502 (and the ECO scripts up to it) are
   the revision's first routed pair. The slice's whole sign-off is SIGNOFF
   OPEN (26 checks pass, drc, lvs, ir, gatesim and mutants among them, slack
   and electrical open): hold -4.5 ps at FF on one scan
