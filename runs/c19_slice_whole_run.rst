@@ -43,7 +43,7 @@ are routed again. The retry got past the access point, but the partial route
 then held 183 violations (50 shorts and 33 end-of-line keep-outs on M2, 26
 spacing on M3) through some sixty passes of a few seconds each, because the
 router does not rip up kept wires. Two cleanups that removed the wires of
-the 153 nets that the report named (commit b345502's parent) came back to
+the 153 nets that the report named (commit a7f6c3a) came back to
 the same 183. The report was deleted by the next attempt, so which objects
 the violations touched was not read.
 

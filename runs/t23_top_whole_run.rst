@@ -65,7 +65,7 @@ at FF (total -522.2 ps).
 ECO
 ---
 
-The first ECO (t23b, commit b345502's predecessors) repaired 45 slew
+The first ECO (t23b, scripts of commit a7f6c3a) repaired 45 slew
 violations, sized three cells for setup and added 854 hold buffers, then
 stopped with signal 11 in ``detailed_placement`` (``placeGroups``, in its
 padding check). The broadcast stage's placement group was still in the
