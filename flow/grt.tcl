@@ -58,7 +58,12 @@ if {$design eq "tain_pwo"} {
 # buffers). The flow SDC now gives the bus registers alone the larger margin.
 set setup_margin [expr {$design eq "pwo_slice" ? 15 : 0}]
 set hold_margin 8
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 300
+# At the top, setup repair keeps the port buffers: its buffer removal took
+# them off 14 root-port address inputs ahead of the home hash (run t23d
+# sign-off, electrical: rp0_addr[10] and 13 more reach logic with no
+# buffer).
+set keep_port_buffers [expr {$design eq "tain_pwo" ? {-skip_buffer_removal} : {}}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 300 {*}$keep_port_buffers
 repair_hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 60
 bypass_hold_buffers $hold_margin
 detailed_placement

@@ -81,7 +81,10 @@ repair_design
 # Setup repair before legalization
 # The buffer trees that repair_design builds for the reset, scan enable and
 # bus valid fanouts are too slow for the port budgets until they are sized.
-repair_timing -setup
+# At the top, setup repair keeps the port buffers, which its buffer removal
+# took off 14 root-port address inputs in this stage, the tree stage and the
+# global-route stage (run t23d sign-off, electrical).
+repair_timing -setup {*}[expr {$design eq "tain_pwo" ? {-skip_buffer_removal} : {}}]
 
 # Legal placement
 detailed_placement

@@ -184,11 +184,30 @@ foreach entry $sram_clocks {
 # A register more than 25 um from its leaf buffer would get a buffer of its
 # own below the leaf, a level deeper than the rest (49 such buffers set the
 # slice's latest sinks 25 ps late). It moves to the nearest leaf of the same
-# root instead, if one stands within 25 um, and otherwise gets a leaf of its
-# own beside it, fed from its old leaf's input.
+# root instead, if one stands within 25 um and drives fewer than the
+# Liberty fanout limit of 32 pins, and otherwise gets a leaf of its own
+# beside it, fed from its old leaf's input. Without the cap, moved sinks
+# took 15 leaves of 30-sink clusters to 33 to 37 pins (run c19c sign-off,
+# electrical fanout).
+set max_leaf_fanout 32
+proc leaf_fanout {buffer} {
+  set count 0
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
 set leaves [clock_leaves]
+set fanouts [dict create]
+foreach leaf $leaves {
+  set buffer [lindex $leaf 0]
+  dict set fanouts [$buffer getName] [leaf_fanout $buffer]
+}
 set moved 0
 set own_leaves 0
+set full_leaves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
@@ -205,12 +224,23 @@ foreach net [$block getNets] {
       lassign $leaf buffer leaf_root leaf_x leaf_y
       if {$leaf_root ne $root} continue
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance && [dict get $fanouts [$buffer getName]] >= $max_leaf_fanout} {
+        incr full_leaves
+        continue
+      }
       if {$distance < $best_distance} {
         set best $buffer
         set best_distance $distance
       }
     }
     $iterm disconnect
+    set old_leaf [[$driver getInst] getName]
+    if {[dict exists $fanouts $old_leaf]} {
+      dict incr fanouts $old_leaf -1
+    }
+    if {$best ne ""} {
+      dict incr fanouts [$best getName]
+    }
     if {$best eq ""} {
       set parent [[[$driver getInst] findITerm A] getNet]
       $iterm connect [clock_buffer clkbuf_far_leaf_$own_leaves BUFx6f_ASAP7_75t_L [expr {$x / double($dbu)}] \
@@ -222,7 +252,17 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "cts: $moved far sinks moved to a nearer leaf of their tree, $own_leaves given a leaf of their own"
+puts "cts: $moved far sinks moved to a nearer leaf of their tree, $own_leaves given a leaf of their own,\
+  $full_leaves nearer leaves passed over at $max_leaf_fanout pins"
+# No leaf may end over the limit
+set over 0
+foreach leaf [clock_leaves] {
+  if {[leaf_fanout [lindex $leaf 0]] > $max_leaf_fanout} {
+    puts "cts: [[lindex $leaf 0] getName] drives [leaf_fanout [lindex $leaf 0]] pins"
+    incr over
+  }
+}
+puts "cts: $over register leaves over $max_leaf_fanout pins"
 
 # The buffers placed through odb leave the estimator with stale nets, and
 # insert_buffer then stops (EST-0104)

@@ -573,7 +573,9 @@ write_db $out_dir/5_cts_tree.odb
 # so their loads get a branch of their own first (split_hold_loads in the
 # common setup).
 split_hold_loads bushold {u_allocator.bus?_*_reg/D}
-repair_timing -setup -repair_tns 100 -max_iterations 300
+# Setup repair keeps the port buffers (run t23d sign-off, electrical: 14
+# root-port address inputs had lost theirs to buffer removal).
+repair_timing -setup -repair_tns 100 -max_iterations 300 -skip_buffer_removal
 repair_hold -hold_margin 8 -allow_setup_violations -max_buffer_percent 60
 detailed_placement
 optimize_mirroring
