@@ -1,12 +1,16 @@
 # Timing ECO on the routed database of either level
 # Setup and hold are repaired on extracted parasitics, only the new and
 # resized cells move, and only the nets whose pins changed are routed again.
-# A round that had to route every net again moves the timing it repaired, so
-# a second round starts from its database (ECO_INPUT, ECO_ROUND=2).
+# A round that routed every net again moves the timing it repaired (slice
+# c19c: hold -4.5 ps and slew 0.350 ns after a repair to +20 ps and 0.288
+# ns), so a second round repairs on its extraction (ECO_INPUT, ECO_ROUND=2)
+# and routes only what it touched (ECO_PARTIAL_ONLY=1). Should that partial
+# route not end clean, the first round's database stands.
 source flow/setup.tcl
 source flow/report.tcl
 
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set partial_only [expr {[info exists ::env(ECO_PARTIAL_ONLY)] && $::env(ECO_PARTIAL_ONLY) eq "1"}]
 set input_db [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$out_dir/6_route.odb"}]
 set tag [expr {$round == 1 ? "6_eco" : "6_eco_round$round"}]
 puts "eco: round $round on $input_db"
@@ -98,16 +102,21 @@ global_route {*}$grt_layer_args -congestion_iterations 10 -allow_congestion
 # global-route stage saw placement estimates only, and long nets read up to
 # 0.43 ns of slew at the slice and 0.85 ns at the top once extracted (runs c9
 # and t16).
-if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
-  puts "eco: design repair stopped: $message"
-}
 # A round that will route every net again repairs with margins, since slice
 # c13b's full reroute moved setup by 12 ps and hold by 15 ps from what its
-# repair had reached.
-set full_route [expr {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE) eq "1"}]
+# repair had reached, and c19c's moved slew from under 0.288 ns to 0.350 ns
+# on 13 scan inputs.
+set full_route [expr {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE) eq "1" && !$partial_only}]
+set slew_margin [expr {$full_route ? 20 : 10}]
+if {[catch {repair_design -slew_margin $slew_margin -cap_margin $slew_margin} message]} {
+  puts "eco: design repair stopped: $message"
+}
 set setup_margin [expr {$full_route ? 15 : 0}]
 set hold_margin [expr {$full_route ? 20 : 10}]
-if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 200 -skip_buffering -skip_gate_cloning} message]} {
+# At the top, setup repair keeps the port buffers (run t23d sign-off,
+# electrical: 14 root-port address inputs had lost theirs).
+set keep_port_buffers [expr {$design eq "tain_pwo" ? {-skip_buffer_removal} : {}}]
+if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 200 -skip_buffering -skip_gate_cloning {*}$keep_port_buffers} message]} {
   puts "eco: setup repair stopped: $message"
 }
 repair_hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 30
@@ -203,6 +212,36 @@ puts "eco: [llength $moved] cells new, resized or moved; [dict size $touched] ne
 # stops, or ends with violations, falls back to routing every signal net
 # again along a fresh global route, as the route stage would, which costs a
 # whole route. ECO_FULL_ROUTE=1 goes there at once, in every round.
+# A route's violation report is kept under the attempt's name before the
+# next attempt overwrites it, with a count by type and the first nets and
+# instances it names, so that a stall can be read afterwards.
+proc keep_drc {report name} {
+  global reports tag
+  if {![file exists $report]} {
+    return
+  }
+  set kept $reports/${tag}_drc_$name.rpt
+  file copy -force $report $kept
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set types [dict create]
+  foreach {- type} [regexp -all -inline -line {^violation type:\s*(.+)$} $text] {
+    dict incr types [string trim $type]
+  }
+  set sources [dict create]
+  foreach {- line} [regexp -all -inline -line {srcs:(.*)$} $text] {
+    foreach source [regexp -all -inline {\S+} $line] {
+      dict incr sources $source
+    }
+  }
+  puts "eco: $name left [::tcl::mathop::+ 0 {*}[dict values $types]] violations, kept in $kept"
+  dict for {type count} $types {
+    puts "eco:   $count $type"
+  }
+  set ranked [lsort -integer -decreasing -stride 2 -index 1 $sources]
+  puts "eco:   most named: [lrange $ranked 0 19]"
+}
 proc route_violations {report} {
   if {![file exists $report]} {
     return 0
@@ -311,6 +350,7 @@ if {[dict size $touched] > 0} {
     incr attempt
     puts "eco: DRT-1231 on [join [lmap inst $instances {$inst getName}] {, }];\
       [destroy_instance_wires $instances] wires of their nets removed, route attempt $attempt"
+    keep_drc $drc_report attempt[expr {$attempt - 1}]
     file delete -force $drc_report
     utl::teeFileBegin $reports/${tag}_route_$attempt.txt
     set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
@@ -335,6 +375,7 @@ if {[dict size $touched] > 0} {
       }
     }
     puts "eco: $violations violations on [llength $nets] nets, $removed wires removed, cleanup route $cleanup"
+    keep_drc $drc_report before_cleanup$cleanup
     file delete -force $drc_report
     utl::teeFileBegin $reports/${tag}_route_cleanup_$cleanup.txt
     set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
@@ -346,6 +387,13 @@ if {[dict size $touched] > 0} {
       puts "eco: detailed_route of the touched nets stopped ($message)"
     } else {
       puts "eco: detailed_route of the touched nets left $violations violations"
+    }
+    keep_drc $drc_report partial
+    if {$partial_only} {
+      puts "eco: round $round routes only what it touched, so the database of round [expr {$round - 1}] stands\
+        ($input_db)"
+      file copy -force $input_db $out_dir/6_eco.odb
+      exit
     }
     puts "eco: every signal net is routed again, [destroy_signal_wires $block] wires removed"
     set rerouted 1
@@ -374,14 +422,13 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# Second round after an unplanned full reroute
-# The touched nets alone did not route, so the second round repairs with the
-# margins of a full reroute and routes every net again (slice c13b: its SE
-# pins had no access point in both rounds' partial routes).
-if {$round == 1 && [info exists rerouted] && $rerouted && !$full_route} {
+# Second round after a full reroute, planned or not
+# It repairs what the reroute moved and routes only the nets it touched; a
+# partial route that does not end clean leaves round 1's database standing.
+if {$round == 1 && [info exists rerouted] && $rerouted} {
   write_db $out_dir/6_eco_round1.odb
   puts "eco: round 1 routed every net again, so round 2 repairs its extraction"
-  exec env ECO_ROUND=2 ECO_FULL_ROUTE=1 ECO_INPUT=$out_dir/6_eco_round1.odb \
+  exec env ECO_ROUND=2 ECO_PARTIAL_ONLY=1 ECO_INPUT=$out_dir/6_eco_round1.odb \
     openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $out_dir/logs/6_eco_round2.log flow/eco.tcl \
     >@ stdout 2>@ stderr
 } else {

@@ -99,11 +99,14 @@ build/pwo_slice/5_cts.odb: build/pwo_slice/.cts.md5
 
 # Global route, detailed route, timing ECO and final database, the same
 # scripts at both levels
-# The slice's ECO routes every net again at once. Its partial routes held
-# 183 violations between new and kept wires through every pass and two
-# cleanups (run c19), and its whole reroute converges as the route stage's.
+# The ECO's first round routes every net again at both levels. Partial
+# routes after a first round's repair held 183 violations at the slice (run
+# c19) and 293 at the top (run t23c) between new and kept wires through
+# every pass and cleanup, while the whole reroute converges as the route
+# stage's. Its second round repairs what the reroute moved and routes only
+# the nets it touched.
 ECO_FULL_ROUTE_pwo_slice := 1
-ECO_FULL_ROUTE_tain_pwo :=
+ECO_FULL_ROUTE_tain_pwo := 1
 define later_stages
 build/$(1)/.grt.md5: build/$(1)/5_cts.odb FORCE
 	$$(call checksum,$$< $(2) flow/setup.tcl flow/report.tcl flow/grt.tcl,$$(FLOW_THREADS))
