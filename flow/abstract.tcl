@@ -56,14 +56,42 @@ close $handle
 file delete $out_dir/${design}_$corner.tmp
 
 # Physical abstract, once
+# Each occupied layer's obstruction covers the whole outline. The writer
+# ends it at the outermost shape, which moves with the routing: c19c's
+# reached x 1.093 to 172.181 um where its tree stage's had reached 1.296 to
+# 171.504, so a top placed on one stage's LEF failed sign-off's macros check
+# on the next (run t23d). On the whole outline the LEF follows the pin plan
+# alone, and the top can run on any stage's views.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$design.tmp
   set handle [open $out_dir/$design.tmp]
   set text [read $handle]
   close $handle
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set outline [format "RECT  %g %g %g %g ;" [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+  set lines {}
+  set in_obs 0
+  set replaced 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^(\s*)RECT\s} $line -> indent]} {
+      set line "$indent$outline"
+      incr replaced
+    }
+    lappend lines $line
+  }
+  if {$replaced == 0} {
+    error "abstract: no obstruction found in the written LEF"
+  }
   set handle [open $out_dir/$design.lef w]
-  puts $handle "# $note"
-  puts -nonewline $handle $text
+  puts $handle "# $design abstract: pins as placed, each occupied layer's obstruction the whole outline"
+  puts -nonewline $handle [join $lines \n]
   close $handle
   file delete $out_dir/$design.tmp
+  puts "abstract: $replaced obstructions set to the outline ($outline)"
 }
