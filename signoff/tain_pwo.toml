@@ -20,6 +20,8 @@ name = "pwo_slice"
 lef = "build/pwo_slice/pwo_slice.lef"
 gds = "build/pwo_slice/6_final.gds"
 lib = { slow = "build/pwo_slice/pwo_slice_slow.lib", fast = "build/pwo_slice/pwo_slice_fast.lib", typical = "build/pwo_slice/pwo_slice_typical.lib" }
+# The slice's own whole run, where make signoff-runs writes it
+report = "build/signoff_runs/pwo_slice/report.json"
 
 [[macro]]
 name = "fakeram7_64x256"
