@@ -96,7 +96,15 @@ foreach inst [$block getInsts] {
 # and removes cells but inserts none, since rebuffering on that route gave
 # RSZ-0074 (a tree that reaches 2 of 3 pins). Should it still stop on that
 # error, the stage says so and goes on to hold repair.
-global_route {*}$grt_layer_args -congestion_iterations 10 -allow_congestion
+# A round that routes only what it touched keeps every other net's guides,
+# which its wires follow. The second round of run c20, which routed its
+# touched nets along a fresh global route of every net, held 179 violations
+# through every pass, shorts of new wires across kept ones among them.
+if {$partial_only} {
+  global_route {*}$grt_layer_args -start_incremental -allow_congestion
+} else {
+  global_route {*}$grt_layer_args -congestion_iterations 10 -allow_congestion
+}
 
 # Slew and capacitance first, on the extracted wires. The repair of the
 # global-route stage saw placement estimates only, and long nets read up to
@@ -192,6 +200,40 @@ foreach net [$block getNets] {
 foreach net $forced {
   dict set touched [$net getName] $net
 }
+# In a partial route, the nets of the cells that share a row with a new or
+# moved cell and stand within two sites of it are routed again too. Their
+# kept wires had taken every access point of such a neighbour's pin, and the
+# router stopped on it (run c20's second round: DRT-1231 on
+# u_writeback.llc_wr_data[80]_reg/SE beside a new hold buffer).
+set neighbours 0
+if {!$full_route} {
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set reach [expr {2 * $site_width}]
+  set moved_rows [dict create]
+  foreach inst $moved {
+    set box [$inst getBBox]
+    dict lappend moved_rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [string match FILLER* [$master getName]]} continue
+    set box [$inst getBBox]
+    if {![dict exists $moved_rows [$box yMin]]} continue
+    foreach span [dict get $moved_rows [$box yMin]] {
+      lassign $span moved_min moved_max
+      if {[$box xMax] + $reach < $moved_min || $moved_max + $reach < [$box xMin]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
+          dict set touched [$net getName] $net
+          incr neighbours
+        }
+      }
+      break
+    }
+  }
+}
+puts "eco: $neighbours nets of neighbouring cells routed again"
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -299,6 +341,9 @@ proc violating_nets {report} {
       set net NULL
       if {[regexp {^net:(.+)$} $source -> name]} {
         set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ ""} $name]]
+        }
       } elseif {[regexp {^iterm:(.+)/([^/]+)$} $source -> inst_name pin]} {
         set inst [$block findInst $inst_name]
         if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL"} {
@@ -335,7 +380,11 @@ if {[dict size $touched] > 0} {
     puts "eco: [destroy_signal_wires $block] signal wires removed"
   }
   utl::teeFileBegin $reports/${tag}_congestion.txt
-  global_route {*}$grt_layer_args -congestion_iterations 10 -allow_congestion -verbose
+  if {$partial_only} {
+    global_route {*}$grt_layer_args -end_incremental -allow_congestion -verbose
+  } else {
+    global_route {*}$grt_layer_args -congestion_iterations 10 -allow_congestion -verbose
+  }
   utl::teeFileEnd
   set drc_report $reports/${tag}_drc.rpt
   file delete -force $drc_report
@@ -343,13 +392,43 @@ if {[dict size $touched] > 0} {
   set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
   utl::teeFileEnd
   set violations [route_violations $drc_report]
+  # A round that routes only what it touched retries a stopped route in a
+  # session of its own (flow/eco_retry.tcl), since the router keeps the
+  # stopped route in its memory.
+  if {$partial_only && $failed} {
+    set instances [unreachable_instances $reports/${tag}_route_0.txt]
+    keep_drc $drc_report attempt0
+    if {[llength $instances]} {
+      puts "eco: DRT-1231 on [join [lmap inst $instances {$inst getName}] {, }];\
+        [destroy_instance_wires $instances] wires of their nets removed, retry in a session of its own"
+      write_db $out_dir/${tag}_retry.odb
+      exec env ECO_RETRY_DB=$out_dir/${tag}_retry.odb ECO_RETRY_OUT=$out_dir/6_eco.odb ECO_RETRY_FALLBACK=$input_db \
+        ECO_RETRY_TAG=${tag}_retry openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+        -log $out_dir/logs/${tag}_retry.log flow/eco_retry.tcl >@ stdout 2>@ stderr
+      exit
+    }
+  }
   set attempt 0
   while {!$full && $failed && $attempt < 5} {
     set instances [unreachable_instances $reports/${tag}_route_$attempt.txt]
     if {![llength $instances]} break
     incr attempt
+    # The stopped route leaves its partial wires behind, and a later route
+    # takes them as kept wires whose violations it never clears: the retries
+    # of runs c19, t23c and c20 held exactly the count at which the stopped
+    # route had left off (183, 293, 152) through every pass. So the wires of
+    # every touched net go again, with those of the named cells' nets.
+    set again 0
+    dict for {name net} $touched {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr again
+      }
+    }
     puts "eco: DRT-1231 on [join [lmap inst $instances {$inst getName}] {, }];\
-      [destroy_instance_wires $instances] wires of their nets removed, route attempt $attempt"
+      [destroy_instance_wires $instances] wires of their nets and $again partial wires of touched nets\
+      removed, route attempt $attempt"
     keep_drc $drc_report attempt[expr {$attempt - 1}]
     file delete -force $drc_report
     utl::teeFileBegin $reports/${tag}_route_$attempt.txt

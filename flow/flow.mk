@@ -123,7 +123,7 @@ build/$(1)/6_route.odb: build/$(1)/.route.md5
 	$$(OPENROAD) -log build/$(1)/logs/6_route.log flow/route.tcl
 
 build/$(1)/.eco.md5: build/$(1)/6_route.odb FORCE
-	$$(call checksum,$$< $(2) flow/setup.tcl flow/report.tcl flow/extract.tcl flow/eco.tcl,$$(FLOW_THREADS)$$(if $$(ECO_FULL_ROUTE_$(1)), full route))
+	$$(call checksum,$$< $(2) flow/setup.tcl flow/report.tcl flow/extract.tcl flow/eco.tcl flow/eco_retry.tcl,$$(FLOW_THREADS)$$(if $$(ECO_FULL_ROUTE_$(1)), full route))
 
 build/$(1)/6_eco.odb: build/$(1)/.eco.md5
 	DESIGN=$(1) SDC=$(3) OUT_DIR=build/$(1) ECO_FULL_ROUTE=$$(ECO_FULL_ROUTE_$(1)) $$(FLOW_ENV) \
