@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began
 (rows R1 to R8), and the architecture changes that followed were reviewed the
 same way (rows S1 to S5), as was the revision after the first full pass
 (rows T1 to T5). Rows P1 to P8 are the faults that the first full pass
-through layout showed. Each row is a concrete case that broke the plan,
+through layout showed, and rows P9 to P13 those that the revision's runs
+to GDS showed. Each row is a concrete case that broke the plan,
 with its fix and the test that covers it. The Tain-PWO plan carries every fix.
 
 .. list-table::
@@ -263,3 +264,54 @@ with its fix and the test that covers it. The Tain-PWO plan carries every fix.
      - Trunk nets get twice the spacing at the layers' own width, and the
        top's clock estimate takes M7's own resistance.
      - run c16 (stalled route), run c16x (the same route without the rule)
+   * - P9
+     - The slice tree's step that moves far sinks onto a nearer leaf filled
+       leaves of 30-sink clusters past the Liberty fanout limit: 15 leaves
+       drove 33 to 37 pins at run c19c's sign-off.
+     - low
+     - A nearer leaf takes a far sink only while it drives fewer than 32
+       pins; otherwise the sink gets a leaf of its own. The stage reports
+       every leaf over the limit.
+     - run c20's tree (0 leaves over 32 pins, 48 full leaves passed over)
+   * - P10
+     - The slice's LEF obstructions ended at its outermost routed shape, so
+       every slice run changed them (c19c's reached 0.2 to 0.7 um further
+       than its tree stage's), and a top placed on one run's LEF failed the
+       macros check against the next (run t23d).
+     - medium
+     - Each occupied layer's obstruction covers the whole outline. The slice
+       has no pins on its west and east edges, so the top loses only those
+       margins, and the LEF follows the pin plan alone.
+     - run t24, placed on c19c's views, whose LEF is byte for byte c20's
+   * - P11
+     - Setup repair at the top removed the input buffers of 14 root-port
+       address ports to shorten the home hash's path (run t23d sign-off,
+       electrical: inputs reaching logic with no buffer).
+     - low
+     - At the top, setup repair skips buffer removal in the placement,
+       tree, global-route and ECO stages.
+     - run t24 sign-off, electrical
+   * - P12
+     - The ECO's whole reroute moves timing after its repair (c19c: hold
+       from +20 to -4.5 ps; c20: to -11.0 ps on 41 endpoints), and its
+       partial routes stalled at a fixed count (c19: 183, t23c: 293, c20's
+       second round: 179). The kept reports show why: a route stopped by
+       DRT-1231 leaves its partial routing in the router's memory, and the
+       retry in the same session starts from exactly that count and never
+       clears it, whatever wires are removed from the database.
+     - high
+     - A second round repairs on the reroute's extraction and routes only
+       what it touched, along the kept nets' own guides (incremental global
+       route), with the nets of the cells beside each new cell routed again
+       so that no pin loses its access; should that route not end clean,
+       the first round's database stands.
+     - run c20's second round (``runs/c20_slice_eco_rounds.rst``)
+   * - P13
+     - The top's sign-off looked for the slice's own run under the
+       command's default folder, while ``make signoff-runs`` writes it to
+       ``build/signoff_runs``, so levels read "no run of its own has judged
+       this GDS".
+     - low
+     - The slice's macro entry names the report of its own whole run.
+     - ``signoff run signoff/tain_pwo.toml --only levels`` (reads the slice
+       run's verdict)

@@ -12,9 +12,9 @@ correction. The design is two levels in ASAP7 at 850 MHz: the top level
 
 ![Routed home slice](doc/images/pwo_slice_routed.png)
 
-The home slice of run c19c on the revised RTL, after the ECO's whole
-reroute with no router violation, as drawn by the final stage
-(`reports/route.png`, scaled down; power nets hidden). Nothing is signed off.
+The home slice of run c20 on the revised RTL, after the ECO's two rounds
+with no router violation, as drawn by the final stage (`reports/route.png`,
+scaled down; power nets hidden).
 
 ![Routed top level](doc/images/tain_pwo_routed.png)
 
@@ -53,9 +53,14 @@ finishes (c19c); the top's partial route still stalls, so the routed top
 was measured without its ECO (t23d). What each figure below rests on is in
 the Status section.
 
-The table's physical figures come from slice run c19c (whole sign-off) and
-top run t23d (the routed top without ECO, with a partial sign-off of its
-layout and timing) at commit b345502, and the function rows from
+The latest runs are slice c20 (tree leaves capped at 32 pins, and an ECO
+in two rounds whose second round now routes clean, at commit 0692b7b;
+runs/c20_slice_eco_rounds.rst) and top t24 (placed on the slice's outline
+LEF with its port buffers kept; its ECO rerouted clean but the session
+ended before writing its database, runs/t24_top_outline_lef.rst). The
+slice rows of the table come from c20's whole sign-off; the top rows still
+come from t23d (the routed top without ECO, with a partial sign-off of its
+layout and timing) at commit b345502 on c19c, and the function rows from
 `make function`, unless a row names another run. The runs in
 [runs/runs.csv](runs/runs.csv) each have a record in `runs/` and name their
 commit. Runs c13b, c13c and t20 lost their outputs with their machine, and
@@ -70,10 +75,10 @@ no table figure comes from them.
 | slice cells after synthesis | 22,000 planned (44,000 ceiling) | 39,639 (11,095 flops, 26 clock gates); 45,140 after the global-route stage | c16 |
 | slice utilization at floorplan, aspect | 54%, 1.4:1 | 55.8% (standard cells without taps and fill, with the SRAMs, over the core), 59.3% after the global-route stage; 1.407:1 | `make floorplan-check`, c16 |
 | channels between slices | at most 12 um | 11.664 um | `make channels`, t23 |
-| slice routing | no router violations | none after nine passes (c19), and none after the ECO's whole reroute in eight (c19c); sign-off's routing check passes | c19, c19c |
-| slice timing, extracted, with ECO | setup and hold met | setup +7.0 ps at SS; hold -4.5 ps at FF in both modes on 1 endpoint (`u_writeback.raw_check_q[11]_reg` into `raw_check_q[54]_reg/SI`), the shift-mode output hold at `ring_out[7]` met | c19c sign-off |
-| slice drop | 0.5% | 0.279% on VSS, 0.353% on VDD, worst at the check-bit register file | c19c sign-off |
-| slice sign-off | SIGNOFF PASS | SIGNOFF FAIL on its first run: 25 checks pass (drc, lvs, ir, gatesim, mutants among them), clocks failed only on its stale pending row, electrical on slew (0.350 ns on 13 pins) and fanout (37 on 15 clock leaves); slack open on the hold miss above. With the clocks row removed, the same run again gives SIGNOFF OPEN: 26 checks pass, slack and electrical open | c19c |
+| slice routing | no router violations | none after nine passes, none after the ECO's whole reroute in twelve, and none after its second round's partial route (retried in a session of its own) in six; sign-off's routing check passes | c20 |
+| slice timing, extracted, with ECO | setup and hold met | final stage (flow SDC): setup +1.1 ps at SS, hold +10.0 ps at FF; after the first round's whole reroute it had read hold -11.0 ps on 41 endpoints, which the second round's 41 hold buffers repaired. Sign-off: setup +1.2 ps at SS (`bus0_valid` into a queue entry's gate enable), hold +9.9 ps at FF, every mode and corner met | c20 |
+| slice drop | 0.5% | 0.279% on VSS, 0.353% on VDD, worst at the check-bit register file | c20 sign-off |
+| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks pass (drc, lvs, equiv, gatesim, mutants, ir, clocks, electrical, slack, goals among them; frozen, antenna, rebuilt, levels, faults and record not applicable), 680 s. A first run on the same database failed slack and electrical only on their stale pending rows (nothing failed under them: the fanout cap and the second round closed both), and was stopped; the rows were removed | c20 |
 | SLVT share | at most 32% per level | slice 2.2% (986 of 44,486 cells); top 1.1% (453 of 41,283) | `make slvt-share`, c19c and t23d |
 | clock insertion and skew, flat | 590 ps, 100 ps | insertion 542.0 ps to the latest of 94,554 sinks, skew 79.6 ps; every level outside its budget: slice pins 290.1 to 292.9 ps (260 to 280), inside the slices 172.2 to 242.1 ps after the pin (190 to 240), top registers 466.2 to 542.0 ps (450 to 530) | `make clock-insertion`, t23d and c19c |
 | top timing at global route, revised RTL (estimate) | setup and hold met | setup -8.1 ps at SS after repair (5 endpoints, root-port address inputs into the home hash), hold -13.4 ps at FF; no overflow | t23, on c19's tree-stage views |
@@ -110,27 +115,36 @@ at the top (fe4196e), and the slice's early index free and clock gates by
 unit (bda9174), with the bench's checks for them (d36cf17).
 
 Open, with the next step for each:
-- Runs c19c and t23d at commit b345502 (and the ECO scripts up to it) are
-  the revision's first routed pair. The slice's whole sign-off is SIGNOFF
-  OPEN (26 checks pass, drc, lvs, ir, gatesim and mutants among them, slack
-  and electrical open): hold -4.5 ps at FF on one scan
-  hop, slew up to 0.350 ns on 13 scan inputs and fanout 37 on 15 clock
-  leaves (limit 32). The first two come from the ECO's whole reroute, which
-  runs after its repair, so the ECO needs a repair pass on the rerouted
-  wires; the fanout needs the slice tree's clusters capped at 32 sinks.
-- The top's ECO does not finish. Its partial route, like the slice's, stalls
-  at a fixed count (293 at the top, 183 at the slice) after a DRT-1231
-  retry, and a whole reroute costs an hour at the top. t23d is therefore the
+- Slice c20 (runs/c20_slice_eco_rounds.rst): SIGNOFF PASS on its whole
+  sign-off (closed). Its ECO database is the second round's, run outside make at 4
+  threads on round 1's database with the committed script and taken by
+  hand (`make -o build/pwo_slice/6_eco.odb`); the slice's placement is
+  c19's, since the placement script changed only for the top. A clean
+  `make` runs both rounds itself at 8 threads and has not been run.
+- The partial-route stalls are explained (design review row P12): a route
+  stopped by DRT-1231 keeps its partial routing in the router's memory, and
+  a retry in the same session starts from that count and never clears it.
+  The ECO now retries in a session of its own, routes partial rounds along
+  the kept nets' guides, and routes the nets beside new cells again.
+- Top t24 (runs/t24_top_outline_lef.rst), placed on the outline LEF that
+  c20 also has: extracted before its ECO, setup -9.2 ps and hold -5.6 ps
+  (t23d: -47.1 and -8.5). Its ECO's whole reroute routed clean in eight
+  passes, but the session ended in the fill after it without writing its
+  database or an error (peak 16.9 GB beside two other runs), so there is
+  no ECO'd top, and the top has no sign-off from this session. Next: run
+  the top's ECO again on the final c20 views (about 1.5 hours), then its
+  whole sign-off (about 1.5 hours).
+- The earlier top t23d is the
   routed top without ECO, timed on the routed slice's views by a partial
   sign-off run (layout and timing groups; function, logic, drc and lvs not
   run): setup -47.1 ps at SS on 11 endpoints, hold -8.5 ps at FF, slew 0.392
   ns on 80 scan inputs, 14 root-port inputs without a buffer, and the
   slice's LEF obstructions 0.2 to 0.7 um wider than the top was routed
   against. Clocks pass (port skew 25.6 ps against 58.8 ps), as do routing,
-  grid, placement, power and drop (1.181% against 1.9%). Next: find why
-  the partial routes stall (the router's report of the stalled pass names
-  the objects), then the top on the routed slice's views through its ECO
-  and a whole sign-off.
+  grid, placement, power and drop (1.181% against 1.9%). Its misses
+  (port buffers, LEF obstructions) have their fixes in t24's scripts; the
+  own checks below (flat timing, clock levels, power) still rest on t23d
+  with c19c, and were not run on c20.
 - Clock trees against their budget. The slice's sinks sit 238.2 to 290.6 ps
   after its pin (c16, c19; band 190 to 240), and the best of fifteen tree
   attempts reached 203.3 to 246.2 ps (runs/c17_slice_tree_from_pin.rst).
