@@ -42,14 +42,43 @@ floorplan-check: build/pwo_slice/4_place.odb
 # Full sign-off from a clean checkout: both levels to GDS, the command at
 # both levels, and our own checks. Every part runs, and the target fails at
 # the end if any part failed.
+# The slice's run starts once the slice is streamed and its views written, so
+# it runs beside the top's flow; the top's run and the own checks that need
+# no sign-off result run side by side once both levels are built. The top's
+# run waits for the slice's, whose report its macro entry reads, but runs
+# whatever that verdict. The drop maps read both runs' voltage files, so they
+# come last. Each run's exit status is kept, and the target fails at the end
+# if any part failed.
 SIGNOFF_DIR := build/signoff_runs
+SIGNOFF_JOBS ?= 3
+OWN_CHECKS_BUILT := targets targets-negative scan-shift reset-xsim gatesim-negative power-ratio power-negative \
+  power-reports power-reports-negative handoff-check
+OWN_CHECKS_RUNS := ir-map ir-map-negative
+.PHONY: signoff-slice-run signoff-top-run own-checks-built
 
-signoff: all
+signoff:
+	@rm -f $(SIGNOFF_DIR)/*.status
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-runs || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) signoff-top-run own-checks-built || status=1; \
+	for target in $(OWN_CHECKS_RUNS); do $(MAKE) --no-print-directory $$target || status=1; done; \
+	for part in pwo_slice tain_pwo own_checks; do \
+	  test "$$(cat $(SIGNOFF_DIR)/$$part.status 2>/dev/null)" = 0 || { echo "FAIL  $$part (status $$(cat $(SIGNOFF_DIR)/$$part.status 2>/dev/null || echo missing))"; status=1; }; \
+	done; \
 	exit $$status
 
+signoff-slice-run: build/pwo_slice/6_final.gds $(SLICE_VIEWS) $(SLICE_TYPICAL_VIEW)
+	@mkdir -p $(SIGNOFF_DIR)
+	$(SIGNOFF) run signoff/pwo_slice.toml --out $(SIGNOFF_DIR)/pwo_slice; echo $$? > $(SIGNOFF_DIR)/pwo_slice.status
+
+signoff-top-run: all signoff-slice-run
+	$(SIGNOFF) run signoff/tain_pwo.toml --out $(SIGNOFF_DIR)/tain_pwo; echo $$? > $(SIGNOFF_DIR)/tain_pwo.status
+
+own-checks-built: all
+	@mkdir -p $(SIGNOFF_DIR)
+	@status=0; for target in $(OWN_CHECKS_BUILT); do \
+	  $(MAKE) --no-print-directory -j1 $$target || status=1; done; echo $$status > $(SIGNOFF_DIR)/own_checks.status
+
+# Both runs of the command one after the other, on what is built
 signoff-runs:
 	@status=0; \
 	$(SIGNOFF) run signoff/pwo_slice.toml --out $(SIGNOFF_DIR)/pwo_slice || status=1; \
@@ -57,8 +86,7 @@ signoff-runs:
 	exit $$status
 
 own-checks:
-	@status=0; for target in targets targets-negative scan-shift reset-xsim gatesim-negative power-ratio power-negative \
-	    power-reports power-reports-negative ir-map ir-map-negative handoff-check; do \
+	@status=0; for target in $(OWN_CHECKS_BUILT) $(OWN_CHECKS_RUNS); do \
 	  $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
 
 # Hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist,

@@ -128,6 +128,7 @@ build/$(1)/.eco.md5: build/$(1)/6_route.odb FORCE
 build/$(1)/6_eco.odb: build/$(1)/.eco.md5
 	DESIGN=$(1) SDC=$(3) OUT_DIR=build/$(1) ECO_FULL_ROUTE=$$(ECO_FULL_ROUTE_$(1)) $$(FLOW_ENV) \
 	$$(OPENROAD) -log build/$(1)/logs/6_eco.log flow/eco.tcl
+	@test -f $$@ || { echo "eco: openroad ended without writing $$@"; exit 1; }
 
 build/$(1)/.final.md5: build/$(1)/6_eco.odb FORCE
 	$$(call checksum,$$< $(2) flow/setup.tcl flow/report.tcl flow/final.tcl,$$(FLOW_THREADS))
