@@ -54,3 +54,9 @@ set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 # more hold uncertainty there, 25 ps in all. This is the flow's margin only: the
 # functional file, which sign-off reads, keeps 8 ps.
 set_clock_uncertainty -hold 25 [get_pins u_allocator.bus*_reg/CLK]
+# An uncertainty on a pin replaces the clock's at that pin for both checks, so
+# the setup value is given again here. Without it the flow timed these
+# registers with no setup uncertainty, and sign-off, on the functional file,
+# read setup -27.9 ps at SS on 21 bus registers that the flow's final report
+# had passed (run t25).
+set_clock_uncertainty -setup 35 [get_pins u_allocator.bus*_reg/CLK]
