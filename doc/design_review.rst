@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work began
 (rows R1 to R8), and the architecture changes that followed were reviewed the
 same way (rows S1 to S5), as was the revision after the first full pass
 (rows T1 to T5). Rows P1 to P8 are the faults that the first full pass
-through layout showed, and rows P9 to P13 those that the revision's runs
+through layout showed, and rows P9 to P15 those that the revision's runs
 to GDS showed. Each row is a concrete case that broke the plan,
 with its fix and the test that covers it. The Tain-PWO plan carries every fix.
 
@@ -315,3 +315,30 @@ with its fix and the test that covers it. The Tain-PWO plan carries every fix.
      - The slice's macro entry names the report of its own whole run.
      - ``signoff run signoff/tain_pwo.toml --only levels`` (reads the slice
        run's verdict)
+   * - P14
+     - The top's flow SDC gave the allocator's bus registers a hold
+       uncertainty of their own on their clock pins. An uncertainty on a pin
+       replaces the clock's there for both checks, so the flow timed these
+       registers with no setup uncertainty: its final report read setup
+       -3.4 ps at SS, and sign-off, on the functional file, -27.9 ps on 21
+       bus registers (run t25, ``u_allocator.first_select[0]_reg`` into
+       ``bus1_write[647]_reg``).
+     - high
+     - The flow SDC gives those pins the setup uncertainty of the
+       functional file (35 ps) as well.
+     - run t26 (the ECO again on t25's routed database): the ECO's repair
+       saw 63 endpoints at -28.7 ps and sized them to +15.2 ps
+   * - P15
+     - The ECO started its second round, and a stopped route's retry, from
+       inside the running session, so each earlier session kept its memory
+       (about 11 GB each at the slice, 13 GB at the top). Beside two other
+       runs the kernel's out-of-memory killer stopped the release run's
+       slice ECO (``make[1]: *** [...6_eco.odb] Killed``); t24's top ECO had
+       ended the same way without a message.
+     - medium
+     - A session that leaves another to run names it in ``6_eco.next`` and
+       ends; the make step starts the next session, so one database is held
+       at a time.
+     - the slice's second round and its retry run by the make step's loop
+       on the release build's round-1 database (see the record of t25 and
+       t26)

@@ -12,6 +12,23 @@ source flow/report.tcl
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set partial_only [expr {[info exists ::env(ECO_PARTIAL_ONLY)] && $::env(ECO_PARTIAL_ONLY) eq "1"}]
 set input_db [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$out_dir/6_route.odb"}]
+
+# The next session of the stage: a second round, or a retry of a stopped
+# partial route. This session names it in 6_eco.next and ends, and the make
+# step starts it, so that only one session holds a database at a time. Run
+# from inside this session, the second round and its retry had kept every
+# earlier session's memory (about 11 GB each at the slice), and the kernel's
+# out-of-memory killer stopped the release run's slice ECO beside two other
+# runs (its log: 'make[1]: *** [flow/flow.mk:141: build/pwo_slice/6_eco.odb]
+# Killed').
+proc next_session {log script vars} {
+  global out_dir
+  set handle [open $out_dir/6_eco.next w]
+  puts $handle [join [concat [list $log $script] $vars] " "]
+  close $handle
+  puts "eco: next session $script ([join $vars { }])"
+  exit
+}
 set tag [expr {$round == 1 ? "6_eco" : "6_eco_round$round"}]
 puts "eco: round $round on $input_db"
 read_db $input_db
@@ -402,10 +419,8 @@ if {[dict size $touched] > 0} {
       puts "eco: DRT-1231 on [join [lmap inst $instances {$inst getName}] {, }];\
         [destroy_instance_wires $instances] wires of their nets removed, retry in a session of its own"
       write_db $out_dir/${tag}_retry.odb
-      exec env ECO_RETRY_DB=$out_dir/${tag}_retry.odb ECO_RETRY_OUT=$out_dir/6_eco.odb ECO_RETRY_FALLBACK=$input_db \
-        ECO_RETRY_TAG=${tag}_retry openroad -no_init -no_splash -exit -threads $::env(THREADS) \
-        -log $out_dir/logs/${tag}_retry.log flow/eco_retry.tcl >@ stdout 2>@ stderr
-      exit
+      next_session ${tag}_retry.log eco_retry.tcl [list ECO_RETRY_DB=$out_dir/${tag}_retry.odb \
+        ECO_RETRY_OUT=$out_dir/6_eco.odb ECO_RETRY_FALLBACK=$input_db ECO_RETRY_TAG=${tag}_retry]
     }
   }
   set attempt 0
@@ -507,9 +522,7 @@ check_placement -verbose
 if {$round == 1 && [info exists rerouted] && $rerouted} {
   write_db $out_dir/6_eco_round1.odb
   puts "eco: round 1 routed every net again, so round 2 repairs its extraction"
-  exec env ECO_ROUND=2 ECO_PARTIAL_ONLY=1 ECO_INPUT=$out_dir/6_eco_round1.odb \
-    openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $out_dir/logs/6_eco_round2.log flow/eco.tcl \
-    >@ stdout 2>@ stderr
+  next_session 6_eco_round2.log eco.tcl [list ECO_ROUND=2 ECO_PARTIAL_ONLY=1 ECO_INPUT=$out_dir/6_eco_round1.odb]
 } else {
   write_db $out_dir/6_eco.odb
 }

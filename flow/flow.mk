@@ -125,9 +125,19 @@ build/$(1)/6_route.odb: build/$(1)/.route.md5
 build/$(1)/.eco.md5: build/$(1)/6_route.odb FORCE
 	$$(call checksum,$$< $(2) flow/setup.tcl flow/report.tcl flow/extract.tcl flow/eco.tcl flow/eco_retry.tcl,$$(FLOW_THREADS)$$(if $$(ECO_FULL_ROUTE_$(1)), full route))
 
+# A session that leaves the next one to run (a second round, or a retry in a
+# session of its own) names it in 6_eco.next: its log, its script and its
+# settings.
 build/$(1)/6_eco.odb: build/$(1)/.eco.md5
+	rm -f build/$(1)/6_eco.next
 	DESIGN=$(1) SDC=$(3) OUT_DIR=build/$(1) ECO_FULL_ROUTE=$$(ECO_FULL_ROUTE_$(1)) $$(FLOW_ENV) \
 	$$(OPENROAD) -log build/$(1)/logs/6_eco.log flow/eco.tcl
+	while test -f build/$(1)/6_eco.next; do \
+	  read -r log script settings < build/$(1)/6_eco.next; rm build/$(1)/6_eco.next; \
+	  echo "eco: next session flow/$$$$script, log $$$$log, $$$$settings"; \
+	  env $$$$settings DESIGN=$(1) SDC=$(3) OUT_DIR=build/$(1) ECO_FULL_ROUTE=$$(ECO_FULL_ROUTE_$(1)) $$(FLOW_ENV) \
+	  $$(OPENROAD) -log build/$(1)/logs/$$$$log flow/$$$$script || exit 1; \
+	done
 	@test -f $$@ || { echo "eco: openroad ended without writing $$@"; exit 1; }
 
 build/$(1)/.final.md5: build/$(1)/6_eco.odb FORCE
