@@ -334,7 +334,8 @@ with its fix and the test that covers it. The Tain-PWO plan carries every fix.
        (about 11 GB each at the slice, 13 GB at the top). Beside two other
        runs the kernel's out-of-memory killer stopped the release run's
        slice ECO (``make[1]: *** [...6_eco.odb] Killed``); t24's top ECO had
-       ended the same way without a message.
+       ended without a message in the same place, most likely so; that
+       machine's kernel log was not kept.
      - medium
      - A session that leaves another to run names it in ``6_eco.next`` and
        ends; the make step starts the next session, so one database is held

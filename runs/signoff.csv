@@ -17,17 +17,17 @@ pwo_slice,timed_endpoints,47458
 pwo_slice,wire_length_um,520009
 tain_pwo,bench_steady_end_ns,2902.96
 tain_pwo,bench_steady_start_ns,550.956
-tain_pwo,bench_writes_per_kcycle,1995
-tain_pwo,cell_area_um2,6356.78
+tain_pwo,bench_writes_per_kcycle,1996
+tain_pwo,cell_area_um2,6708.24
 tain_pwo,core_area_um2,263795
 tain_pwo,die_area_um2,266350
 tain_pwo,excepted_endpoints,81
 tain_pwo,exceptions,11
-tain_pwo,hold_slack_ns,-0.008485
+tain_pwo,hold_slack_ns,0.01195
 tain_pwo,max_delays_ns,11.176
 tain_pwo,period_ns,1.176
-tain_pwo,power_mw,314.847
-tain_pwo,setup_slack_ns,-0.04714
-tain_pwo,synth_cells,11193
+tain_pwo,power_mw,315.433
+tain_pwo,setup_slack_ns,-0.027926
+tain_pwo,synth_cells,15752
 tain_pwo,timed_endpoints,59986
-tain_pwo,wire_length_um,1.8047e+06
+tain_pwo,wire_length_um,1.80275e+06

@@ -18,9 +18,10 @@ scaled down; power nets hidden).
 
 ![Routed top level](doc/images/tain_pwo_routed.png)
 
-The top level of run t23d on eight copies of that slice, routed with no
-router violation and without ECO; the spine's routing fills the band between
-the two rows of slices.
+The top level of run t25 on eight copies of that slice, after its ECO's two
+rounds with no router violation, as drawn by the final stage
+(`reports/route.png`, scaled down); the spine's routing fills the band
+between the two rows of slices.
 
 ![Placed top level of run t21](doc/images/tain_pwo_placed.png)
 
@@ -49,22 +50,25 @@ the slice's pins the same from every stage (runs/t23_top_whole_run.rst).
 Their ECO stages then needed three changes to the ECO script, each named in
 its commit: a retry after DRT-1231, a whole reroute for the slice, and the
 top's placement group removed before legalization. The slice's ECO now
-finishes (c19c); the top's partial route still stalls, so the routed top
-was measured without its ECO (t23d). What each figure below rests on is in
-the Status section.
+finishes (c19c); the top's partial route then still stalled, so t23d was
+measured without its ECO. Both ECOs now finish (c20, t25). What each figure
+below rests on is in the Status section.
 
 The latest runs are slice c20 (tree leaves capped at 32 pins, and an ECO
 in two rounds whose second round now routes clean, at commit 0692b7b;
-runs/c20_slice_eco_rounds.rst) and top t24 (placed on the slice's outline
-LEF with its port buffers kept; its ECO rerouted clean but the session
-ended before writing its database, runs/t24_top_outline_lef.rst). The
-slice rows of the table come from c20's whole sign-off; the top rows still
-come from t23d (the routed top without ECO, with a partial sign-off of its
-layout and timing) at commit b345502 on c19c, and the function rows from
-`make function`, unless a row names another run. The runs in
-[runs/runs.csv](runs/runs.csv) each have a record in `runs/` and name their
-commit. Runs c13b, c13c and t20 lost their outputs with their machine, and
-no table figure comes from them.
+runs/c20_slice_eco_rounds.rst), and top t25 and t26 on c20's final views
+(runs/t25_top_eco_on_c20.rst). t25 took t24's routed top through both ECO
+rounds, the final stage, GDS and the top's first whole sign-off on the
+revision (scripts of 0692b7b): SIGNOFF FAIL, with setup -27.9 ps open on 21
+bus registers and three checks failing only on pending rows that nothing
+failed under any more. The cause of the setup miss was in the flow SDC
+(design review row P14), fixed in 31a9085, and t26 runs the ECO again on
+t24's routed database with it (scripts of 8245577). The slice rows of the
+table come from c20's whole sign-off, the top rows from t25's whole
+sign-off and own checks unless a row names another run, and the function
+rows from `make function`. The runs in [runs/runs.csv](runs/runs.csv) each
+have a record in `runs/` and name their commit. Runs c13b, c13c and t20
+lost their outputs with their machine, and no table figure comes from them.
 
 | target | specified | measured | run |
 |---|---|---|---|
@@ -79,18 +83,18 @@ no table figure comes from them.
 | slice timing, extracted, with ECO | setup and hold met | final stage (flow SDC): setup +1.1 ps at SS, hold +10.0 ps at FF; after the first round's whole reroute it had read hold -11.0 ps on 41 endpoints, which the second round's 41 hold buffers repaired. Sign-off: setup +1.2 ps at SS (`bus0_valid` into a queue entry's gate enable), hold +9.9 ps at FF, every mode and corner met | c20 |
 | slice drop | 0.5% | 0.279% on VSS, 0.353% on VDD, worst at the check-bit register file | c20 sign-off |
 | slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks pass (drc, lvs, equiv, gatesim, mutants, ir, clocks, electrical, slack, goals among them; frozen, antenna, rebuilt, levels, faults and record not applicable), 680 s. A first run on the same database failed slack and electrical only on their stale pending rows (nothing failed under them: the fanout cap and the second round closed both), and was stopped; the rows were removed | c20 |
-| SLVT share | at most 32% per level | slice 2.2% (986 of 44,486 cells); top 1.1% (453 of 41,283) | `make slvt-share`, c19c and t23d |
-| clock insertion and skew, flat | 590 ps, 100 ps | insertion 542.0 ps to the latest of 94,554 sinks, skew 79.6 ps; every level outside its budget: slice pins 290.1 to 292.9 ps (260 to 280), inside the slices 172.2 to 242.1 ps after the pin (190 to 240), top registers 466.2 to 542.0 ps (450 to 530) | `make clock-insertion`, t23d and c19c |
+| SLVT share | at most 32% per level | slice 2.2% (986 of 44,486 cells); top 1.1% (453 of 41,283) | `make slvt-share`, c19c and t23d (not run on c20 and t25) |
+| clock insertion and skew, flat | 590 ps, 100 ps | insertion 535.0 ps to the latest of 94,554 sinks, skew 70.2 ps; every level outside its budget: slice pins 292.1 to 293.5 ps (260 to 280), inside the slices 172.7 to 240.4 ps after the pin (190 to 240), top registers 465.7 to 535.0 ps (450 to 530) | `make clock-insertion`, t25 and c20 |
 | top timing at global route, revised RTL (estimate) | setup and hold met | setup -8.1 ps at SS after repair (5 endpoints, root-port address inputs into the home hash), hold -13.4 ps at FF; no overflow | t23, on c19's tree-stage views |
-| die area | slice at most 21,300 um2, top at most 272,000 um2 | slice 21,275 um2, top 266,350 um2, both passed by sign-off's goals | c19c sign-off, t23d partial sign-off |
-| top routing | no router violations | none after eight passes; sign-off's routing check passes (no open, no short) | t23, t23d |
-| top timing, extracted, no ECO | setup and hold met | setup -47.1 ps at SS on 11 endpoints (`u_allocator.order[0]_reg` into `bus1_write[235]_reg`); hold -8.5 ps at FF on 2 (`u_sequencer.ack_stage` scan hops); slew 0.392 ns on 80 scan inputs; 14 root-port address inputs without a buffer | t23d partial sign-off, on c19c's views |
-| top drop | 1.9% | 1.181% on VSS and 1.110% on VDD, worst under slices 3 and 7; added to the slice's drop on the same rail, 1.460% (VSS) and 1.463% (VDD) at full load, 1.825% and 1.828% at 1.25 times, against 3% (`make ir-map`) | t23d partial sign-off |
-| flat timing, both levels | setup and hold met | slow func setup -47.1 ps (7 endpoints), fast func hold -8.5 ps (10), fast shift hold -8.5 ps (6); slow hold and both shift setups met (t19 with c12b: -200.4, -9.7 and -19.7 ps) | `make flat-timing`, t23d and c19c |
-| top sign-off | SIGNOFF PASS | not run whole on the revision. t23d's partial run (layout and timing groups) is FAIL: 10 checks pass, clocks (port skew 25.6 ps against 58.8 ps), routing, grid, ir and power among them; macros fails because the top was routed on the slice's tree-stage LEF, goals because a partial run has no bench figure; slack and electrical open | t23d |
+| die area | slice at most 21,300 um2, top at most 272,000 um2 | slice 21,275 um2, top 266,350 um2, both passed by sign-off's goals | c20 and t25 sign-off |
+| top routing | no router violations | route clean after seven passes (t24); the ECO's whole reroute clean, and its second round's partial route clean at the first attempt; sign-off's routing and drc checks pass (0 violations) | t24, t25 |
+| top timing, extracted, with ECO | setup and hold met | sign-off: setup -27.9 ps at SS on 21 of 24,231 endpoints (`u_allocator.first_select[0]_reg` into `bus1_write[647]_reg`), hold +11.95 ps at FF, every other mode and corner met; electrical (slew, capacitance, port buffers) passes. The flow's final report had read -3.4 ps, because the flow SDC timed the bus registers with no setup uncertainty (design review row P14) | t25 sign-off |
+| top drop | 1.9% | 1.182% on VSS and 1.111% on VDD, worst under slices 3 and 7 (t25); on t23d, added to the slice's drop on the same rail, 1.460% (VSS) and 1.463% (VDD) at full load, 1.825% and 1.828% at 1.25 times, against 3% (`make ir-map`, not run on t25) | t25 sign-off; t23d for the sums |
+| flat timing, both levels | setup and hold met | slow func setup -27.9 ps (21 endpoints, TNS -231.1 ps), as sign-off's; hold met in both modes at both corners (fast func +8.4 ps, fast shift +1.8 ps) and the other setups met | `make flat-timing`, t25 and c20 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** on the whole run (51 minutes): 25 checks pass (drc, lvs, equiv, gatesim, mutants, ir, clocks with port skew 30.7 ps against 58.8 ps, routing, power 315.4 mW, goals and levels' slice item among them); slack open on the setup miss above; macros, electrical and levels failed only on pending rows that nothing failed under any more, and the rows are removed | t25 |
 | idle and quarter-load power | 15% and 40% of full load | idle 9.5% (11.32 of 119.52 mW of standard cells), quarter 35.8% (42.75 mW), flat gate level with extracted parasitics; `make power-ratio` still fails on the ports' slot 0 gates, open in idle (doc/reports/power_reports.rst) | `make power-reports`, t23d on c19c |
-| four-state reset | no control output unknown | RTL of ab4b17d and the top netlist of t19 with eight c12 slices pass (Icarus, known from cycle 6); the slice netlist is c12's, which passed before | `make reset-xsim` |
-| scan shift | every chain flushes | slice passes on c12's netlist (8 chains, 2,966 cycles, Icarus); top on t19's, through the slices in a snake (8 chains, 23,572 cycles, Verilator) | `make scan-shift` |
+| four-state reset | no control output unknown | RTL of ab4b17d and the top netlist of t19 with eight c12 slices pass (Icarus, known from cycle 6); the slice netlist of c20 passes (control outputs known from cycle 3) | `make reset-xsim`; `make reset-xsim-slice` on c20 |
+| scan shift | every chain flushes | slice passes on c20's netlist (8 chains of 1,387 flops, 1,580 bits each checked, none wrong or unknown, Icarus); top on t19's, through the slices in a snake (8 chains, 23,572 cycles, Verilator) | `make scan-shift-slice` on c20; `make scan-shift` on t19 |
 
 ## Status
 
@@ -105,7 +109,7 @@ the power ratios, the three-load power reports, the drop maps, the
 hand-off read-back, and the floorplan check with the slice's pin plan. The
 ring register map in the interface is checked register by register at every
 node by the bench's ring runs. Both levels of the revision routed clean and
-streamed to GDS (c19c, t23d), and the hand-off views of both are written by
+streamed to GDS with their ECOs (c20, t25), and the hand-off views of both are written by
 `make`. The slice's pins come from a fixed plan, so the routed slice's LEF
 has the same pins as its tree stage's (runs/c14_slice_pin_plan.rst).
 
@@ -126,35 +130,42 @@ Open, with the next step for each:
   a retry in the same session starts from that count and never clears it.
   The ECO now retries in a session of its own, routes partial rounds along
   the kept nets' guides, and routes the nets beside new cells again.
-- Top t24 (runs/t24_top_outline_lef.rst), placed on the outline LEF that
-  c20 also has: extracted before its ECO, setup -9.2 ps and hold -5.6 ps
-  (t23d: -47.1 and -8.5). Its ECO's whole reroute routed clean in eight
-  passes, but the session ended in the fill after it without writing its
-  database or an error (peak 16.9 GB beside two other runs), so there is
-  no ECO'd top, and the top has no sign-off from this session. Next: run
-  the top's ECO again on the final c20 views (about 1.5 hours), then its
-  whole sign-off (about 1.5 hours).
-- The earlier top t23d is the
-  routed top without ECO, timed on the routed slice's views by a partial
-  sign-off run (layout and timing groups; function, logic, drc and lvs not
-  run): setup -47.1 ps at SS on 11 endpoints, hold -8.5 ps at FF, slew 0.392
-  ns on 80 scan inputs, 14 root-port inputs without a buffer, and the
-  slice's LEF obstructions 0.2 to 0.7 um wider than the top was routed
-  against. Clocks pass (port skew 25.6 ps against 58.8 ps), as do routing,
-  grid, placement, power and drop (1.181% against 1.9%). Its misses
-  (port buffers, LEF obstructions) have their fixes in t24's scripts; the
-  own checks below (flat timing, clock levels, power) still rest on t23d
-  with c19c, and were not run on c20.
+- Top t25 (runs/t25_top_eco_on_c20.rst): the first whole sign-off of the
+  revised top, on slice c20's views, is SIGNOFF FAIL on one open item:
+  setup -27.9 ps at SS on 21 of 24,231 endpoints, all into the allocator's
+  bus registers. The flow SDC gave those registers' clock pins a hold
+  uncertainty, which replaced the clock's setup uncertainty there, so every
+  stage timed them 35 ps optimistic (design review row P14; fixed in
+  31a9085). Everything else passed, or failed only on stale pending rows,
+  now removed. t26 runs the ECO again on t24's routed database with the
+  fixed SDC; its figures are in the record if it ended in this session.
+- Out of memory (design review row P15): the ECO started its second round
+  and its retry from inside its own session, so each earlier session stayed
+  resident (about 11 GB each at the slice). Beside two other runs the
+  kernel's out-of-memory killer stopped the release run's slice ECO, and
+  t24's top ECO most likely ended the same way (its kernel log was not
+  kept). The make step now starts each
+  session in turn (8245577); the loop was run by hand on the slice's
+  second round and its retry, which routed clean.
+- Release run: `make signoff` in a clean checkout was started at fe3d5f3
+  and stopped in the slice's ECO by the out-of-memory kill above. It has
+  to run again from the current commit; on this machine it takes more than
+  one session's six hours (slice about 2.5 hours, top flow about 1.7, top
+  ECO about 1.5, sign-off and own checks about 1.5), so it resumes on its
+  build folder, whose stages are kept by their content checksums.
+- Not run on t25 or c20: the power reports and ratio, the drop maps' sums
+  and the hand-off read-back (they rest on t23d and c19c), SLVT share, and
+  scan shift and four-state reset of the top netlist.
 - Clock trees against their budget. The slice's sinks sit 238.2 to 290.6 ps
   after its pin (c16, c19; band 190 to 240), and the best of fifteen tree
   attempts reached 203.3 to 246.2 ps (runs/c17_slice_tree_from_pin.rst).
   The top's tree stage put the slice pins at 301.1 to 308.4 ps and its
   registers at 480.6 to 543.9 ps (t23b; bands 260 to 280 and 450 to 530):
   at the trunk's own width the four hops to the pins cost more than the
-  band allows. Flat on the extracted netlists of t23d and c19c, insertion is
-  542.0 ps and skew 79.6 ps, inside the 590 and 100 ps limits, but every
-  level misses its budget (slice pins 290.1 to 292.9 ps, the slices' sinks
-  172.2 to 242.1 ps after their pin, top registers 466.2 to 542.0 ps), so
+  band allows. Flat on the extracted netlists of t25 and c20, insertion is
+  535.0 ps and skew 70.2 ps, inside the 590 and 100 ps limits, but every
+  level misses its budget (slice pins 292.1 to 293.5 ps, the slices' sinks
+  172.7 to 240.4 ps after their pin, top registers 465.7 to 535.0 ps), so
   `make clock-insertion` fails. Next: either tree meets its band, or the
   budget in the plan is derived again from what the trunk can do.
 - The grant bound of 112 cycles holds on the bench's default seed (1,996)
@@ -188,9 +199,9 @@ sustained run, so 3 / 1.25 = 2.4% at the sustained run's power. The two levels'
 drops add, and the share is 1.9% for the top and 0.5% for the slice. The top's
 supplies are fed at its bumps, on a 50 um pitch with VDD and VSS alternating,
 as feed points on the M9 straps under each pad (signoff/tain_pwo_bumps.toml,
-generated by `make bumps`). The slice's whole run (c19c) read 0.279% on VSS
+generated by `make bumps`). The slice's whole run (c20) read 0.279% on VSS
 and 0.353% on VDD against its 0.5%, worst at the check-bit register file;
-the top's partial run (t23d) read 1.181% on VSS and 1.110% on VDD against
+the top's whole run (t25) read 1.182% on VSS and 1.111% on VDD against
 its 1.9%. `make ir-map` draws each rail of each level
 (doc/images/ir/, with doc/reports/ir_map.txt).
 
@@ -207,7 +218,7 @@ needs matplotlib from PyPI (`python3 -m pip install matplotlib`).
 | `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, a bench on planted faults, early constraint checks, slice placed and held to its floorplan targets |
 | `make` | both levels to GDS and the hand-off views in `build/handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF under each corner's name, SDC by mode) |
 | `make handoff-check` | reads the hand-off back: the slice's LEF and Liberty must be those that the top's ECO read, and flat timing runs on the handed-off netlists and SPEF |
-| `make signoff` | `make`, then `signoff run` at both levels and every own check |
+| `make signoff` | `make`, `signoff run` at both levels and every own check; the slice's run starts once the slice is built, beside the top's flow, and the top's run beside the own checks (`SIGNOFF_JOBS`, 3 by default); the drop maps come last. Each run's exit status is judged at the end |
 | `make targets`, `make scan-shift`, `make reset-xsim`, `make power-ratio` | our own checks; `targets-negative`, `gatesim-negative` and `power-negative` run them on bad inputs |
 | `make power-reports`, `make ir-map` | power of the full, quarter and idle loads in `build/power_reports`, and drop maps of both levels from the sign-off runs in `build/ir_map` (the integration notes, section Power); `power-reports-negative` and `ir-map-negative` run them on bad inputs |
 | `make model` | both Murphi models and their fault runs |
