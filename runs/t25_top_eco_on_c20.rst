@@ -76,6 +76,22 @@ the scripts of 8245577 at 12 threads, in which the ECO's later sessions
 (second round, retry) are started by the make step one at a time (design
 review row P15).
 
+Extracted after round 1, on the corrected flow SDC, the whole reroute
+(clean after seven passes: 18594 3833 2650 54 9 9 0) read::
+
+    slow  setup worst      0.0 ps  total        0.0 ps
+    slow  hold  worst     38.7 ps  total        0.0 ps
+    fast  setup worst    137.2 ps  total        0.0 ps
+    fast  hold  worst      6.6 ps  total        0.0 ps
+
+Its second round, started by the make step's loop, found 5 slew misses, no
+setup endpoint and 2 hold endpoints (2 buffers), and routed 27 nets, 3 of
+them beside new cells.
+
+The session had to land while that partial route was in its first pass
+(27 violations at 80%), so t26 has no final stage, GDS or sign-off, and its
+database is lost with the session.
+
 Out of memory
 -------------
 
@@ -102,4 +118,4 @@ had, named its retry, and the retry routed clean and wrote ``6_eco.odb``
 Not run
 -------
 
-The release run did not get past the slice's ECO in this session.
+The release run did not get past the slice's ECO in this session. t26's final stage, views and sign-off, and the own checks on t26.

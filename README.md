@@ -137,8 +137,14 @@ Open, with the next step for each:
   uncertainty, which replaced the clock's setup uncertainty there, so every
   stage timed them 35 ps optimistic (design review row P14; fixed in
   31a9085). Everything else passed, or failed only on stale pending rows,
-  now removed. t26 runs the ECO again on t24's routed database with the
-  fixed SDC; its figures are in the record if it ended in this session.
+  now removed. t26 ran the ECO again on t24's routed database with the
+  fixed SDC (scripts of 8245577): its repair saw those registers at -28.7
+  ps and sized them to +15.2 ps, and after its whole reroute (clean in
+  seven passes) the flow read setup 0.0 ps at SS and hold +6.6 ps at FF,
+  every endpoint met.The session landed during its second round's
+  partial route, so t26 has no final stage or sign-off: the next step is
+  the top again from its ECO (`make`, about 1.5 hours) and its whole
+  sign-off.
 - Out of memory (design review row P15): the ECO started its second round
   and its retry from inside its own session, so each earlier session stayed
   resident (about 11 GB each at the slice). Beside two other runs the
