@@ -51,4 +51,4 @@ t23d,tain_pwo,b345502,final and GDS from the routed database without ECO (diagno
 c20,pwo_slice,0692b7b,final and GDS (ECO round 1 whole reroute; round 2 partial with its retry in a session of its own),see record,see record,see record,0,0 after 9 route passes; ECO round 1 clean after 12 passes; round 2 retry clean after 6,n/a (with fill),see record,tree leaves capped at 32 pins (0 over); round 1 1442 hold buffers at 20 ps then hold -11.0 ps at FF; round 2 41 hold buffers; round 2 run outside make at 4 threads and taken by hand
 t24,tain_pwo,fae82ad,ECO round 1 routed clean then the session ended before writing its database,-9.2 (extracted SS before ECO),-63.3,+32.1/-5.6 (extracted before ECO),0,0 after 7 passes; ECO reroute clean after 8,56965 (global route),6406.2 (66.9%),placed on c19c's views with the outline LEF (byte for byte c20's); ECO on c20's round-1 views; 2877 hold buffers in round 1; port buffers kept
 t25,tain_pwo,0692b7b,final and GDS (ECO round 1 whole reroute; round 2 partial); whole sign-off,-27.9 (sign-off SS; flow final -3.4),-231.1 (flat),+44.8/+11.95 (sign-off SS/FF),0,0 (sign-off drc and routing),n/a (with fill),6708.2 (67.2%),on t24's routed database and c20's final views; SIGNOFF FAIL: slack open (21 bus registers; flow SDC timed them without setup uncertainty) and three stale pending rows; drop 1.182% VSS and 1.111% VDD; port skew 30.7 ps; flat insertion 535.0 ps and skew 70.2 ps
-t26,tain_pwo,8245577,ECO round 1 routed clean; round 2 in its partial route when the session landed,0.0 (flow SS after round 1; corrected flow SDC),0,+38.7/+6.6 (flow SS/FF after round 1),0,0 after 7 passes of the whole reroute,n/a,n/a,on t24's routed database and c20's final views; round 1 sized 73 cells (63 bus-register endpoints from -28.7 to +15.2 ps) and added 2877 hold buffers; round 2 found no setup endpoint and added 2 hold buffers; no final stage or sign-off
+t26,tain_pwo,8245577,final and GDS (ECO round 1 whole reroute; round 2 partial); sign-off of slack and electrical only,0.0 (sign-off SS),0,+38.7/+11.1 (sign-off SS/FF),0,0 after 7 passes of the whole reroute; round 2 partial route clean,n/a (with fill),n/a,on t24's routed database and c20's final views with the corrected flow SDC; round 1 sized 73 cells (63 bus-register endpoints from -28.7 to +15.2 ps) and added 2877 hold buffers; round 2 found no setup endpoint and added 2 hold buffers; whole sign-off not run

@@ -88,9 +88,19 @@ Its second round, started by the make step's loop, found 5 slew misses, no
 setup endpoint and 2 hold endpoints (2 buffers), and routed 27 nets, 3 of
 them beside new cells.
 
-The session had to land while that partial route was in its first pass
-(27 violations at 80%), so t26 has no final stage, GDS or sign-off, and its
-database is lost with the session.
+The partial route ended clean, and the final stage (19:23) read::
+
+    slow  setup worst      0.0 ps  total        0.0 ps
+    slow  hold  worst     38.7 ps  total        0.0 ps
+    fast  setup worst    137.2 ps  total        0.0 ps
+    fast  hold  worst     10.3 ps  total        0.0 ps
+
+GDS and the top's views were written. A partial sign-off run on them
+(``signoff run signoff/tain_pwo.toml --only slack,electrical``, its own
+folder) passed electrical and every slack item: setup 0.000 ns at SS in
+func (no margin), hold +11.1 ps at FF, shift met. Slack failed only on its
+pending row, which nothing failed under, and the row is removed. The
+whole sign-off of t26 was not run before landing.
 
 Out of memory
 -------------
@@ -118,4 +128,4 @@ had, named its retry, and the retry routed clean and wrote ``6_eco.odb``
 Not run
 -------
 
-The release run did not get past the slice's ECO in this session. t26's final stage, views and sign-off, and the own checks on t26.
+The release run did not get past the slice's ECO in this session. t26's whole sign-off and the own checks on t26.

@@ -141,10 +141,11 @@ Open, with the next step for each:
   fixed SDC (scripts of 8245577): its repair saw those registers at -28.7
   ps and sized them to +15.2 ps, and after its whole reroute (clean in
   seven passes) the flow read setup 0.0 ps at SS and hold +6.6 ps at FF,
-  every endpoint met.The session landed during its second round's
-  partial route, so t26 has no final stage or sign-off: the next step is
-  the top again from its ECO (`make`, about 1.5 hours) and its whole
-  sign-off.
+  every endpoint met.Its second round routed clean and its final
+  stage read setup 0.0 ps and hold +10.3 ps. A partial sign-off run of
+  t26 (slack and electrical only) passes both: setup 0.000 ns at SS (no
+  margin), hold +11.1 ps at FF. Its whole sign-off was not run before
+  landing; that is the next step.
 - Out of memory (design review row P15): the ECO started its second round
   and its retry from inside its own session, so each earlier session stayed
   resident (about 11 GB each at the slice). Beside two other runs the
