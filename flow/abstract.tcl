@@ -12,20 +12,26 @@ if {[info exists ::env(VIEW_CORNER)]} {
 
 set source $::env(ABSTRACT_SOURCE)
 read_db $out_dir/$source.odb
+# The views go to VIEW_DIR, by default the level's build folder
+set view_dir $out_dir
+if {[info exists ::env(VIEW_DIR)]} {
+  set view_dir $::env(VIEW_DIR)
+  file mkdir $view_dir
+}
 
 # The functional constraints without their driving cell, which
 # write_timing_model would otherwise add to every arc
 set handle [open $::env(FUNC_SDC)]
 set lines [split [read $handle] \n]
 close $handle
-set handle [open $out_dir/abstract_$corner.sdc w]
+set handle [open $view_dir/abstract_$corner.sdc w]
 foreach line $lines {
   if {![regexp {^\s*set_driving_cell} $line]} {
     puts $handle $line
   }
 }
 close $handle
-set ::env(SDC) $out_dir/abstract_$corner.sdc
+set ::env(SDC) $view_dir/abstract_$corner.sdc
 if {$source eq "6_final"} {
   set ::clock_tree_built 1
   constrain_design
@@ -45,15 +51,15 @@ if {$source eq "6_final"} {
 
 # Timing model
 set note "$design at $corner, from $origin and typical-only SRAM views"
-write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.tmp
-set handle [open $out_dir/${design}_$corner.tmp]
+write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.tmp
+set handle [open $view_dir/${design}_$corner.tmp]
 set text [read $handle]
 close $handle
-set handle [open $out_dir/${design}_$corner.lib w]
+set handle [open $view_dir/${design}_$corner.lib w]
 puts $handle "/* $note */"
 puts -nonewline $handle $text
 close $handle
-file delete $out_dir/${design}_$corner.tmp
+file delete $view_dir/${design}_$corner.tmp
 
 # Physical abstract, once
 # Each occupied layer's obstruction covers the whole outline. The writer
@@ -63,8 +69,8 @@ file delete $out_dir/${design}_$corner.tmp
 # on the next (run t23d). On the whole outline the LEF follows the pin plan
 # alone, and the top can run on any stage's views.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out_dir/$design.tmp
-  set handle [open $out_dir/$design.tmp]
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.tmp
+  set handle [open $view_dir/$design.tmp]
   set text [read $handle]
   close $handle
   set die [[ord::get_db_block] getDieArea]
@@ -88,10 +94,10 @@ if {$corner eq "slow"} {
   if {$replaced == 0} {
     error "abstract: no obstruction found in the written LEF"
   }
-  set handle [open $out_dir/$design.lef w]
+  set handle [open $view_dir/$design.lef w]
   puts $handle "# $design abstract: pins as placed, each occupied layer's obstruction the whole outline"
   puts -nonewline $handle [join $lines \n]
   close $handle
-  file delete $out_dir/$design.tmp
+  file delete $view_dir/$design.tmp
   puts "abstract: $replaced obstructions set to the outline ($outline)"
 }

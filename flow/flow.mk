@@ -21,7 +21,32 @@ TOP_SDC_FILES = $(sort $(TOP_SDC) constraints/tain_pwo_func.sdc)
 SLICE_VIEWS := build/pwo_slice/pwo_slice.lef build/pwo_slice/pwo_slice_slow.lib build/pwo_slice/pwo_slice_fast.lib
 SLICE_TYPICAL_VIEW := build/pwo_slice/pwo_slice_typical.lib
 
-OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+# The top's stages from floorplan to detailed route read the slice's early
+# views, written from its clock-tree stage, so that they run beside the
+# slice's routing; its ECO, final stage and views read the routed slice's.
+# The abstract's obstructions cover the whole outline on each occupied layer,
+# so the early LEF is the routed one's, and the ECO stops if they differ.
+# TOP_PLACE_VIEWS = final places the top on the routed slice's views.
+TOP_PLACE_VIEWS ?= early
+SLICE_EARLY_DIR := build/pwo_slice/early
+SLICE_EARLY_VIEWS := $(SLICE_EARLY_DIR)/pwo_slice.lef $(SLICE_EARLY_DIR)/pwo_slice_slow.lib $(SLICE_EARLY_DIR)/pwo_slice_fast.lib
+ifeq ($(TOP_PLACE_VIEWS),early)
+TOP_PLACE_VIEW_DIR := $(SLICE_EARLY_DIR)
+TOP_PLACE_SLICE_VIEWS := $(SLICE_EARLY_VIEWS)
+else ifeq ($(TOP_PLACE_VIEWS),final)
+TOP_PLACE_VIEW_DIR := build/pwo_slice
+TOP_PLACE_SLICE_VIEWS := $(SLICE_VIEWS)
+else
+$(error TOP_PLACE_VIEWS is early or final, not $(TOP_PLACE_VIEWS))
+endif
+
+# Threads: the slice's stages and the top's up to detailed route at
+# FLOW_THREADS, side by side; the top's ECO and final stage, which run alone
+# but for the slice's sign-off, at TOP_ECO_THREADS. Each stage's count is in
+# its checksum, so a run repeats exactly.
+TOP_ECO_THREADS ?= 12
+
+OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(FLOW_LIB_DIR) THREADS=$(FLOW_THREADS)
 
 # A stage reruns only when the content of its inputs changes. Each stage keeps
@@ -108,27 +133,28 @@ build/pwo_slice/5_cts.odb: build/pwo_slice/.cts.md5
 ECO_FULL_ROUTE_pwo_slice := 1
 ECO_FULL_ROUTE_tain_pwo := 1
 define later_stages
-build/$(1)/.grt.md5: build/$(1)/5_cts.odb FORCE
-	$$(call checksum,$$< $(2) flow/setup.tcl flow/report.tcl flow/grt.tcl,$$(FLOW_THREADS))
+build/$(1)/.grt.md5: build/$(1)/5_cts.odb $(4) FORCE
+	$$(call checksum,$$< $(4) flow/setup.tcl flow/report.tcl flow/grt.tcl,$$(FLOW_THREADS))
 
 build/$(1)/6_grt.odb: build/$(1)/.grt.md5
-	DESIGN=$(1) SDC=$(3) OUT_DIR=build/$(1) $$(FLOW_ENV) \
+	DESIGN=$(1) SDC=$(3) OUT_DIR=build/$(1) $(5) $$(FLOW_ENV) \
 	$$(OPENROAD) -log build/$(1)/logs/6_grt.log flow/grt.tcl
 
 build/$(1)/.route.md5: build/$(1)/6_grt.odb FORCE
 	$$(call checksum,$$< flow/setup.tcl flow/route.tcl,$$(FLOW_THREADS) $$(ROUTE_END_ITER))
 
 build/$(1)/6_route.odb: build/$(1)/.route.md5
-	DESIGN=$(1) SDC=$(3) OUT_DIR=build/$(1) ROUTE_END_ITER=$$(ROUTE_END_ITER) $$(FLOW_ENV) \
+	DESIGN=$(1) SDC=$(3) OUT_DIR=build/$(1) $(5) ROUTE_END_ITER=$$(ROUTE_END_ITER) $$(FLOW_ENV) \
 	$$(OPENROAD) -log build/$(1)/logs/6_route.log flow/route.tcl
 
-build/$(1)/.eco.md5: build/$(1)/6_route.odb FORCE
+build/$(1)/.eco.md5: build/$(1)/6_route.odb $(2) FORCE
 	$$(call checksum,$$< $(2) flow/setup.tcl flow/report.tcl flow/extract.tcl flow/eco.tcl flow/eco_retry.tcl,$$(FLOW_THREADS)$$(if $$(ECO_FULL_ROUTE_$(1)), full route))
 
 # A session that leaves the next one to run (a second round, or a retry in a
 # session of its own) names it in 6_eco.next: its log, its script and its
 # settings.
 build/$(1)/6_eco.odb: build/$(1)/.eco.md5
+	$$(ECO_PRECHECK_$(1))
 	rm -f build/$(1)/6_eco.next
 	DESIGN=$(1) SDC=$(3) OUT_DIR=build/$(1) ECO_FULL_ROUTE=$$(ECO_FULL_ROUTE_$(1)) $$(FLOW_ENV) \
 	$$(OPENROAD) -log build/$(1)/logs/6_eco.log flow/eco.tcl
@@ -140,7 +166,7 @@ build/$(1)/6_eco.odb: build/$(1)/.eco.md5
 	done
 	@test -f $$@ || { echo "eco: openroad ended without writing $$@"; exit 1; }
 
-build/$(1)/.final.md5: build/$(1)/6_eco.odb FORCE
+build/$(1)/.final.md5: build/$(1)/6_eco.odb $(2) FORCE
 	$$(call checksum,$$< $(2) flow/setup.tcl flow/report.tcl flow/final.tcl,$$(FLOW_THREADS))
 
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef &: build/$(1)/.final.md5
@@ -148,8 +174,18 @@ build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_
 	$$(OPENROAD) -log build/$(1)/logs/6_final.log flow/final.tcl
 endef
 
-$(eval $(call later_stages,pwo_slice,$(SLICE_SDC_FILES),$(SLICE_SDC)))
-$(eval $(call later_stages,tain_pwo,$(TOP_SDC_FILES) $(SLICE_VIEWS),$(TOP_SDC)))
+# Arguments: level, the files that the ECO and final stage read, the flow
+# SDC, the files that global route reads, and the settings of global and
+# detailed route
+$(eval $(call later_stages,pwo_slice,$(SLICE_SDC_FILES),$(SLICE_SDC),$(SLICE_SDC_FILES),))
+$(eval $(call later_stages,tain_pwo,$(TOP_SDC_FILES) $(SLICE_VIEWS),$(TOP_SDC),$(TOP_SDC_FILES) $(TOP_PLACE_SLICE_VIEWS),SLICE_VIEW_DIR=$(TOP_PLACE_VIEW_DIR)))
+
+# The top's ECO starts only on the LEF that the top was placed on
+ECO_PRECHECK_tain_pwo = cmp $(TOP_PLACE_VIEW_DIR)/pwo_slice.lef build/pwo_slice/pwo_slice.lef || \
+  { echo "eco: the slice LEF that the top was placed on differs from the routed slice's"; exit 1; }
+
+build/tain_pwo/.eco.md5 build/tain_pwo/6_eco.odb build/tain_pwo/.final.md5 build/tain_pwo/6_final.odb \
+  build/tain_pwo/6_final.def build/tain_pwo/6_final.v build/tain_pwo/6_final.spef: private FLOW_THREADS = $(TOP_ECO_THREADS)
 
 # Stream out
 # The layer map comes with the platform's KLayout technology, which is given
@@ -185,9 +221,20 @@ build/tain_pwo/6_final.gds: build/tain_pwo/6_final.def build/tain_pwo/klayout.ly
 	$(call stream_out,tain_pwo,$(CELL_GDS_FILES) build/pwo_slice/6_final.gds)
 
 # Abstract views, one session a corner
-# They come from the routed slice. SLICE_ABSTRACT_SOURCE = 5_cts lets the top
-# start its clock tree before the slice is routed.
+# They come from the routed slice; the early views for the top's placement
+# come from its clock-tree stage.
 SLICE_ABSTRACT_SOURCE ?= 6_final
+
+$(SLICE_EARLY_DIR)/.abstract.md5: build/pwo_slice/5_cts.odb FORCE
+	$(call checksum,$< constraints/pwo_slice_func.sdc flow/setup.tcl flow/abstract.tcl,5_cts $(FLOW_THREADS))
+
+$(SLICE_EARLY_DIR)/pwo_slice.lef $(SLICE_EARLY_DIR)/pwo_slice_slow.lib &: $(SLICE_EARLY_DIR)/.abstract.md5
+	CORNER=slow ABSTRACT_SOURCE=5_cts VIEW_DIR=$(@D) DESIGN=pwo_slice FUNC_SDC=constraints/pwo_slice_func.sdc OUT_DIR=build/pwo_slice $(FLOW_ENV) \
+	$(OPENROAD) -log build/pwo_slice/logs/7_abstract_early_slow.log flow/abstract.tcl
+
+$(SLICE_EARLY_DIR)/pwo_slice_fast.lib: $(SLICE_EARLY_DIR)/.abstract.md5
+	CORNER=fast ABSTRACT_SOURCE=5_cts VIEW_DIR=$(@D) DESIGN=pwo_slice FUNC_SDC=constraints/pwo_slice_func.sdc OUT_DIR=build/pwo_slice $(FLOW_ENV) \
+	$(OPENROAD) -log build/pwo_slice/logs/7_abstract_early_fast.log flow/abstract.tcl
 
 build/pwo_slice/.abstract.md5: build/pwo_slice/$(SLICE_ABSTRACT_SOURCE).odb FORCE
 	$(call checksum,$< constraints/pwo_slice_func.sdc flow/setup.tcl flow/abstract.tcl,$(SLICE_ABSTRACT_SOURCE) $(FLOW_THREADS))
@@ -255,30 +302,30 @@ build/tain_pwo/1_synth.v: build/tain_pwo/.synth.md5
 	OUT_DIR=$(@D) REPORTS_DIR=$(@D)/reports $(FLOW_ENV) \
 	yosys -q -l $(@D)/logs/1_synth.log -c flow/synth.tcl
 
-build/tain_pwo/.floorplan.md5: build/tain_pwo/1_synth.v $(SLICE_VIEWS) FORCE
-	$(call checksum,$< $(SLICE_VIEWS) $(TOP_SDC_FILES) flow/setup.tcl flow/report.tcl flow/scan_swap.tcl flow/top_floorplan.tcl,$(FLOW_THREADS))
+build/tain_pwo/.floorplan.md5: build/tain_pwo/1_synth.v $(TOP_PLACE_SLICE_VIEWS) FORCE
+	$(call checksum,$< $(TOP_PLACE_SLICE_VIEWS) $(TOP_SDC_FILES) flow/setup.tcl flow/report.tcl flow/scan_swap.tcl flow/top_floorplan.tcl,$(FLOW_THREADS))
 
 build/tain_pwo/2_floorplan.odb: build/tain_pwo/.floorplan.md5
-	DESIGN=tain_pwo SDC=$(TOP_SDC) OUT_DIR=$(@D) $(FLOW_ENV) \
+	DESIGN=tain_pwo SDC=$(TOP_SDC) OUT_DIR=$(@D) SLICE_VIEW_DIR=$(TOP_PLACE_VIEW_DIR) $(FLOW_ENV) \
 	$(OPENROAD) -log $(@D)/logs/2_floorplan.log flow/top_floorplan.tcl
 
 build/tain_pwo/.pdn.md5: build/tain_pwo/2_floorplan.odb FORCE
-	$(call checksum,$< $(SLICE_VIEWS) $(TOP_SDC_FILES) flow/setup.tcl flow/report.tcl flow/top_pdn.tcl,$(FLOW_THREADS))
+	$(call checksum,$< $(TOP_PLACE_SLICE_VIEWS) $(TOP_SDC_FILES) flow/setup.tcl flow/report.tcl flow/top_pdn.tcl,$(FLOW_THREADS))
 
 build/tain_pwo/3_pdn.odb: build/tain_pwo/.pdn.md5
-	DESIGN=tain_pwo SDC=$(TOP_SDC) OUT_DIR=$(@D) $(FLOW_ENV) \
+	DESIGN=tain_pwo SDC=$(TOP_SDC) OUT_DIR=$(@D) SLICE_VIEW_DIR=$(TOP_PLACE_VIEW_DIR) $(FLOW_ENV) \
 	$(OPENROAD) -log $(@D)/logs/3_pdn.log flow/top_pdn.tcl
 
 build/tain_pwo/.place.md5: build/tain_pwo/3_pdn.odb FORCE
-	$(call checksum,$< $(SLICE_VIEWS) $(TOP_SDC_FILES) flow/setup.tcl flow/report.tcl flow/scan_stitch.tcl flow/place.tcl,$(FLOW_THREADS))
+	$(call checksum,$< $(TOP_PLACE_SLICE_VIEWS) $(TOP_SDC_FILES) flow/setup.tcl flow/report.tcl flow/scan_stitch.tcl flow/place.tcl,$(FLOW_THREADS))
 
 build/tain_pwo/4_place.odb: build/tain_pwo/.place.md5
-	DESIGN=tain_pwo SDC=$(TOP_SDC) OUT_DIR=$(@D) $(FLOW_ENV) \
+	DESIGN=tain_pwo SDC=$(TOP_SDC) OUT_DIR=$(@D) SLICE_VIEW_DIR=$(TOP_PLACE_VIEW_DIR) $(FLOW_ENV) \
 	$(OPENROAD) -log $(@D)/logs/4_place.log flow/place.tcl
 
 build/tain_pwo/.cts.md5: build/tain_pwo/4_place.odb FORCE
-	$(call checksum,$< $(SLICE_VIEWS) $(TOP_SDC_FILES) flow/setup.tcl flow/report.tcl flow/clock_groups.tcl scripts/clock_insertion.tcl flow/top_cts.tcl,$(FLOW_THREADS))
+	$(call checksum,$< $(TOP_PLACE_SLICE_VIEWS) $(TOP_SDC_FILES) flow/setup.tcl flow/report.tcl flow/clock_groups.tcl scripts/clock_insertion.tcl flow/top_cts.tcl,$(FLOW_THREADS))
 
 build/tain_pwo/5_cts.odb: build/tain_pwo/.cts.md5
-	DESIGN=tain_pwo SDC=$(TOP_SDC) OUT_DIR=$(@D) $(FLOW_ENV) \
+	DESIGN=tain_pwo SDC=$(TOP_SDC) OUT_DIR=$(@D) SLICE_VIEW_DIR=$(TOP_PLACE_VIEW_DIR) $(FLOW_ENV) \
 	$(OPENROAD) -log $(@D)/logs/5_cts.log flow/top_cts.tcl

@@ -16,8 +16,15 @@ foreach vt {R L SL} {
 foreach master $sram_masters {
   read_lef $platform/lef/$master.lef
 }
+# The slice's views are the routed slice's, or in SLICE_VIEW_DIR the early
+# ones from its clock-tree stage, which the top's stages up to detailed route
+# read so that they run beside the slice's routing
+set slice_view_dir build/pwo_slice
+if {[info exists ::env(SLICE_VIEW_DIR)]} {
+  set slice_view_dir $::env(SLICE_VIEW_DIR)
+}
 if {$design eq "tain_pwo"} {
-  read_lef build/pwo_slice/pwo_slice.lef
+  read_lef $slice_view_dir/pwo_slice.lef
 }
 
 # Slow and fast corners, or one of them alone
@@ -42,7 +49,7 @@ foreach corner $corners {
   }
   if {$design eq "tain_pwo"} {
     set slice_view [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : $corner}]
-    read_liberty -corner $corner build/pwo_slice/pwo_slice_$slice_view.lib
+    read_liberty -corner $corner $slice_view_dir/pwo_slice_$slice_view.lib
   }
 }
 

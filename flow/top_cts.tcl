@@ -19,7 +19,7 @@ set_wire_rc -clock -layer M5
 # The slice view's max_clock_tree_path and min_clock_tree_path arcs give the
 # arrival at its registers after its clock pin. A view written with ideal
 # clocks gives them a data path's delay, so such a view stops the stage.
-set handle [open build/pwo_slice/pwo_slice_slow.lib]
+set handle [open $slice_view_dir/pwo_slice_slow.lib]
 set liberty [read $handle]
 close $handle
 foreach type {max min} {
