@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work began
 (rows R1 to R8), and the architecture changes that followed were reviewed the
 same way (rows S1 to S5), as was the revision after the first full pass
 (rows T1 to T5). Rows P1 to P8 are the faults that the first full pass
-through layout showed, and rows P9 to P15 those that the revision's runs
+through layout showed, and rows P9 to P17 those that the revision's runs
 to GDS showed. Each row is a concrete case that broke the plan,
 with its fix and the test that covers it. The Tain-PWO plan carries every fix.
 
@@ -343,3 +343,28 @@ with its fix and the test that covers it. The Tain-PWO plan carries every fix.
      - the slice's second round and its retry run by the make step's loop
        on the release build's round-1 database (see the record of t25 and
        t26)
+   * - P16
+     - The ECO's second round at the top repaired setup with no margin,
+       though its own route of the touched nets moves the repaired paths:
+       in the clean run t27 it sized 26 root-port address endpoints from
+       -10.7 to +1.0 ps, and after the partial route and its retry the
+       final stage read -10.3 ps and sign-off -6.1 ps on 6 endpoints
+       (``rp0_addr[35]`` into ``u_port0.second_home[0]_reg``); t25's second
+       round went from 0.0 to -3.4 ps the same way.
+     - high
+     - The top's partial round repairs setup with the 15 ps margin of the
+       whole-reroute round; the slice's partial round, which has had no
+       setup endpoint, keeps none.
+     - not yet shown: in run t28 (the second round again on t27's
+       first-round database) the repair reached +6.3 ps, but the partial
+       route and its retry stopped on DRT-1231 and the round was dropped
+   * - P17
+     - The top's tree stage left ``u_core_reset_sync.stage2_reg`` on a
+       branch net (``clknet_1_1_0_clktree_registers_1_net``) that also
+       drives ten leaf buffers, a dummy load and a 146 um wire to a far
+       leaf at the die's south edge; sign-off read clock slew 60.14 ps at
+       TT on its clock pin against 60 ps (run t27).
+     - medium
+     - Open: register pins stay off branch nets in the top's tree script,
+       or an ECO gives the register a leaf of its own.
+     - open (signoff/pending, tain_pwo:clocks)

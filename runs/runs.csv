@@ -52,3 +52,6 @@ c20,pwo_slice,0692b7b,final and GDS (ECO round 1 whole reroute; round 2 partial 
 t24,tain_pwo,fae82ad,ECO round 1 routed clean then the session ended before writing its database,-9.2 (extracted SS before ECO),-63.3,+32.1/-5.6 (extracted before ECO),0,0 after 7 passes; ECO reroute clean after 8,56965 (global route),6406.2 (66.9%),placed on c19c's views with the outline LEF (byte for byte c20's); ECO on c20's round-1 views; 2877 hold buffers in round 1; port buffers kept
 t25,tain_pwo,0692b7b,final and GDS (ECO round 1 whole reroute; round 2 partial); whole sign-off,-27.9 (sign-off SS; flow final -3.4),-231.1 (flat),+44.8/+11.95 (sign-off SS/FF),0,0 (sign-off drc and routing),n/a (with fill),6708.2 (67.2%),on t24's routed database and c20's final views; SIGNOFF FAIL: slack open (21 bus registers; flow SDC timed them without setup uncertainty) and three stale pending rows; drop 1.182% VSS and 1.111% VDD; port skew 30.7 ps; flat insertion 535.0 ps and skew 70.2 ps
 t26,tain_pwo,8245577,final and GDS (ECO round 1 whole reroute; round 2 partial); sign-off of slack and electrical only,0.0 (sign-off SS),0,+38.7/+11.1 (sign-off SS/FF),0,0 after 7 passes of the whole reroute; round 2 partial route clean,n/a (with fill),n/a,on t24's routed database and c20's final views with the corrected flow SDC; round 1 sized 73 cells (63 bus-register endpoints from -28.7 to +15.2 ps) and added 2877 hold buffers; round 2 found no setup endpoint and added 2 hold buffers; whole sign-off not run
+c21,pwo_slice,2d4e809,final and GDS from a clean make signoff (both ECO rounds and the retry started by make); whole sign-off,+1.2 (sign-off SS),0,+11.0/+9.9 (sign-off SS/FF),0,0 after 9 route passes; ECO round 1 clean after 12; round 2 retry clean after 6,n/a (with fill),7616.7 (60.1%),repeats c20 at every stage and every recorded sign-off figure; SIGNOFF PASS (29 checks)
+t27,tain_pwo,2d4e809,final and GDS from the same clean make signoff (placed and routed on the slice's early views beside its routing; ECO on its routed views); whole sign-off,-6.1 (sign-off SS; flow final -10.3),-22.3,+44.1/+13.9 (flow SS/sign-off FF),0,0 after 7 route passes; ECO round 1 clean after 8; round 2 retry clean after 4,n/a (with fill),6692.7 (67.1%),SIGNOFF FAIL on slack (6 root-port address endpoints; round 2 sized them to +1.0 ps with no margin and its route took it back) and clocks (clock slew 60.14 ps at TT on u_core_reset_sync.stage2_reg/CLK); tree stage 3336 hold buffers; round 1 2296 hold buffers
+t28,tain_pwo,2d4e809 with the partial-round setup margin (landed in the commit after),ECO round 2 again on t27's round-1 database (by hand with make's settings); no final stage,-10.7 (flow on round 1's database; round 2 dropped),n/a,n/a,0,partial route stopped on DRT-1231; retry stopped on DRT-1231 in its third pass (802 263 then u_broadcast.bus1_write[482]_reg/D),n/a,n/a,repair with a 15 ps setup margin reached +6.3 ps (22 cells sized and 31 pin swaps); the retry left round 1's database as the ECO's result

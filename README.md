@@ -12,16 +12,16 @@ correction. The design is two levels in ASAP7 at 850 MHz: the top level
 
 ![Routed home slice](doc/images/pwo_slice_routed.png)
 
-The home slice of run c20 on the revised RTL, after the ECO's two rounds
+The home slice of run c20 on the revised RTL (run c21 repeats it), after the ECO's two rounds
 with no router violation, as drawn by the final stage (`reports/route.png`,
 scaled down; power nets hidden).
 
 ![Routed top level](doc/images/tain_pwo_routed.png)
 
-The top level of run t25 on eight copies of that slice, after its ECO's two
-rounds with no router violation, as drawn by the final stage
-(`reports/route.png`, scaled down); the spine's routing fills the band
-between the two rows of slices.
+The top level of run t27 (the clean `make signoff` at 2d4e809) on eight
+copies of that slice, after its ECO's two rounds with no router violation,
+as drawn by the final stage (`reports/route.png`, scaled down); the spine's
+routing fills the band between the two rows of slices.
 
 ![Placed top level of run t21](doc/images/tain_pwo_placed.png)
 
@@ -54,19 +54,21 @@ finishes (c19c); the top's partial route then still stalled, so t23d was
 measured without its ECO. Both ECOs now finish (c20, t25). What each figure
 below rests on is in the Status section.
 
-The latest runs are slice c20 (tree leaves capped at 32 pins, and an ECO
-in two rounds whose second round now routes clean, at commit 0692b7b;
-runs/c20_slice_eco_rounds.rst), and top t25 and t26 on c20's final views
-(runs/t25_top_eco_on_c20.rst). t25 took t24's routed top through both ECO
-rounds, the final stage, GDS and the top's first whole sign-off on the
-revision (scripts of 0692b7b): SIGNOFF FAIL, with setup -27.9 ps open on 21
-bus registers and three checks failing only on pending rows that nothing
-failed under any more. The cause of the setup miss was in the flow SDC
-(design review row P14), fixed in 31a9085, and t26 runs the ECO again on
-t24's routed database with it (scripts of 8245577). The slice rows of the
-table come from c20's whole sign-off, the top rows from t25's whole
-sign-off and own checks unless a row names another run, and the function
-rows from `make function`. The runs in [runs/runs.csv](runs/runs.csv) each
+The latest figures come from one `make signoff` in a clean checkout of
+commit 2d4e809, with an empty build folder and an empty `HOME`
+(runs/c21_t27_clean_make_signoff.rst): slice run c21 and top run t27. The
+slice repeated c20 stage by stage and to every sign-off figure, and its
+whole sign-off in that run is **SIGNOFF PASS**. The top's whole sign-off in
+that run is **SIGNOFF FAIL** on two checks: setup -6.1 ps at SS on 6
+root-port address paths, and clock slew 60.14 ps at TT against 60 ps on one
+reset synchronizer's clock pin; 28 checks passed. The setup miss comes from
+the ECO's second round, which repaired those paths to +1.0 ps with no margin
+and whose route of the touched nets took it back; its partial round at the
+top now repairs with a 15 ps margin (t28, the same round again on t27's
+first-round database; see Status). The slice rows of the table come from
+c21's sign-off (equal to c20's), the top rows from t27's whole sign-off and
+the run's own checks unless a row names another run, and the function rows
+from `make function`. The runs in [runs/runs.csv](runs/runs.csv) each
 have a record in `runs/` and name their commit. Runs c13b, c13c and t20
 lost their outputs with their machine, and no table figure comes from them.
 
@@ -78,23 +80,23 @@ lost their outputs with their machine, and no table figure comes from them.
 | coverage, lines / branches | 90% / 90% | top 99.4% / 98.3%, slice 99.5% / 98.2% | `make function`, 4308126 |
 | slice cells after synthesis | 22,000 planned (44,000 ceiling) | 39,639 (11,095 flops, 26 clock gates); 45,140 after the global-route stage | c16 |
 | slice utilization at floorplan, aspect | 54%, 1.4:1 | 55.8% (standard cells without taps and fill, with the SRAMs, over the core), 59.3% after the global-route stage; 1.407:1 | `make floorplan-check`, c16 |
-| channels between slices | at most 12 um | 11.664 um | `make channels`, t23 |
-| slice routing | no router violations | none after nine passes, none after the ECO's whole reroute in twelve, and none after its second round's partial route (retried in a session of its own) in six; sign-off's routing check passes | c20 |
-| slice timing, extracted, with ECO | setup and hold met | final stage (flow SDC): setup +1.1 ps at SS, hold +10.0 ps at FF; after the first round's whole reroute it had read hold -11.0 ps on 41 endpoints, which the second round's 41 hold buffers repaired. Sign-off: setup +1.2 ps at SS (`bus0_valid` into a queue entry's gate enable), hold +9.9 ps at FF, every mode and corner met | c20 |
-| slice drop | 0.5% | 0.279% on VSS, 0.353% on VDD, worst at the check-bit register file | c20 sign-off |
-| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks pass (drc, lvs, equiv, gatesim, mutants, ir, clocks, electrical, slack, goals among them; frozen, antenna, rebuilt, levels, faults and record not applicable), 680 s. A first run on the same database failed slack and electrical only on their stale pending rows (nothing failed under them: the fanout cap and the second round closed both), and was stopped; the rows were removed | c20 |
-| SLVT share | at most 32% per level | slice 2.2% (986 of 44,486 cells); top 1.1% (453 of 41,283) | `make slvt-share`, c19c and t23d (not run on c20 and t25) |
-| clock insertion and skew, flat | 590 ps, 100 ps | insertion 535.0 ps to the latest of 94,554 sinks, skew 70.2 ps; every level outside its budget: slice pins 292.1 to 293.5 ps (260 to 280), inside the slices 172.7 to 240.4 ps after the pin (190 to 240), top registers 465.7 to 535.0 ps (450 to 530) | `make clock-insertion`, t25 and c20 |
+| channels between slices | at most 12 um | 11.664 um | `make channels`, t27 |
+| slice routing | no router violations | none after nine passes, none after the ECO's whole reroute in twelve, and none after its second round's partial route (retried in a session of its own, started by make) in six; sign-off's routing check passes | c21 (as c20) |
+| slice timing, extracted, with ECO | setup and hold met | final stage (flow SDC): setup +1.1 ps at SS, hold +10.0 ps at FF. Sign-off: setup +1.2 ps at SS (`bus0_valid` into a queue entry's gate enable), hold +9.9 ps at FF, every mode and corner met | c21 (as c20) |
+| slice drop | 0.5% | 0.279% on VSS, 0.353% on VDD, worst at the check-bit register file | c21 sign-off (as c20) |
+| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS** in the clean `make signoff` at 2d4e809: 29 checks pass (drc, lvs, equiv, gatesim, mutants, ir, clocks, electrical, slack, goals and record among them; frozen, antenna, rebuilt, levels and faults not applicable), 11 minutes; every recorded figure equals c20's | c21 |
+| SLVT share | at most 32% per level | slice 2.2% (966 of 44,613 cells); top 1.4% (619 of 44,336) | `make slvt-share`, c21 and t27 |
+| clock insertion and skew, flat | 590 ps, 100 ps | insertion 534.4 ps to the latest of 94,554 sinks, skew 75.6 ps; top registers 458.7 to 527.9 ps (450 to 530) now inside their band; slice pins 290.7 to 294.0 ps (260 to 280) and the slices' sinks 172.7 to 240.3 ps after their pin (190 to 240) outside theirs | `make clock-insertion`, t27 and c21 |
 | top timing at global route, revised RTL (estimate) | setup and hold met | setup -8.1 ps at SS after repair (5 endpoints, root-port address inputs into the home hash), hold -13.4 ps at FF; no overflow | t23, on c19's tree-stage views |
 | die area | slice at most 21,300 um2, top at most 272,000 um2 | slice 21,275 um2, top 266,350 um2, both passed by sign-off's goals | c20 and t25 sign-off |
-| top routing | no router violations | route clean after seven passes (t24); the ECO's whole reroute clean, and its second round's partial route clean at the first attempt; sign-off's routing and drc checks pass (0 violations) | t24, t25 |
-| top timing, extracted, with ECO | setup and hold met | sign-off's slack check (partial run of t26): setup 0.000 ns at SS (met, no margin), hold +11.1 ps at FF, shift met; electrical passes. t25's whole sign-off had read setup -27.9 ps at SS on 21 bus registers, because the flow SDC timed them with no setup uncertainty (design review row P14, fixed in 31a9085) | t26 partial sign-off; t25 |
-| top drop | 1.9% | 1.182% on VSS and 1.111% on VDD, worst under slices 3 and 7 (t25); on t23d, added to the slice's drop on the same rail, 1.460% (VSS) and 1.463% (VDD) at full load, 1.825% and 1.828% at 1.25 times, against 3% (`make ir-map`, not run on t25) | t25 sign-off; t23d for the sums |
-| flat timing, both levels | setup and hold met | slow func setup -27.9 ps (21 endpoints, TNS -231.1 ps), as sign-off's; hold met in both modes at both corners (fast func +8.4 ps, fast shift +1.8 ps) and the other setups met | `make flat-timing`, t25 and c20 |
-| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** on the whole run (51 minutes): 25 checks pass (drc, lvs, equiv, gatesim, mutants, ir, clocks with port skew 30.7 ps against 58.8 ps, routing, power 315.4 mW, goals and levels' slice item among them); slack open on the setup miss above; macros, electrical and levels failed only on pending rows that nothing failed under any more, and the rows are removed | t25 |
+| top routing | no router violations | route clean after seven passes; the ECO's whole reroute clean after eight; its second round's partial route stopped on DRT-1231 and its retry, started by make, routed clean after four; sign-off's routing and drc checks pass (0 violations) | t27 |
+| top timing, extracted, with ECO | setup and hold met | sign-off: setup -6.1 ps at SS (6 of 24,231 endpoints, TNS -22.3 ps; `rp0_addr[35]` through the home hash into `u_port0.second_home[0]_reg`), hold +13.9 ps at FF, shift met; the flow's final stage read -10.3 ps. The ECO's second round had sized those paths to +1.0 ps with no margin, and its partial route took it back; see t28 in Status | t27 |
+| top drop | 1.9% | 1.182% on VSS and 1.111% on VDD, worst under slices 3 and 7 | t27 sign-off |
+| flat timing, both levels | setup and hold met | slow func setup -2.5 ps (4 endpoints, TNS -6.7 ps) and fast shift hold -1.0 ps (2 endpoints, TNS -1.6 ps) miss; slow func hold +26.3 ps, fast func hold +7.8 ps, and the shift setups met | `make flat-timing`, t27 and c21 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** in the clean `make signoff` at 2d4e809: 28 checks pass (drc, lvs, equiv, gatesim, mutants, ir, routing, electrical, power 315.7 mW, goals, levels and record among them); failed: slack (the setup miss above) and clocks (clock slew 60.14 ps at TT against 60 ps on `u_core_reset_sync.stage2_reg/CLK`, 1 of 6,284 pins; port skew 29.4 ps against 58.8 ps passes) | t27 |
 | idle and quarter-load power | 15% and 40% of full load | idle 9.5% (11.32 of 119.52 mW of standard cells), quarter 35.8% (42.75 mW), flat gate level with extracted parasitics; `make power-ratio` still fails on the ports' slot 0 gates, open in idle (doc/reports/power_reports.rst) | `make power-reports`, t23d on c19c |
-| four-state reset | no control output unknown | RTL of ab4b17d and the top netlist of t19 with eight c12 slices pass (Icarus, known from cycle 6); the slice netlist of c20 passes (control outputs known from cycle 3) | `make reset-xsim`; `make reset-xsim-slice` on c20 |
-| scan shift | every chain flushes | slice passes on c20's netlist (8 chains of 1,387 flops, 1,580 bits each checked, none wrong or unknown, Icarus); top on t19's, through the slices in a snake (8 chains, 23,572 cycles, Verilator) | `make scan-shift-slice` on c20; `make scan-shift` on t19 |
+| four-state reset | no control output unknown | RTL, the slice netlist (control outputs known from cycle 3) and the top netlist with eight slices (from cycle 6) pass (Icarus) | `make reset-xsim`, t27 and c21 |
+| scan shift | every chain flushes | slice passes (8 chains, 2,966 cycles); top through the slices in a snake (8 chains, 23,940 cycles) | `make scan-shift`, t27 and c21 |
 
 ## Status
 
@@ -119,62 +121,69 @@ at the top (fe4196e), and the slice's early index free and clock gates by
 unit (bda9174), with the bench's checks for them (d36cf17).
 
 Open, with the next step for each:
-- Slice c20 (runs/c20_slice_eco_rounds.rst): SIGNOFF PASS on its whole
-  sign-off (closed). Its ECO database is the second round's, run outside make at 4
-  threads on round 1's database with the committed script and taken by
-  hand (`make -o build/pwo_slice/6_eco.odb`); the slice's placement is
-  c19's, since the placement script changed only for the top. A clean
-  `make` runs both rounds itself at 8 threads and has not been run.
+- Slice: closed. The clean `make signoff` at 2d4e809 repeated c20 to
+  every figure (run c21), with both ECO rounds and the retry started by
+  make at 8 threads, and its whole sign-off is SIGNOFF PASS.
+- Top t27 (runs/c21_t27_clean_make_signoff.rst), from the same clean run:
+  SIGNOFF FAIL on two checks.
+  - slack: setup -6.1 ps at SS on 6 of 24,231 endpoints, root-port address
+    paths through the home hash into `u_port0.first_home` and
+    `second_home`. The ECO's second round sized them from -10.7 to +1.0 ps
+    with no margin, and its partial route of the touched nets moved them
+    back to -10.3 ps in the flow (t25's second round had done the same,
+    from 0.0 to -3.4 ps). The top's partial round now repairs setup with
+    the whole-reroute round's 15 ps margin (flow/eco.tcl); run t28 is that
+    round again on t27's first-round database, with make's settings.
+    t28's repair reached +6.3 ps (22 cells sized), but its partial route
+    and then its retry stopped on DRT-1231 (the retry at
+    `u_broadcast.bus1_write[482]_reg/D`), and the retry left round 1's
+    database (-10.7 ps in the flow), so t28 has no database to sign off.
+    Next: a retry that stops on DRT-1231 removes that net's wires too and
+    runs again in a session of its own, and the ECO step fails when a
+    round's repair is dropped (today it falls back without failing).
+  - clocks: clock slew 60.14 ps at TT against 60 ps on
+    `u_core_reset_sync.stage2_reg/CLK`. The tree stage left that register
+    on the branch net `clknet_1_1_0_clktree_registers_1_net`, which also
+    drives ten leaf buffers, a dummy load and a 146 um wire to
+    `clktree_far_leaf_2` at the die's south edge. Next: keep register pins
+    off branch nets in the top's tree script, or an ECO that gives the
+    register a leaf of its own, then the top again from its tree stage.
+  - Flat timing on the same netlists misses too: slow func setup -2.5 ps
+    (4 endpoints, the same paths) and fast shift hold -1.0 ps (2
+    endpoints), where sign-off, which times the slices by their views,
+    reads hold +13.9 ps; flat hold inside the slices is a few ps worse
+    than the views give.
+  - Record: runs/signoff.csv still holds t25's top figures; t27's lie
+    within its 2% (a slack within 2% of the period), so the check passed.
+    It needs a `--record` run on the top that closes.
 - The partial-route stalls are explained (design review row P12): a route
   stopped by DRT-1231 keeps its partial routing in the router's memory, and
   a retry in the same session starts from that count and never clears it.
-  The ECO now retries in a session of its own, routes partial rounds along
-  the kept nets' guides, and routes the nets beside new cells again.
-- Top t25 (runs/t25_top_eco_on_c20.rst): the first whole sign-off of the
-  revised top, on slice c20's views, is SIGNOFF FAIL on one open item:
-  setup -27.9 ps at SS on 21 of 24,231 endpoints, all into the allocator's
-  bus registers. The flow SDC gave those registers' clock pins a hold
-  uncertainty, which replaced the clock's setup uncertainty there, so every
-  stage timed them 35 ps optimistic (design review row P14; fixed in
-  31a9085). Everything else passed, or failed only on stale pending rows,
-  now removed. t26 ran the ECO again on t24's routed database with the
-  fixed SDC (scripts of 8245577): its repair saw those registers at -28.7
-  ps and sized them to +15.2 ps, and after its whole reroute (clean in
-  seven passes) the flow read setup 0.0 ps at SS and hold +6.6 ps at FF,
-  every endpoint met.Its second round routed clean and its final
-  stage read setup 0.0 ps and hold +10.3 ps. A partial sign-off run of
-  t26 (slack and electrical only) passes both: setup 0.000 ns at SS (no
-  margin), hold +11.1 ps at FF. Its whole sign-off was not run before
-  landing; that is the next step.
-- Out of memory (design review row P15): the ECO started its second round
-  and its retry from inside its own session, so each earlier session stayed
-  resident (about 11 GB each at the slice). Beside two other runs the
-  kernel's out-of-memory killer stopped the release run's slice ECO, and
-  t24's top ECO most likely ended the same way (its kernel log was not
-  kept). The make step now starts each
-  session in turn (8245577); the loop was run by hand on the slice's
-  second round and its retry, which routed clean.
-- Release run: `make signoff` in a clean checkout was started at fe3d5f3
-  and stopped in the slice's ECO by the out-of-memory kill above. It has
-  to run again from the current commit; on this machine it takes more than
-  one session's six hours (slice about 2.5 hours, top flow about 1.7, top
-  ECO about 1.5, sign-off and own checks about 1.5), so it resumes on its
-  build folder, whose stages are kept by their content checksums.
-- Not run on t25 or c20: the power reports and ratio, the drop maps' sums
-  and the hand-off read-back (they rest on t23d and c19c), SLVT share, and
-  scan shift and four-state reset of the top netlist.
+  The ECO retries in a session of its own; in this run make started each
+  retry itself, and each routed clean.
+- Out of memory (design review row P15): since 8245577 the make step starts
+  each ECO session in turn, and the clean run's two ECOs held one database
+  at a time.
+- Release run: the clean `make signoff` at 2d4e809 reached the top's sign-off in 3 hours 41 minutes on
+  this machine, with the top's placement and routing beside the slice's routing
+  (2d4e809). Its own checks for power (ratio and the three-load reports),
+  the hand-off read-back and the drop maps had not finished when this
+  landing stopped the run, so their latest figures are still t23d's and
+  c19c's. Since the top did not pass, no `signoff run --release` was run
+  and release 1.0 is not declared.
 - Clock trees against their budget. The slice's sinks sit 238.2 to 290.6 ps
   after its pin (c16, c19; band 190 to 240), and the best of fifteen tree
   attempts reached 203.3 to 246.2 ps (runs/c17_slice_tree_from_pin.rst).
   The top's tree stage put the slice pins at 301.1 to 308.4 ps and its
   registers at 480.6 to 543.9 ps (t23b; bands 260 to 280 and 450 to 530):
   at the trunk's own width the four hops to the pins cost more than the
-  band allows. Flat on the extracted netlists of t25 and c20, insertion is
-  535.0 ps and skew 70.2 ps, inside the 590 and 100 ps limits, but every
-  level misses its budget (slice pins 292.1 to 293.5 ps, the slices' sinks
-  172.7 to 240.4 ps after their pin, top registers 465.7 to 535.0 ps), so
-  `make clock-insertion` fails. Next: either tree meets its band, or the
-  budget in the plan is derived again from what the trunk can do.
+  band allows. Flat on the extracted netlists of t27 and c21, insertion is
+  534.4 ps and skew 75.6 ps, inside the 590 and 100 ps limits, and the top
+  registers (458.7 to 527.9 ps) are inside their band, but the slice pins
+  (290.7 to 294.0 ps) and the slices' sinks (172.7 to 240.3 ps after their
+  pin) are not, so `make clock-insertion` fails. Next: either tree meets its
+  band, or the budget in the plan is derived again from what the trunk can
+  do.
 - The grant bound of 112 cycles holds on the bench's default seed (1,996)
   but not on every seed (1,981 and 1,987 of ten), and the unit gives 1,938 to
   1,961 at 120 cycles, where a far slice's round trip reaches about 128.
@@ -225,7 +234,7 @@ needs matplotlib from PyPI (`python3 -m pip install matplotlib`).
 | `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, a bench on planted faults, early constraint checks, slice placed and held to its floorplan targets |
 | `make` | both levels to GDS and the hand-off views in `build/handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF under each corner's name, SDC by mode) |
 | `make handoff-check` | reads the hand-off back: the slice's LEF and Liberty must be those that the top's ECO read, and flat timing runs on the handed-off netlists and SPEF |
-| `make signoff` | `make`, `signoff run` at both levels and every own check; the slice's run starts once the slice is built, beside the top's flow, and the top's run beside the own checks (`SIGNOFF_JOBS`, 3 by default); the drop maps come last. Each run's exit status is judged at the end |
+| `make signoff` | `make`, `signoff run` at both levels and every own check; the top's stages from floorplan to detailed route run on the slice's early views (from its tree stage, `build/pwo_slice/early`) beside the slice's routing, and its ECO and final stage on the routed slice's views, after a check that both LEFs are the same file; the slice's run starts once the slice is built, beside the top's ECO, and the top's run beside the own checks (`SIGNOFF_JOBS`, 3 by default); the drop maps come last. Each run's exit status is judged at the end. `TOP_PLACE_VIEWS=final` places the top on the routed slice's views instead |
 | `make targets`, `make scan-shift`, `make reset-xsim`, `make power-ratio` | our own checks; `targets-negative`, `gatesim-negative` and `power-negative` run them on bad inputs |
 | `make power-reports`, `make ir-map` | power of the full, quarter and idle loads in `build/power_reports`, and drop maps of both levels from the sign-off runs in `build/ir_map` (the integration notes, section Power); `power-reports-negative` and `ir-map-negative` run them on bad inputs |
 | `make model` | both Murphi models and their fault runs |
