@@ -263,33 +263,34 @@ file               contents
 writes a drop map for each rail and level to ``build/ir_map/``, with the worst
 pin of each and the two levels' sum at 1.25 times full load against the 3%.
 
-The figures below come from the routed top of run t23d (without its ECO)
-with eight slices of run c19c, neither signed off. Power is at the typical
-corner, from each bench run's gate-level activity with extracted parasitics,
-as written by ``make power-reports`` (excerpt generated at commit 5d7618e).
+The figures below come from the routed top of run t27 with eight slices of
+run c21, from the clean ``make signoff`` at commit 2d4e809 (the slice signed
+off; the top failed sign-off on setup -6.1 ps and one clock pin's slew).
+Power is at the typical corner, from each bench run's gate-level activity
+with extracted parasitics, as written by ``make power-reports`` in that run.
 SRAM power is an estimate.
 
 =======  =============  =========  =============  =======  ======  ========  ========
 load     clock network  registers  combinational  leakage  cells   SRAMs     to full
 =======  =============  =========  =============  =======  ======  ========  ========
-full     19.93 mW       34.11 mW   64.85 mW       0.64 mW  119.52  50.32 mW
-quarter  11.76 mW       12.97 mW   17.32 mW       0.70 mW  42.75   16.17 mW  35.8%
-idle     6.18 mW        4.36 mW    0.02 mW        0.76 mW  11.32   4.80 mW   9.5%
+full     20.10 mW       34.03 mW   65.62 mW       0.64 mW  120.39  50.32 mW
+quarter  11.83 mW       12.96 mW   17.54 mW       0.70 mW  43.04   16.17 mW  35.7%
+idle     6.22 mW        4.36 mW    0.02 mW        0.76 mW  11.37   4.80 mW   9.4%
 =======  =============  =========  =============  =======  ======  ========  ========
 
 In idle the slot 0 clock gates of both root ports stay open, because their
 enable follows the port's ready, so 2 of the 216 clock gates clock at full
 rate.
 
-Static drop at the sustained run, from sign-off's per-pin results, drawn by
-``make ir-map``:
+Static drop at the sustained run, from sign-off's per-pin results of the
+clean run's slice (c21) and top (t27), drawn by ``make ir-map``:
 
 =========  ========  ========  ========================================
 level      VDD       VSS       worst point
 =========  ========  ========  ========================================
 pwo_slice  0.353%    0.279%    the check-bit register file (101.8, 16.1) um
-tain_pwo   1.110%    1.181%    the M7 supply pins of slices 7 and 3
-together   1.463%    1.460%    1.828% and 1.825% at 1.25 times full load
+tain_pwo   1.111%    1.182%    the M7 supply pins of slices 7 and 3
+together   1.464%    1.461%    1.830% and 1.826% at 1.25 times full load
 =========  ========  ========  ========================================
 
 Scan

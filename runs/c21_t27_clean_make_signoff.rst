@@ -114,9 +114,20 @@ setup by 2.5 ps (4 endpoints, the same paths) and fast shift hold by 1.0 ps
 registers (458.7 to 527.9 ps) meet their band and the slice pins (290.7 to
 294.0 ps) and the slices' sinks (172.7 to 240.3 ps after the pin) miss
 theirs; SLVT share (2.2% and 1.4%), slice shape, channels (11.664 um), scan
-shift at both levels and four-state reset at both levels pass. The power ratio, the three-load power
-reports, the hand-off read-back and the drop maps were still running, or
-not yet started, when this record was landed, and are not reported here.
+shift at both levels and four-state reset at both levels pass. The power reports (``make power-reports``): standard cells 120.39 mW at
+full load, 43.04 mW at quarter load (35.7%, limit 40%) and 11.37 mW in idle
+(9.4%, limit 15%), SRAMs 50.32, 16.17 and 4.80 mW as estimates; ``make
+power-ratio`` fails, as on t23d, on the two ports' slot 0 clock gates, open
+in idle. The hand-off read-back passed its view comparison (the slice's LEF
+and slow and fast Liberty are the files that the top's ECO read) and its
+flat timing on the handed-off netlists and SPEF gave the figures above.
+``make ir-map`` stopped because matplotlib was not installed for the
+machine's python3; the make signoff run therefore ended with exit status 2
+at 01:40 (own checks and the top's run failed). Installed from PyPI
+afterwards, ``make ir-map`` on the run's sign-off results gave both levels'
+worst drops as 1.464% (VDD) and 1.461% (VSS) at full load, 1.830% and
+1.826% at 1.25 times, against 3%; ``make ir-map-negative`` passed. The
+whole run took 5 hours 14 minutes.
 
 What changed for t28
 --------------------

@@ -91,10 +91,10 @@ lost their outputs with their machine, and no table figure comes from them.
 | die area | slice at most 21,300 um2, top at most 272,000 um2 | slice 21,275 um2, top 266,350 um2, both passed by sign-off's goals | c20 and t25 sign-off |
 | top routing | no router violations | route clean after seven passes; the ECO's whole reroute clean after eight; its second round's partial route stopped on DRT-1231 and its retry, started by make, routed clean after four; sign-off's routing and drc checks pass (0 violations) | t27 |
 | top timing, extracted, with ECO | setup and hold met | sign-off: setup -6.1 ps at SS (6 of 24,231 endpoints, TNS -22.3 ps; `rp0_addr[35]` through the home hash into `u_port0.second_home[0]_reg`), hold +13.9 ps at FF, shift met; the flow's final stage read -10.3 ps. The ECO's second round had sized those paths to +1.0 ps with no margin, and its partial route took it back; see t28 in Status | t27 |
-| top drop | 1.9% | 1.182% on VSS and 1.111% on VDD, worst under slices 3 and 7 | t27 sign-off |
+| top drop | 1.9% | 1.182% on VSS and 1.111% on VDD, worst under slices 3 and 7; with the slice's drop on the same rail, 1.461% (VSS) and 1.464% (VDD) at full load, 1.826% and 1.830% at 1.25 times, against 3% | t27 sign-off; `make ir-map` on t27 and c21 |
 | flat timing, both levels | setup and hold met | slow func setup -2.5 ps (4 endpoints, TNS -6.7 ps) and fast shift hold -1.0 ps (2 endpoints, TNS -1.6 ps) miss; slow func hold +26.3 ps, fast func hold +7.8 ps, and the shift setups met | `make flat-timing`, t27 and c21 |
 | top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** in the clean `make signoff` at 2d4e809: 28 checks pass (drc, lvs, equiv, gatesim, mutants, ir, routing, electrical, power 315.7 mW, goals, levels and record among them); failed: slack (the setup miss above) and clocks (clock slew 60.14 ps at TT against 60 ps on `u_core_reset_sync.stage2_reg/CLK`, 1 of 6,284 pins; port skew 29.4 ps against 58.8 ps passes) | t27 |
-| idle and quarter-load power | 15% and 40% of full load | idle 9.5% (11.32 of 119.52 mW of standard cells), quarter 35.8% (42.75 mW), flat gate level with extracted parasitics; `make power-ratio` still fails on the ports' slot 0 gates, open in idle (doc/reports/power_reports.rst) | `make power-reports`, t23d on c19c |
+| idle and quarter-load power | 15% and 40% of full load | idle 9.4% (11.37 of 120.39 mW of standard cells), quarter 35.7% (43.04 mW), flat gate level with extracted parasitics; `make power-ratio` still fails on the ports' slot 0 gates, open in idle (doc/reports/power_reports.rst) | `make power-reports`, t27 on c21 |
 | four-state reset | no control output unknown | RTL, the slice netlist (control outputs known from cycle 3) and the top netlist with eight slices (from cycle 6) pass (Icarus) | `make reset-xsim`, t27 and c21 |
 | scan shift | every chain flushes | slice passes (8 chains, 2,966 cycles); top through the slices in a snake (8 chains, 23,940 cycles) | `make scan-shift`, t27 and c21 |
 
@@ -164,13 +164,14 @@ Open, with the next step for each:
 - Out of memory (design review row P15): since 8245577 the make step starts
   each ECO session in turn, and the clean run's two ECOs held one database
   at a time.
-- Release run: the clean `make signoff` at 2d4e809 reached the top's sign-off in 3 hours 41 minutes on
-  this machine, with the top's placement and routing beside the slice's routing
-  (2d4e809). Its own checks for power (ratio and the three-load reports),
-  the hand-off read-back and the drop maps had not finished when this
-  landing stopped the run, so their latest figures are still t23d's and
-  c19c's. Since the top did not pass, no `signoff run --release` was run
-  and release 1.0 is not declared.
+- Release run: the clean `make signoff` at 2d4e809 reached the top's sign-off in 3 hours 41 minutes and
+  ended in 5 hours 14 minutes on this machine, with the top's placement and routing beside the slice's routing
+  (2d4e809). Its power reports and ratio ran on t27 (figures above). The
+  hand-off read-back found the slice's LEF and both Liberty views to be
+  those that the top's ECO read, and its flat timing on the handed-off
+  netlists and SPEF gave the flat-timing figures above. The drop maps stopped because matplotlib was not installed on the machine (the README lists it); installed, `make ir-map` on the run's sign-off results gives 1.464% (VDD) and 1.461% (VSS) for both levels at full load, 1.830% and 1.826% at 1.25 times, against 3%, and its negative cases pass. Since the
+  top did not pass, no `signoff run --release` was run and release 1.0 is
+  not declared.
 - Clock trees against their budget. The slice's sinks sit 238.2 to 290.6 ps
   after its pin (c16, c19; band 190 to 240), and the best of fifteen tree
   attempts reached 203.3 to 246.2 ps (runs/c17_slice_tree_from_pin.rst).
@@ -187,15 +188,16 @@ Open, with the next step for each:
 - The grant bound of 112 cycles holds on the bench's default seed (1,996)
   but not on every seed (1,981 and 1,987 of ten), and the unit gives 1,938 to
   1,961 at 120 cycles, where a far slice's round trip reaches about 128.
-- Power on the routed top (t23d, no ECO): quarter load 35.8% and idle 9.5%
+- Power on the routed top (t27 on c21): quarter load 35.7% and idle 9.4%
   of full load, both inside their limits, but the ports' slot 0 clock gates
   stay open in idle because their enable follows the port's ready, so `make
   power-ratio` fails (2 of 216 gates). Next: gate those registers on the
   port's valid, as an RTL change with this report as its reason.
 - Hand-off: `make handoff` writes both levels' views and `make
-  handoff-check` reads them back. On t23d it fails, as it should, because
-  the top's ECO read the slice's tree-stage views; flat timing on the
-  handed-off netlists and SPEF gives the figures above.
+  handoff-check` reads them back. In the clean run (t27 on c21) the
+  slice's LEF and slow and fast Liberty are the files that the top's ECO
+  read; the check fails on its flat timing on the handed-off netlists and
+  SPEF, which gives the flat-timing misses above.
 - Surviving mutants: at the top 98 and 106, which only keep a slice's root
   gate open; in the slice's own draw 21, which is equivalent, and 90, which
   sends every return one cycle later within the interface's bounds.
@@ -215,10 +217,10 @@ sustained run, so 3 / 1.25 = 2.4% at the sustained run's power. The two levels'
 drops add, and the share is 1.9% for the top and 0.5% for the slice. The top's
 supplies are fed at its bumps, on a 50 um pitch with VDD and VSS alternating,
 as feed points on the M9 straps under each pad (signoff/tain_pwo_bumps.toml,
-generated by `make bumps`). The slice's whole run (c20) read 0.279% on VSS
-and 0.353% on VDD against its 0.5%, worst at the check-bit register file;
-the top's whole run (t25) read 1.182% on VSS and 1.111% on VDD against
-its 1.9%. `make ir-map` draws each rail of each level
+generated by `make bumps`). The slice's whole run (c21, as c20) read 0.279%
+on VSS and 0.353% on VDD against its 0.5%, worst at the check-bit register
+file; the top's whole run (t27) read 1.182% on VSS and 1.111% on VDD
+against its 1.9%. `make ir-map` draws each rail of each level
 (doc/images/ir/, with doc/reports/ir_map.txt).
 
 ## Using it
