@@ -8,6 +8,7 @@
 # route not end clean, the first round's database stands.
 source flow/setup.tcl
 source flow/report.tcl
+source flow/eco_routes.tcl
 
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set partial_only [expr {[info exists ::env(ECO_PARTIAL_ONLY)] && $::env(ECO_PARTIAL_ONLY) eq "1"}]
@@ -30,6 +31,9 @@ proc next_session {log script vars} {
   exit
 }
 set tag [expr {$round == 1 ? "6_eco" : "6_eco_round$round"}]
+if {$round == 1} {
+  file delete -force $reports/6_eco_fallback.txt
+}
 puts "eco: round $round on $input_db"
 read_db $input_db
 set ::clock_tree_built 1
@@ -150,7 +154,12 @@ if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -ma
   puts "eco: setup repair stopped: $message"
 }
 repair_hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 30
-bypass_hold_buffers $hold_margin
+# At the top, a port buffer behind a hold chain moves ahead of it while a
+# load's setup slack is under 50 ps, not only once it fails: the chain
+# (hold34951, 28 ps at SS) sat between rp0_addr[35] and the buffer that
+# drives the home hash, whose paths setup repair had left at its margin and
+# whose reroute took to -6.1 ps at sign-off (run t27).
+bypass_hold_buffers $hold_margin [expr {$design eq "tain_pwo" ? 50 : 0}]
 shrink_hold_buffers $hold_margin
 
 # Only new and resized cells move
@@ -315,40 +324,6 @@ proc route_violations {report} {
   close $file
   return $count
 }
-# Instances named by DRT-1231 in a route report
-proc unreachable_instances {report} {
-  set block [ord::get_db_block]
-  set file [open $report]
-  set text [read $file]
-  close $file
-  set instances {}
-  foreach {- pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ ""} $name]]
-    }
-    if {$inst ne "NULL"} {
-      lappend instances $inst
-    }
-  }
-  return $instances
-}
-proc destroy_instance_wires {instances} {
-  set destroyed 0
-  foreach inst $instances {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-      }
-    }
-  }
-  return $destroyed
-}
 # Signal nets named as sources of the violations in a route report
 proc violating_nets {report} {
   set block [ord::get_db_block]
@@ -489,8 +464,11 @@ if {[dict size $touched] > 0} {
     }
     keep_drc $drc_report partial
     if {$partial_only} {
-      puts "eco: round $round routes only what it touched, so the database of round [expr {$round - 1}] stands\
-        ($input_db)"
+      puts "eco: FALLBACK, round $round routes only what it touched, so its repair is dropped and the\
+        database of round [expr {$round - 1}] stands ($input_db)"
+      set handle [open $reports/6_eco_fallback.txt w]
+      puts $handle "$tag: partial route not clean; the database of round [expr {$round - 1}] stands ($input_db)"
+      close $handle
       file copy -force $input_db $out_dir/6_eco.odb
       exit
     }

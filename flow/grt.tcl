@@ -65,7 +65,10 @@ set hold_margin 8
 set keep_port_buffers [expr {$design eq "tain_pwo" ? {-skip_buffer_removal} : {}}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 300 {*}$keep_port_buffers
 repair_hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 60
-bypass_hold_buffers $hold_margin
+# At the top a port buffer also moves ahead of a hold chain while a load's
+# setup slack is under 50 ps (see the ECO stage): the chain on rp0_addr[35]
+# stood here with the home hash behind it (run t27's global route).
+bypass_hold_buffers $hold_margin [expr {$design eq "tain_pwo" ? 50 : 0}]
 detailed_placement
 # After repair the slice kept 311 edges of overflow, 2 at most on one edge,
 # after 30 extra iterations (run c6). The detailed router takes such small

@@ -175,9 +175,11 @@ proc split_hold_loads {prefix patterns} {
 # which only the slot registers' branch needed). A load with failing setup
 # goes back to the net ahead of the hold buffers when its hold slack, less
 # the delay it skips at the fast corner, stays at or above the margin (ps).
+# A port buffer behind a hold chain moves ahead of it when one of its loads
+# has setup slack under setup_limit (ps, by default 0) and hold to spare.
 # A hold buffer left without loads is removed. Returns the loads and
 # buffers moved.
-proc bypass_hold_buffers {margin} {
+proc bypass_hold_buffers {margin {setup_limit 0}} {
   set block [ord::get_db_block]
   set moved 0
   set checked 0
@@ -256,7 +258,7 @@ proc bypass_hold_buffers {margin} {
       if {![string is double -strict $setup] || ![string is double -strict $hold]} continue
       if {$hold - $skipped < $margin} {
         lappend needing $iterm
-      } elseif {$setup < 0} {
+      } elseif {$setup < $setup_limit} {
         incr freed
       }
     }

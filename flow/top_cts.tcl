@@ -328,8 +328,13 @@ foreach leaf [clock_leaves] {
     lappend leaves [list $inst $root $x $y]
   }
 }
+# A register on a branch net, one that also drives buffers, moves the same
+# way however near it stands: u_core_reset_sync.stage2_reg stayed on such a
+# net, beside ten leaf buffers and a 146 um wire to a far leaf, and sign-off
+# read 60.14 ps of clock slew at TT on it against 60 ps (run t27).
 set moved 0
 set own_leaves 0
+set branch_registers 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
@@ -337,10 +342,22 @@ foreach net [$block getNets] {
   set root [register_tree $net]
   if {$root eq ""} continue
   lassign [$driver getAvgXY] - driver_x driver_y
+  set branch 0
+  foreach load [$net getITerms] {
+    set load_inst [$load getInst]
+    if {[$load isInputSignal] && ![string match clkload* [$load_inst getName]]
+        && [string match BUF* [[$load_inst getMaster] getName]]} {
+      set branch 1
+      break
+    }
+  }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || ![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} continue
     lassign [$iterm getAvgXY] - x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) <= 25 * $dbu} continue
+    if {!$branch && abs($x - $driver_x) + abs($y - $driver_y) <= 25 * $dbu} continue
+    if {$branch} {
+      incr branch_registers
+    }
     set best ""
     set best_distance [expr {25 * $dbu}]
     foreach leaf $leaves {
@@ -373,7 +390,8 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "cts: $moved far registers moved to a nearer leaf, $own_leaves given a leaf of their own"
+puts "cts: $moved far or branch-net registers moved to a nearer leaf, $own_leaves given a leaf of their own\
+  ($branch_registers on branch nets)"
 
 # The buffers placed through odb leave the estimator with stale nets, and
 # insert_buffer then stops (EST-0104)
@@ -501,12 +519,20 @@ for {set round 0} {$round < 40} {incr round} {
 }
 puts "cts: $delays delay buffers"
 
-# Ring clock at the slice pins no earlier than the core clock
+# Ring clock at the slice pins after the core clock
 # In shift mode one test clock drives both clock ports, and each slice's ring
 # node hands its requests to synchronizers on the core clock, so a ring clock
 # that reached the slice pins early would cost hold there. Delay buffers at
 # the ring port make up any shortfall (run t17 needed none: 361.4 ps against
 # 351.0 ps).
+# The two trees share no path below the ports, so in shift mode the derates
+# of both count in full, and the slice, whose own check starts both clocks at
+# its pins together, has no margin for them. Run t27 stopped here with the
+# ring clock 6.4 ps ahead (allowed up to 12 ps); routed, it reached slices 1
+# and 5 13 ps ahead at SS and 9 ps at FF, and flat fast shift hold missed by
+# 1.0 ps on their ring node's cfg registers. The ring clock now stops 20 ps
+# after the core clock on these estimates.
+set ring_lag 20.0
 proc slice_pin_mean {name} {
   set total 0.0
   set pins [get_pins -of_objects [get_cells -filter "ref_name == pwo_slice" *] -filter "name == $name"]
@@ -528,7 +554,7 @@ for {set round 0} {$round < 40} {incr round} {
   set core_mean [slice_pin_mean clk]
   set ring_mean [slice_pin_mean ring_clk]
   puts [format "cts: slice pins, clk %.1f ps, ring_clk %.1f ps" $core_mean $ring_mean]
-  if {$ring_mean >= $core_mean - 12} break
+  if {$ring_mean >= $core_mean + $ring_lag} break
   set port_net [$ring_port getNet]
   set loads {}
   foreach iterm [$port_net getITerms] {
@@ -577,6 +603,13 @@ split_hold_loads bushold {u_allocator.bus?_*_reg/D}
 # root-port address inputs had lost theirs to buffer removal).
 repair_timing -setup -repair_tns 100 -max_iterations 300 -skip_buffer_removal
 repair_hold -hold_margin 8 -allow_setup_violations -max_buffer_percent 60
+# A hold chain between a root-port address input and the port buffer that
+# also drives the home hash delays the hash by the whole chain (hold34951 on
+# rp0_addr[35], in place from the global route on, 28 ps at SS on a path
+# that sign-off read at -6.1 ps in run t27). The port buffer moves ahead of
+# such a chain while a load's setup slack is under 50 ps and the others'
+# hold allows it, here, at the global route and in the ECO.
+bypass_hold_buffers 8 50
 detailed_placement
 optimize_mirroring
 check_placement -verbose
