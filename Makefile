@@ -56,7 +56,24 @@ OWN_CHECKS_BUILT := targets targets-negative scan-shift reset-xsim gatesim-negat
 OWN_CHECKS_RUNS := ir-map ir-map-negative
 .PHONY: signoff-slice-run signoff-top-run own-checks-built
 
-signoff:
+# Tools and Python modules that the run needs, checked before its five hours
+# start: the clean run at 2d4e809 built both levels and then stopped its drop
+# maps on a missing matplotlib. PREFLIGHT_MODULES and PREFLIGHT_TOOLS can be
+# given a name that is missing, to see the check fail.
+PREFLIGHT_MODULES ?= matplotlib
+PREFLIGHT_TOOLS ?= yosys openroad sta klayout iverilog verilator $(SIGNOFF)
+.PHONY: signoff-preflight
+signoff-preflight:
+	@status=0; \
+	for module in $(PREFLIGHT_MODULES); do \
+	  python3 -c "import $$module" 2>/dev/null || { echo "FAIL  preflight: Python module $$module is missing"; status=1; }; \
+	done; \
+	for tool in $(PREFLIGHT_TOOLS); do \
+	  command -v $$tool >/dev/null || { echo "FAIL  preflight: tool $$tool is missing"; status=1; }; \
+	done; \
+	test $$status = 0 && echo "PASS  preflight: $(PREFLIGHT_MODULES) and $(PREFLIGHT_TOOLS) found"; exit $$status
+
+signoff: signoff-preflight
 	@rm -f $(SIGNOFF_DIR)/*.status
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) signoff-top-run own-checks-built || status=1; \
