@@ -8,7 +8,7 @@
 # route not end clean, the first round's database stands.
 source flow/setup.tcl
 source flow/report.tcl
-source flow/eco_routes.tcl
+source flow/eco_procs.tcl
 
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set partial_only [expr {[info exists ::env(ECO_PARTIAL_ONLY)] && $::env(ECO_PARTIAL_ONLY) eq "1"}]
@@ -137,6 +137,15 @@ if {$partial_only} {
 # on 13 scan inputs.
 set full_route [expr {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE) eq "1" && !$partial_only}]
 set slew_margin [expr {$full_route ? 20 : 10}]
+# The top's round that routes every net again first gives late-data registers
+# with spare output time a later clock (skew_late_registers in
+# flow/eco_procs.tcl): sizing alone had left the root-port home paths at the
+# margin, and the routes after it took them to -6.1 ps (t27) and -8.9 ps
+# (t28b) at sign-off. The partial round inserts no clock buffer, since it
+# keeps the incremental global route.
+if {$full_route && $design eq "tain_pwo"} {
+  skew_late_registers 15 100
+}
 if {[catch {repair_design -slew_margin $slew_margin -cap_margin $slew_margin} message]} {
   puts "eco: design repair stopped: $message"
 }

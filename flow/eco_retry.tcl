@@ -15,7 +15,7 @@
 # says so, and reports/6_eco_fallback.txt keeps the reason for the stage's
 # record.
 source flow/setup.tcl
-source flow/eco_routes.tcl
+source flow/eco_procs.tcl
 
 set input $::env(ECO_RETRY_DB)
 set output $::env(ECO_RETRY_OUT)

@@ -148,7 +148,7 @@ build/$(1)/6_route.odb: build/$(1)/.route.md5
 	$$(OPENROAD) -log build/$(1)/logs/6_route.log flow/route.tcl
 
 build/$(1)/.eco.md5: build/$(1)/6_route.odb $(2) FORCE
-	$$(call checksum,$$< $(2) flow/setup.tcl flow/report.tcl flow/extract.tcl flow/eco.tcl flow/eco_routes.tcl flow/eco_retry.tcl,$$(FLOW_THREADS)$$(if $$(ECO_FULL_ROUTE_$(1)), full route))
+	$$(call checksum,$$< $(2) flow/setup.tcl flow/report.tcl flow/extract.tcl flow/eco.tcl flow/eco_procs.tcl flow/eco_retry.tcl,$$(FLOW_THREADS)$$(if $$(ECO_FULL_ROUTE_$(1)), full route))
 
 # A session that leaves the next one to run (a second round, or a retry in a
 # session of its own) names it in 6_eco.next: its log, its script and its

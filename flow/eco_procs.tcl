@@ -1,0 +1,106 @@
+# Procedures that the ECO round and its retry sessions share
+
+# Instances named by DRT-1231 in a route report
+proc unreachable_instances {report} {
+  set block [ord::get_db_block]
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set instances {}
+  foreach {- pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $name]]
+    }
+    if {$inst ne "NULL"} {
+      lappend instances $inst
+    }
+  }
+  return $instances
+}
+proc destroy_instance_wires {instances} {
+  set destroyed 0
+  foreach inst $instances {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+      }
+    }
+  }
+  return $destroyed
+}
+
+# Useful skew for registers whose data comes late and whose outputs have time
+# to spare: their clock pins leave the leaf net for a BUFx4 on it (about 25 ps
+# at SS), one buffer for each leaf net, placed at the pins' centre. A
+# register qualifies when its D pin is an endpoint under margin (ps) and
+# every path from its outputs keeps reserve (ps). At the top these are the
+# ports' home registers: the root-port address reaches them through the home
+# hash from the west edge, about 95 um of wire, against a budget that starts
+# at the mean clock arrival while these registers' early arrival at SS stood
+# 48 ps before it, and their outputs had 120 ps or more to spare (run t27;
+# on t27's first-round database this took 23 registers from -10.7 ps to
+# +9.8 ps before repair). Returns the number of registers moved.
+proc skew_late_registers {margin reserve} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set chosen [dict create]
+  set checked 0
+  # The endpoints first: a later timing query frees the path ends
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    lappend ends [list [get_property $path_end endpoint] [get_property $path_end slack]]
+  }
+  foreach end $ends {
+    lassign $end pin slack
+    incr checked
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL" || [[$iterm getMTerm] getName] ne "D"} continue
+    set inst [$iterm getInst]
+    if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    set out_slack 1e9
+    foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+      set value [get_property $out slack_max]
+      if {[string is double -strict $value]} {
+        set out_slack [expr {min($out_slack, $value)}]
+      }
+    }
+    if {$out_slack < $reserve} {
+      puts [format "skew_late_registers: %s setup %.1f ps kept, outputs %.1f ps" $name $slack $out_slack]
+      continue
+    }
+    set clock_pin [get_pins $name/CLK]
+    set net [get_full_name [get_nets -of_objects $clock_pin]]
+    dict lappend chosen $net [list $name/CLK [[$inst findITerm CLK] getAvgXY]]
+    puts [format "skew_late_registers: %s setup %.1f ps, outputs %.1f ps" $name $slack $out_slack]
+  }
+  set index 0
+  set moved 0
+  dict for {net loads} $chosen {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign $load pin_name xy
+      lassign $xy - x y
+      lappend pins $pin_name
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $loads] / $dbu}]
+    set y [expr {$sum_y / [llength $loads] / $dbu}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_skew_$index -net_name eco_skew_net_$index
+    incr index
+    incr moved [llength $loads]
+  }
+  puts "skew_late_registers: $checked endpoints under $margin ps, $moved registers on $index delayed leaves"
+  return $moved
+}
