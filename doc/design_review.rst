@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work began
 (rows R1 to R8), and the architecture changes that followed were reviewed the
 same way (rows S1 to S5), as was the revision after the first full pass
 (rows T1 to T5). Rows P1 to P8 are the faults that the first full pass
-through layout showed, and rows P9 to P17 those that the revision's runs
+through layout showed, and rows P9 to P21 those that the revision's runs
 to GDS showed. Each row is a concrete case that broke the plan,
 with its fix and the test that covers it. The Tain-PWO plan carries every fix.
 
@@ -355,9 +355,10 @@ with its fix and the test that covers it. The Tain-PWO plan carries every fix.
      - The top's partial round repairs setup with the 15 ps margin of the
        whole-reroute round; the slice's partial round, which has had no
        setup endpoint, keeps none.
-     - not yet shown: in run t28 (the second round again on t27's
-       first-round database) the repair reached +6.3 ps, but the partial
-       route and its retry stopped on DRT-1231 and the round was dropped
+     - not enough alone: in run t28 (the second round again on t27's
+       first-round database) the repair reached +6.3 ps, and once that
+       round was routed (t28b, by the retry chain of P20) sign-off read
+       -8.9 ps on 5 endpoints; see P19 and P21
    * - P17
      - The top's tree stage left ``u_core_reset_sync.stage2_reg`` on a
        branch net (``clknet_1_1_0_clktree_registers_1_net``) that also
@@ -365,6 +366,80 @@ with its fix and the test that covers it. The Tain-PWO plan carries every fix.
        leaf at the die's south edge; sign-off read clock slew 60.14 ps at
        TT on its clock pin against 60 ps (run t27).
      - medium
-     - Open: register pins stay off branch nets in the top's tree script,
-       or an ECO gives the register a leaf of its own.
-     - open (signoff/pending, tain_pwo:clocks)
+     - A register on a branch net, one that also drives buffers, goes to
+       the nearest leaf of its own tree or gets a leaf beside it, level
+       with the net's other loads, however near it stands
+       (``flow/top_cts.tcl``); run t29's tree stage moved two such
+       registers.
+     - open: the register was not among those moved; at t29's tree-stage
+       database it sits on the same branch net, for a reason not found
+       yet, and t30's sign-off read 63.98 ps at TT (signoff/pending,
+       tain_pwo:clocks)
+   * - P18
+     - In shift mode one test clock drives both clock ports of each slice,
+       through two trees at the top that share no path below the ports,
+       so the derates of both count in full; the slice's own check starts
+       both clocks at its pins together. The top's tree stage let the ring
+       clock reach the slice pins up to 12 ps ahead of the core clock on
+       its estimates; routed, it came 13 ps ahead at SS and 9 ps at FF on
+       slices 1 and 5, and flat fast shift hold missed by 1.0 ps on their
+       ring node's ``cfg`` registers (t27).
+     - medium
+     - The ring clock stops at least 20 ps after the core clock at the
+       slice pins on the tree stage's estimates (t29: two delay buffers at
+       the ring port, 298.4 to 348.2 ps against 304.8 ps).
+     - t30 on c21 (by hand): flat fast shift hold +8.7 ps and slow shift
+       hold +28.2 ps (t27: -1.0 ps)
+   * - P19
+     - Hold repair buffered root-port address nets between the port and
+       the port buffer, whose other load is the home hash, so the hash
+       waited behind the hold chain: ``hold34951`` (28 ps at SS) on
+       ``rp0_addr[35]`` in t27 and ``hold35115`` (20 ps) on
+       ``rp0_addr[32]`` in t28b, on the paths that missed setup. The
+       chain's move ahead of the port buffer waited for a failing setup
+       slack, which these paths had only after the routes.
+     - medium
+     - At the top, the port buffer moves ahead of such a chain while one
+       of its loads has under 50 ps of setup slack and the others' hold
+       allows it, at the tree stage, the global route and the ECO (t29's
+       tree stage moved 83 chains).
+     - t30: sign-off's worst root-port paths run from the port straight
+       into its port buffer; a chain moved behind the buffer can then drive
+       far loads, which the next round's design repair has to mend (t30's
+       first round: ``hold42720`` on ``rp1_valid``, 486 ps of slew, -238.8
+       ps until round 2 repaired it); open: design repair after the move
+       in the same round
+   * - P20
+     - An ECO retry in its own session can stop on DRT-1231 in turn, at
+       another untouched cell: t28's retry stopped in its third pass at
+       ``u_broadcast.bus1_write[482]_reg/D``, and the ECO left round 1's
+       database standing, with no word in the stage's record.
+     - high
+     - The retry removes the wires of the named cell's nets, writes its
+       database and starts the next retry in a session of its own, up to
+       four; a dropped round prints FALLBACK and is written to
+       ``reports/6_eco_fallback.txt``, which the make step shows.
+     - t28's round again on t27's first-round database (t28b): the first
+       retry stopped on DRT-1231 at the same pin in its third pass (802 46),
+       the second routed clean after four passes (815 49 26 0)
+   * - P21
+     - The root-port address reaches the ports' home registers through the
+       home hash from the die's west edge, about 95 um of wire, against a
+       budget that starts at the mean clock arrival, while these
+       registers' early arrival at SS stood 48 ps before it. Sizing left
+       the paths at its margin and every route took it back (t27 -6.1 ps,
+       t28b -8.9 ps at sign-off). Their outputs have 108 ps or more to
+       spare (t30: 108.9 ps or more).
+     - high
+     - The top's whole-reroute ECO round gives registers whose D pin is
+       under the 15 ps margin, and whose outputs keep 100 ps, a BUFx4 on
+       their leaf (about 25 ps at SS): on t27's first-round database 23
+       registers went from -10.7 to +9.8 ps before sizing; in t30, 27
+       registers on five leaves.
+     - t30 on c21 (by hand): sign-off setup +5.6 ps at SS and flat slow
+       func setup +7.1 ps; open: the moved registers reach 563.5 ps at SS,
+       so flat skew is 102.6 ps against 100 ps (signoff/pending,
+       insertion_skew), and sign-off's port skew reads 64.9 ps against
+       58.8 ps (``u_port1.second_home[0]_reg`` at 526.6 ps, the port
+       registers' mean 461.7 ps); this skew is to be replaced: a delay
+       inside the port-skew bound, or a shorter wire from the hash

@@ -55,3 +55,6 @@ t26,tain_pwo,8245577,final and GDS (ECO round 1 whole reroute; round 2 partial);
 c21,pwo_slice,2d4e809,final and GDS from a clean make signoff (both ECO rounds and the retry started by make); whole sign-off,+1.2 (sign-off SS),0,+11.0/+9.9 (sign-off SS/FF),0,0 after 9 route passes; ECO round 1 clean after 12; round 2 retry clean after 6,n/a (with fill),7616.7 (60.1%),repeats c20 at every stage and every recorded sign-off figure; SIGNOFF PASS (29 checks)
 t27,tain_pwo,2d4e809,final and GDS from the same clean make signoff (placed and routed on the slice's early views beside its routing; ECO on its routed views); whole sign-off,-6.1 (sign-off SS; flow final -10.3),-22.3,+44.1/+13.9 (flow SS/sign-off FF),0,0 after 7 route passes; ECO round 1 clean after 8; round 2 retry clean after 4,n/a (with fill),6692.7 (67.1%),SIGNOFF FAIL on slack (6 root-port address endpoints; round 2 sized them to +1.0 ps with no margin and its route took it back) and clocks (clock slew 60.14 ps at TT on u_core_reset_sync.stage2_reg/CLK); tree stage 3336 hold buffers; round 1 2296 hold buffers
 t28,tain_pwo,2d4e809 with the partial-round setup margin (landed in the commit after),ECO round 2 again on t27's round-1 database (by hand with make's settings); no final stage,-10.7 (flow on round 1's database; round 2 dropped),n/a,n/a,0,partial route stopped on DRT-1231; retry stopped on DRT-1231 in its third pass (802 263 then u_broadcast.bus1_write[482]_reg/D),n/a,n/a,repair with a 15 ps setup margin reached +6.3 ps (22 cells sized and 31 pin swaps); the retry left round 1's database as the ECO's result
+t28b,tain_pwo,99590dc (retry chain),t28's stopped second ECO round on t27's first-round database routed again by the retry chain (6 threads); final stage; sign-off slack and clocks only,-8.9 (sign-off SS),-29.4,+13.9 (sign-off FF),0,retry 1 stopped on DRT-1231 at u_broadcast.bus1_write[482]_reg in its third pass (802 46); retry 2 clean after four (815 49 26 0),n/a,n/a,a 15 ps margin alone did not hold the root-port home paths through the partial route; clock slew 60.14 ps at TT as t27 (t27's tree)
+t29,tain_pwo,99590dc,tree stage to detailed route on c21's early views (8 threads; t27's placement kept); ECO stopped in its first round for t30,-6.2 (global route after repair),-17.0,+39.2/-2.3 (global route SS/FF),0,0 after 7 route passes,n/a,6445.8 at global route,ring clock 43.4 ps after the core clock at the slice pins (two delay buffers); two branch-net registers moved to leaves; 3331 hold buffers; 83 hold chains moved behind their port buffer
+t30,tain_pwo,b6bff5c,ECO on t29's route (12 threads); final; GDS and views; whole sign-off,+5.6 (sign-off SS; flow final +7.9),0,+34.2/+10.9 (flow SS/sign-off FF),0,0 after 7 route passes; ECO round 1 clean after 8; round 2 partial route clean after 4 (no DRT-1231),n/a (with fill),6690.7 (67.1%),SIGNOFF FAIL on electrical (slew 326.9 ps at FF on 11 pins of net37583), record (setup +5.6 against t25's -27.9 ps in runs/signoff.csv) and clocks (port skew 64.9 ps from the later-clocked home registers; clock slew 63.98 ps at TT on u_core_reset_sync.stage2_reg/CLK); slack passes (+5.6/+10.9 ps); 27 registers clocked later by the ECO; flat timing met; flat skew 102.6 ps

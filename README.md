@@ -18,10 +18,10 @@ scaled down; power nets hidden).
 
 ![Routed top level](doc/images/tain_pwo_routed.png)
 
-The top level of run t27 (the clean `make signoff` at 2d4e809) on eight
-copies of that slice, after its ECO's two rounds with no router violation,
-as drawn by the final stage (`reports/route.png`, scaled down); the spine's
-routing fills the band between the two rows of slices.
+The top level of run t30 (by hand on slice c21, scripts of b6bff5c) on
+eight copies of that slice, after its ECO's two rounds with no router
+violation, as drawn by the final stage (`reports/route.png`, scaled down);
+the spine's routing fills the band between the two rows of slices.
 
 ![Placed top level of run t21](doc/images/tain_pwo_placed.png)
 
@@ -68,7 +68,14 @@ top now repairs with a 15 ps margin (t28, the same round again on t27's
 first-round database; see Status). The slice rows of the table come from
 c21's sign-off (equal to c20's), the top rows from t27's whole sign-off and
 the run's own checks unless a row names another run, and the function rows
-from `make function`. The runs in [runs/runs.csv](runs/runs.csv) each
+from `make function`.
+
+Since then the top ran again by hand on slice c21 (runs t28b, t29 and t30,
+runs/t29_t30_top_eco_fixes.rst), on the scripts of b6bff5c: t30 meets
+setup (+5.6 ps at SS) and hold (+10.9 ps at FF) at sign-off and in flat
+timing, and its whole sign-off is SIGNOFF FAIL on electrical (one net's slew at FF), clocks (port skew 64.9 ps against 58.8 ps from the home registers that the ECO clocked later, and the reset synchronizer's clock slew, now 63.98 ps at TT) and record (runs/signoff.csv still holds t25's -27.9 ps). The rows below
+that name t30 come from that run; it is not a clean run, and a clean
+`make signoff` of these scripts has not been run. The runs in [runs/runs.csv](runs/runs.csv) each
 have a record in `runs/` and name their commit. Runs c13b, c13c and t20
 lost their outputs with their machine, and no table figure comes from them.
 
@@ -85,15 +92,15 @@ lost their outputs with their machine, and no table figure comes from them.
 | slice timing, extracted, with ECO | setup and hold met | final stage (flow SDC): setup +1.1 ps at SS, hold +10.0 ps at FF. Sign-off: setup +1.2 ps at SS (`bus0_valid` into a queue entry's gate enable), hold +9.9 ps at FF, every mode and corner met | c21 (as c20) |
 | slice drop | 0.5% | 0.279% on VSS, 0.353% on VDD, worst at the check-bit register file | c21 sign-off (as c20) |
 | slice sign-off | SIGNOFF PASS | **SIGNOFF PASS** in the clean `make signoff` at 2d4e809: 29 checks pass (drc, lvs, equiv, gatesim, mutants, ir, clocks, electrical, slack, goals and record among them; frozen, antenna, rebuilt, levels and faults not applicable), 11 minutes; every recorded figure equals c20's | c21 |
-| SLVT share | at most 32% per level | slice 2.2% (966 of 44,613 cells); top 1.4% (619 of 44,336) | `make slvt-share`, c21 and t27 |
-| clock insertion and skew, flat | 590 ps, 100 ps | insertion 534.4 ps to the latest of 94,554 sinks, skew 75.6 ps; top registers 458.7 to 527.9 ps (450 to 530) now inside their band; slice pins 290.7 to 294.0 ps (260 to 280) and the slices' sinks 172.7 to 240.3 ps after their pin (190 to 240) outside theirs | `make clock-insertion`, t27 and c21 |
+| SLVT share | at most 32% per level | slice 2.2% (966 of 44,613 cells); top 0.9% (404 of 44,336; t27 1.4%) | `make slvt-share`, c21 and t30 |
+| clock insertion and skew, flat | 590 ps, 100 ps | t30: insertion 563.5 ps to the latest of 94,554 sinks, but skew 102.6 ps, since the home registers that the ECO clocked later reach 563.5 ps; top registers 460.9 to 563.5 ps (450 to 530), slice pins 289.9 to 292.8 ps (260 to 280) and the slices' sinks 172.7 to 240.3 ps after their pin (190 to 240) outside their bands. t27 met both limits (534.4 ps, 75.6 ps) | `make clock-insertion`, t30 and c21 |
 | top timing at global route, revised RTL (estimate) | setup and hold met | setup -8.1 ps at SS after repair (5 endpoints, root-port address inputs into the home hash), hold -13.4 ps at FF; no overflow | t23, on c19's tree-stage views |
 | die area | slice at most 21,300 um2, top at most 272,000 um2 | slice 21,275 um2, top 266,350 um2, both passed by sign-off's goals | c20 and t25 sign-off |
-| top routing | no router violations | route clean after seven passes; the ECO's whole reroute clean after eight; its second round's partial route stopped on DRT-1231 and its retry, started by make, routed clean after four; sign-off's routing and drc checks pass (0 violations) | t27 |
-| top timing, extracted, with ECO | setup and hold met | sign-off: setup -6.1 ps at SS (6 of 24,231 endpoints, TNS -22.3 ps; `rp0_addr[35]` through the home hash into `u_port0.second_home[0]_reg`), hold +13.9 ps at FF, shift met; the flow's final stage read -10.3 ps. The ECO's second round had sized those paths to +1.0 ps with no margin, and its partial route took it back; see t28 in Status | t27 |
+| top routing | no router violations | route clean after seven passes; the ECO's whole reroute clean after eight; its second round's partial route clean after four, with no DRT-1231; sign-off's routing and drc checks pass (0 violations) | t30 (t27 alike) |
+| top timing, extracted, with ECO | setup and hold met | sign-off: setup +5.6 ps at SS, hold +10.9 ps at FF, shift met; the flow's final stage read +7.9 and +10.8 ps. The ECO's first round clocked 27 home registers about 25 ps later (design review P21); t27, the clean run, had missed by 6.1 ps on those paths | t30 |
 | top drop | 1.9% | 1.182% on VSS and 1.111% on VDD, worst under slices 3 and 7; with the slice's drop on the same rail, 1.461% (VSS) and 1.464% (VDD) at full load, 1.826% and 1.830% at 1.25 times, against 3% | t27 sign-off; `make ir-map` on t27 and c21 |
-| flat timing, both levels | setup and hold met | slow func setup -2.5 ps (4 endpoints, TNS -6.7 ps) and fast shift hold -1.0 ps (2 endpoints, TNS -1.6 ps) miss; slow func hold +26.3 ps, fast func hold +7.8 ps, and the shift setups met | `make flat-timing`, t27 and c21 |
-| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** in the clean `make signoff` at 2d4e809: 28 checks pass (drc, lvs, equiv, gatesim, mutants, ir, routing, electrical, power 315.7 mW, goals, levels and record among them); failed: slack (the setup miss above) and clocks (clock slew 60.14 ps at TT against 60 ps on `u_core_reset_sync.stage2_reg/CLK`, 1 of 6,284 pins; port skew 29.4 ps against 58.8 ps passes) | t27 |
+| flat timing, both levels | setup and hold met | met in both modes at both corners: slow func setup +7.1 ps, slow func hold +27.6 ps, fast func hold +8.7 ps, fast shift hold +8.7 ps (t27: -2.5 ps setup and -1.0 ps shift hold) | `make flat-timing`, t30 and c21 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** in t30's whole run: slack, lvs, routing, ir, power, gatesim, mutants and the rest pass (27 checks, drc among them); failed: electrical (slew 326.9 ps at FF against 320 ps on 11 pins of `net37583`) and clocks (port skew 64.9 ps against 58.8 ps, 7 of 2,848 port registers, `u_port1.second_home[0]_reg` at 526.6 ps against a mean of 461.7 ps; clock slew 63.98 ps at TT on `u_core_reset_sync.stage2_reg/CLK`) and record (setup +5.6 ps against t25's -27.9 ps in runs/signoff.csv, outside 2% of the period). In the clean run t27 failed slack and clocks (60.14 ps) | t30 (t27) |
 | idle and quarter-load power | 15% and 40% of full load | idle 9.4% (11.37 of 120.39 mW of standard cells), quarter 35.7% (43.04 mW), flat gate level with extracted parasitics; `make power-ratio` still fails on the ports' slot 0 gates, open in idle (doc/reports/power_reports.rst) | `make power-reports`, t27 on c21 |
 | four-state reset | no control output unknown | RTL, the slice netlist (control outputs known from cycle 3) and the top netlist with eight slices (from cycle 6) pass (Icarus) | `make reset-xsim`, t27 and c21 |
 | scan shift | every chain flushes | slice passes (8 chains, 2,966 cycles); top through the slices in a snake (8 chains, 23,940 cycles) | `make scan-shift`, t27 and c21 |
@@ -125,37 +132,35 @@ Open, with the next step for each:
   every figure (run c21), with both ECO rounds and the retry started by
   make at 8 threads, and its whole sign-off is SIGNOFF PASS.
 - Top t27 (runs/c21_t27_clean_make_signoff.rst), from the same clean run:
-  SIGNOFF FAIL on two checks.
-  - slack: setup -6.1 ps at SS on 6 of 24,231 endpoints, root-port address
-    paths through the home hash into `u_port0.first_home` and
-    `second_home`. The ECO's second round sized them from -10.7 to +1.0 ps
-    with no margin, and its partial route of the touched nets moved them
-    back to -10.3 ps in the flow (t25's second round had done the same,
-    from 0.0 to -3.4 ps). The top's partial round now repairs setup with
-    the whole-reroute round's 15 ps margin (flow/eco.tcl); run t28 is that
-    round again on t27's first-round database, with make's settings.
-    t28's repair reached +6.3 ps (22 cells sized), but its partial route
-    and then its retry stopped on DRT-1231 (the retry at
-    `u_broadcast.bus1_write[482]_reg/D`), and the retry left round 1's
-    database (-10.7 ps in the flow), so t28 has no database to sign off.
-    Next: a retry that stops on DRT-1231 removes that net's wires too and
-    runs again in a session of its own, and the ECO step fails when a
-    round's repair is dropped (today it falls back without failing).
-  - clocks: clock slew 60.14 ps at TT against 60 ps on
-    `u_core_reset_sync.stage2_reg/CLK`. The tree stage left that register
-    on the branch net `clknet_1_1_0_clktree_registers_1_net`, which also
-    drives ten leaf buffers, a dummy load and a 146 um wire to
-    `clktree_far_leaf_2` at the die's south edge. Next: keep register pins
-    off branch nets in the top's tree script, or an ECO that gives the
-    register a leaf of its own, then the top again from its tree stage.
-  - Flat timing on the same netlists misses too: slow func setup -2.5 ps
-    (4 endpoints, the same paths) and fast shift hold -1.0 ps (2
-    endpoints), where sign-off, which times the slices by their views,
-    reads hold +13.9 ps; flat hold inside the slices is a few ps worse
-    than the views give.
-  - Record: runs/signoff.csv still holds t25's top figures; t27's lie
-    within its 2% (a slack within 2% of the period), so the check passed.
-    It needs a `--record` run on the top that closes.
+  SIGNOFF FAIL on setup (-6.1 ps at SS on 6 root-port address paths into
+  the ports' home registers) and clock slew (60.14 ps at TT against 60 ps
+  on `u_core_reset_sync.stage2_reg/CLK`). Record: runs/signoff.csv still
+  holds t25's top figures; it needs a `--record` run on a top that closes.
+- Top t28b, t29 and t30 on c21, by hand with make's settings
+  (runs/t29_t30_top_eco_fixes.rst); the scripts are those of b6bff5c:
+  - t28b: the ECO retry chain (design review P20) routed t28's stopped
+    round, whose first retry stopped on DRT-1231 again and whose second
+    routed clean; sign-off still read -8.9 ps on the home paths, so a
+    15 ps repair margin alone does not hold them.
+  - t29's tree stage keeps registers off branch nets (P17), brings the
+    ring clock 43.4 ps after the core clock at the slice pins (P18), and
+    moves hold chains off the home hash (83 chains, P19).
+  - t30's ECO clocks 27 home registers about 25 ps later (P21). Sign-off:
+    setup +5.6 ps at SS, hold +10.9 ps at FF; flat timing meets both
+    modes at both corners. Its whole sign-off: SIGNOFF FAIL on electrical (one net's slew at FF), clocks (port skew 64.9 ps against 58.8 ps from the home registers that the ECO clocked later, and the reset synchronizer's clock slew, now 63.98 ps at TT) and record (runs/signoff.csv still holds t25's -27.9 ps).
+  - Open after t30: electrical, one long net (`net37583`, 326.9 ps of
+    slew at FF against 320 ps) that the ECO's design repair resized but
+    did not buffer; the later clock of the home registers, which fails
+    sign-off's port skew (64.9 ps against 58.8 ps) and flat clock skew
+    (102.6 ps against 100 ps), so it has to give way to a delay inside
+    those bounds or to a shorter wire from the hash (about 95 um from the
+    west edge); the reset synchronizer's clock slew (63.98 ps), since the
+    tree stage's branch-net move did not take that register; and a chain
+    moved behind a port buffer in an ECO round gets no design repair in
+    that round (t30's second round began at -238.8 ps until its own repair
+    mended the moved chain's net).
+  - Next: those two fixes, then one clean `make signoff`, then
+    `signoff run --record` on the top.
 - The partial-route stalls are explained (design review row P12): a route
   stopped by DRT-1231 keeps its partial routing in the router's memory, and
   a retry in the same session starts from that count and never clears it.
@@ -237,6 +242,7 @@ needs matplotlib from PyPI (`python3 -m pip install matplotlib`).
 | `make` | both levels to GDS and the hand-off views in `build/handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF under each corner's name, SDC by mode) |
 | `make handoff-check` | reads the hand-off back: the slice's LEF and Liberty must be those that the top's ECO read, and flat timing runs on the handed-off netlists and SPEF |
 | `make signoff` | `make`, `signoff run` at both levels and every own check; the top's stages from floorplan to detailed route run on the slice's early views (from its tree stage, `build/pwo_slice/early`) beside the slice's routing, and its ECO and final stage on the routed slice's views, after a check that both LEFs are the same file; the slice's run starts once the slice is built, beside the top's ECO, and the top's run beside the own checks (`SIGNOFF_JOBS`, 3 by default); the drop maps come last. Each run's exit status is judged at the end. `TOP_PLACE_VIEWS=final` places the top on the routed slice's views instead |
+| `make signoff-preflight` | the first step of `make signoff`: fails at once if a tool or Python module that the run needs is missing |
 | `make targets`, `make scan-shift`, `make reset-xsim`, `make power-ratio` | our own checks; `targets-negative`, `gatesim-negative` and `power-negative` run them on bad inputs |
 | `make power-reports`, `make ir-map` | power of the full, quarter and idle loads in `build/power_reports`, and drop maps of both levels from the sign-off runs in `build/ir_map` (the integration notes, section Power); `power-reports-negative` and `ir-map-negative` run them on bad inputs |
 | `make model` | both Murphi models and their fault runs |
