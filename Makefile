@@ -122,7 +122,7 @@ handoff: build/pwo_slice/6_final.gds build/tain_pwo/6_final.gds $(SLICE_VIEWS) $
 	    cp build/$$level/$${level}_$$corner.lib $(HANDOFF_DIR)/$$level/; \
 	  done; \
 	  cp build/$$level/$$level.lef $(HANDOFF_DIR)/$$level/; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF_DIR)/$$level/; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc constraints/$${level}_capture.sdc $(HANDOFF_DIR)/$$level/; \
 	done
 	ls -l $(HANDOFF_DIR)/*
 

@@ -25,9 +25,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_max_transition 320 [current_design]
 set_max_fanout 32 [current_design]
 
-# Clock slew is held to 60 ps at the typical corner. The flow works at the slow corner,
-# where the same tree is about 1.5 times slower, so the clock path limit here is 90 ps.
-set_max_transition -clock_path 90 [all_clocks]
+# Clock slew is held to 60 ps at the typical corner. The slow corner is never faster,
+# and a wire's share of the slew is the same at every corner, so the flow and sign-off
+# hold the slow corner to the same 60 ps.
+set_max_transition -clock_path 60 [all_clocks]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

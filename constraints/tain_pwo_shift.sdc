@@ -21,8 +21,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_max_transition 320 [current_design]
 set_max_fanout 32 [current_design]
 
-# 60 ps at the typical corner, taken as 90 ps at the slow one
-set_max_transition -clock_path 90 [all_clocks]
+# 60 ps at the typical corner, held at every corner
+set_max_transition -clock_path 60 [all_clocks]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -2,9 +2,9 @@ Tain-PWO timing constraints
 ===========================
 
 Tain-PWO is timed at two levels, the home slice ``pwo_slice`` and the top
-``tain_pwo``, each in two modes: functional (``func``) and scan shift
-(``shift``). Each level also has a flow file, which is the functional file with
-``scan_en`` left free. All SDC files are in ps and fF, the units of the ASAP7
+``tain_pwo``, each in three modes: functional (``func``), scan shift
+(``shift``) and scan capture (``capture``). Each level also has a flow file,
+which is the functional file with ``scan_en`` left free. All SDC files are in ps and fF, the units of the ASAP7
 Liberty.
 
 =============================  =====================================================
@@ -12,9 +12,11 @@ file                           use
 =============================  =====================================================
 ``pwo_slice_func.sdc``         slice, sign-off in functional mode
 ``pwo_slice_shift.sdc``        slice, sign-off in shift mode
+``pwo_slice_capture.sdc``      slice, sign-off in capture mode
 ``pwo_slice_flow.sdc``         slice, synthesis and place and route
 ``tain_pwo_func.sdc``          top, sign-off in functional mode
 ``tain_pwo_shift.sdc``         top, sign-off in shift mode
+``tain_pwo_capture.sdc``       top, sign-off in capture mode
 ``tain_pwo_flow.sdc``          top, synthesis and place and route
 =============================  =====================================================
 
@@ -27,12 +29,17 @@ clock           mode   period (ps)  source
 ``clk``         func   1176         port ``clk``, 850 MHz core clock
 ``ring_clk``    func   10000        port ``ring_clk``, asynchronous to ``clk``
 ``clk``         shift  10000        ports ``clk`` and ``ring_clk`` together
+``clk``         capture  10000      ports ``clk`` and ``ring_clk`` together
 ==============  =====  ===========  =============================================
 
 Every clock has 35 ps of setup and 8 ps of hold uncertainty. In shift mode a
 single clock is declared on both clock ports, because every chain runs through
 core and ring registers alike. The lockup latches at each change of clock tree
-take care of hold between the two trees.
+take care of hold between the two trees. Capture mode is shift mode with
+``scan_en`` free: it switches between the last shift edge and the capture
+edge, and back after it, so it is timed there as a data input into every SE
+pin and clock gate test pin, and the functional paths are timed on the test
+clock as well.
 
 Cell and net delays are derated by 5 % early and late. The three SRAMs
 (``fakeram7_64x256``, ``fakeregfile_64x64`` and ``fakeram_256x128``) have only a
@@ -59,7 +66,7 @@ its earliest change is that register's clock to output at the fast corner,
 slice spent 4,684 hold buffers (run c8) on a margin that the top's spine
 provides anyway; the top's hold check at the slice pins and the flat timing
 across both levels hold the top to the 40 ps. The sign-off configuration of each level must give every budget
-below, in both modes, as a ``[[timing.port]]`` entry with the same driver and
+below, in every mode, as a ``[[timing.port]]`` entry with the same driver and
 load, or its SDC check fails on the unlisted ports.
 
 Top level, functional mode. The root-port, LLC and ring budgets are the
@@ -99,8 +106,11 @@ In shift mode every port at both levels has 4000 ps in and out against the
 shift clock, except the slice's ``scan_in``, which has 6000 ps. The slice's spine
 inputs keep their 40 ps minimum there, since the top's registers drive them in
 shift mode as well. ``scan_en`` is
-held by case analysis in both sign-off modes, so it has no delay there. In the
-flow files it has 588 ps. The top's flow file also gives ``rst_n`` and
+held by case analysis in the functional and shift modes, so it has no delay
+there. In capture mode it has the 4000 ps of the other test ports, and in the
+flow files 588 ps. The top's capture mode ends at the slice's ``scan_en`` pin,
+whose view has no check, and the slice's own capture mode times the rest from
+that 4000 ps budget. The top's flow file also gives ``rst_n`` and
 ``ring_rst_n`` a zero delay, because OpenROAD's ``check_setup`` counts an input
 with no delay as unconstrained. Their bound and hold exception stay in force.
 
@@ -174,14 +184,19 @@ Design rules
 rule                          value     note
 ============================  ========  ==========================================
 data transition               320 ps    the kit's Liberty limit
-clock path transition         90 ps     60 ps at the typical corner, see below
+clock path transition         60 ps     the typical corner's limit, at every corner
 fanout                        32
 ============================  ========  ==========================================
 
 Sign-off holds the clock pin slew to 60 ps at the typical corner. The flow
-works at the slow corner, where a ``BUFx8`` stage has about 1.5 times the
-transition of the typical one (37 ps against 25 ps with 18 fF), so the SDC
-asks for 90 ps on clock paths.
+works at the slow and fast corners, so the SDC asks for the same 60 ps there.
+A cell's share of the slew is larger at the slow corner (a ``BUFx8`` stage
+gives 37 ps against 25 ps with 18 fF), but the wire's share is the same at
+every corner, since the kit has one extraction for all of them. At a clock
+pin on a long branch wire the slow corner is therefore little slower than the
+typical one, and only a limit equal to the typical one at the slow corner
+holds 60 ps on every net. For example, the slice's tree stage of run c22a read at most
+49.7 ps at the slow corner and 41.4 ps at the typical one on the same pins.
 
 Exceptions
 ----------
@@ -208,10 +223,11 @@ and ``ring_clk``, both ways
 ``scan_en``                                levels       flops through the crossing bound, which
                                                         counts the tree on one side only, and
                                                         hold buffers on its tree would cost
-                                                        setup that no sign-off mode asks for:
-                                                        both modes hold ``scan_en`` by case
-                                                        analysis. No proof or testbench
-                                                        assertion covers it (listed as open)
+                                                        setup at the core clock that no mode
+                                                        asks for. Functional mode holds
+                                                        ``scan_en`` at 0, and capture mode
+                                                        times its setup against the 10 ns
+                                                        test clock
 ``set_max_delay 10000`` from               top func     the chains open on the ring node's
 ``scan_in*`` to ``ring_clk``                            flops. With ``scan_en`` low no SI pin is
                                                         selected, and shift mode times these

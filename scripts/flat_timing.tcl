@@ -39,8 +39,8 @@ proc load_flat_design {} {
   if {$corner ni {slow fast}} {
     error "CORNER is $corner, not slow or fast"
   }
-  if {$mode ni {func shift}} {
-    error "MODE is $mode, not func or shift"
+  if {$mode ni {func shift capture}} {
+    error "MODE is $mode, not func, shift or capture"
   }
   set missing {}
   foreach file [list $slice_netlist $slice_spef $top_netlist $top_spef $sdc] {

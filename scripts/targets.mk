@@ -59,7 +59,7 @@ targets:
 	  $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
 
 # One sta session for each corner and mode
-FLAT_SESSIONS := slow-func slow-shift fast-func fast-shift
+FLAT_SESSIONS := slow-func slow-shift slow-capture fast-func fast-shift fast-capture
 
 flat-timing:
 	@status=0; for session in $(FLAT_SESSIONS); do \

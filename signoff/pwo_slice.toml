@@ -14,6 +14,11 @@ sdc = ["constraints/pwo_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/pwo_slice_shift.sdc"]
 
+# Scan capture, where scan_en is timed as a data input
+[[mode]]
+name = "capture"
+sdc = ["constraints/pwo_slice_capture.sdc"]
+
 # Our own models: the kit ships none for the data RAM and the wrong ports for the register file
 [[macro]]
 name = "fakeram7_64x256"
@@ -114,6 +119,39 @@ input_ns = [0.04, 4.0]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Capture mode, on the shift clock
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["capture"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "bus*"
+modes = ["capture"]
+input_ns = [0.04, 4.0]
+
+[[timing.port]]
+name = "rel_ptr*"
+modes = ["capture"]
+input_ns = [0.04, 4.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["capture"]
+input_ns = [0.04, 4.0]
+
+[[timing.port]]
+name = "*"
+modes = ["capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 

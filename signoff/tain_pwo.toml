@@ -14,6 +14,11 @@ sdc = ["constraints/tain_pwo_func.sdc"]
 name = "shift"
 sdc = ["constraints/tain_pwo_shift.sdc"]
 
+# Scan capture, where scan_en is timed as a data input
+[[mode]]
+name = "capture"
+sdc = ["constraints/tain_pwo_capture.sdc"]
+
 # The home slice, hardened once and placed eight times
 [[macro]]
 name = "pwo_slice"
@@ -56,6 +61,19 @@ output_ns = [0.0, 0.588]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Capture mode, on the shift clock
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.port]]
+name = "*"
+modes = ["capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 

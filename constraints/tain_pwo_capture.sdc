@@ -1,0 +1,62 @@
+# Tain-PWO top level, scan capture mode (ps, fF)
+
+# Test clock
+# Capture runs on the shift clock, which drives both clock ports
+create_clock -name clk -period 10000 [get_ports {clk ring_clk}]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Boundary
+set_load 5 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# Design rules
+set_max_transition 320 [current_design]
+set_max_fanout 32 [current_design]
+
+# 60 ps at the typical corner, held at every corner
+set_max_transition -clock_path 60 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Reference for port budgets
+source /opt/signoff/sdc.tcl
+set shift [at_mean_arrival clk]
+
+# Chain ends
+set_input_delay {*}$shift -max 4000 [get_ports scan_in*]
+set_input_delay {*}$shift -min 0 [get_ports scan_in*]
+set_output_delay {*}$shift -max 4000 [get_ports scan_out*]
+set_output_delay {*}$shift -min 0 [get_ports scan_out*]
+
+# Scan enable
+# It switches between the last shift edge and the capture edge, and back after it,
+# so it is timed here as a data input to every SE pin and clock gate test pin, with
+# the budget of the other test ports.
+set_input_delay {*}$shift -max 4000 [get_ports scan_en]
+set_input_delay {*}$shift -min 0 [get_ports scan_en]
+
+# Functional ports
+set other_inputs [get_ports -filter "direction == input" {rp* llc*}]
+lappend other_inputs {*}[get_ports ring_in*]
+set_input_delay {*}$shift -max 4000 $other_inputs
+set_input_delay {*}$shift -min 0 $other_inputs
+set other_outputs [get_ports -filter "direction == output" {rp* llc* ring_out*}]
+set_output_delay {*}$shift -max 4000 $other_outputs
+set_output_delay {*}$shift -min 0 $other_outputs
+
+# Asynchronous resets
+# rst_n and ring_rst_n reach only the first stage of their pwo_sync, and one core period
+# keeps that wire short.
+set_max_delay -ignore_clock_latency 1176 -from [get_ports {rst_n ring_rst_n}]
+
+# They change at any time, so they have no hold check
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
