@@ -143,10 +143,18 @@ set slew_margin [expr {$full_route ? 20 : 10}]
 # margin, and the routes after it took them to -6.1 ps (t27) and -8.9 ps
 # (t28b) at sign-off. The partial round inserts no clock buffer, since it
 # keeps the incremental global route.
+# A register is delayed only while its clock stays within 35 ps of the port
+# registers' mean, which leaves 23.8 ps of sign-off's port skew bound to the
+# route and the other corners.
 if {$full_route && $design eq "tain_pwo"} {
-  skew_late_registers 15 100
+  skew_late_registers 15 100 35
 }
-if {[catch {repair_design -slew_margin $slew_margin -cap_margin $slew_margin} message]} {
+# At the top a long wire gets a buffer as at the global-route stage: net37583
+# (a BUFx16f with 18 loads over the release acks) read 326.9 ps of slew at FF
+# against 320 ps at sign-off, and repair by slew alone only resized one cell
+# (run t30).
+set wire_args [expr {$design eq "tain_pwo" ? {-max_wire_length 120} : {}}]
+if {[catch {repair_design -slew_margin $slew_margin -cap_margin $slew_margin {*}$wire_args} message]} {
   puts "eco: design repair stopped: $message"
 }
 # A partial round at the top repairs setup with the same margin: its route of
@@ -168,8 +176,16 @@ repair_hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percen
 # (hold34951, 28 ps at SS) sat between rp0_addr[35] and the buffer that
 # drives the home hash, whose paths setup repair had left at its margin and
 # whose reroute took to -6.1 ps at sign-off (run t27).
-bypass_hold_buffers $hold_margin [expr {$design eq "tain_pwo" ? 50 : 0}]
+set bypassed [bypass_hold_buffers $hold_margin [expr {$design eq "tain_pwo" ? 50 : 0}]]
 shrink_hold_buffers $hold_margin
+# A chain moved behind its port buffer can drive that buffer's far loads: in
+# run t30's first round the HB4xp67 hold42720 drove rp1_valid's loads with
+# 486 ps of slew, left until the second round. Design repair runs again.
+if {$bypassed > 0} {
+  if {[catch {repair_design -slew_margin $slew_margin -cap_margin $slew_margin {*}$wire_args} message]} {
+    puts "eco: design repair after the moved chains stopped: $message"
+  }
+}
 
 # Only new and resized cells move
 set locked {}

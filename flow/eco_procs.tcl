@@ -46,11 +46,48 @@ proc destroy_instance_wires {instances} {
 # 48 ps before it, and their outputs had 120 ps or more to spare (run t27;
 # on t27's first-round database this took 23 registers from -10.7 ps to
 # +9.8 ps before repair). Returns the number of registers moved.
-proc skew_late_registers {margin reserve} {
+# A register stays where the delay would take its clock arrival more than
+# spread (ps) after the mean arrival at the registers on port paths. In run
+# t30 the delay took u_port1.second_home[0]_reg to 64.9 ps after that mean,
+# against sign-off's port skew bound of 58.8 ps, and flat skew to 102.6 ps.
+proc skew_late_registers {margin reserve spread} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set chosen [dict create]
   set checked 0
+  set delay 25.0
+
+  # Mean clock arrival at the core registers on port paths
+  set port_registers [dict create]
+  set inputs [get_ports -quiet -filter "direction == input" {rp* llc*}]
+  set outputs [get_ports -quiet -filter "direction == output" {rp* llc*}]
+  set pins {}
+  if {[llength $inputs] > 0} {
+    lappend pins {*}[all_fanout -from $inputs -endpoints_only -flat]
+  }
+  if {[llength $outputs] > 0} {
+    lappend pins {*}[all_fanin -to $outputs -startpoints_only -flat]
+  }
+  foreach pin $pins {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {[llength $cell] != 1 || ![regexp {^(DFF|SDF)} [get_property [get_lib_cells -of_objects $cell] name]]} continue
+    dict set port_registers [get_full_name $cell] 1
+  }
+  set sum 0.0
+  set count 0
+  foreach name [dict keys $port_registers] {
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    puts "skew_late_registers: no port register has a clock arrival, nothing moved"
+    return 0
+  }
+  set ceiling [expr {$sum / $count + $spread}]
+  puts [format "skew_late_registers: %d port registers, mean clock arrival %.1f ps, ceiling %.1f ps" \
+    $count [expr {$sum / $count}] $ceiling]
   # The endpoints first: a later timing query frees the path ends
   set ends {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
@@ -77,6 +114,11 @@ proc skew_late_registers {margin reserve} {
       continue
     }
     set clock_pin [get_pins $name/CLK]
+    set arrival [get_property $clock_pin arrival_max_rise]
+    if {![string is double -strict $arrival] || $arrival + $delay > $ceiling} {
+      puts [format "skew_late_registers: %s setup %.1f ps kept, clock at %s ps" $name $slack $arrival]
+      continue
+    }
     set net [get_full_name [get_nets -of_objects $clock_pin]]
     dict lappend chosen $net [list $name/CLK [[$inst findITerm CLK] getAvgXY]]
     puts [format "skew_late_registers: %s setup %.1f ps, outputs %.1f ps" $name $slack $out_slack]

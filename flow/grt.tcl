@@ -68,7 +68,15 @@ repair_hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percen
 # At the top a port buffer also moves ahead of a hold chain while a load's
 # setup slack is under 50 ps (see the ECO stage): the chain on rp0_addr[35]
 # stood here with the home hash behind it (run t27's global route).
-bypass_hold_buffers $hold_margin [expr {$design eq "tain_pwo" ? 50 : 0}]
+# A chain moved behind its port buffer can drive that buffer's far loads
+# (486 ps of slew in run t30's ECO), so design repair runs again after it.
+if {[bypass_hold_buffers $hold_margin [expr {$design eq "tain_pwo" ? 50 : 0}]] > 0} {
+  if {$design eq "tain_pwo"} {
+    repair_design -max_wire_length 120
+  } else {
+    repair_design
+  }
+}
 detailed_placement
 # After repair the slice kept 311 edges of overflow, 2 at most on one edge,
 # after 30 extra iterations (run c6). The detailed router takes such small

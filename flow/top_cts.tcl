@@ -320,10 +320,27 @@ proc register_tree {net} {
     set net [[$inst findITerm A] getNet]
   }
 }
+proc drives_buffers {net} {
+  foreach load [$net getITerms] {
+    set load_inst [$load getInst]
+    if {[$load isInputSignal] && ![string match clkload* [$load_inst getName]]
+        && [string match BUF* [[$load_inst getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+# Only true leaves take moved registers. A branch net with a register on it
+# counts as a leaf in clock_leaves, so a register could be moved back onto its
+# own branch net. That is the likely reason why u_core_reset_sync.stage2_reg
+# stayed on one in run t29, which read 63.98 ps of clock slew at TT at
+# sign-off (t30).
 set leaves {}
 foreach leaf [clock_leaves] {
   lassign $leaf inst - x y
-  set root [register_tree [[$inst findITerm Y] getNet]]
+  set leaf_net [[$inst findITerm Y] getNet]
+  if {[drives_buffers $leaf_net]} continue
+  set root [register_tree $leaf_net]
   if {$root ne ""} {
     lappend leaves [list $inst $root $x $y]
   }
@@ -342,15 +359,7 @@ foreach net [$block getNets] {
   set root [register_tree $net]
   if {$root eq ""} continue
   lassign [$driver getAvgXY] - driver_x driver_y
-  set branch 0
-  foreach load [$net getITerms] {
-    set load_inst [$load getInst]
-    if {[$load isInputSignal] && ![string match clkload* [$load_inst getName]]
-        && [string match BUF* [[$load_inst getMaster] getName]]} {
-      set branch 1
-      break
-    }
-  }
+  set branch [drives_buffers $net]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || ![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} continue
     lassign [$iterm getAvgXY] - x y
@@ -373,13 +382,8 @@ foreach net [$block getNets] {
     if {$best eq ""} {
       # Level with the driver's other loads if they are buffers, else with the driver
       set parent [[[$driver getInst] findITerm A] getNet]
-      foreach load [$net getITerms] {
-        set load_inst [$load getInst]
-        if {[$load isInputSignal] && ![string match clkload* [$load_inst getName]]
-            && [string match BUF* [[$load_inst getMaster] getName]]} {
-          set parent $net
-          break
-        }
+      if {$branch} {
+        set parent $net
       }
       $iterm connect [place_buffer clktree_far_leaf_$own_leaves BUFx6f_ASAP7_75t_L [expr {$x / double($dbu)}] \
         [expr {$y / double($dbu)}] $parent]
@@ -609,7 +613,9 @@ repair_hold -hold_margin 8 -allow_setup_violations -max_buffer_percent 60
 # that sign-off read at -6.1 ps in run t27). The port buffer moves ahead of
 # such a chain while a load's setup slack is under 50 ps and the others'
 # hold allows it, here, at the global route and in the ECO.
-bypass_hold_buffers 8 50
+if {[bypass_hold_buffers 8 50] > 0} {
+  repair_design -max_wire_length 120
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
