@@ -124,7 +124,7 @@ Every home agent on a block link must keep these rules:
   link. The answer is the write-back if the write is already released, or else
   ``llcK_rtn_valid`` with the tag between 8 and 64 cycles after the recall.
   After a return the block requests the line again with the same tag.
-* For full throughput every grant comes at most 96 cycles after its request,
+* For full throughput every grant comes at most 108 cycles after its request,
   and every credit at most 3 cycles after its request or write-back. Slower
   agents are served correctly at a lower rate.
 
@@ -155,8 +155,9 @@ and returns at ``ring_out`` nine cycles after it entered. Idle ring bytes are
    the address was above 3 or the register is read-only. A frame that comes
    back with done clear named a hop above 8.
 3. After a write to ``CTRL``, allow 12 ``ring_clk`` cycles from the frame's
-   last byte before relying on the new value in the core. A status read is at
-   most 12 ``ring_clk`` cycles old.
+   last byte before relying on the new value in the core. A ring reset that
+   reaches the node first stops the write, even if its frame comes back
+   acknowledged. A status read is at most 12 ``ring_clk`` cycles old.
 
 Two examples follow, in hexadecimal, where nn is the count that was read.
 

@@ -26,8 +26,9 @@ name               value    meaning
 =================  =======  ==================================================
 
 With ``WINDOW_DEPTH`` at 128 the widths shrink by one bit and every rule below
-holds with 128 in place of 256 and 256 in place of 512, except the home agent's
-latency bound, which is stated for 256 entries only.
+holds with 128 in place of 256 and 256 in place of 512. The home agent's
+latency bound for full throughput is given for both depths in `Throughput and
+latency`_.
 
 Clocks and resets
 -----------------
@@ -75,7 +76,10 @@ Every write that has not been written back when ``rst_n`` falls is discarded.
 * The ring registers keep their values. The ring resends the whole
   configuration to the core (see `Configuration crossing`_), and
   ``rpN_ready`` stays low until the core has applied it. If the ring is in
-  reset at that time, the core applies the defaults instead.
+  reset at that time, the core applies the defaults instead. With the ring
+  out of reset, ``rpN_ready`` of an enabled port rises at most 3 ``ring_clk``
+  edges plus 5 ``clk`` edges after ``rst_n`` rises (about 36 ns at the
+  nominal clocks).
 * A write offered in the first cycle after ``rst_n`` rises is held by its root
   port until ``rpN_ready`` is seen high, and is then accepted normally. It
   takes sequence 0 (or 1 if both ports offer and it is on ``rp1``).
@@ -85,8 +89,11 @@ Ring reset alone
 
 ``ring_rst_n`` resets the ring clock domain only. Every ring register returns
 to its default, and a frame in flight on the ring is lost. The core keeps the
-configuration it last applied and keeps running without a pause. ``ring_out``
-is 0 while the ring is in reset.
+configuration it last applied and keeps running without a pause.
+``ring_rst_n`` takes effect three ``ring_clk`` edges after it falls, and
+``ring_out`` is 0 from the fourth edge until the ring leaves reset. Until then
+frames are served normally. A ``CTRL`` write whose crossing the reset stops is
+not applied, even if its frame comes back acknowledged.
 
 The ring ignores ``ring_in`` until the fourth ``ring_clk`` edge after
 ``ring_rst_n`` rises. A frame whose first byte arrives earlier is dropped
@@ -205,18 +212,22 @@ Requests
 
 The slice sends at most one request a cycle, and only while it holds a request
 credit. Each request uses one credit, and each ``llcK_req_credit`` pulse
-returns one. The agent must take every request it has given credit for. The
-slice sends the requests of its writes in sequence order, each as soon as the
-write has reached the slice, whether or not the write waits in the slice's
-queue.
+returns one. A request that waits only for a credit is seen on
+``llcK_req_valid`` three edges after the edge that samples the
+``llcK_req_credit`` pulse. The agent must take every request it has given
+credit for. The slice sends the requests of its writes in sequence order, each
+as soon as the write has reached the slice, whether or not the write waits in
+the slice's queue. A write drains from the queue only after its request has
+been sent.
 
 A tag is open from its request until its write-back or its return. At most one
 tag of a value is open on a link at a time. The request of write s + 512 would
 reuse the tag of write s, so when s has the same home slice and has not yet
 been written back, the request of s + 512 (and every younger request of that
-slice) waits until the write-back of s has been sent. This happens only when a
-bank has withheld write credits for a long time. The agent can therefore match
-every grant, recall, return and write-back to one write by its tag.
+slice) waits, and it leaves no earlier than the cycle after the write-back of
+s. This happens only when a bank has withheld write credits for a long time.
+The agent can therefore match every grant, recall, return and write-back to
+one write by its tag.
 
 Grants and ownership
 ~~~~~~~~~~~~~~~~~~~~
@@ -251,6 +262,8 @@ grant it recalls or earlier. The unit answers each recall exactly once:
   cycles after the recall. The grant is then cancelled, the write is no
   longer committed, and the slice later sends a new request with the same tag
   and address. That request needs a request credit like any other.
+  The new request goes ahead of the slice's fresh requests that are still
+  waiting.
 
 A recall stops the release pointer at the recalled write until the new grant
 arrives, so every younger write waits too. This lets two units that each hold
@@ -289,22 +302,25 @@ home slice (bank K)            edges to request
 2, 3, 6, 7 (east half)         5
 =============================  ===============
 
-A request leaves later than this only while the slice waits for a request
-credit, for an older request of its own, or for its tag. Every slice holds
-the same ``rel_ptr`` in every cycle, so a pointer step releases writes in all
-slices on the same edge, whichever half they are in.
+A request leaves later than this only while the write waits at the top to be
+stamped (window full, no queue credit for its bank, or an older write that
+cannot be stamped), or while the slice waits for a request credit, for an
+older request of its own, or for its tag. Every slice holds the same
+``rel_ptr`` in every cycle, so a pointer step releases writes in all slices on
+the same edge, whichever half they are in.
 
 
 With both ports offering a write every cycle, addresses uniform, and every
-grant arriving at most 112 cycles after its request and every credit at most
+grant arriving at most 108 cycles after its request and every credit at most
 3 cycles after its request or write-back, the unit accepts at least 1,990
-writes per 1,000 cycles. The unit's own share of the round trip from stamp to
-release is 7 cycles for slices 0, 1, 4 and 5 and 8 for slices 2, 3, 6 and 7,
-so at this bound the round trip is at most about 120 cycles, under the 128
-that the window's 256 entries cover at two writes a cycle. A window index is
-freed once the header of its write-back has been read, so write s + 256 of a
-slice can drain two cycles after write s starts its write-back. Beyond the
-bound the unit stays correct but slows down.
+writes per 1,000 cycles. At ``WINDOW_DEPTH`` 128 the bound is 48 cycles. The
+unit's own share of the round trip from stamp to release is 7 cycles for
+slices 0, 1, 4 and 5 and 8 for slices 2, 3, 6 and 7, so at this bound the
+round trip is at most about 116 cycles, under the 128 that the window's 256
+entries cover at two writes a cycle. A window index is freed once the header
+of its write-back has been read, so write s + 256 of a slice can drain two
+cycles after write s starts its write-back. Beyond the bound the unit stays
+correct but slows down.
 
 The bench's sustained run judges the rate at 112 cycles and prints it at 120.
 On the RTL with the broadcast stage, seeds 1 to 10 gave these rates:
@@ -318,10 +334,9 @@ grant bound   writes per 1,000 cycles           seeds under 1,990
 120           1,938 to 1,961                    every seed
 ============  ================================  ==================
 
-At 112 cycles two seeds of ten fall short, so the bound holds on the bench's
-default seed with a thin margin, and 108 cycles is the bound that every seed
-tried meets. At 120 cycles a far slice's round trip reaches about 128 cycles
-and the window runs full.
+108 cycles is the longest bound at which every seed tried reaches 1,990. At
+120 cycles a far slice's round trip reaches about 128 cycles and the window
+runs full.
 
 Order when requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -389,12 +404,13 @@ address  name        type  default  description
 1        ``CTRL``    RW    0x03     bit 0 enables ``rp0``, bit 1 enables
                                     ``rp1``; bits 7:2 read as written
 2        ``SEQ``     RO    0x00     low byte of the next sequence number,
-                                    which is the count of writes accepted
+                                    which is the count of writes stamped
                                     since the last core reset
 3        ``STATE``   RO    0x00     bit 0 configuration applied, bit 1
-                                    window full (256 writes stamped and not
-                                    yet released, so neither port is
-                                    ready), bits 7:2 zero
+                                    window full (``WINDOW_DEPTH`` writes
+                                    stamped and not yet released, after
+                                    which each port takes at most two more
+                                    writes into its buffer), bits 7:2 zero
 =======  ==========  ====  =======  =========================================
 
 The default of a read-only status register is the value of its ring-side
@@ -470,7 +486,8 @@ Configuration crossing
 Each node copies its ``CTRL`` register to the core by a four-phase request
 and acknowledge handshake, once after every write to ``CTRL`` and once after
 every core reset, when the core asks for it. The core applies the new value
-at most 12 ``ring_clk`` cycles after the frame's last byte has passed the node.
+at most 12 ``ring_clk`` cycles after the frame's last byte has passed the node,
+unless a ring reset reaches the node first.
 Read-only status crosses back the same way and is refreshed continuously, so
 a read returns a value at most 12 ``ring_clk`` cycles old. After a core reset
 a slice sends no write-back until its node has applied the configuration, and

@@ -266,10 +266,8 @@ had left cost about 20 cycles, and with that hold the sustained run fell to
 figures in the table below, first without the broadcast stage and then with
 it. With the stage a far slice's round trip is one cycle longer, and at 112
 cycles two of the ten seeds fall short of 1,990 (1,987 and 1,981), while
-every seed reaches 1,994 at 108 cycles. The interface keeps 112 cycles as
-its bound, judged on the bench's default seed (1,996), and the thin margin
-there is an open item. Beyond the bound the unit stays correct and slows
-down.
+every seed reaches 1,994 at 108 cycles, which the interface states as its
+bound. Beyond the bound the unit stays correct and slows down.
 
 ========================  ===================  ===================  ====================
 grant bound (cycles)      index held to send   index freed at read  freed, with stage

@@ -130,10 +130,9 @@ The bench's ring model takes a CTRL write as lost when the reset reaches its
 node no later than the status byte. One edge later the status byte passes
 the node with its ack, but the RTL still drops the write, because the request
 and the reset reach the core on the same edge and the reset wins. The
-interface says both that the core applies a CTRL write at most 12 ring cycles
-after the frame's last byte has passed the node and that a frame in flight is
-lost, so this case is open. The bench does not set it up, and its model would
-expect the new value there.
+interface allows this, since a CTRL write whose crossing a ring reset stops is
+not applied even when its frame comes back acknowledged. The bench does not
+set this case up, and its model would expect the new value there.
 
 Revision checks
 ---------------
