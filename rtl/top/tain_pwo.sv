@@ -447,7 +447,9 @@ module tain_pwo
   assign scan_out = scan_link[SLICES];
   assign ring_out = ring_link[SLICES];
 
-  pwo_slice u_slice0 (
+  pwo_slice #(
+    .WINDOW_DEPTH (WINDOW_DEPTH)
+  ) u_slice0 (
     .clk            (clk),
     .rst_n          (slice_rst_n[0]),
     .ring_clk       (ring_clk),
@@ -494,7 +496,9 @@ module tain_pwo
     .ring_out       (ring_link[1])
   );
 
-  pwo_slice u_slice1 (
+  pwo_slice #(
+    .WINDOW_DEPTH (WINDOW_DEPTH)
+  ) u_slice1 (
     .clk            (clk),
     .rst_n          (slice_rst_n[1]),
     .ring_clk       (ring_clk),
@@ -541,7 +545,9 @@ module tain_pwo
     .ring_out       (ring_link[2])
   );
 
-  pwo_slice u_slice2 (
+  pwo_slice #(
+    .WINDOW_DEPTH (WINDOW_DEPTH)
+  ) u_slice2 (
     .clk            (clk),
     .rst_n          (slice_rst_n[2]),
     .ring_clk       (ring_clk),
@@ -588,7 +594,9 @@ module tain_pwo
     .ring_out       (ring_link[3])
   );
 
-  pwo_slice u_slice3 (
+  pwo_slice #(
+    .WINDOW_DEPTH (WINDOW_DEPTH)
+  ) u_slice3 (
     .clk            (clk),
     .rst_n          (slice_rst_n[3]),
     .ring_clk       (ring_clk),
@@ -635,7 +643,9 @@ module tain_pwo
     .ring_out       (ring_link[4])
   );
 
-  pwo_slice u_slice4 (
+  pwo_slice #(
+    .WINDOW_DEPTH (WINDOW_DEPTH)
+  ) u_slice4 (
     .clk            (clk),
     .rst_n          (slice_rst_n[4]),
     .ring_clk       (ring_clk),
@@ -682,7 +692,9 @@ module tain_pwo
     .ring_out       (ring_link[5])
   );
 
-  pwo_slice u_slice5 (
+  pwo_slice #(
+    .WINDOW_DEPTH (WINDOW_DEPTH)
+  ) u_slice5 (
     .clk            (clk),
     .rst_n          (slice_rst_n[5]),
     .ring_clk       (ring_clk),
@@ -729,7 +741,9 @@ module tain_pwo
     .ring_out       (ring_link[6])
   );
 
-  pwo_slice u_slice6 (
+  pwo_slice #(
+    .WINDOW_DEPTH (WINDOW_DEPTH)
+  ) u_slice6 (
     .clk            (clk),
     .rst_n          (slice_rst_n[6]),
     .ring_clk       (ring_clk),
@@ -776,7 +790,9 @@ module tain_pwo
     .ring_out       (ring_link[7])
   );
 
-  pwo_slice u_slice7 (
+  pwo_slice #(
+    .WINDOW_DEPTH (WINDOW_DEPTH)
+  ) u_slice7 (
     .clk            (clk),
     .rst_n          (slice_rst_n[7]),
     .ring_clk       (ring_clk),
