@@ -23,6 +23,7 @@ function:
 	$(SIGNOFF) run signoff/tain_pwo.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/tain_pwo_function
 	$(SIGNOFF) run signoff/pwo_slice.toml --only lock,design,bench,coverage --out $(CI_DIR)/pwo_slice_function
 	tests/cases/tb_window_faults.sh $(CI_DIR)/tb_window_faults
+	tests/cases/tb_window_depth.sh $(CI_DIR)/tb_window_depth
 	tests/cases/tb_revision_faults.sh $(CI_DIR)/tb_revision_faults
 	tests/cases/tb_mutant_faults.sh $(CI_DIR)/tb_mutant_faults
 

@@ -56,7 +56,9 @@ module tain_pwo_tb;
   logic [511:0] llc_wr_data [BANKS];
   logic [7:0]   llc_wr_poison [BANKS];
 
-  tain_pwo dut (
+  tain_pwo #(
+    .WINDOW_DEPTH (WINDOW)
+  ) dut (
     .clk            (clk),
     .ring_clk       (ring_clk),
     .rst_n          (rst_n),
@@ -1351,10 +1353,10 @@ module tain_pwo_tb;
       requested += next_request[bank];
     end
     if (requested != WINDOW || accepted_total < WINDOW || accepted_total > WINDOW + 8) begin
-      fail($sformatf("with no grant, %0d requests and %0d writes accepted; expected 256 requests", requested, accepted_total));
+      fail($sformatf("with no grant, %0d requests and %0d writes accepted; expected %0d requests", requested, accepted_total, WINDOW));
     end
     ring_check(0, 3, 8'h03);
-    ring_check(0, 2, 8'h00);
+    ring_check(0, 2, 8'(WINDOW));
 
     // Each bank in turn returns no write credit and recalls its newest grants, under reversed grants elsewhere
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -1404,7 +1406,8 @@ module tain_pwo_tb;
     slow_credits(1, 3);
 
     // Bank 5 keeps its write credits while only every 64th sequence goes to slice 5, so
-    // writes 512 apart meet in that slice and the younger one must wait for the tag
+    // writes with one tag, two window depths apart, meet in that slice and the
+    // younger one must wait for the tag
     agents_grant(1, 40);
     paced_slice = 5;
     agents[5].wr_credit_hold = 1;
@@ -1417,7 +1420,7 @@ module tain_pwo_tb;
       end
     end
     if (tag_waits == 0) begin
-      fail("no write of slice 5 waited for the tag of the write 512 before it");
+      fail($sformatf("no write of slice 5 waited for the tag of the write %0d before it", TAG_REUSE));
     end
     if (tag_spread[5] < TAG_REUSE - 128) begin
       fail($sformatf("llc5 requests stayed within %0d sequences of the oldest write of slice 5 not written back, although they may run to %0d",
@@ -1460,7 +1463,7 @@ module tain_pwo_tb;
     tag_reuse_after_idle(4);
   endtask
 
-  // Slices low to low + 3 each get a write and, 512 sequences later, the
+  // Slices low to low + 3 each get a write and, two window depths later, the
   // next write with the same tag, with no write of their own in between. The
   // older write-back left long before, so the new request must leave as soon
   // after its transfer as the older one did. The writes between go to the
@@ -1617,9 +1620,10 @@ module tain_pwo_tb;
 
   // The pointer waits at offset 31 of a block and is then let go onto a held
   // write at offset k of the next block, while the slice holds committed
-  // writes at offset k of the six other blocks. Offsets 0 to 30 come twice,
-  // the second time two blocks further round, and three spare jumps keep any
-  // seven offsets in a row distinct so that no write of the slice is held.
+  // writes at offset k of the other blocks of the window (six at a depth of
+  // 256, two at 128). Offsets 0 to 30 come twice, the second time two blocks
+  // further round, and three spare jumps keep any seven offsets in a row
+  // distinct so that no write of the slice is held.
   task automatic pointer_jumps(int slice);
     int offsets [$];
     int first;
@@ -1635,6 +1639,8 @@ module tain_pwo_tb;
     addr_t addr;
     addr_t held_addr [$];
     int held_seq [$];
+    int blocks;
+    blocks = WINDOW / ACK_W;
     for (int k = 0; k < ACK_W - 1; k++) begin
       offsets.push_back(k);
     end
@@ -1650,7 +1656,7 @@ module tain_pwo_tb;
     wait_until_drained();
     agents_grant(1, 4);
     first = writes.size() + ACK_W - 1 - writes.size() % ACK_W;
-    last = first + ACK_W * (jumps + 8);
+    last = first + ACK_W * (jumps + blocks);
     for (int seq = writes.size(); seq <= last; seq++) begin
       block = (seq - first - 1) / ACK_W;
       offset = seq % ACK_W;
@@ -1659,7 +1665,7 @@ module tain_pwo_tb;
       if (seq > first && block < jumps) begin
         held = offset == ACK_W - 1 || offset == offsets[block];
       end
-      for (int j = block - 6; seq > first && j < block; j++) begin
+      for (int j = block - blocks + 2; seq > first && j < block; j++) begin
         ahead |= j >= 0 && j < jumps && offsets[j] == offset;
       end
       home = ahead && !held ? slice : (slice + random_range(BANKS - 1, 1)) % BANKS;
@@ -1678,11 +1684,11 @@ module tain_pwo_tb;
       ready = 0;
       for (int waited = 0; !ready && waited < 1000; waited++) begin
         wait_cycles(1);
-        ready = writes.size() > stop + ACK_W * 6;
+        ready = writes.size() > stop + ACK_W * (blocks - 2);
         for (int seq = first + ACK_W * j + 1; ready && seq < stop; seq++) begin
           ready = writes[seq].state == GRANTED;
         end
-        for (int m = 1; ready && m <= 6; m++) begin
+        for (int m = 1; ready && m <= blocks - 2; m++) begin
           ready = writes[stop + ACK_W * m].state == GRANTED;
         end
       end
@@ -1771,6 +1777,17 @@ module tain_pwo_tb;
       end
     end
   endfunction
+
+  // Three window depths of writes to slice 0 from the two ports in turn, then
+  // as many to every slice, so that slice 0 alone takes its sequence and tag
+  // round more than once
+  task automatic test_burst();
+    agents_grant(1, 8);
+    for (int i = 0; i < 6 * WINDOW; i++) begin
+      script[i % 2].push_back(make_write(i < 3 * WINDOW ? move_to_slice(random_addr(), 0) : random_addr()));
+    end
+    wait_until_drained();
+  endtask
 
   task automatic test_core_reset();
     offer_t first;
@@ -2526,6 +2543,7 @@ module tain_pwo_tb;
       "backpressure": test_backpressure();
       "sparse": test_sparse();
       "wrap": test_wrap();
+      "burst": test_burst();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "ring": test_ring();
