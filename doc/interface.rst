@@ -322,7 +322,7 @@ of its write-back has been read, so write s + 256 of a slice can drain two
 cycles after write s starts its write-back. Beyond the bound the unit stays
 correct but slows down.
 
-The bench's sustained run judges the rate at 112 cycles and prints it at 120.
+The bench's sustained run judges the rate at the bound and prints it at 120.
 On the RTL with the broadcast stage, seeds 1 to 10 gave these rates:
 
 ============  ================================  ==================

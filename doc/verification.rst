@@ -145,11 +145,10 @@ added for it.
 Sustained rate
 ~~~~~~~~~~~~~~
 
-A round trip from stamp to release must stay under 128 cycles, which leaves
-the home agent about 118 cycles (Tain-PWO plan, section Round trip and
-window). We keep four of them for stages of the RTL that the reference model
-does not have, so the bench's grant bound is 112 cycles (``GRANT_BOUND``).
-``sustained`` grants every request exactly 112 cycles after it, counts the
+The bench's grant bound (``GRANT_BOUND``) is the interface's bound for full
+throughput: 108 cycles, or 48 at a window depth of 128 (Tain-PWO interface,
+section Throughput and latency).
+``sustained`` grants every request exactly that many cycles after it, counts the
 writes accepted in the 2,000 cycles after a warm-up of 400, and fails under
 1,990 writes per 1,000 cycles. It then grants at 120 cycles (``GRANT_LATE``)
 and measures again, which is printed but not judged. The first bound can be

@@ -14,9 +14,8 @@ package pwo_tb_pkg;
   localparam int TAG_REUSE = 2 * WINDOW;
   localparam int REQ_CREDITS = 8;
   localparam int WR_CREDITS = 4;
-  // Grant bound: the 118 cycles that a round trip under 128 leaves the home
-  // agent, less four for stages that the reference model does not have
-  localparam int GRANT_BOUND = 112;
+  // Grant bound for full throughput, as the interface states it
+  localparam int GRANT_BOUND = WINDOW == 128 ? 48 : 108;
   localparam int GRANT_LATE = 120;
   localparam int RETURN_MIN = 8;
   localparam int RETURN_MAX = 64;

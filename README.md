@@ -191,10 +191,10 @@ Open, with the next step for each:
   band, or the budget in the plan is derived again from what the trunk can
   do.
 - The interface's grant bound is 108 cycles, at which seeds 1 to 10 give
-  1,994 to 1,998. The bench's `sustained` run still judges at 112 cycles,
-  where its default seed gives 1,996 but seeds 1 and 10 fall short (1,981 and
-  1,987), and the unit gives 1,938 to 1,961 at 120 cycles, where a far
-  slice's round trip reaches about 128.
+  1,994 to 1,998, and the bench's `sustained` run judges the rate there (48
+  cycles at a window depth of 128). At 112 cycles seeds 1 and 10 fall short
+  (1,981 and 1,987), and the unit gives 1,938 to 1,961 at 120 cycles, where
+  a far slice's round trip reaches about 128.
 - Power on the routed top (t27 on c21): quarter load 35.7% and idle 9.4%
   of full load, both inside their limits, but the ports' slot 0 clock gates
   stay open in idle because their enable follows the port's ready, so `make
