@@ -232,6 +232,7 @@ module pwo_slice
 
   // Ownership requests
   logic              retry_valid;
+  logic              retry_waiting;
   logic [ADDR_W-1:0] retry_addr;
   logic [SEQ_W-1:0]  retry_tag;
   logic              retry_take;
@@ -250,6 +251,7 @@ module pwo_slice
     .queue_tag_held (request_tag_held | request_started),
     .queue_take    (queue_request_take),
     .retry_valid   (retry_valid),
+    .retry_waiting (retry_waiting),
     .retry_addr    (retry_addr),
     .retry_tag     (retry_tag),
     .retry_take    (retry_take),
@@ -261,6 +263,7 @@ module pwo_slice
   // Release window state
   logic             index_free;
   logic [TAG_W-1:0] index_free_tag;
+  logic [SEQ_W-1:0] window_pointer;
   logic [SEQ_W-1:0] order_seq;
   logic [TAG_W-1:0] order_index;
   logic             order_released;
@@ -277,6 +280,7 @@ module pwo_slice
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .rel_ptr         (rel_ptr),
+    .pointer         (window_pointer),
     .ack_vec         (ack_vec),
     .drain_valid     (drain_valid),
     .drain_seq       (drain_seq),
@@ -337,6 +341,7 @@ module pwo_slice
 
   // Write-back
   logic              retry_read_request;
+  logic [TAG_W-1:0]  retry_read_index;
   logic              retry_read;
   logic              window_read;
   logic [TAG_W-1:0]  window_read_index;
@@ -362,7 +367,7 @@ module pwo_slice
     .order_released     (order_released),
     .order_pop          (order_pop),
     .retry_read_request (retry_read_request),
-    .retry_index        (check_tag[TAG_W-1:0]),
+    .retry_index        (retry_read_index),
     .retry_read         (retry_read),
     .window_read        (window_read),
     .window_read_index  (window_read_index),
@@ -413,13 +418,16 @@ module pwo_slice
     .check_released  (check_released | check_started),
     .writeback_start (order_pop),
     .writeback_tag   (order_seq),
+    .pointer         (window_pointer),
     .lookup_tag      (lookup_tag),
     .lookup_found    (lookup_found),
     .lookup_addr     (lookup_addr),
     .read_request    (retry_read_request),
+    .read_index      (retry_read_index),
     .read_granted    (retry_read),
     .read_addr       (window_read_data.addr),
     .retry_valid     (retry_valid),
+    .retry_waiting   (retry_waiting),
     .retry_addr      (retry_addr),
     .retry_tag       (retry_tag),
     .retry_take      (retry_take),

@@ -17,6 +17,7 @@ module pwo_slice_request
   output logic              queue_take,
 
   input  logic              retry_valid,
+  input  logic              retry_waiting,
   input  logic [ADDR_W-1:0] retry_addr,
   input  logic [SEQ_W-1:0]  retry_tag,
   output logic              retry_take,
@@ -32,12 +33,13 @@ module pwo_slice_request
   logic                has_credit;
   logic                send;
 
-  // A new request after a recall goes first, because its write holds the pointer.
+  // New requests after recalls go first, because their writes hold the
+  // pointer, so no fresh request leaves while a returned write still waits.
   // A request whose tag is still held by the write two windows older waits for
   // that write-back, so that no two open requests on the link share a tag.
   assign has_credit = credits_q != '0;
   assign retry_take = retry_valid & has_credit;
-  assign queue_take = queue_valid & has_credit & ~retry_valid & ~queue_tag_held;
+  assign queue_take = queue_valid & has_credit & ~retry_waiting & ~queue_tag_held;
   assign send = retry_take | queue_take;
 
   always_ff @(posedge clk) begin

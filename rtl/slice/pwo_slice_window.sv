@@ -22,6 +22,7 @@ module pwo_slice_window
   input  logic                  scan_en,
 
   input  logic [SEQ_W-1:0]      rel_ptr,
+  output logic [SEQ_W-1:0]      pointer,
   output logic [ACK_W-1:0]      ack_vec,
 
   input  logic                  drain_valid,
@@ -282,6 +283,7 @@ module pwo_slice_window
   end
 
   // Lookups
+  assign pointer = pointer_q;
   assign head_held[0] = held_q[head_index[0]];
   assign head_held[1] = held_q[head_index[1]];
   // A request waits only for a holder with its own tag, two windows older.
