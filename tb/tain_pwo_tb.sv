@@ -254,6 +254,7 @@ module tain_pwo_tb;
     int           grant_cycle;
     bit           recall_pending;
     int           recall_cycle;
+    int           return_cycle;
     int           request_cycle;
     int           written_cycle;
     int           window_cycle;
@@ -413,6 +414,7 @@ module tain_pwo_tb;
     entry.grant_cycle = -1;
     entry.recall_pending = 0;
     entry.recall_cycle = -1;
+    entry.return_cycle = -1;
     entry.request_cycle = -1;
     entry.written_cycle = -1;
     entry.window_cycle = -1;
@@ -593,6 +595,7 @@ module tain_pwo_tb;
       fail($sformatf("llc%0d return of seq %0d after seq %0d was written back", bank, seq, max_written_seq));
     end
     writes[seq].state = RETURNED;
+    writes[seq].return_cycle = now;
     writes[seq].recall_pending = 0;
     returned[bank].push_back(seq);
     if (seq < commit_front) begin
@@ -2267,6 +2270,9 @@ module tain_pwo_tb;
       stashed_recall(slice);
     end
 
+    // Recalls answered while the writes returned before them wait for request credits
+    recalls_without_credits();
+
     // Recalls around the start of a write-back
     crossing_recalls();
 
@@ -2343,6 +2349,88 @@ module tain_pwo_tb;
     foreach (gaps[g]) begin
       $display("run recall: %0d recalls came %0d cycles before their write-back, each answered by it", gaps[g], g);
     end
+  endtask
+
+  // Write 0 goes to slice 1, which withholds its grant, so nothing younger is
+  // released. Writes 1 and 2 go to slice 0 and are granted, and then eight
+  // more writes to slice 0 use every request credit, which bank 0 keeps. Write
+  // 1, write 2 and the eight are then recalled one after another, each as soon
+  // as the one before is answered. Every recall must be returned 8 to 64 cycles
+  // after it, though the new requests of the writes returned before it still
+  // wait for credits. The agent checks each return's time, and a recall left
+  // unanswered fails the run 65 cycles after it.
+  task automatic recalls_without_credits();
+    addr_t held_addr;
+    addr_t addrs [$];
+    int seqs [$];
+    int held;
+    int fastest;
+    int slowest;
+    wait_until_drained();
+    held_addr = move_to_slice(random_addr(), 1);
+    agents[1].foreign_line[held_addr[45:6]] = 1;
+    script[0].push_back(make_write(held_addr));
+    for (int i = 0; i < 2 + REQ_CREDITS; i++) begin
+      addrs.push_back(move_to_slice(random_addr(), 0));
+    end
+    script[0].push_back(make_write(addrs[0]));
+    script[0].push_back(make_write(addrs[1]));
+    for (int i = 0; i < 2; i++) begin
+      seqs.push_back(-1);
+      for (int waited = 0; seqs[i] < 0 && waited < 200; waited++) begin
+        wait_cycles(1);
+        seqs[i] = seq_of(addrs[i]);
+      end
+      wait_state(seqs[i], GRANTED, 100);
+    end
+    held = seq_of(held_addr);
+    for (int waited = 0; agents[0].unit_req_credits < REQ_CREDITS && waited < 100; waited++) begin
+      wait_cycles(1);
+    end
+
+    agents[0].req_credit_hold = 1;
+    for (int i = 2; i < addrs.size(); i++) begin
+      script[0].push_back(make_write(addrs[i]));
+    end
+    for (int i = 2; i < addrs.size(); i++) begin
+      seqs.push_back(-1);
+      for (int waited = 0; seqs[i] < 0 && waited < 200; waited++) begin
+        wait_cycles(1);
+        seqs[i] = seq_of(addrs[i]);
+      end
+      wait_state(seqs[i], GRANTED, 100);
+    end
+    if (agents[0].unit_req_credits != 0) begin
+      fail($sformatf("llc0 unit holds %0d request credits, expected none", agents[0].unit_req_credits));
+    end
+
+    agents[0].targeted_delay = 1;
+    foreach (seqs[i]) begin
+      agents[0].targeted_recall = seqs[i];
+      wait_state(seqs[i], RETURNED, RETURN_MAX + 8);
+      if (held >= 0 && writes[held].state != REQUESTED) begin
+        fail($sformatf("seq %0d of slice 1 was %s during the recalls, not waiting for its grant",
+                       held, writes[held].state.name()));
+      end
+      wait_cycles(5);
+    end
+    wait_cycles(100);
+    agents[0].req_credit_hold = 0;
+    fastest = RETURN_MAX;
+    slowest = 0;
+    foreach (seqs[i]) begin
+      wait_state(seqs[i], GRANTED, 200);
+      if (seqs[i] >= 0 && writes[seqs[i]].return_cycle - writes[seqs[i]].recall_cycle < fastest) begin
+        fastest = writes[seqs[i]].return_cycle - writes[seqs[i]].recall_cycle;
+      end
+      if (seqs[i] >= 0 && writes[seqs[i]].return_cycle - writes[seqs[i]].recall_cycle > slowest) begin
+        slowest = writes[seqs[i]].return_cycle - writes[seqs[i]].recall_cycle;
+      end
+    end
+    $display("run recall: %0d writes of slice 0 returned %0d to %0d cycles after their recalls, with its request credits held",
+             seqs.size(), fastest, slowest);
+    agents[1].foreign_line.delete();
+    wait_until_drained();
   endtask
 
   // Eight writes use every request credit while the bank holds them, so the

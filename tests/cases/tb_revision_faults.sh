@@ -73,6 +73,14 @@ if build started_recall_fault; then
 else
   status=1
 fi
+
+if build credit_recall_fault; then
+  expect credit_recall_fault recall "llc0 no return within 64 cycles of the recall of unreleased seq [0-9]+" \
+    "a recall that waits for the request credit of the write returned before it"
+else
+  status=1
+fi
+
 if build ctrl_bit_fault; then
   expect ctrl_bit_fault ring "ring_out byte 2 of frame [0-9]+ is [0-9a-f]+, expected" "a CTRL bit stuck at 0 in the top node"
 else
