@@ -2273,6 +2273,12 @@ module tain_pwo_tb;
     // Recalls answered while the writes returned before them wait for request credits
     recalls_without_credits();
 
+    // A recall sent on the write-back that answers the one before, at both cycle parities
+    for (int delay = 3; delay <= 8; delay++) begin
+      recall_after_write_back(delay % BANKS, delay, 0);
+      recall_after_write_back((delay + 4) % BANKS, delay, 1);
+    end
+
     // Recalls around the start of a write-back
     crossing_recalls();
 
@@ -2430,6 +2436,54 @@ module tain_pwo_tb;
     $display("run recall: %0d writes of slice 0 returned %0d to %0d cycles after their recalls, with its request credits held",
              seqs.size(), fastest, slowest);
     agents[1].foreign_line.delete();
+    wait_until_drained();
+  endtask
+
+  // Writes A and B go to the slice and C between them to the next slice,
+  // which withholds C's grant. A is granted last and recalled delay cycles
+  // later, and B is recalled as soon as the agent sees the write-back of A.
+  // When A's commit releases it after its recall has started, the write-back
+  // comes while the unit still waits on A, and the recall of B is kept until
+  // then. Write-backs start on even cycles only, so A is granted at a chosen
+  // cycle parity, once its grant is due. B must be returned 8 to 64 cycles after its recall.
+  task automatic recall_after_write_back(int slice, int delay, int parity);
+    addr_t a_addr;
+    addr_t b_addr;
+    addr_t c_addr;
+    int a_seq;
+    int b_seq;
+    wait_until_drained();
+    a_addr = move_to_slice(random_addr(), slice);
+    b_addr = move_to_slice(random_addr(), slice);
+    c_addr = move_to_slice(random_addr(), (slice + 1) % BANKS);
+    agents[slice].foreign_line[a_addr[45:6]] = 1;
+    agents[(slice + 1) % BANKS].foreign_line[c_addr[45:6]] = 1;
+    script[0].push_back(make_write(a_addr));
+    script[0].push_back(make_write(c_addr));
+    script[0].push_back(make_write(b_addr));
+    b_seq = -1;
+    for (int waited = 0; b_seq < 0 && waited < 200; waited++) begin
+      wait_cycles(1);
+      b_seq = seq_of(b_addr);
+    end
+    a_seq = seq_of(a_addr);
+    wait_state(b_seq, GRANTED, 100);
+    wait_state(a_seq, REQUESTED, 100);
+    wait_cycles(GRANT_BOUND);
+
+    while (cycle % 2 != parity) begin
+      wait_cycles(1);
+    end
+    agents[slice].targeted_delay = delay;
+    agents[slice].targeted_recall = a_seq;
+    agents[slice].foreign_line.delete(a_addr[45:6]);
+    for (int waited = 0; a_seq >= 0 && writes[a_seq].recall_cycle < 0 && waited < 100; waited++) begin
+      wait_cycles(1);
+    end
+    agents[slice].targeted_delay = 1;
+    agents[slice].targeted_recall = b_seq;
+    wait_state(b_seq, RETURNED, 200);
+    agents[(slice + 1) % BANKS].foreign_line.delete();
     wait_until_drained();
   endtask
 

@@ -81,6 +81,13 @@ else
   status=1
 fi
 
+if build lost_stash_fault; then
+  expect lost_stash_fault recall "llc[0-9] no return within 64 cycles of the recall of unreleased seq [0-9]+" \
+    "a recall dropped while the unit still waits on the one before"
+else
+  status=1
+fi
+
 if build ctrl_bit_fault; then
   expect ctrl_bit_fault ring "ring_out byte 2 of frame [0-9]+ is [0-9a-f]+, expected" "a CTRL bit stuck at 0 in the top node"
 else
