@@ -256,6 +256,7 @@ module tain_pwo_tb;
     int           grant_cycle;
     bit           recall_pending;
     int           recall_cycle;
+    int           return_cycle;
     int           request_cycle;
     int           written_cycle;
     int           window_cycle;
@@ -415,6 +416,7 @@ module tain_pwo_tb;
     entry.grant_cycle = -1;
     entry.recall_pending = 0;
     entry.recall_cycle = -1;
+    entry.return_cycle = -1;
     entry.request_cycle = -1;
     entry.written_cycle = -1;
     entry.window_cycle = -1;
@@ -595,6 +597,7 @@ module tain_pwo_tb;
       fail($sformatf("llc%0d return of seq %0d after seq %0d was written back", bank, seq, max_written_seq));
     end
     writes[seq].state = RETURNED;
+    writes[seq].return_cycle = now;
     writes[seq].recall_pending = 0;
     returned[bank].push_back(seq);
     if (seq < commit_front) begin
@@ -2284,6 +2287,15 @@ module tain_pwo_tb;
       stashed_recall(slice);
     end
 
+    // Recalls answered while the writes returned before them wait for request credits
+    recalls_without_credits();
+
+    // A recall sent on the write-back that answers the one before, at both cycle parities
+    for (int delay = 3; delay <= 8; delay++) begin
+      recall_after_write_back(delay % BANKS, delay, 0);
+      recall_after_write_back((delay + 4) % BANKS, delay, 1);
+    end
+
     // Recalls around the start of a write-back
     crossing_recalls();
 
@@ -2360,6 +2372,136 @@ module tain_pwo_tb;
     foreach (gaps[g]) begin
       $display("run recall: %0d recalls came %0d cycles before their write-back, each answered by it", gaps[g], g);
     end
+  endtask
+
+  // Write 0 goes to slice 1, which withholds its grant, so nothing younger is
+  // released. Writes 1 and 2 go to slice 0 and are granted, and then eight
+  // more writes to slice 0 use every request credit, which bank 0 keeps. Write
+  // 1, write 2 and the eight are then recalled one after another, each as soon
+  // as the one before is answered. Every recall must be returned 8 to 64 cycles
+  // after it, though the new requests of the writes returned before it still
+  // wait for credits. The agent checks each return's time, and a recall left
+  // unanswered fails the run 65 cycles after it.
+  task automatic recalls_without_credits();
+    addr_t held_addr;
+    addr_t addrs [$];
+    int seqs [$];
+    int held;
+    int fastest;
+    int slowest;
+    wait_until_drained();
+    held_addr = move_to_slice(random_addr(), 1);
+    agents[1].foreign_line[held_addr[45:6]] = 1;
+    script[0].push_back(make_write(held_addr));
+    for (int i = 0; i < 2 + REQ_CREDITS; i++) begin
+      addrs.push_back(move_to_slice(random_addr(), 0));
+    end
+    script[0].push_back(make_write(addrs[0]));
+    script[0].push_back(make_write(addrs[1]));
+    for (int i = 0; i < 2; i++) begin
+      seqs.push_back(-1);
+      for (int waited = 0; seqs[i] < 0 && waited < 200; waited++) begin
+        wait_cycles(1);
+        seqs[i] = seq_of(addrs[i]);
+      end
+      wait_state(seqs[i], GRANTED, 100);
+    end
+    held = seq_of(held_addr);
+    for (int waited = 0; agents[0].unit_req_credits < REQ_CREDITS && waited < 100; waited++) begin
+      wait_cycles(1);
+    end
+
+    agents[0].req_credit_hold = 1;
+    for (int i = 2; i < addrs.size(); i++) begin
+      script[0].push_back(make_write(addrs[i]));
+    end
+    for (int i = 2; i < addrs.size(); i++) begin
+      seqs.push_back(-1);
+      for (int waited = 0; seqs[i] < 0 && waited < 200; waited++) begin
+        wait_cycles(1);
+        seqs[i] = seq_of(addrs[i]);
+      end
+      wait_state(seqs[i], GRANTED, 100);
+    end
+    if (agents[0].unit_req_credits != 0) begin
+      fail($sformatf("llc0 unit holds %0d request credits, expected none", agents[0].unit_req_credits));
+    end
+
+    agents[0].targeted_delay = 1;
+    foreach (seqs[i]) begin
+      agents[0].targeted_recall = seqs[i];
+      wait_state(seqs[i], RETURNED, RETURN_MAX + 8);
+      if (held >= 0 && writes[held].state != REQUESTED) begin
+        fail($sformatf("seq %0d of slice 1 was %s during the recalls, not waiting for its grant",
+                       held, writes[held].state.name()));
+      end
+      wait_cycles(5);
+    end
+    wait_cycles(100);
+    agents[0].req_credit_hold = 0;
+    fastest = RETURN_MAX;
+    slowest = 0;
+    foreach (seqs[i]) begin
+      wait_state(seqs[i], GRANTED, 200);
+      if (seqs[i] >= 0 && writes[seqs[i]].return_cycle - writes[seqs[i]].recall_cycle < fastest) begin
+        fastest = writes[seqs[i]].return_cycle - writes[seqs[i]].recall_cycle;
+      end
+      if (seqs[i] >= 0 && writes[seqs[i]].return_cycle - writes[seqs[i]].recall_cycle > slowest) begin
+        slowest = writes[seqs[i]].return_cycle - writes[seqs[i]].recall_cycle;
+      end
+    end
+    $display("run recall: %0d writes of slice 0 returned %0d to %0d cycles after their recalls, with its request credits held",
+             seqs.size(), fastest, slowest);
+    agents[1].foreign_line.delete();
+    wait_until_drained();
+  endtask
+
+  // Writes A and B go to the slice and C between them to the next slice,
+  // which withholds C's grant. A is granted last and recalled delay cycles
+  // later, and B is recalled as soon as the agent sees the write-back of A.
+  // When A's commit releases it after its recall has started, the write-back
+  // comes while the unit still waits on A, and the recall of B is kept until
+  // then. Write-backs start on even cycles only, so A is granted at a chosen
+  // cycle parity, once its grant is due. B must be returned 8 to 64 cycles after its recall.
+  task automatic recall_after_write_back(int slice, int delay, int parity);
+    addr_t a_addr;
+    addr_t b_addr;
+    addr_t c_addr;
+    int a_seq;
+    int b_seq;
+    wait_until_drained();
+    a_addr = move_to_slice(random_addr(), slice);
+    b_addr = move_to_slice(random_addr(), slice);
+    c_addr = move_to_slice(random_addr(), (slice + 1) % BANKS);
+    agents[slice].foreign_line[a_addr[45:6]] = 1;
+    agents[(slice + 1) % BANKS].foreign_line[c_addr[45:6]] = 1;
+    script[0].push_back(make_write(a_addr));
+    script[0].push_back(make_write(c_addr));
+    script[0].push_back(make_write(b_addr));
+    b_seq = -1;
+    for (int waited = 0; b_seq < 0 && waited < 200; waited++) begin
+      wait_cycles(1);
+      b_seq = seq_of(b_addr);
+    end
+    a_seq = seq_of(a_addr);
+    wait_state(b_seq, GRANTED, 100);
+    wait_state(a_seq, REQUESTED, 100);
+    wait_cycles(GRANT_BOUND);
+
+    while (cycle % 2 != parity) begin
+      wait_cycles(1);
+    end
+    agents[slice].targeted_delay = delay;
+    agents[slice].targeted_recall = a_seq;
+    agents[slice].foreign_line.delete(a_addr[45:6]);
+    for (int waited = 0; a_seq >= 0 && writes[a_seq].recall_cycle < 0 && waited < 100; waited++) begin
+      wait_cycles(1);
+    end
+    agents[slice].targeted_delay = 1;
+    agents[slice].targeted_recall = b_seq;
+    wait_state(b_seq, RETURNED, 200);
+    agents[(slice + 1) % BANKS].foreign_line.delete();
+    wait_until_drained();
   endtask
 
   // Eight writes use every request credit while the bank holds them, so the
