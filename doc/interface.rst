@@ -261,9 +261,12 @@ grant it recalls or earlier. The unit answers each recall exactly once:
 * otherwise with ``llcK_rtn_valid`` and the tag, at least 8 and at most 64
   cycles after the recall. The grant is then cancelled, the write is no
   longer committed, and the slice later sends a new request with the same tag
-  and address. That request needs a request credit like any other.
-  The new request goes ahead of the slice's fresh requests that are still
-  waiting.
+  and address. That request needs a request credit like any other, but the
+  answer to a recall never waits for one. Any number of returned writes can
+  wait in the slice for their new requests, which leave one at a time as
+  credits come back. The new request goes ahead of the slice's fresh requests
+  that are still waiting, and no fresh request of the slice leaves while a
+  returned write waits.
 
 A recall stops the release pointer at the recalled write until the new grant
 arrives, so every younger write waits too. This lets two units that each hold

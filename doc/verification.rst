@@ -75,14 +75,22 @@ the address of its queue entry. The four addresses are all ones, all zeros and
 the two alternating patterns, moved to the slice, so every address bit outside
 the hash field is seen both set and clear.
 
-``recall`` then keeps a recall in the stash of each slice in turn. The bank
-holds its request credits while eight writes arrive, so every credit is used.
-The younger of the first two is granted, recalled and returned, and its new
-request waits for a credit. The older one is granted next and recalled a cycle
-later. The commit already on its way releases it, so it leaves by write-back
-while its recall waits in the stash. When the credits come back, the stashed
-recall must count as answered and no return may follow. The phase fails if
-the older write is returned instead, because the case was then not reached.
+``recall`` then holds the request credits of each slice in turn. The bank
+keeps them while eight writes arrive, so every credit is used. The younger of
+the first two is granted, recalled and returned, and its new request waits for
+a credit. The older one is granted next and recalled a cycle later, and the
+commit already on its way releases it, so it must leave by write-back with no
+return. The phase fails if the older write is returned instead.
+
+With slice 0's request credits all held, ``recall`` next recalls ten of its
+granted writes one after another, each as soon as the one before has been
+answered. Every answer must come 8 to 64 cycles after its recall, although
+the new requests of the returned writes wait for credits throughout.
+
+A recall that arrives while the recall unit is still busy waits in its stash.
+``recall`` reaches it by recalling a write 3 to 8 cycles after its grant, at
+both cycle parities, and then recalling an unreleased younger write as soon as
+the older write's write-back is seen.
 
 The last phase of ``recall`` recalls a queued write at every window index of
 slices 0 and 1. It starts with a core reset, which leaves every index free
@@ -635,7 +643,7 @@ writes per 1,000 cycles on the default seed and 1,991 to 1,998 over seeds 1
 to 10. It runs in ``make function``.
 
 ``tests/cases/tb_revision_faults.sh`` does the same for the revision checks,
-with one fault in each of four copies of the RTL. It also runs in
+with one fault in each copy of the RTL. It also runs in
 ``make function``.
 
 ========================================  ==================  ==============================================
@@ -647,6 +655,11 @@ free, block assertion removed                                 was not freed afte
 recall unit ignores started write-backs   ``recall``          ``llc6 return of tag 328 without a recall of
 (``tb_started_recall_fault.patch``)                           it`` (``llc3`` and tag 239 before the bench
                                                               of 6235fea)
+recall unit waits for the new request of ``recall``            ``llc0 no return within 64 cycles of the recall
+the write it returned before                                  of unreleased seq 1263``
+(``tb_credit_recall_fault.patch``)
+a stashed recall is dropped               ``recall``          ``llc5 no return within 64 cycles of the recall
+(``tb_lost_stash_fault.patch``)                               of unreleased seq 1410``
 top CTRL bit 4 stuck at 0 on a write      ``ring``            ``ring_out byte 2 of frame 45 is ef, expected
 (``tb_ctrl_bit_fault.patch``)                                 ff``, the top's CTRL read after 0xFF
 ring reset keeps CTRL bits 3:2            ``ring_reset``      ``ring_out byte 2 of frame 19 is 0d, expected
