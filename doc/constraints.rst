@@ -23,14 +23,14 @@ file                           use
 Clocks
 ------
 
-==============  =====  ===========  =============================================
-clock           mode   period (ps)  source
-==============  =====  ===========  =============================================
-``clk``         func   1176         port ``clk``, 850 MHz core clock
-``ring_clk``    func   10000        port ``ring_clk``, asynchronous to ``clk``
-``clk``         shift  10000        ports ``clk`` and ``ring_clk`` together
-``clk``         capture  10000      ports ``clk`` and ``ring_clk`` together
-==============  =====  ===========  =============================================
+==============  =======  ===========  =============================================
+clock           mode     period (ps)  source
+==============  =======  ===========  =============================================
+``clk``         func     1176         port ``clk``, 850 MHz core clock
+``ring_clk``    func     10000        port ``ring_clk``, asynchronous to ``clk``
+``clk``         shift    10000        ports ``clk`` and ``ring_clk`` together
+``clk``         capture  10000        ports ``clk`` and ``ring_clk`` together
+==============  =======  ===========  =============================================
 
 Every clock has 35 ps of setup and 8 ps of hold uncertainty. In shift mode a
 single clock is declared on both clock ports, because every chain runs through

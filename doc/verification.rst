@@ -655,8 +655,8 @@ free, block assertion removed                                 was not freed afte
 recall unit ignores started write-backs   ``recall``          ``llc6 return of tag 328 without a recall of
 (``tb_started_recall_fault.patch``)                           it`` (``llc3`` and tag 239 before the bench
                                                               of 6235fea)
-recall unit waits for the new request of ``recall``            ``llc0 no return within 64 cycles of the recall
-the write it returned before                                  of unreleased seq 1263``
+recall unit waits for the new request     ``recall``          ``llc0 no return within 64 cycles of the recall
+of the write it returned before                               of unreleased seq 1263``
 (``tb_credit_recall_fault.patch``)
 a stashed recall is dropped               ``recall``          ``llc5 no return within 64 cycles of the recall
 (``tb_lost_stash_fault.patch``)                               of unreleased seq 1410``
