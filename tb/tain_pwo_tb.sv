@@ -56,9 +56,7 @@ module tain_pwo_tb;
   logic [511:0] llc_wr_data [BANKS];
   logic [7:0]   llc_wr_poison [BANKS];
 
-  tain_pwo #(
-    .WINDOW_DEPTH (WINDOW)
-  ) dut (
+  tain_pwo dut (
     .clk            (clk),
     .ring_clk       (ring_clk),
     .rst_n          (rst_n),
