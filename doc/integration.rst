@@ -124,7 +124,7 @@ Every home agent on a block link must keep these rules:
   link. The answer is the write-back if the write is already released, or else
   ``llcK_rtn_valid`` with the tag between 8 and 64 cycles after the recall.
   After a return the block requests the line again with the same tag.
-* For full throughput every grant comes at most 108 cycles after its request,
+* For full throughput every grant comes at most 104 cycles after its request,
   and every credit at most 3 cycles after its request or write-back. Slower
   agents are served correctly at a lower rate.
 

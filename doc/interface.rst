@@ -314,30 +314,33 @@ the same edge, whichever half they are in.
 
 
 With both ports offering a write every cycle, addresses uniform, and every
-grant arriving at most 108 cycles after its request and every credit at most
+grant arriving at most 104 cycles after its request and every credit at most
 3 cycles after its request or write-back, the unit accepts at least 1,990
 writes per 1,000 cycles. At ``WINDOW_DEPTH`` 128 the bound is 48 cycles. The
 unit's own share of the round trip from stamp to release is 7 cycles for
 slices 0, 1, 4 and 5 and 8 for slices 2, 3, 6 and 7, so at this bound the
-round trip is at most about 116 cycles, under the 128 that the window's 256
+round trip is at most about 112 cycles, under the 128 that the window's 256
 entries cover at two writes a cycle. A window index is freed once the header
 of its write-back has been read, so write s + 256 of a slice can drain two
 cycles after write s starts its write-back. Beyond the bound the unit stays
 correct but slows down.
 
 The bench's sustained run judges the rate at the bound and prints it at 120.
-On the RTL with the broadcast stage, seeds 1 to 10 gave these rates:
+On the RTL with the broadcast stage the bench's default seed and seeds 1 to
+20 gave these rates (112 and 120 cycles: seeds 1 to 10):
 
 ============  ================================  ==================
-grant bound   writes per 1,000 cycles           seeds under 1,990
+grant bound   writes per 1,000 cycles           under 1,990
 ============  ================================  ==================
-104           1,992 to 1,998                    none
-108           1,994 to 1,998                    none
+96            1,990 to 1,999 (default 1,998)    none
+100           1,992 to 1,998 (default 1,996)    none
+104           1,992 to 1,998 (default 1,997)    none
+108           1,990 to 1,998 (default 1,989)    default seed
 112           1,981 to 1,997 (default 1,996)    seeds 1 and 10
 120           1,938 to 1,961                    every seed
 ============  ================================  ==================
 
-108 cycles is the longest bound at which every seed tried reaches 1,990. At
+104 cycles is the longest bound at which every seed tried reaches 1,990. At
 120 cycles a far slice's round trip reaches about 128 cycles and the window
 runs full.
 

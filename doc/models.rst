@@ -110,7 +110,8 @@ bound there would be 48. The bench's ``sustained`` run gives every grant the bou
 exactly. On the RTL it first held 1,990 only up to 96 cycles, because the RTL
 holds a window index until the write-back has left, which the model does not,
 and its allocator had no lone stamp on bus 1. With the lone stamp, seeds 1 to
-10 hold 1,990 up to 108 cycles. The Tain-PWO interface states 108 cycles, and
+10 hold 1,990 up to 108 cycles, and the bench's default seed up to 104. The
+Tain-PWO interface states 104 cycles, and
 48 at ``WINDOW_DEPTH`` = 128.
 
 Message model

@@ -266,13 +266,14 @@ had left cost about 20 cycles, and with that hold the sustained run fell to
 figures in the table below, first without the broadcast stage and then with
 it. With the stage a far slice's round trip is one cycle longer, and at 112
 cycles two of the ten seeds fall short of 1,990 (1,987 and 1,981), while
-every seed reaches 1,994 at 108 cycles, which the interface states as its
-bound. Beyond the bound the unit stays correct and slows down.
+every seed reaches 1,994 at 108 cycles. The bench's default seed gives 1,989
+at 108 and 1,997 at 104, which the interface states as its bound. Beyond the bound the unit stays correct and slows down.
 
 ========================  ===================  ===================  ====================
 grant bound (cycles)      index held to send   index freed at read  freed, with stage
 ========================  ===================  ===================  ====================
 96                        1,997 to 2,000       1,997 to 2,000
+104                                                                 1,992 to 1,998
 108                                                                 1,994 to 1,998
 112                       1,983 to 1,998       1,989 to 1,999       1,981 to 1,997
 120                       1,944 to 1,969       1,958 to 1,973       1,938 to 1,961

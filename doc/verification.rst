@@ -154,7 +154,7 @@ Sustained rate
 ~~~~~~~~~~~~~~
 
 The bench's grant bound (``GRANT_BOUND``) is the interface's bound for full
-throughput: 108 cycles, or 48 at a window depth of 128 (Tain-PWO interface,
+throughput: 104 cycles, or 48 at a window depth of 128 (Tain-PWO interface,
 section Throughput and latency).
 ``sustained`` grants every request exactly that many cycles after it, counts the
 writes accepted in the 2,000 cycles after a warm-up of 400, and fails under

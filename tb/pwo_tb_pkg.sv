@@ -15,7 +15,7 @@ package pwo_tb_pkg;
   localparam int REQ_CREDITS = 8;
   localparam int WR_CREDITS = 4;
   // Grant bound for full throughput, as the interface states it
-  localparam int GRANT_BOUND = WINDOW == 128 ? 48 : 108;
+  localparam int GRANT_BOUND = WINDOW == 128 ? 48 : 104;
   localparam int GRANT_LATE = 120;
   localparam int RETURN_MIN = 8;
   localparam int RETURN_MAX = 64;

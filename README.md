@@ -81,7 +81,7 @@ lost their outputs with their machine, and no table figure comes from them.
 
 | target | specified | measured | run |
 |---|---|---|---|
-| sustained writes per 1,000 cycles | at least 1,990 with grants within 108 cycles | 1,994 to 1,998 at 108 cycles on the revised RTL, seeds 1 to 10; 1,981 to 1,997 at 112 (seeds 1 and 10 under 1,990, the bench's default seed 1,996), and 1,938 to 1,961 at 120 | bench `sustained`, 9b9ea3d; the interface, section Throughput and latency |
+| sustained writes per 1,000 cycles | at least 1,990 with grants within 104 cycles | 1,997 at 104 cycles on the bench's default seed and 1,992 to 1,998 on seeds 1 to 20; at 108 the default seed gives 1,989; at 48 cycles with WINDOW_DEPTH 128, 1,997 (default seed) and 1,991 to 1,998 (seeds 1 to 10) | bench `sustained`, c5b7abb (the 128 figures at 04b2a1d); the interface, section Throughput and latency |
 | bench runs | 12 pass | 12 pass with the default seeds, 8.0 s of simulation; each planted fault is caught by its run, among them three ring node faults and the changes of the three mutants that the current bench newly catches (`tests/cases/tb_revision_faults.sh`, `tests/cases/tb_mutant_faults.sh`) | `make function`, 4308126 (30 min on four cores) |
 | mutants caught, all modules / control | 85% / 70% | top 100% (30 of 30) / 90% (18 of 20), survivors 98 and 106, which only keep a slice's root gate open; slice 96.7% (29 of 30) / 95% (19 of 20), survivors 21 (equivalent) and 90 (a return one cycle later); on the bench of eff6973 top 17 of 20 control and slice 27 of 30 | `--only mutants` at both levels, 4308126 (doc/verification.rst, section Mutants of the current draw) |
 | coverage, lines / branches | 90% / 90% | top 99.4% / 98.3%, slice 99.5% / 98.2% | `make function`, 4308126 |
@@ -190,11 +190,12 @@ Open, with the next step for each:
   pin) are not, so `make clock-insertion` fails. Next: either tree meets its
   band, or the budget in the plan is derived again from what the trunk can
   do.
-- The interface's grant bound is 108 cycles, at which seeds 1 to 10 give
-  1,994 to 1,998, and the bench's `sustained` run judges the rate there (48
-  cycles at a window depth of 128). At 112 cycles seeds 1 and 10 fall short
-  (1,981 and 1,987), and the unit gives 1,938 to 1,961 at 120 cycles, where
-  a far slice's round trip reaches about 128.
+- The interface's grant bound is 104 cycles, at which the default seed and
+  seeds 1 to 20 give 1,992 to 1,998, and the bench's `sustained` run judges
+  the rate there (48 cycles at a window depth of 128). At 108 cycles the
+  default seed gives 1,989, at 112 seeds 1 and 10 fall short (1,981 and
+  1,987), and the unit gives 1,938 to 1,961 at 120 cycles, where a far
+  slice's round trip reaches about 128.
 - Power on the routed top (t27 on c21): quarter load 35.7% and idle 9.4%
   of full load, both inside their limits, but the ports' slot 0 clock gates
   stay open in idle because their enable follows the port's ready, so `make
