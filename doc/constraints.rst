@@ -195,7 +195,7 @@ gives 37 ps against 25 ps with 18 fF), but the wire's share is the same at
 every corner, since the kit has one extraction for all of them. At a clock
 pin on a long branch wire the slow corner is therefore little slower than the
 typical one, and only a limit equal to the typical one at the slow corner
-holds 60 ps on every net. For example, the slice's tree stage of run c22a read at most
+holds 60 ps on every net. For example, the slice's tree stage of run c22 read at most
 49.7 ps at the slow corner and 41.4 ps at the typical one on the same pins.
 
 Exceptions

@@ -25,6 +25,12 @@ name               value    meaning
 ``SLOTS``          64       data buffer slots of a slice
 =================  =======  ==================================================
 
+``WINDOW_DEPTH`` is one setting for the whole unit, taken by both levels
+from the package ``pwo_pkg`` and set by the define ``PWO_WINDOW_DEPTH`` (for
+example ``+define+PWO_WINDOW_DEPTH=128``). It is not a parameter of
+``tain_pwo``, because the slice is hardened at one depth and placed with no
+parameter of its own.
+
 With ``WINDOW_DEPTH`` at 128 the widths shrink by one bit and every rule below
 holds with 128 in place of 256 and 256 in place of 512. The home agent's
 latency bound for full throughput is given for both depths in `Throughput and

@@ -631,13 +631,13 @@ It passes only when ``wrap`` fails on the release rule and ``recall`` fails on
 the address of a new request. It runs in ``make function``.
 
 ``tests/cases/tb_window_depth.sh`` builds the bench at a window depth of 128
-(``-DTB_WINDOW_DEPTH=128``, which sets the DUT's ``WINDOW_DEPTH`` and the
+(``-DPWO_WINDOW_DEPTH=128``, which sets the unit's ``WINDOW_DEPTH`` and the
 model's tags) and runs ``wrap``, ``sustained`` at the 48-cycle bound and
 ``burst`` across the first sequence wrap. ``burst`` sends three window depths
 of writes to slice 0 from the two ports in turn and then as many to every
 slice, with grants 1 to 8 cycles after the request. It is not one of the
 twelve runs of sign-off. The script then builds the same bench with the slices
-left at their default depth (``tests/cases/tb_slice_depth_fault.patch``) and
+held at a depth of 256 (``tests/cases/tb_slice_depth_fault.patch``) and
 expects each run to fail. At 128 and 48 cycles ``sustained`` gives 1,997
 writes per 1,000 cycles on the default seed and 1,991 to 1,998 over seeds 1
 to 10. It runs in ``make function``.

@@ -145,9 +145,14 @@ set slew_margin [expr {$full_route ? 20 : 10}]
 # keeps the incremental global route.
 # A register is delayed only while its clock stays within 35 ps of the port
 # registers' mean, which leaves 23.8 ps of sign-off's port skew bound to the
-# route and the other corners.
+# route and the other corners. Up to four passes add one buffer each, while
+# the register's outputs keep 45 ps: in run t31's global route the home
+# registers' clock stood 72 ps before that mean and their paths missed by
+# up to 66.8 ps.
 if {$full_route && $design eq "tain_pwo"} {
-  skew_late_registers 15 100 35
+  for {set pass 0} {$pass < 4} {incr pass} {
+    if {[skew_late_registers 15 45 35] == 0} break
+  }
 }
 # At the top a long wire gets a buffer as at the global-route stage: net37583
 # (a BUFx16f with 18 loads over the release acks) read 326.9 ps of slew at FF

@@ -35,6 +35,16 @@ proc destroy_instance_wires {instances} {
   return $destroyed
 }
 
+# First free instance name of the form PREFIX_N
+proc unique_name {prefix} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst ${prefix}_$index] ne "NULL"} {
+    incr index
+  }
+  return ${prefix}_$index
+}
+
 # Useful skew for registers whose data comes late and whose outputs have time
 # to spare: their clock pins leave the leaf net for a BUFx4 on it (about 25 ps
 # at SS), one buffer for each leaf net, placed at the pins' centre. A
@@ -138,8 +148,9 @@ proc skew_late_registers {margin reserve spread} {
     }
     set x [expr {$sum_x / [llength $loads] / $dbu}]
     set y [expr {$sum_y / [llength $loads] / $dbu}]
+    set name [unique_name eco_skew]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $pins -location [list $x $y] \
-      -buffer_name eco_skew_$index -net_name eco_skew_net_$index
+      -buffer_name $name -net_name ${name}_net
     incr index
     incr moved [llength $loads]
   }

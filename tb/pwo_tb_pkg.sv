@@ -1,15 +1,13 @@
 // Reference functions and home agent model of the Tain-PWO testbench
-`ifndef TB_WINDOW_DEPTH
-`define TB_WINDOW_DEPTH 256
+`ifndef PWO_WINDOW_DEPTH
+`define PWO_WINDOW_DEPTH 256
 `endif
 
 package pwo_tb_pkg;
 
   localparam int BANKS = 8;
-  // Window depth of the top, 256 unless -DTB_WINDOW_DEPTH=128 is given. It is
-  // a define rather than a bench parameter because the model's tag type
-  // follows it.
-  localparam int WINDOW = `TB_WINDOW_DEPTH;
+  // Window depth of the unit, 256 unless -DPWO_WINDOW_DEPTH=128 is given
+  localparam int WINDOW = `PWO_WINDOW_DEPTH;
   localparam int TAG_W = $clog2(WINDOW) + 1;
   localparam int TAG_REUSE = 2 * WINDOW;
   localparam int REQ_CREDITS = 8;

@@ -1565,7 +1565,7 @@ module tain_pwo_tb;
     traffic(0, 1);
     traffic(1, 1);
     wait_cycles(600);
-    agents_grant(96, GRANT_BOUND);
+    agents_grant(GRANT_BOUND - 16, GRANT_BOUND);
     wait_cycles(400);
 
     // Most writes to one slice at a time, so it uses nearly every window index

@@ -1,8 +1,15 @@
 // Shared sizes and functions of Tain-PWO
+`ifndef PWO_WINDOW_DEPTH
+`define PWO_WINDOW_DEPTH 256
+`endif
+
 package pwo_pkg;
 
   // Release window entries: 256 planned, 128 accepted
-  localparam int WINDOW_DEPTH = 256;
+  // Both levels take the depth from here. The slice is hardened at one depth
+  // and placed with no parameter, so a depth of the top's own could leave
+  // the slices at another.
+  localparam int WINDOW_DEPTH = `PWO_WINDOW_DEPTH;
 
   localparam int ADDR_W = 46;
   localparam int ATTR_W = 12;

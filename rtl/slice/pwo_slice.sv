@@ -8,7 +8,7 @@
 module pwo_slice
   import pwo_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = pwo_pkg::WINDOW_DEPTH,
+  localparam int WINDOW_DEPTH = pwo_pkg::WINDOW_DEPTH,
   localparam int SEQ_W = $clog2(WINDOW_DEPTH) + 1,
   localparam int TAG_W = $clog2(WINDOW_DEPTH)
 ) (

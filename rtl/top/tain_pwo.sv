@@ -10,7 +10,7 @@
 module tain_pwo
   import pwo_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = pwo_pkg::WINDOW_DEPTH,
+  localparam int WINDOW_DEPTH = pwo_pkg::WINDOW_DEPTH,
   localparam int SEQ_W = $clog2(WINDOW_DEPTH) + 1,
   localparam int TAG_W = SEQ_W
 ) (
@@ -447,9 +447,7 @@ module tain_pwo
   assign scan_out = scan_link[SLICES];
   assign ring_out = ring_link[SLICES];
 
-  pwo_slice #(
-    .WINDOW_DEPTH (WINDOW_DEPTH)
-  ) u_slice0 (
+  pwo_slice u_slice0 (
     .clk            (clk),
     .rst_n          (slice_rst_n[0]),
     .ring_clk       (ring_clk),
@@ -496,9 +494,7 @@ module tain_pwo
     .ring_out       (ring_link[1])
   );
 
-  pwo_slice #(
-    .WINDOW_DEPTH (WINDOW_DEPTH)
-  ) u_slice1 (
+  pwo_slice u_slice1 (
     .clk            (clk),
     .rst_n          (slice_rst_n[1]),
     .ring_clk       (ring_clk),
@@ -545,9 +541,7 @@ module tain_pwo
     .ring_out       (ring_link[2])
   );
 
-  pwo_slice #(
-    .WINDOW_DEPTH (WINDOW_DEPTH)
-  ) u_slice2 (
+  pwo_slice u_slice2 (
     .clk            (clk),
     .rst_n          (slice_rst_n[2]),
     .ring_clk       (ring_clk),
@@ -594,9 +588,7 @@ module tain_pwo
     .ring_out       (ring_link[3])
   );
 
-  pwo_slice #(
-    .WINDOW_DEPTH (WINDOW_DEPTH)
-  ) u_slice3 (
+  pwo_slice u_slice3 (
     .clk            (clk),
     .rst_n          (slice_rst_n[3]),
     .ring_clk       (ring_clk),
@@ -643,9 +635,7 @@ module tain_pwo
     .ring_out       (ring_link[4])
   );
 
-  pwo_slice #(
-    .WINDOW_DEPTH (WINDOW_DEPTH)
-  ) u_slice4 (
+  pwo_slice u_slice4 (
     .clk            (clk),
     .rst_n          (slice_rst_n[4]),
     .ring_clk       (ring_clk),
@@ -692,9 +682,7 @@ module tain_pwo
     .ring_out       (ring_link[5])
   );
 
-  pwo_slice #(
-    .WINDOW_DEPTH (WINDOW_DEPTH)
-  ) u_slice5 (
+  pwo_slice u_slice5 (
     .clk            (clk),
     .rst_n          (slice_rst_n[5]),
     .ring_clk       (ring_clk),
@@ -741,9 +729,7 @@ module tain_pwo
     .ring_out       (ring_link[6])
   );
 
-  pwo_slice #(
-    .WINDOW_DEPTH (WINDOW_DEPTH)
-  ) u_slice6 (
+  pwo_slice u_slice6 (
     .clk            (clk),
     .rst_n          (slice_rst_n[6]),
     .ring_clk       (ring_clk),
@@ -790,9 +776,7 @@ module tain_pwo
     .ring_out       (ring_link[7])
   );
 
-  pwo_slice #(
-    .WINDOW_DEPTH (WINDOW_DEPTH)
-  ) u_slice7 (
+  pwo_slice u_slice7 (
     .clk            (clk),
     .rst_n          (slice_rst_n[7]),
     .ring_clk       (ring_clk),

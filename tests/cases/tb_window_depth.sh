@@ -9,15 +9,6 @@ mkdir -p "$out"
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 status=0
 
-# Sign-off's bench may not override the design's parameters, so this copy of
-# it sets the DUT's depth
-bench=$out/tain_pwo_tb.sv
-sed 's/^  tain_pwo dut ($/  tain_pwo #(.WINDOW_DEPTH (WINDOW)) dut (/' tb/tain_pwo_tb.sv > "$bench"
-if [ "$(grep -c '^  tain_pwo #(.WINDOW_DEPTH (WINDOW)) dut ($' "$bench")" != 1 ]; then
-  echo "FAIL  the DUT instance of tb/tain_pwo_tb.sv was not found to set its depth"
-  exit 1
-fi
-
 # A build of the RTL as it is, or with the patch of its own name
 build() {
   local name=$1
@@ -39,9 +30,9 @@ build() {
   if ! timeout 1500 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
       -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -j 3 --build-jobs 3 --output-split-cfuncs 1000 \
       -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --Mdir "$dir/obj" --top-module tain_pwo_tb -o bench \
-      -DTB_WINDOW_DEPTH=128 \
+      -DPWO_WINDOW_DEPTH=128 \
       sim/ICGx1_ASAP7_75t_R.sv sim/fakeram7_64x256.sv sim/fakeram_256x128.sv sim/fakeregfile_64x64.sv \
-      $sources tb/pwo_tb_pkg.sv tb/pwo_tb_ring.sv "$bench" > "$dir/build.log" 2>&1; then
+      $sources tb/pwo_tb_pkg.sv tb/pwo_tb_ring.sv tb/tain_pwo_tb.sv > "$dir/build.log" 2>&1; then
     echo "FAIL  the bench did not build on $name at a window depth of 128, see $dir/build.log"
     return 1
   fi
@@ -98,9 +89,9 @@ fi
 order="llc[0-7] write-back tag [0-9]+, expected seq [0-9]+ tag [0-9]+ \(sequence order\)"
 lost="no write accepted or written back for 1500 cycles|was never written back"
 if build slice_depth_fault; then
-  expect_fail slice_depth_fault wrap "$order|$lost" "slices left at a window depth of 256"
-  expect_fail slice_depth_fault sustained "$order|$lost" "slices left at a window depth of 256"
-  expect_fail slice_depth_fault burst "$order|$lost" "slices left at a window depth of 256"
+  expect_fail slice_depth_fault wrap "$order|$lost" "slices held at a window depth of 256"
+  expect_fail slice_depth_fault sustained "$order|$lost" "slices held at a window depth of 256"
+  expect_fail slice_depth_fault burst "$order|$lost" "slices held at a window depth of 256"
 else
   status=1
 fi
