@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work began
 (rows R1 to R8), and the architecture changes that followed were reviewed the
 same way (rows S1 to S5), as was the revision after the first full pass
 (rows T1 to T5). Rows P1 to P8 are the faults that the first full pass
-through layout showed, and rows P9 to P21 those that the revision's runs
-to GDS showed. Each row is a concrete case that broke the plan,
+through layout showed, and rows P9 to P26 those that the revision's runs
+to GDS showed. Rows F1 to F4 are faults of the design and its constraints
+found after the revision had been laid out. Each row is a concrete case that broke the plan,
 with its fix and the test that covers it. The Tain-PWO plan carries every fix.
 
 .. list-table::
@@ -443,3 +444,90 @@ with its fix and the test that covers it. The Tain-PWO plan carries every fix.
        58.8 ps (``u_port1.second_home[0]_reg`` at 526.6 ps, the port
        registers' mean 461.7 ps); this skew is to be replaced: a delay
        inside the port-skew bound, or a shorter wire from the hash
+   * - P22
+     - A register on a branch net counted as a leaf in the tree stage's
+       register move, so its nearest leaf could be its own branch net:
+       ``u_core_reset_sync.stage2_reg`` stayed on one in t29 and read 63.98
+       ps of clock slew at TT at sign-off (t30).
+     - medium
+     - Only leaves that drive no buffer take moved registers.
+     - t31 tree stage: ``u_core_reset_sync.stage2_reg`` on a leaf with
+       eight registers and no buffer; open: sign-off of a top built with it
+   * - P23
+     - The later clock of P21 was not bounded, and took
+       ``u_port1.second_home[0]_reg`` to 64.9 ps after the port registers'
+       mean arrival against sign-off's 58.8 ps (t30). In t31's global route
+       the home registers' clock stood 72 ps before that mean and their
+       paths missed by up to 66.8 ps, more than one buffer gives.
+     - high
+     - A register is delayed only while its clock stays within 35 ps of the
+       port registers' mean, in up to four passes of one BUFx4 each while
+       its outputs keep 45 ps.
+     - open: not yet run (t31 stopped before its ECO)
+   * - P24
+     - The top's ECO repaired slew by sizing alone, and ``net37583`` (a
+       BUFx16f with 18 loads over the release acks) kept 326.9 ps at FF
+       against 320 ps (t30).
+     - medium
+     - The top's ECO design repair buffers wires over 120 um, as its
+       global-route stage does.
+     - open: not yet run
+   * - P25
+     - A hold chain moved behind its port buffer was left to the next
+       round's design repair (P19).
+     - medium
+     - Design repair runs again in the same stage after chains move, at
+       the tree stage, the global route and the ECO (t31's tree stage: 80
+       chains moved, then repair).
+     - t31 tree stage
+   * - P26
+     - The flow held clock paths to 90 ps at SS, taken as 1.5 times the
+       typical corner's 60 ps from one BUFx8 stage. On a long branch wire
+       the slew is mostly the wire's, which is the same at every corner,
+       so a pin that met 90 ps at SS read 60.14 ps (t27) and 63.98 ps
+       (t30) at TT.
+     - medium
+     - Every SDC of both levels holds clock paths to 60 ps at every corner
+       (Tain-PWO constraints, section Design rules).
+     - c22 tree stage: at most 49.7 ps at SS (41.4 ps at TT); open:
+       sign-off of a layout built with it
+   * - F1
+     - A recall that follows a return waited for the returned write's
+       request credit: the recall unit held the new request until the
+       request port took it, and a recall arriving meanwhile started its
+       wait only then, so its answer could miss 64 cycles or never come.
+     - high
+     - The recall unit is free once it has returned a line. Returned writes
+       wait for their credits in a pending bit per window index, and ask
+       again one at a time ahead of the slice's fresh requests.
+     - bench ``recall``, ten recalls of slice 0 with its request credits
+       held; ``tests/cases/tb_credit_recall_fault.patch`` puts the old
+       behaviour back and the run fails
+   * - F2
+     - The top passed its window depth to the allocator and the release
+       sequencer but not to the slices, so a top built at 128 kept slices
+       at 256, whose write-backs stopped after seq 254 or left out of
+       sequence order.
+     - high
+     - The depth is one setting of the whole unit in ``pwo_pkg``, so no
+       level can be built at another (a hardened slice is placed with no
+       parameter).
+     - ``tests/cases/tb_window_depth.sh``: ``wrap``, ``sustained`` and
+       ``burst`` at 128, and each fails with the slices held at 256
+   * - F3
+     - Sign-off held ``scan_en`` by case analysis in both modes and the
+       flow cut its setup, so its tree into every SE pin and clock gate
+       test pin was timed nowhere.
+     - medium
+     - A capture mode at both levels times ``scan_en`` as a data input with
+       4000 ps on the 10 ns test clock.
+     - early sign-off of both levels passes its constraints in the three
+       modes; open: sign-off of a layout
+   * - F4
+     - The interface stated 108 cycles as the grant bound for full
+       throughput, where the bench's default seed gives 1,989 writes per
+       1,000 cycles.
+     - low
+     - The bound is 104 cycles (the default seed and seeds 1 to 20 give
+       1,992 to 1,998), and the bench's sustained run judges there.
+     - bench ``sustained``

@@ -58,3 +58,4 @@ t28,tain_pwo,2d4e809 with the partial-round setup margin (landed in the commit a
 t28b,tain_pwo,99590dc (retry chain),t28's stopped second ECO round on t27's first-round database routed again by the retry chain (6 threads); final stage; sign-off slack and clocks only,-8.9 (sign-off SS),-29.4,+13.9 (sign-off FF),0,retry 1 stopped on DRT-1231 at u_broadcast.bus1_write[482]_reg in its third pass (802 46); retry 2 clean after four (815 49 26 0),n/a,n/a,a 15 ps margin alone did not hold the root-port home paths through the partial route; clock slew 60.14 ps at TT as t27 (t27's tree)
 t29,tain_pwo,99590dc,tree stage to detailed route on c21's early views (8 threads; t27's placement kept); ECO stopped in its first round for t30,-6.2 (global route after repair),-17.0,+39.2/-2.3 (global route SS/FF),0,0 after 7 route passes,n/a,6445.8 at global route,ring clock 43.4 ps after the core clock at the slice pins (two delay buffers); two branch-net registers moved to leaves; 3331 hold buffers; 83 hold chains moved behind their port buffer
 t30,tain_pwo,b6bff5c,ECO on t29's route (12 threads); final; GDS and views; whole sign-off,+5.6 (sign-off SS; flow final +7.9),0,+34.2/+10.9 (flow SS/sign-off FF),0,0 after 7 route passes; ECO round 1 clean after 8; round 2 partial route clean after 4 (no DRT-1231),n/a (with fill),6690.7 (67.1%),SIGNOFF FAIL on electrical (slew 326.9 ps at FF on 11 pins of net37583), record (setup +5.6 against t25's -27.9 ps in runs/signoff.csv) and clocks (port skew 64.9 ps from the later-clocked home registers; clock slew 63.98 ps at TT on u_core_reset_sync.stage2_reg/CLK); slack passes (+5.6/+10.9 ps); 27 registers clocked later by the ECO; flat timing met; flat skew 102.6 ps
+c22,pwo_slice,d5eb5ec (clock-path limit at 60 ps by hand),synthesis to tree stage (6 threads); a probe of clock slew at each corner,n/a,n/a,n/a,n/a,not run,41716 at placement,core 20588.4,clock pin slew at the tree stage (placement parasitics; clock wires on M5): at most 49.7 ps at SS and 41.4 ps at TT on the same pins (queue entry gates' CLK); no pin over 60 ps at SS
