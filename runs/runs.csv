@@ -59,3 +59,5 @@ t28b,tain_pwo,99590dc (retry chain),t28's stopped second ECO round on t27's firs
 t29,tain_pwo,99590dc,tree stage to detailed route on c21's early views (8 threads; t27's placement kept); ECO stopped in its first round for t30,-6.2 (global route after repair),-17.0,+39.2/-2.3 (global route SS/FF),0,0 after 7 route passes,n/a,6445.8 at global route,ring clock 43.4 ps after the core clock at the slice pins (two delay buffers); two branch-net registers moved to leaves; 3331 hold buffers; 83 hold chains moved behind their port buffer
 t30,tain_pwo,b6bff5c,ECO on t29's route (12 threads); final; GDS and views; whole sign-off,+5.6 (sign-off SS; flow final +7.9),0,+34.2/+10.9 (flow SS/sign-off FF),0,0 after 7 route passes; ECO round 1 clean after 8; round 2 partial route clean after 4 (no DRT-1231),n/a (with fill),6690.7 (67.1%),SIGNOFF FAIL on electrical (slew 326.9 ps at FF on 11 pins of net37583), record (setup +5.6 against t25's -27.9 ps in runs/signoff.csv) and clocks (port skew 64.9 ps from the later-clocked home registers; clock slew 63.98 ps at TT on u_core_reset_sync.stage2_reg/CLK); slack passes (+5.6/+10.9 ps); 27 registers clocked later by the ECO; flat timing met; flat skew 102.6 ps
 c22,pwo_slice,d5eb5ec (clock-path limit at 60 ps by hand),synthesis to tree stage (6 threads); a probe of clock slew at each corner,n/a,n/a,n/a,n/a,not run,41716 at placement,core 20588.4,clock pin slew at the tree stage (placement parasitics; clock wires on M5): at most 49.7 ps at SS and 41.4 ps at TT on the same pins (queue entry gates' CLK); no pin over 60 ps at SS
+c23,pwo_slice,1dfaac9 (make signoff; bench of 1dfaac9; ECO scripts of 650b8dc from the top's round on),synthesis to ECO round 2 (8 threads); stopped with the session,+11.6 (global route after repair),0,-6.1 (global route FF),0,0 after 8 route passes; ECO round 1 whole reroute clean after 8,41085 after synthesis,core 20588.4 (56.8% at floorplan),first layout with the recall and window-depth mends and the 60 ps clock-path limit; tree stage setup +16.1 ps and no clock pin over 60 ps at SS
+t31,tain_pwo,1dfaac9 (as c23),floorplan to detailed route on c23's early views (8 threads); stopped with the session,-66.8 (global route after repair),-663.3,-5.5 (global route FF),289,1 after 9 passes and on,n/a,n/a,root-port address paths into the home registers: their clock 72 ps before the port registers' mean (t27 48 ps); the tree stage on this placement with d5eb5ec's script and constraints gave the same tree and -52.2 ps; u_core_reset_sync.stage2_reg on a leaf; 1887 hold buffers; top registers 479.5 to 580.5 ps at the tree stage

@@ -70,7 +70,20 @@ c21's sign-off (equal to c20's), the top rows from t27's whole sign-off and
 the run's own checks unless a row names another run, and the function rows
 from `make function`.
 
-Since then the top ran again by hand on slice c21 (runs t28b, t29 and t30,
+**The design has changed since those runs.** Commits 4bd4c86 to 1dfaac9 and
+650b8dc mend two design faults, tighten the constraints and change the flow
+(design review rows F1 to F4 and P22 to P26): a recall's answer no longer
+waits for another write's request credit, the window depth is one setting of
+the whole unit, clock paths are held to 60 ps at every corner, a capture
+mode times `scan_en`, and the grant bound for full throughput is 104 cycles.
+So every layout figure in the table below comes from the RTL and scripts
+before those commits, and none of it has been measured on the current
+design. A `make signoff` of the changed design (slice run c23, top run t31,
+runs/c23_t31_make_signoff.rst) was started at 1dfaac9 and stopped with the
+session before either level reached sign-off; what it reached is in that
+record and in Status.
+
+Before that the top ran again by hand on slice c21 (runs t28b, t29 and t30,
 runs/t29_t30_top_eco_fixes.rst), on the scripts of b6bff5c: t30 meets
 setup (+5.6 ps at SS) and hold (+10.9 ps at FF) at sign-off and in flat
 timing, and its whole sign-off is SIGNOFF FAIL on electrical (one net's slew at FF), clocks (port skew 64.9 ps against 58.8 ps from the home registers that the ECO clocked later, and the reset synchronizer's clock slew, now 63.98 ps at TT) and record (runs/signoff.csv still holds t25's -27.9 ps). The rows below
@@ -82,9 +95,9 @@ lost their outputs with their machine, and no table figure comes from them.
 | target | specified | measured | run |
 |---|---|---|---|
 | sustained writes per 1,000 cycles | at least 1,990 with grants within 104 cycles | 1,997 at 104 cycles on the bench's default seed and 1,992 to 1,998 on seeds 1 to 20; at 108 the default seed gives 1,989; at 48 cycles with WINDOW_DEPTH 128, 1,997 (default seed) and 1,991 to 1,998 (seeds 1 to 10) | bench `sustained`, c5b7abb (the 128 figures at 04b2a1d); the interface, section Throughput and latency |
-| bench runs | 12 pass | 12 pass with the default seeds, 8.0 s of simulation; each planted fault is caught by its run, among them three ring node faults and the changes of the three mutants that the current bench newly catches (`tests/cases/tb_revision_faults.sh`, `tests/cases/tb_mutant_faults.sh`) | `make function`, 4308126 (30 min on four cores) |
-| mutants caught, all modules / control | 85% / 70% | top 100% (30 of 30) / 90% (18 of 20), survivors 98 and 106, which only keep a slice's root gate open; slice 96.7% (29 of 30) / 95% (19 of 20), survivors 21 (equivalent) and 90 (a return one cycle later); on the bench of eff6973 top 17 of 20 control and slice 27 of 30 | `--only mutants` at both levels, 4308126 (doc/verification.rst, section Mutants of the current draw) |
-| coverage, lines / branches | 90% / 90% | top 99.4% / 98.3%, slice 99.5% / 98.2% | `make function`, 4308126 |
+| bench runs | 12 pass | 12 pass with the default seeds; each planted fault is caught by its run, among them the recall that waits for another write's credit and the dropped stashed recall (`tests/cases/tb_revision_faults.sh`, `tests/cases/tb_mutant_faults.sh`); at a window depth of 128, `wrap`, `sustained` and `burst` pass and each fails with the slices held at 256 (`tests/cases/tb_window_depth.sh`) | `make function`, 650b8dc |
+| mutants caught, all modules / control | 85% / 70% | current design: top 100% (30 of 30) / 75% (15 of 20), survivors 92, 105 and 107 (the next pending recall picked one cycle later), 99 (a slice's own clock gate held open) and 109 (the write-back's busy inverted), none yet given a better test; before the recall change, top 90% (18 of 20) and slice 96.7% / 95% (doc/verification.rst, section Mutants of the current draw) | `make function` at 650b8dc; slice draw at 4308126 |
+| coverage, lines / branches | 90% / 90% | top 99.1% / 98.4%, slice 99.2% / 98.3% | `make function`, 650b8dc |
 | slice cells after synthesis | 22,000 planned (44,000 ceiling) | 39,639 (11,095 flops, 26 clock gates); 45,140 after the global-route stage | c16 |
 | slice utilization at floorplan, aspect | 54%, 1.4:1 | 55.8% (standard cells without taps and fill, with the SRAMs, over the core), 59.3% after the global-route stage; 1.407:1 | `make floorplan-check`, c16 |
 | channels between slices | at most 12 um | 11.664 um | `make channels`, t27 |
@@ -128,39 +141,41 @@ at the top (fe4196e), and the slice's early index free and clock gates by
 unit (bda9174), with the bench's checks for them (d36cf17).
 
 Open, with the next step for each:
-- Slice: closed. The clean `make signoff` at 2d4e809 repeated c20 to
-  every figure (run c21), with both ECO rounds and the retry started by
-  make at 8 threads, and its whole sign-off is SIGNOFF PASS.
-- Top t27 (runs/c21_t27_clean_make_signoff.rst), from the same clean run:
-  SIGNOFF FAIL on setup (-6.1 ps at SS on 6 root-port address paths into
-  the ports' home registers) and clock slew (60.14 ps at TT against 60 ps
-  on `u_core_reset_sync.stage2_reg/CLK`). Record: runs/signoff.csv still
-  holds t25's top figures; it needs a `--record` run on a top that closes.
-- Top t28b, t29 and t30 on c21, by hand with make's settings
-  (runs/t29_t30_top_eco_fixes.rst); the scripts are those of b6bff5c:
-  - t28b: the ECO retry chain (design review P20) routed t28's stopped
-    round, whose first retry stopped on DRT-1231 again and whose second
-    routed clean; sign-off still read -8.9 ps on the home paths, so a
-    15 ps repair margin alone does not hold them.
-  - t29's tree stage keeps registers off branch nets (P17), brings the
-    ring clock 43.4 ps after the core clock at the slice pins (P18), and
-    moves hold chains off the home hash (83 chains, P19).
-  - t30's ECO clocks 27 home registers about 25 ps later (P21). Sign-off:
-    setup +5.6 ps at SS, hold +10.9 ps at FF; flat timing meets both
-    modes at both corners. Its whole sign-off: SIGNOFF FAIL on electrical (one net's slew at FF), clocks (port skew 64.9 ps against 58.8 ps from the home registers that the ECO clocked later, and the reset synchronizer's clock slew, now 63.98 ps at TT) and record (runs/signoff.csv still holds t25's -27.9 ps).
-  - Open after t30: electrical, one long net (`net37583`, 326.9 ps of
-    slew at FF against 320 ps) that the ECO's design repair resized but
-    did not buffer; the later clock of the home registers, which fails
-    sign-off's port skew (64.9 ps against 58.8 ps) and flat clock skew
-    (102.6 ps against 100 ps), so it has to give way to a delay inside
-    those bounds or to a shorter wire from the hash (about 95 um from the
-    west edge); the reset synchronizer's clock slew (63.98 ps), since the
-    tree stage's branch-net move did not take that register; and a chain
-    moved behind a port buffer in an ECO round gets no design repair in
-    that round (t30's second round began at -238.8 ps until its own repair
-    mended the moved chain's net).
-  - Next: those two fixes, then one clean `make signoff`, then
-    `signoff run --record` on the top.
+- The changed design (F1 to F4, P22 to P26) has not been signed off. Its
+  `make signoff` (c23, t31; runs/c23_t31_make_signoff.rst) reached the
+  slice's ECO and the top's detailed route before the session stopped it.
+  At the top's global route the root-port address paths into the ports'
+  home registers missed setup by 66.8 ps at SS: the same placement run
+  with the tree-stage script and constraints of d5eb5ec gave the same tree
+  and the same miss, so it comes with this placement (on the changed
+  slice's views), not from the new tree-stage script or the 60 ps limit.
+  The home registers' clock stood 72 ps before the port registers' mean
+  there (48 ps in t27). The ECO's later clock now comes in up to four
+  steps inside the port-skew bound (P23), but no run has reached the ECO
+  with it. Next: one clean `make signoff` started early in a session, then
+  `signoff run --record` on both levels once they pass.
+- Slice: the clean `make signoff` at 2d4e809 (run c21) is SIGNOFF PASS on
+  the RTL before the recall change. The changed slice has 41,085 cells
+  after synthesis and 56.8% utilization at the floorplan (the floorplan
+  check allows 51 to 57%); in c23 it met setup at the global route
+  (+11.6 ps at SS, hold -6.1 ps at FF) and its ECO's whole reroute was
+  clean after eight passes.
+- Top t27 (clean run at 2d4e809) failed setup (-6.1 ps) and clock slew
+  (60.14 ps at TT). Top t30 (by hand on c21, scripts of b6bff5c) met setup
+  (+5.6 ps) and hold (+10.9 ps) and failed electrical (`net37583`, 326.9 ps
+  at FF), clocks (port skew 64.9 ps from the ECO's later clock; clock slew
+  63.98 ps at TT on `u_core_reset_sync.stage2_reg/CLK`) and record. The
+  fixes for all three are P22 to P26, not yet through sign-off
+  (runs/t29_t30_top_eco_fixes.rst).
+- Record: runs/signoff.csv still holds t25's top figures and c20's slice
+  figures; both need a `--record` run on a design that passes.
+- Surviving control mutants at the top after the recall change: 92, 105
+  and 107 (the next pending recall is picked one cycle later, so returned
+  writes ask again a cycle apart later), 99 (a slice's own clock gate held
+  open) and 109 (the write-back unit's busy inverted). The draw still
+  passes (15 of 20), and none has a better test yet.
+- One branch of the recall stash, a stashed recall whose write is released
+  while it waits, is not reached by the bench since the recall change.
 - The partial-route stalls are explained (design review row P12): a route
   stopped by DRT-1231 keeps its partial routing in the router's memory, and
   a retry in the same session starts from that count and never clears it.
