@@ -97,8 +97,11 @@ repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_clon
   -skip_buffer_removal -skip_pin_swap -repair_tns 100 -max_iterations 100
 shrink_hold_buffers $hold_margin
 detailed_placement
+# With overflow left, a call without a report file of its own wrote one
+# under a garbled name in the working folder (run t31)
 utl::teeFileBegin $reports/6_grt_congestion_sized.txt
-global_route {*}$grt_layer_args -congestion_iterations 10 -allow_congestion -verbose
+global_route {*}$grt_layer_args -congestion_iterations 10 -allow_congestion -verbose \
+  -congestion_report_file $reports/6_grt_congestion_sized.rpt
 utl::teeFileEnd
 
 # ASAP7 has no antenna rules and no diode cell, and repair_antennas without

@@ -70,6 +70,15 @@ Top t31
 - Detailed route: 17988 2327 1507 14 7 7 1 1 1, then one violation in
   every pass until the session stopped it.
 
+All 289 edges of overflow are on one net, ``net33826``, from the repair
+buffer ``wire33836`` (BUFx16f at x = 468.1, y = 5.3 um, by the die's south
+edge) to ``wire41108`` (x = 486.4, y = 130.8 um): 216 entries of vertical
+congestion with a capacity of 0 at x = 490.77 um, from y = 21.7 to 123.1 um.
+The global route's report of them went to a file with a garbled name in the
+checkout's root, since that call named no report file (the stage now names
+one). Whether the detailed route's last violation is on the same net was
+not read.
+
 The worst paths are the root-port address into the ports' home registers,
 as in t27::
 
