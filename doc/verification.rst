@@ -309,6 +309,16 @@ The mutant checks have not been run again with these checks.
 Mutants of the current draw
 ---------------------------
 
+The recall change of 4bd4c86 changed the RTL and so the draw. ``make
+function`` on 650b8dc drew the top's mutants again: 30 of 30 caught, and 15
+of 20 in control logic (at least 14). The survivors are 92, 105 and 107,
+which make the recall unit pick the next pending write only from its free
+state, so a chain of returned writes asks again one cycle later each; 99,
+which holds a slice's own clock gate open; and 109, which inverts the
+write-back unit's busy. None has a better test yet, and the slice's own
+draw was not run on this RTL. The tables below are those of eff6973 and
+4308126.
+
 Both levels' mutant checks were run on the RTL of eff6973 (unchanged since),
 first with the bench of that commit and then with the bench of 4308126. That
 bench adds the pointer jump timing of ``wrap``, the recall in the cycle of
