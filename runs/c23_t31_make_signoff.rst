@@ -36,11 +36,19 @@ detailed route            clean after eight passes             nine passes
 ECO round 1               184 slew buffers on 116 nets, 1,537  69 on 62,
                           hold buffers; whole reroute clean    1,442; twelve
                           after eight passes
-ECO round 2               2 slew buffers, 16 hold buffers
+ECO round 2               2 slew buffers, 16 hold buffers;     41 hold
+                          DRT-1231 in the partial route and    buffers; one
+                          in the first retry, the second       retry
+                          retry clean after eight passes
+final stage (flow SDC)    setup +6.5 ps SS, hold +10.1 ps FF   +1.1, +10.0
 ========================  ===================================  ==============
 
 The route passes were 35806 8877 7321 502 21 7 7 0, and the ECO's whole
-reroute 37961 9361 7870 499 74 30 30 0. The recall change adds 256 pending
+reroute 37961 9361 7870 499 74 30 30 0. Round 2's partial route stopped on
+DRT-1231 at ``u_queue.g_bank[0].g_entry[0].entry_q[554]_reg/SE``, its first
+retry at ``u_order.entries[56][3]_reg/SE`` and
+``u_writeback.raw_data_q[384]_reg/SE``, and the second retry routed clean
+(1004 122 53 41 8 8 11 0), all started by make's loop (design review P20). The recall change adds 256 pending
 bits and their lowest-index tree, about 3.6 % more cells, and the slice met
 setup at every stage it reached.
 
