@@ -1,5 +1,5 @@
 make signoff of the changed design (slice c23, top t31), stopped before sign-off
-==============================================================================
+================================================================================
 
 Runs c23 and t31 are one ``make signoff`` in a clean checkout of commit
 1dfaac9, with an empty build folder and an empty ``HOME``, started at 19:18
