@@ -194,8 +194,11 @@ A cell's share of the slew is larger at the slow corner (a ``BUFx8`` stage
 gives 37 ps against 25 ps with 18 fF), but the wire's share is the same at
 every corner, since the kit has one extraction for all of them. At a clock
 pin on a long branch wire the slow corner is therefore little slower than the
-typical one, and only a limit equal to the typical one at the slow corner
-holds 60 ps on every net. For example, the slice's tree stage of run c22 read at most
+typical one, so the slow corner is held to the typical corner's limit. This
+has not been enough: the sign-off of slice run c23 passed 60 ps at SS and FF
+and read 66.0 ps at TT on 14 of 11,363 clock pins
+(``u_queue.g_bank[1].g_entry[1].entry_q[373]_reg/CLK``), for a reason not
+yet found. For example, the slice's tree stage of run c22 read at most
 49.7 ps at the slow corner and 41.4 ps at the typical one on the same pins.
 
 Exceptions

@@ -489,8 +489,9 @@ with its fix and the test that covers it. The Tain-PWO plan carries every fix.
      - medium
      - Every SDC of both levels holds clock paths to 60 ps at every corner
        (Tain-PWO constraints, section Design rules).
-     - c22 tree stage: at most 49.7 ps at SS (41.4 ps at TT); open:
-       sign-off of a layout built with it
+     - c22 tree stage: at most 49.7 ps at SS (41.4 ps at TT); open: the
+       sign-off of c23 passed 60 ps at SS and FF but read 66.0 ps at TT on
+       14 clock pins of the queue, cause not found
    * - F1
      - A recall that follows a return waited for the returned write's
        request credit: the recall unit held the new request until the

@@ -106,10 +106,32 @@ gave the same tree (top registers 479.5 to 580.5 ps, 1,887 hold buffers, 80
 chains moved) and -52.2 ps, so the miss comes with this placement, which is
 the first on the changed slice's views.
 
+Slice sign-off on the current RTL
+---------------------------------
+
+Since the checkout's RTL still had the depth override, the slice's whole
+sign-off was run by hand on c23's build with the RTL of 4acc919 (the
+package setting, the same design at a depth of 256), in a checkout of its
+own with its own output folder. It ended::
+
+    FAIL  clocks  slew/func/TT: 66.031 ps (at most 60),
+          u_queue.g_bank[1].g_entry[1].entry_q[373]_reg/CLK; 14 of 11363 pins over
+    FAIL  record  cell_area_um2 7845.3 (7616.7), synth_cells 41081 (39635),
+          timed_endpoints 84181 (47458)
+    SIGNOFF FAIL pwo_slice (not signed off): 27 passed; failed: clocks, record
+
+Setup +6.5 ps at SS and hold +8.0 ps, every mode met (capture too), and
+electrical, equiv, drc, lvs, bench, mutants (survivors 22, 25, 90 and 98),
+gatesim, power (33.58 mW) and ir passed. The electrical check passed the
+60 ps clock-path limit at SS and FF while the clocks check read 66.0 ps at
+TT on 14 pins, so the typical corner is not bounded by the slow one there;
+the cause was not found. The record misses follow from the recall change
+(cells) and the capture mode (timed endpoints).
+
 Not run
 -------
 
-The slice's final stage, views and sign-off, and the top's ECO, final stage
-and sign-off did not run before the stop, nor did any own check. The later
+The top's ECO, final stage and sign-off did not run before the stop, nor
+did any own check. The later
 clock in up to four passes (P23) and the top's ECO wire repair (P24) are
 therefore untested.

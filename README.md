@@ -155,7 +155,11 @@ Open, with the next step for each:
   with it. Next: one clean `make signoff` started early in a session, then
   `signoff run --record` on both levels once they pass.
 - Slice: the clean `make signoff` at 2d4e809 (run c21) is SIGNOFF PASS on
-  the RTL before the recall change. The changed slice has 41,085 cells
+  the RTL before the recall change. The changed slice (c23, signed off by
+  hand on the RTL of 4acc919) is SIGNOFF FAIL on clocks (66.0 ps of clock
+  slew at TT on 14 queue register pins, though 60 ps passed at SS and FF)
+  and record (cell count and timed endpoints grew); 27 checks passed,
+  setup +6.5 ps at SS and hold +8.0 ps. The changed slice has 41,085 cells
   after synthesis and 56.8% utilization at the floorplan (the floorplan
   check allows 51 to 57%); in c23 it met setup at the global route
   (+11.6 ps at SS, hold -6.1 ps at FF) and its ECO's whole reroute was
