@@ -25,9 +25,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_max_transition 320 [current_design]
 set_max_fanout 32 [current_design]
 
-# Clock slew is held to 60 ps at the typical corner. The slow corner is never faster,
-# and a wire's share of the slew is the same at every corner, so the flow and sign-off
-# hold the slow corner to the same 60 ps.
+# Clock slew is held to 60 ps at the typical corner. A wire's share of the slew is the
+# same at every corner, so the flow and sign-off hold the slow and fast corners to the
+# same 60 ps.
 set_max_transition -clock_path 60 [all_clocks]
 
 # On-chip variation

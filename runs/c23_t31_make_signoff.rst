@@ -18,8 +18,8 @@ The checkout's ``rtl/top/tain_pwo.sv`` still passes the depth to the slices
 as a parameter, which 650b8dc replaces by the package setting. At a depth
 of 256 both give the same design, but the slice's sign-off in this checkout
 would fail its design check on those overrides (``make function`` at 1dfaac9
-did). The session stopped the run at about 23:10, before either level
-reached sign-off.
+did). The run was stopped at about 23:10, during the top's detailed route
+and before the slice's own sign-off in the run had ended.
 
 Slice c23
 ---------
