@@ -2,7 +2,7 @@
 source flow/setup.tcl
 source flow/report.tcl
 
-read_db $out_dir/6_eco.odb
+read_db $out_dir/6_clock.odb
 set ::clock_tree_built 1
 constrain_design
 set block [ord::get_db_block]
@@ -48,6 +48,18 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency -include_internal_latency
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+# Behind a clock gate OpenSTA holds a clock pin to the data limit, so the
+# register clock pins are listed by their own slew
+set slews {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {[string is double -strict $slew]} {
+    lappend slews [list $slew [get_full_name $pin]]
+  }
+}
+foreach entry [lrange [lsort -real -decreasing -index 0 $slews] 0 4] {
+  puts [format "clock pin slew %6.1f ps %s" {*}$entry]
+}
 utl::teeFileEnd
 
 # Picture of the routed layout

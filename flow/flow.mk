@@ -168,7 +168,26 @@ build/$(1)/6_eco.odb: build/$(1)/.eco.md5
 	@if test -f build/$(1)/reports/6_eco_fallback.txt; then echo "eco: FALLBACK in build/$(1)/6_eco.odb:"; \
 	  cat build/$(1)/reports/6_eco_fallback.txt; fi
 
-build/$(1)/.final.md5: build/$(1)/6_eco.odb $(2) FORCE
+# Clock pins over the slew target get their leaf split in two, with the
+# timing ECO's retry sessions for a stopped route
+build/$(1)/.clock.md5: build/$(1)/6_eco.odb $(2) FORCE
+	$$(call checksum,$$< $(2) flow/setup.tcl flow/extract.tcl flow/eco_procs.tcl flow/eco_retry.tcl flow/clock_slew_eco.tcl,$$(FLOW_THREADS))
+
+build/$(1)/6_clock.odb: build/$(1)/.clock.md5
+	rm -f build/$(1)/6_eco.next build/$(1)/reports/6_clock_fallback.txt
+	DESIGN=$(1) SDC=$(3) OUT_DIR=build/$(1) $$(FLOW_ENV) \
+	$$(OPENROAD) -log build/$(1)/logs/6_clock.log flow/clock_slew_eco.tcl
+	while test -f build/$(1)/6_eco.next; do \
+	  read -r log script settings < build/$(1)/6_eco.next; rm build/$(1)/6_eco.next; \
+	  echo "clock_eco: next session flow/$$$$script, log $$$$log, $$$$settings"; \
+	  env $$$$settings DESIGN=$(1) SDC=$(3) OUT_DIR=build/$(1) $$(FLOW_ENV) \
+	  $$(OPENROAD) -log build/$(1)/logs/$$$$log flow/$$$$script || exit 1; \
+	done
+	@test -f $$@ || { echo "clock_eco: openroad ended without writing $$@"; exit 1; }
+	@if test -f build/$(1)/reports/6_clock_fallback.txt; then echo "clock_eco: FALLBACK in $$@:"; \
+	  cat build/$(1)/reports/6_clock_fallback.txt; fi
+
+build/$(1)/.final.md5: build/$(1)/6_clock.odb $(2) FORCE
 	$$(call checksum,$$< $(2) flow/setup.tcl flow/report.tcl flow/final.tcl,$$(FLOW_THREADS))
 
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef &: build/$(1)/.final.md5
@@ -186,7 +205,7 @@ $(eval $(call later_stages,tain_pwo,$(TOP_SDC_FILES) $(SLICE_VIEWS),$(TOP_SDC),$
 ECO_PRECHECK_tain_pwo = cmp $(TOP_PLACE_VIEW_DIR)/pwo_slice.lef build/pwo_slice/pwo_slice.lef || \
   { echo "eco: the slice LEF that the top was placed on differs from the routed slice's"; exit 1; }
 
-build/tain_pwo/.eco.md5 build/tain_pwo/6_eco.odb build/tain_pwo/.final.md5 build/tain_pwo/6_final.odb \
+build/tain_pwo/.eco.md5 build/tain_pwo/6_eco.odb build/tain_pwo/.clock.md5 build/tain_pwo/6_clock.odb build/tain_pwo/.final.md5 build/tain_pwo/6_final.odb \
   build/tain_pwo/6_final.def build/tain_pwo/6_final.v build/tain_pwo/6_final.spef: private FLOW_THREADS = $(TOP_ECO_THREADS)
 
 # Stream out
