@@ -55,7 +55,10 @@ if {[dict size $leaf_nets] == 0} {
 }
 
 # Split leaves
+# The incremental global route starts ahead of the edits, so that it takes
+# the new nets along.
 remove_fillers
+global_route {*}$grt_layer_args -start_incremental -allow_congestion
 proc centre {iterms} {
   set sum_x 0.0
   set sum_y 0.0
@@ -172,7 +175,6 @@ foreach inst $moved {
     }
   }
 }
-global_route {*}$grt_layer_args -start_incremental -allow_congestion
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]
