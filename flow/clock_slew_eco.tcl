@@ -11,7 +11,8 @@ source flow/setup.tcl
 source flow/eco_procs.tcl
 
 set input_db $out_dir/6_eco.odb
-set output_db $out_dir/6_clock.odb
+set output_db $out_dir/6_clock_split.odb
+file delete -force $out_dir/6_clock.split
 read_db $input_db
 set ::clock_tree_built 1
 constrain_design
@@ -124,6 +125,9 @@ dict for {name net} $leaf_nets {
   place_at $buffer [centre $kept]
   place_at $copy [centre $split]
   lappend moved $buffer $copy
+  # The parent's double spacing goes, since with it the rerouted parent took
+  # 124 um of M5 and M6 for the 72 um it had had, and its leaves came 26 ps late
+  $parent setNonDefaultRule NULL
   foreach touched_net [list $parent $net $copy_net] {
     dict set touched [$touched_net getName] $touched_net
   }
@@ -133,6 +137,12 @@ if {[llength $moved] == 0} {
   file copy -force $input_db $output_db
   exit
 }
+
+# The split moves clock arrivals by a few ps, so the make step runs a hold
+# round of the timing ECO after this session
+set handle [open $out_dir/6_clock.split w]
+puts $handle [join [dict keys $leaf_nets] \n]
+close $handle
 
 # Legalize the moved buffers only
 set locked {}
@@ -203,6 +213,7 @@ if {$failed} {
     puts $handle "6_clock: the route stopped ($message); the timing ECO's database stands"
     close $handle
     file copy -force $input_db $output_db
+    file delete -force $out_dir/6_clock.split
     exit
   }
   puts "clock_eco: DRT-1231 on [join [lmap inst $instances {$inst getName}] {, }];\
@@ -271,6 +282,7 @@ if {$failed || $violations > 0} {
   puts $handle "6_clock: $reason; the timing ECO's database stands"
   close $handle
   file copy -force $input_db $output_db
+  file delete -force $out_dir/6_clock.split
   exit
 }
 

@@ -13,6 +13,8 @@ source flow/eco_procs.tcl
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set partial_only [expr {[info exists ::env(ECO_PARTIAL_ONLY)] && $::env(ECO_PARTIAL_ONLY) eq "1"}]
 set input_db [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$out_dir/6_route.odb"}]
+# The clock slew stage runs a round of its own into its own database
+set output_db [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$out_dir/6_eco.odb"}]
 
 # The next session of the stage: a second round, or a retry of a stopped
 # partial route. This session names it in 6_eco.next and ends, and the make
@@ -430,7 +432,7 @@ if {[dict size $touched] > 0} {
         [destroy_instance_wires $instances] wires of their nets removed, retry in a session of its own"
       write_db $out_dir/${tag}_retry.odb
       next_session ${tag}_retry.log eco_retry.tcl [list ECO_RETRY_DB=$out_dir/${tag}_retry.odb \
-        ECO_RETRY_OUT=$out_dir/6_eco.odb ECO_RETRY_FALLBACK=$input_db ECO_RETRY_TAG=${tag}_retry]
+        ECO_RETRY_OUT=$output_db ECO_RETRY_FALLBACK=$input_db ECO_RETRY_TAG=${tag}_retry]
     }
   }
   set attempt 0
@@ -499,7 +501,7 @@ if {[dict size $touched] > 0} {
       set handle [open $reports/6_eco_fallback.txt w]
       puts $handle "$tag: partial route not clean; the database of round [expr {$round - 1}] stands ($input_db)"
       close $handle
-      file copy -force $input_db $out_dir/6_eco.odb
+      file copy -force $input_db $output_db
       exit
     }
     puts "eco: every signal net is routed again, [destroy_signal_wires $block] wires removed"
@@ -537,5 +539,5 @@ if {$round == 1 && [info exists rerouted] && $rerouted} {
   puts "eco: round 1 routed every net again, so round 2 repairs its extraction"
   next_session 6_eco_round2.log eco.tcl [list ECO_ROUND=2 ECO_PARTIAL_ONLY=1 ECO_INPUT=$out_dir/6_eco_round1.odb]
 } else {
-  write_db $out_dir/6_eco.odb
+  write_db $output_db
 }

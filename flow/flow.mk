@@ -132,6 +132,16 @@ build/pwo_slice/5_cts.odb: build/pwo_slice/.cts.md5
 # the nets it touched.
 ECO_FULL_ROUTE_pwo_slice := 1
 ECO_FULL_ROUTE_tain_pwo := 1
+# Sessions that a stage's session leaves in 6_eco.next, one after another
+define next_sessions
+	while test -f build/$(1)/6_eco.next; do \
+	  read -r log script settings < build/$(1)/6_eco.next; rm build/$(1)/6_eco.next; \
+	  echo "next session flow/$$$$script, log $$$$log, $$$$settings"; \
+	  env $$$$settings DESIGN=$(1) SDC=$(2) OUT_DIR=build/$(1) $$(FLOW_ENV) \
+	  $$(OPENROAD) -log build/$(1)/logs/$$$$log flow/$$$$script || exit 1; \
+	done
+endef
+
 define later_stages
 build/$(1)/.grt.md5: build/$(1)/5_cts.odb $(4) FORCE
 	$$(call checksum,$$< $(4) flow/setup.tcl flow/report.tcl flow/grt.tcl,$$(FLOW_THREADS))
@@ -168,23 +178,26 @@ build/$(1)/6_eco.odb: build/$(1)/.eco.md5
 	@if test -f build/$(1)/reports/6_eco_fallback.txt; then echo "eco: FALLBACK in build/$(1)/6_eco.odb:"; \
 	  cat build/$(1)/reports/6_eco_fallback.txt; fi
 
-# Clock pins over the slew target get their leaf split in two, with the
-# timing ECO's retry sessions for a stopped route
+# Clock pins over the slew target get their leaf split in two, and a hold
+# round of the timing ECO follows a split; both use the ECO's retry sessions
+# for a stopped route
 build/$(1)/.clock.md5: build/$(1)/6_eco.odb $(2) FORCE
-	$$(call checksum,$$< $(2) flow/setup.tcl flow/extract.tcl flow/eco_procs.tcl flow/eco_retry.tcl flow/clock_slew_eco.tcl,$$(FLOW_THREADS))
+	$$(call checksum,$$< $(2) flow/setup.tcl flow/report.tcl flow/extract.tcl flow/eco.tcl flow/eco_procs.tcl flow/eco_retry.tcl flow/clock_slew_eco.tcl,$$(FLOW_THREADS))
 
 build/$(1)/6_clock.odb: build/$(1)/.clock.md5
-	rm -f build/$(1)/6_eco.next build/$(1)/reports/6_clock_fallback.txt
+	rm -f build/$(1)/6_eco.next build/$(1)/6_clock.split build/$(1)/6_clock_split.odb build/$(1)/reports/6_clock_fallback.txt
 	DESIGN=$(1) SDC=$(3) OUT_DIR=build/$(1) $$(FLOW_ENV) \
 	$$(OPENROAD) -log build/$(1)/logs/6_clock.log flow/clock_slew_eco.tcl
-	while test -f build/$(1)/6_eco.next; do \
-	  read -r log script settings < build/$(1)/6_eco.next; rm build/$(1)/6_eco.next; \
-	  echo "clock_eco: next session flow/$$$$script, log $$$$log, $$$$settings"; \
-	  env $$$$settings DESIGN=$(1) SDC=$(3) OUT_DIR=build/$(1) $$(FLOW_ENV) \
-	  $$(OPENROAD) -log build/$(1)/logs/$$$$log flow/$$$$script || exit 1; \
-	done
+	$$(call next_sessions,$(1),$(3))
+	@test -f build/$(1)/6_clock_split.odb || { echo "clock_eco: openroad ended without writing build/$(1)/6_clock_split.odb"; exit 1; }
+	if test -f build/$(1)/6_clock.split; then \
+	  ECO_ROUND=3 ECO_PARTIAL_ONLY=1 ECO_INPUT=build/$(1)/6_clock_split.odb ECO_OUTPUT=$$@ \
+	  DESIGN=$(1) SDC=$(3) OUT_DIR=build/$(1) $$(FLOW_ENV) \
+	  $$(OPENROAD) -log build/$(1)/logs/6_clock_hold.log flow/eco.tcl; \
+	else cp build/$(1)/6_clock_split.odb $$@; fi
+	$$(call next_sessions,$(1),$(3))
 	@test -f $$@ || { echo "clock_eco: openroad ended without writing $$@"; exit 1; }
-	@if test -f build/$(1)/reports/6_clock_fallback.txt; then echo "clock_eco: FALLBACK in $$@:"; \
+	@if test -f build/$(1)/reports/6_clock_fallback.txt; then echo "clock_eco: FALLBACK:"; \
 	  cat build/$(1)/reports/6_clock_fallback.txt; fi
 
 build/$(1)/.final.md5: build/$(1)/6_clock.odb $(2) FORCE
