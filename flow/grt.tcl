@@ -41,12 +41,25 @@ stage_report 6_grt_before_repair
 # At the top, nets of 190 to 220 um from one buffer read up to 0.71 ns of
 # slew once extracted, against 0.32 ns (run t17), far above the estimate, so
 # the top's wires get a buffer every 120 um whatever the estimate says.
-estimate_parasitics -placement
-if {$design eq "tain_pwo"} {
+# Buffers moved off wires across a slice (clear_slice_crossings in the common
+# setup) can leave wires over 120 um, so repair runs again after each move.
+proc repair_wires {} {
+  if {$::design ne "tain_pwo"} {
+    repair_design
+    return
+  }
+  if {[clear_slice_crossings] > 0} {
+    estimate_parasitics -placement
+  }
   repair_design -max_wire_length 120
-} else {
-  repair_design
+  set round 0
+  while {[clear_slice_crossings] > 0 && [incr round] <= 3} {
+    estimate_parasitics -placement
+    repair_design -max_wire_length 120
+  }
 }
+estimate_parasitics -placement
+repair_wires
 
 # Margins
 # The slice keeps the setup margin of its tree stage. Both levels repair
@@ -71,11 +84,7 @@ repair_hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percen
 # A chain moved behind its port buffer can drive that buffer's far loads
 # (486 ps of slew in run t30's ECO), so design repair runs again after it.
 if {[bypass_hold_buffers $hold_margin [expr {$design eq "tain_pwo" ? 50 : 0}]] > 0} {
-  if {$design eq "tain_pwo"} {
-    repair_design -max_wire_length 120
-  } else {
-    repair_design
-  }
+  repair_wires
 }
 detailed_placement
 # After repair the slice kept 311 edges of overflow, 2 at most on one edge,
