@@ -65,6 +65,18 @@ if {$design eq "tain_pwo"} {
 # Global placement
 global_placement {*}$modes -density $density
 
+# At the top the timing-driven passes keep their repair's buffers from an
+# overflow of 0.4, when the cells still stand far apart. Placed, many sit a
+# few microns from both ends of their net: eight of them, about 150 ps at
+# SS, lay on the root-port address paths through the home hash (run t31),
+# and setup repair, which keeps buffers for the port buffers' sake, never
+# took them out. They go here, and repair_design below buffers the placed
+# wires. Passes without kept buffers spread the slot registers, whose gated
+# trees then came out 100 ps late.
+if {$design eq "tain_pwo"} {
+  remove_buffers {*}[lmap cell [get_cells -filter "ref_name =~ BUF*" place*] {get_full_name $cell}]
+}
+
 # Scan chains, tie cells, port buffers and electrical repair
 source flow/scan_stitch.tcl
 repair_tie_fanout [lindex [get_lib_pins */TIELOx1_ASAP7_75t_R/L] 0]
