@@ -41,8 +41,112 @@ stage_report 6_grt_before_repair
 # At the top, nets of 190 to 220 um from one buffer read up to 0.71 ns of
 # slew once extracted, against 0.32 ns (run t17), far above the estimate, so
 # the top's wires get a buffer every 120 um whatever the estimate says.
-# Buffers moved off wires across a slice (clear_slice_crossings in the common
-# setup) can leave wires over 120 um, so repair runs again after each move.
+# Buffers moved off wires across a slice can leave wires over 120 um, so
+# repair runs again after each move.
+# Buffers that leave a wire across a slice
+# Repair puts a long wire's buffer on the straight line between its pins, and
+# over a slice the legalizer moves it to the band or the spine beside it. A
+# wire from there to the slice's far side has no free column inside its box,
+# and the global router, which looks for a detour only near that box, runs
+# it over the slice's obstructions (run t31: 289 edges of overflow on one
+# scan hop from the south band to the spine across slice 2). Such a buffer
+# moves to the nearest free column (a channel or the west or east strip), at
+# its own height if it stands over a slice, else at the middle of the row
+# that its wire crosses. The caller legalizes. Returns the buffers moved.
+proc clear_slice_crossings {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set slices {}
+  set spans {}
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend slices [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend spans [list [$box xMin] [$box xMax]]
+    lappend rows [list [$box yMin] [$box yMax]]
+  }
+  set rows [lsort -unique $rows]
+
+  # Free columns between the slices, inset by 1.5 um
+  set core [$block getCoreArea]
+  set inset [expr {round(1.5 * $dbu)}]
+  set columns {}
+  set left [$core xMin]
+  foreach span [lsort -integer -index 0 [lsort -unique $spans]] {
+    lassign $span x0 x1
+    if {$x0 - $left > 2 * $inset} {
+      lappend columns [list [expr {$left + $inset}] [expr {$x0 - $inset}]]
+    }
+    set left [expr {max($left, $x1)}]
+  }
+  if {[$core xMax] - $left > 2 * $inset} {
+    lappend columns [list [expr {$left + $inset}] [expr {[$core xMax] - $inset}]]
+  }
+
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} continue
+    if {[[$input getNet] getSigType] ne "SIGNAL"} continue
+    lassign [$output getAvgXY] - x y
+
+    # Over a slice, or at one end of a wire across a slice row
+    set target_y ""
+    foreach slice $slices {
+      lassign $slice x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set target_y $y
+        break
+      }
+    }
+    if {$target_y eq ""} {
+      foreach net [list [$input getNet] [$output getNet]] {
+        set box {inf inf -inf -inf}
+        foreach iterm [$net getITerms] {
+          lassign [$iterm getAvgXY] - pin_x pin_y
+          lassign $box x0 y0 x1 y1
+          set box [list [expr {min($x0, $pin_x)}] [expr {min($y0, $pin_y)}] [expr {max($x1, $pin_x)}] [expr {max($y1, $pin_y)}]]
+        }
+        lassign $box x0 y0 x1 y1
+        set free 0
+        foreach column $columns {
+          lassign $column c0 c1
+          if {$c0 - $inset < $x1 && $c1 + $inset > $x0} {
+            set free 1
+            break
+          }
+        }
+        if {$free} continue
+        foreach row $rows {
+          lassign $row r0 r1
+          if {$y0 < $r0 && $y1 > $r1} {
+            set target_y [expr {($r0 + $r1) / 2}]
+            break
+          }
+        }
+        if {$target_y ne ""} break
+      }
+    }
+    if {$target_y eq ""} continue
+
+    set best ""
+    foreach column $columns {
+      lassign $column c0 c1
+      set column_x [expr {min(max($x, $c0), $c1)}]
+      if {$best eq "" || abs($column_x - $x) < abs($best - $x)} {
+        set best $column_x
+      }
+    }
+    $inst setLocation [expr {int($best) - [[$inst getMaster] getWidth] / 2}] [expr {int($target_y)}]
+    incr moved
+  }
+  puts "clear_slice_crossings: $moved buffers moved to a free column"
+  return $moved
+}
+
 proc repair_wires {} {
   if {$::design ne "tain_pwo"} {
     repair_design

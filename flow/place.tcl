@@ -73,8 +73,11 @@ global_placement {*}$modes -density $density
 # took them out. They go here, and repair_design below buffers the placed
 # wires. Passes without kept buffers spread the slot registers, whose gated
 # trees then came out 100 ps late.
-if {$design eq "tain_pwo"} {
-  remove_buffers {*}[lmap cell [get_cells -filter "ref_name =~ BUF*" place*] {get_full_name $cell}]
+# remove_buffers with no name strips every buffer, so it runs only on a list.
+set kept_buffers [lmap cell [get_cells -quiet -filter "ref_name =~ BUF*" place*] {get_full_name $cell}]
+if {$design eq "tain_pwo" && [llength $kept_buffers] > 0} {
+  puts "place: [llength $kept_buffers] buffers of the timing-driven passes removed"
+  remove_buffers {*}$kept_buffers
 }
 
 # Scan chains, tie cells, port buffers and electrical repair
