@@ -194,12 +194,23 @@ A cell's share of the slew is larger at the slow corner (a ``BUFx8`` stage
 gives 37 ps against 25 ps with 18 fF), but the wire's share is the same at
 every corner, since the kit has one extraction for all of them. At a clock
 pin on a long branch wire the slow corner is therefore little slower than the
-typical one, so the slow corner is held to the typical corner's limit. This
-has not been enough: the sign-off of slice run c23 passed 60 ps at SS and FF
-and read 66.0 ps at TT on 14 of 11,363 clock pins
-(``u_queue.g_bank[1].g_entry[1].entry_q[373]_reg/CLK``), for a reason not
-yet found. For example, the slice's tree stage of run c22 read at most
-49.7 ps at the slow corner and 41.4 ps at the typical one on the same pins.
+typical one, so the slow corner is held to the typical corner's limit.
+
+The OpenSTA of the flow and of the sign-off's electrical check does not hold
+clock pins to the clock-path limit at all. On slice run c23's routed
+database, ``report_check_types -max_slew -violators`` named no pin with that
+limit set to 30 ps, while register clock pins read up to 69.2 ps at SS, and
+it named thousands of pins with the data limit set to 60 ps. So no repair of
+the flow sees a clock pin's slew, and only the sign-off's clocks check,
+which reads each register clock pin's slew itself, does. In c23 the far pins
+of three queue entries' leaves read up to 69.2 ps at SS and 66.0 ps at TT
+once routed (``u_queue.g_bank[1].g_entry[1].entry_q[373]_reg/CLK``), most of
+it in the leaf wire, while the tree stage's estimate (clock wires on M5) had
+read 49.7 ps. So a stage after the timing ECO reads every register clock pin's
+slew on the extracted routing and splits each leaf with a pin over 55 ps at
+SS. A copy of the leaf buffer on the same input takes half the sinks, which
+keeps their level in the tree, and a hold round of the ECO follows. The final
+stage lists the five highest clock pin slews in ``6_final_checks.txt``.
 
 Exceptions
 ----------

@@ -1,9 +1,9 @@
 # Clock slew ECO on the timing ECO's database
 # Sign-off holds every register clock pin to 60 ps of slew at TT, but OpenSTA
-# gives the pins behind a clock gate the data limit of 320 ps, so neither
-# repair nor the flow's reports see them. Once routed, the far pins of a
-# 30-sink leaf read up to 69.2 ps at SS and 66.0 ps at TT (slice c23), most
-# of it in the leaf wire. Each leaf with a pin over the target is split in
+# holds no pin to the SDC's clock-path limit, so neither repair nor the
+# flow's reports see them. Once routed, the far pins of a 30-sink leaf read
+# up to 69.2 ps at SS and 66.0 ps at TT (slice c23), most of it in the leaf
+# wire. Each leaf with a pin over the target is split in
 # two along its longer side: the buffer keeps one half, a copy of it on the
 # same input takes the other, and each stands at its half's centre, so the
 # registers keep their level in the tree.

@@ -48,8 +48,8 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency -include_internal_latency
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-# Behind a clock gate OpenSTA holds a clock pin to the data limit, so the
-# register clock pins are listed by their own slew
+# OpenSTA holds no pin to the clock-path limit, so the register clock pins
+# are listed by their own slew
 set slews {}
 foreach pin [all_registers -clock_pins] {
   set slew [get_property $pin slew_max]
