@@ -2286,7 +2286,7 @@ module tain_pwo_tb;
     end
 
     // Recalls answered while the writes returned before them wait for request credits
-    recalls_without_credits();
+    recalls_without_credits(0);
 
     // A recall sent on the write-back that answers the one before, at both cycle parities
     for (int delay = 3; delay <= 8; delay++) begin
@@ -2299,6 +2299,11 @@ module tain_pwo_tb;
 
     // Every window index of slices 0 and 1, recalled while queued
     queued_recall_sweep();
+
+    // Returned writes waiting for credits in the other slices
+    for (int slice = 1; slice < BANKS; slice++) begin
+      recalls_without_credits(slice);
+    end
   endtask
 
   // The bank holds the write credits, so each released write waits for one.
@@ -2372,27 +2377,30 @@ module tain_pwo_tb;
     end
   endtask
 
-  // Write 0 goes to slice 1, which withholds its grant, so nothing younger is
-  // released. Writes 1 and 2 go to slice 0 and are granted, and then eight
-  // more writes to slice 0 use every request credit, which bank 0 keeps. Write
-  // 1, write 2 and the eight are then recalled one after another, each as soon
-  // as the one before is answered. Every recall must be returned 8 to 64 cycles
-  // after it, though the new requests of the writes returned before it still
-  // wait for credits. The agent checks each return's time, and a recall left
-  // unanswered fails the run 65 cycles after it.
-  task automatic recalls_without_credits();
+  // Write 0 goes to the next slice, which withholds its grant, so nothing
+  // younger is released. Writes 1 and 2 go to the slice and are granted, and
+  // then eight more writes to it use every request credit, which its bank
+  // keeps. Write 1, write 2 and the eight are then recalled one after another,
+  // each as soon as the one before is answered. Every recall must be returned
+  // 8 to 64 cycles after it, though the new requests of the writes returned
+  // before it still wait for credits. The agent checks each return's time, and
+  // a recall left unanswered fails the run 65 cycles after it. Once the bank
+  // lets its credits go, every returned write must ask again.
+  task automatic recalls_without_credits(int slice);
     addr_t held_addr;
     addr_t addrs [$];
     int seqs [$];
+    int other;
     int held;
     int fastest;
     int slowest;
     wait_until_drained();
-    held_addr = move_to_slice(random_addr(), 1);
-    agents[1].foreign_line[held_addr[45:6]] = 1;
+    other = (slice + 1) % BANKS;
+    held_addr = move_to_slice(random_addr(), other);
+    agents[other].foreign_line[held_addr[45:6]] = 1;
     script[0].push_back(make_write(held_addr));
     for (int i = 0; i < 2 + REQ_CREDITS; i++) begin
-      addrs.push_back(move_to_slice(random_addr(), 0));
+      addrs.push_back(move_to_slice(random_addr(), slice));
     end
     script[0].push_back(make_write(addrs[0]));
     script[0].push_back(make_write(addrs[1]));
@@ -2405,11 +2413,11 @@ module tain_pwo_tb;
       wait_state(seqs[i], GRANTED, 100);
     end
     held = seq_of(held_addr);
-    for (int waited = 0; agents[0].unit_req_credits < REQ_CREDITS && waited < 100; waited++) begin
+    for (int waited = 0; agents[slice].unit_req_credits < REQ_CREDITS && waited < 100; waited++) begin
       wait_cycles(1);
     end
 
-    agents[0].req_credit_hold = 1;
+    agents[slice].req_credit_hold = 1;
     for (int i = 2; i < addrs.size(); i++) begin
       script[0].push_back(make_write(addrs[i]));
     end
@@ -2421,22 +2429,37 @@ module tain_pwo_tb;
       end
       wait_state(seqs[i], GRANTED, 100);
     end
-    if (agents[0].unit_req_credits != 0) begin
-      fail($sformatf("llc0 unit holds %0d request credits, expected none", agents[0].unit_req_credits));
+    if (agents[slice].unit_req_credits != 0) begin
+      fail($sformatf("llc%0d unit holds %0d request credits, expected none", slice, agents[slice].unit_req_credits));
     end
 
-    agents[0].targeted_delay = 1;
+    agents[slice].targeted_delay = 1;
     foreach (seqs[i]) begin
-      agents[0].targeted_recall = seqs[i];
+      agents[slice].targeted_recall = seqs[i];
       wait_state(seqs[i], RETURNED, RETURN_MAX + 8);
       if (held >= 0 && writes[held].state != REQUESTED) begin
-        fail($sformatf("seq %0d of slice 1 was %s during the recalls, not waiting for its grant",
-                       held, writes[held].state.name()));
+        fail($sformatf("seq %0d of slice %0d was %s during the recalls, not waiting for its grant",
+                       held, other, writes[held].state.name()));
       end
       wait_cycles(5);
     end
     wait_cycles(100);
-    agents[0].req_credit_hold = 0;
+    agents[slice].req_credit_hold = 0;
+
+    // Every returned write asks again
+    for (int waited = 0; waited < 200; waited++) begin
+      if (!returned_waiting(seqs)) begin
+        break;
+      end
+      wait_cycles(1);
+    end
+    foreach (seqs[i]) begin
+      if (seqs[i] >= 0 && writes[seqs[i]].state == RETURNED) begin
+        fail($sformatf("llc%0d returned seq %0d sent no new request within 200 cycles of the credits coming back",
+                       slice, seqs[i]));
+      end
+    end
+
     fastest = RETURN_MAX;
     slowest = 0;
     foreach (seqs[i]) begin
@@ -2448,11 +2471,20 @@ module tain_pwo_tb;
         slowest = writes[seqs[i]].return_cycle - writes[seqs[i]].recall_cycle;
       end
     end
-    $display("run recall: %0d writes of slice 0 returned %0d to %0d cycles after their recalls, with its request credits held",
-             seqs.size(), fastest, slowest);
-    agents[1].foreign_line.delete();
+    $display("run recall: %0d writes of slice %0d returned %0d to %0d cycles after their recalls, with its request credits held",
+             seqs.size(), slice, fastest, slowest);
+    agents[other].foreign_line.delete();
     wait_until_drained();
   endtask
+
+  function automatic bit returned_waiting(int seqs [$]);
+    foreach (seqs[i]) begin
+      if (seqs[i] >= 0 && writes[seqs[i]].state == RETURNED) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
 
   // Writes A and B go to the slice and C between them to the next slice,
   // which withholds C's grant. A is granted last and recalled delay cycles
