@@ -78,4 +78,13 @@ if build stale_tag_fault; then
 else
   status=1
 fi
+
+# The draw put this mutant in slice 5 alone, so the patch changes only that
+# instance, which the phase must reach there.
+if build held_retry_fault; then
+  expect held_retry_fault recall "llc5 returned seq [0-9]+ sent no new request" \
+    "a returned write that loses its place while it waits for a request credit"
+else
+  status=1
+fi
 exit $status
