@@ -85,7 +85,10 @@ return. The phase fails if the older write is returned instead.
 With slice 0's request credits all held, ``recall`` next recalls ten of its
 granted writes one after another, each as soon as the one before has been
 answered. Every answer must come 8 to 64 cycles after its recall, although
-the new requests of the returned writes wait for credits throughout.
+the new requests of the returned writes wait for credits throughout. Once the
+bank lets the credits go, every returned write must send its new request
+within 200 cycles. The run ends with the same phase in slices 1 to 7, because
+the mutant draw changes one slice only. It adds about 425 cycles a slice.
 
 A recall that arrives while the recall unit is still busy waits in its stash.
 ``recall`` reaches it by recalling a write 3 to 8 cycles after its grant, at
@@ -311,13 +314,60 @@ Mutants of the current draw
 
 The recall change of 4bd4c86 changed the RTL and so the draw. ``make
 function`` on 650b8dc drew the top's mutants again: 30 of 30 caught, and 15
-of 20 in control logic (at least 14). The survivors are 92, 105 and 107,
-which make the recall unit pick the next pending write only from its free
-state, so a chain of returned writes asks again one cycle later each; 99,
-which holds a slice's own clock gate open; and 109, which inverts the
-write-back unit's busy. None has a better test yet, and the slice's own
-draw was not run on this RTL. The tables below are those of eff6973 and
-4308126.
+of 20 in control logic (at least 14). The slice's own draw was not run on
+this RTL. The five survivors were all in the control draw, and the bench of
+7d690f9 catches two of them. Sign-off's lock, design, bench, coverage and
+mutant checks passed on that bench, with 30 of 30 caught and 17 of 20 in
+control logic. The 12 runs took 9.9 s of simulation and the mutant check
+657 s.
+
+======  ==============================================  ==========================================
+mutant  change                                          status
+======  ==============================================  ==========================================
+92      slice 1, ``(retry_state_q == HOLD) &            caught in ``recall``, a returned write
+        retry_take`` inverted in the recall unit's      waiting for a request credit never asks
+        ``pick``                                        again
+99      slice 3, the root gate's own terms stuck at 1   survives, keeps the root gate open
+105     slice 7, ``retry_state_q == HOLD`` stuck at 0   survives, later new requests after a
+        in ``pick``                                     chain of returns
+107     slice 5, ``retry_take`` inverted in the         caught in ``recall``, as 92
+        ``HOLD`` term of ``pick``
+109     slice 4, ``start_q | retry_read_q`` inverted    survives, keeps the root gate open
+        in the write-back's busy term
+======  ==============================================  ==========================================
+
+Mutants 92 and 107 let the recall unit pick the next pending write while the
+write it holds still waits for a request credit. The held write has already
+left the pending set, so its new request never leaves, and the pointer stops
+at it. Only slice 0 kept several returned writes waiting for credits, so the
+phase now runs in every slice (see ``recall`` in Directed phases). Both fail
+that phase's check that every returned write asks again, for example
+``llc5 returned seq 1325 sent no new request within 200 cycles of the credits
+coming back``. ``recall`` takes 22,274 cycles with the default seed (19,294
+before) and 22,283 to 22,487 with seeds 1 to 4, under the watchdog's 24,000.
+
+Mutant 105 lets the unit pick the next pending write only from its free
+state, so the new requests of a chain of returned writes leave later. In the
+held-credit phase of slice 0, with the change in every slice, the ten new
+requests left 5 and then 6 cycles apart with credits at hand, and with the
+mutant the second one left 2 cycles later and the rest kept the same spacing
+after it. Each of them first reads its address from the window header on an
+odd cycle. The interface gives no time for a returned write's new request. It
+says only that the request needs a credit, goes ahead of the fresh requests
+and leaves one at a time as credits come back. Its three edges from a credit
+pulse to the request hold for a request that waits only for that credit,
+and these requests wait for their addresses as well, since the design itself
+sends them 6 cycles apart while it holds credits. The mutant therefore stays
+a survivor.
+
+Mutants 99 and 109 only keep a slice's root clock gate open, as 98 and 106 of
+the earlier draw did, and survive for the same reason (see Clock gating and
+the table below). Mutant 109 makes the write-back's busy high in every cycle
+except those in which a start or a recall read is alone in the pipeline. In
+such a cycle the order FIFO's valid or the recall unit's busy holds the gate
+open, so the enable is never lower than the design's.
+
+The tables below are those of eff6973 and 4308126.
 
 Both levels' mutant checks were run on the RTL of eff6973 (unchanged since),
 first with the bench of that commit and then with the bench of 4308126. That
@@ -715,9 +765,15 @@ block 1 (``tb_second_block_fault.patch``)                       ``6695, seq 3360
 top mutant 104, ``free_stage_q`` read         ``sparse``        ``llc0 request of seq 840 never left, though``
 inverted (``tb_stale_tag_fault.patch``)                         ``seq 328 with its tag was written back long``
                                                                 ``before``
+top mutant 107, ``retry_take`` inverted in    ``recall``        ``llc5 returned seq 1325 sent no new request``
+``pick``, slice 5 alone                                         ``within 200 cycles of the credits coming back``
+(``tb_held_retry_fault.patch``)
 ============================================  ================  ==================================================
 
-The patches put each change in all eight slices. With flops at zero after
+The first three patches put each change in all eight slices. The last one
+changes slice 5 alone, where the draw put it, because the same change in
+slice 0 is caught by the phase's first pass. The instance is chosen by its
+name, which only a simulation copy can do. With flops at zero after
 power-up the stale tag of mutant 104 is 0, so the first write to slice 0
 already stops and only the watchdog reports it. That run therefore starts
 from all ones (``+verilator+rand+reset+1``), as sign-off's mutant check does.
