@@ -757,7 +757,7 @@ expects the run named to fail on its own check. It runs in ``make function``.
 ============================================  ================  ==================================================
 fault (patch in ``tests/cases/``)             run               first failure
 ============================================  ================  ==================================================
-slice mutant 18, ``free_stage_q`` stuck at 0  ``recall``        ``llc0 return of tag 254 without a recall of it``
+slice mutant 18, ``free_stage_q`` stuck at 0  ``recall``        ``llc0 return of tag 425 without a recall of it``
 (``tb_crossing_recall_fault.patch``)
 slice mutant 22, no second-block term for     ``wrap``          ``seq 3359 of slice 1 written back at cycle``
 block 1 (``tb_second_block_fault.patch``)                       ``6695, seq 3360 of slice 2 at 6699, though``
