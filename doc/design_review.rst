@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work began
 (rows R1 to R8), and the architecture changes that followed were reviewed the
 same way (rows S1 to S5), as was the revision after the first full pass
 (rows T1 to T5). Rows P1 to P8 are the faults that the first full pass
-through layout showed, and rows P9 to P26 those that the revision's runs
+through layout showed, and rows P9 to P29 those that the revision's runs
 to GDS showed. Rows F1 to F4 are faults of the design and its constraints
 found after the revision had been laid out. Each row is a concrete case that broke the plan,
 with its fix and the test that covers it. The Tain-PWO plan carries every fix.
@@ -489,9 +489,42 @@ with its fix and the test that covers it. The Tain-PWO plan carries every fix.
      - medium
      - Every SDC of both levels holds clock paths to 60 ps at every corner
        (Tain-PWO constraints, section Design rules).
-     - c22 tree stage: at most 49.7 ps at SS (41.4 ps at TT); open: the
-       sign-off of c23 passed 60 ps at SS and FF but read 66.0 ps at TT on
-       14 clock pins of the queue, cause not found
+     - c22 tree stage: at most 49.7 ps at SS (41.4 ps at TT); the limit
+       binds no repair (P27)
+   * - P27
+     - OpenSTA holds no pin to the SDC's clock-path limit, so no stage of
+       the flow saw clock pin slew. The far pins of three queue entries'
+       30-sink leaves read up to 69.2 ps at SS and 66.0 ps at TT once
+       routed (c23), mostly in the leaf wire, and failed sign-off's clocks
+       check.
+     - high
+     - A clock slew stage after the timing ECO reads every register clock
+       pin on the extracted routing and splits each leaf with a pin over
+       55 ps at SS between its buffer and a copy on the same input; the
+       parent loses its double spacing, and a hold round of the ECO
+       follows.
+     - c24: 4 leaves split, at most 51.5 ps at SS after the stage, setup
+       +6.5 ps, hold +7.5 ps at FF; sign-off's clocks check passes
+   * - P28
+     - Repair put a long wire's buffers on the straight line across a
+       slice, and the legalizer moved them to the band and the spine beside
+       it. The wire between them had no free column in its box, and the
+       global router ran it over slice 2 (t31: all 289 overflow edges on
+       one scan hop, one violation left in every detailed-route pass).
+     - high
+     - The top's global-route stage moves such buffers to the nearest
+       channel or side strip around each design repair, which runs again on
+       the wires this lengthens.
+     - t32 global route: no overflow
+   * - P29
+     - The top's timing-driven placement kept 8,750 buffers from an early
+       pass, some a few microns from both ends of their net, eight of them
+       on the root-port address path into the home registers, and setup
+       repair keeps buffers at the top (t31 tree stage -52.0 ps).
+     - high
+     - The top removes them after global placement, and design repair
+       buffers the placed wires.
+     - t32: tree stage setup -7.0 ps, global route -2.5 ps at SS
    * - F1
      - A recall that follows a return waited for the returned write's
        request credit: the recall unit held the new request until the

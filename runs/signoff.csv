@@ -1,20 +1,20 @@
 name,figure,value
 pwo_slice,bench_steady_end_ns,2902.96
 pwo_slice,bench_steady_start_ns,550.956
-pwo_slice,bench_writes_per_kcycle,1996
-pwo_slice,cell_area_um2,7616.69
+pwo_slice,bench_writes_per_kcycle,1997
+pwo_slice,cell_area_um2,7855.75
 pwo_slice,core_area_um2,20588.4
 pwo_slice,die_area_um2,21275.1
 pwo_slice,excepted_endpoints,50
 pwo_slice,exceptions,6
-pwo_slice,hold_slack_ns,0.009929
+pwo_slice,hold_slack_ns,0.005396
 pwo_slice,max_delays_ns,1.176
 pwo_slice,period_ns,1.176
-pwo_slice,power_mw,33.5642
-pwo_slice,setup_slack_ns,0.001232
-pwo_slice,synth_cells,39635
-pwo_slice,timed_endpoints,47458
-pwo_slice,wire_length_um,520009
+pwo_slice,power_mw,33.6082
+pwo_slice,setup_slack_ns,0.006536
+pwo_slice,synth_cells,41081
+pwo_slice,timed_endpoints,84181
+pwo_slice,wire_length_um,528099
 tain_pwo,bench_steady_end_ns,2902.96
 tain_pwo,bench_steady_start_ns,550.956
 tain_pwo,bench_writes_per_kcycle,1996
