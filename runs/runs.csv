@@ -61,3 +61,5 @@ t30,tain_pwo,b6bff5c,ECO on t29's route (12 threads); final; GDS and views; whol
 c22,pwo_slice,d5eb5ec (clock-path limit at 60 ps by hand),synthesis to tree stage (6 threads); a probe of clock slew at each corner,n/a,n/a,n/a,n/a,not run,41716 at placement,core 20588.4,clock pin slew at the tree stage (placement parasitics; clock wires on M5): at most 49.7 ps at SS and 41.4 ps at TT on the same pins (queue entry gates' CLK); no pin over 60 ps at SS
 c23,pwo_slice,1dfaac9 (make signoff; bench of 1dfaac9; ECO scripts of 650b8dc from the top's round on),synthesis to ECO round 2 (8 threads); stopped with the session,+11.6 (global route after repair),0,-6.1 (global route FF),0,0 after 8 route passes; ECO round 1 whole reroute clean after 8,41085 after synthesis,core 20588.4 (56.8% at floorplan),first layout with the recall and window-depth mends and the 60 ps clock-path limit; tree stage setup +16.1 ps and no clock pin over 60 ps at SS
 t31,tain_pwo,1dfaac9 (as c23),floorplan to detailed route on c23's early views (8 threads); stopped with the session,-66.8 (global route after repair),-663.3,-5.5 (global route FF),289,1 after 9 passes and on,n/a,n/a,root-port address paths into the home registers: their clock 72 ps before the port registers' mean (t27 48 ps); the tree stage on this placement with d5eb5ec's script and constraints gave the same tree and -52.2 ps; u_core_reset_sync.stage2_reg on a leaf; 1887 hold buffers; top registers 479.5 to 580.5 ps at the tree stage
+c24,pwo_slice,0f25561 (stages up to the timing ECO reused from c23),clock slew stage and its hold round (ECO round 3); final; whole sign-off,+6.5 (final SS; sign-off +6.5),0,+7.6/+7.5 (final SS/FF; sign-off +5.4),0,0 after 7 passes (clock slew stage) and 9 (hold round),n/a,7855.7 (cell area at sign-off),4 clock leaves split (30 pins over 55 ps at SS); 90 hold buffers; clock pin slew 51.5 ps at SS and 45.9 ps at TT; SIGNOFF PASS (28 passed) with --record
+t32,tain_pwo,0f25561 (on c23's early views),floorplan to detailed route pass 0 (8 threads); stopped with the session,-2.5 (global route after repair),-4.4,-6.3 (global route FF),0,25687 after the first pass,n/a,n/a,placement's 8750 kept buffers removed; no buffer left over a slice; tree stage setup -7.0 ps (TNS -41.3) and hold +5.1 ps at FF; global route hold misses on the slot-to-allocator bus paths

@@ -12,9 +12,9 @@ correction. The design is two levels in ASAP7 at 850 MHz: the top level
 
 ![Routed home slice](doc/images/pwo_slice_routed.png)
 
-The home slice of run c20 on the revised RTL (run c21 repeats it), after the ECO's two rounds
-with no router violation, as drawn by the final stage (`reports/route.png`,
-scaled down; power nets hidden).
+The home slice of run c24 on the current RTL, after the ECO's rounds and
+the clock slew stage with no router violation, as drawn by the final stage
+(`reports/route.png`, scaled down; power nets hidden).
 
 ![Routed top level](doc/images/tain_pwo_routed.png)
 
@@ -76,12 +76,16 @@ from `make function`.
 waits for another write's request credit, the window depth is one setting of
 the whole unit, clock paths are held to 60 ps at every corner, a capture
 mode times `scan_en`, and the grant bound for full throughput is 104 cycles.
-So every layout figure in the table below comes from the RTL and scripts
-before those commits, and none of it has been measured on the current
-design. A `make signoff` of the changed design (slice run c23, top run t31,
-runs/c23_t31_make_signoff.rst) was started at 1dfaac9 and stopped with the
-session before either level reached sign-off; what it reached is in that
-record and in Status.
+On that design the slice is signed off: run c24
+(runs/c24_t32_clock_slew_and_top_fixes.rst) is **SIGNOFF PASS** (28 checks)
+after the new clock slew stage (P27), on the scripts of 0f25561. Its stages
+up to the timing ECO are those of c23 (runs/c23_t31_make_signoff.rst),
+reused through checksum records renewed by hand for files whose changes do
+not touch the slice, so a clean `make signoff` of the current commit has not
+yet repeated it. The top on that design reached global route in run t32
+(setup -2.5 ps at SS, hold -6.3 ps at FF, no overflow) and has not been
+routed, so every top figure in the table comes from the design before those
+commits.
 
 Before that the top ran again by hand on slice c21 (runs t28b, t29 and t30,
 runs/t29_t30_top_eco_fixes.rst), on the scripts of b6bff5c: t30 meets
@@ -96,15 +100,15 @@ lost their outputs with their machine, and no table figure comes from them.
 |---|---|---|---|
 | sustained writes per 1,000 cycles | at least 1,990 with grants within 104 cycles | 1,997 at 104 cycles on the bench's default seed and 1,992 to 1,998 on seeds 1 to 20; at 108 the default seed gives 1,989; at 48 cycles with WINDOW_DEPTH 128, 1,997 (default seed) and 1,991 to 1,998 (seeds 1 to 10) | bench `sustained`, c5b7abb (the 128 figures at 04b2a1d); the interface, section Throughput and latency |
 | bench runs | 12 pass | 12 pass with the default seeds; each planted fault is caught by its run, among them the recall that waits for another write's credit and the dropped stashed recall (`tests/cases/tb_revision_faults.sh`, `tests/cases/tb_mutant_faults.sh`); at a window depth of 128, `wrap`, `sustained` and `burst` pass and each fails with the slices held at 256 (`tests/cases/tb_window_depth.sh`) | `make function`, 650b8dc |
-| mutants caught, all modules / control | 85% / 70% | current design: top 100% (30 of 30) / 75% (15 of 20), survivors 92, 105 and 107 (the next pending recall picked one cycle later), 99 (a slice's own clock gate held open) and 109 (the write-back's busy inverted), none yet given a better test; before the recall change, top 90% (18 of 20) and slice 96.7% / 95% (doc/verification.rst, section Mutants of the current draw) | `make function` at 650b8dc; slice draw at 4308126 |
+| mutants caught, all modules / control | 85% / 70% | current design: top 100% (30 of 30) / 85% (17 of 20); survivors 105 (the next pending recall picked one cycle later, inside the interface's bounds), 99 (a slice's own clock gate held open) and 109 (the write-back's busy inverted), which break nothing the interface states; 92 and 107 are caught by the held-credit recall phase on every slice; before the recall change, slice 96.7% / 95% (doc/verification.rst, section Mutants of the current draw) | `signoff run --only lock,design,bench,coverage,mutants` at 2efb29a; slice draw at 4308126 |
 | coverage, lines / branches | 90% / 90% | top 99.1% / 98.4%, slice 99.2% / 98.3% | `make function`, 650b8dc |
 | slice cells after synthesis | 22,000 planned (44,000 ceiling) | 39,639 (11,095 flops, 26 clock gates); 45,140 after the global-route stage | c16 |
 | slice utilization at floorplan, aspect | 54%, 1.4:1 | 55.8% (standard cells without taps and fill, with the SRAMs, over the core), 59.3% after the global-route stage; 1.407:1 | `make floorplan-check`, c16 |
 | channels between slices | at most 12 um | 11.664 um | `make channels`, t27 |
-| slice routing | no router violations | none after nine passes, none after the ECO's whole reroute in twelve, and none after its second round's partial route (retried in a session of its own, started by make) in six; sign-off's routing check passes | c21 (as c20) |
-| slice timing, extracted, with ECO | setup and hold met | final stage (flow SDC): setup +1.1 ps at SS, hold +10.0 ps at FF. Sign-off: setup +1.2 ps at SS (`bus0_valid` into a queue entry's gate enable), hold +9.9 ps at FF, every mode and corner met | c21 (as c20) |
-| slice drop | 0.5% | 0.279% on VSS, 0.353% on VDD, worst at the check-bit register file | c21 sign-off (as c20) |
-| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS** in the clean `make signoff` at 2d4e809: 29 checks pass (drc, lvs, equiv, gatesim, mutants, ir, clocks, electrical, slack, goals and record among them; frozen, antenna, rebuilt, levels and faults not applicable), 11 minutes; every recorded figure equals c20's | c21 |
+| slice routing | no router violations | c23: route clean after eight passes, the ECO's whole reroute clean after eight; c24: the clock slew stage's partial route clean after seven passes (716 51 26 4 3 3 0) and its hold round's after nine; sign-off's routing and drc checks pass | c24 on c23 |
+| slice timing, extracted, with ECO | setup and hold met | final stage (flow SDC): setup +6.5 ps at SS, hold +7.5 ps at FF; register clock pins at most 51.5 ps of slew at SS. Sign-off: setup +6.5 ps at SS, hold +5.4 ps (shift and capture at SS; func +6.8 ps at FF), clock slew at most 45.9 ps at TT, port skew 40.2 ps | c24 |
+| slice drop | 0.5% | 0.279% on VSS, 0.414% on VDD | c24 sign-off |
+| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable) in `signoff run --record`, which wrote its figures to runs/signoff.csv; 33.61 mW, cell area 7,855.7 um2. Its stages up to the timing ECO are c23's, not yet repeated by a clean run. The clean `make signoff` at 2d4e809 (c21) passed on the RTL before the recall change | c24 (scripts of 0f25561) |
 | SLVT share | at most 32% per level | slice 2.2% (966 of 44,613 cells); top 0.9% (404 of 44,336; t27 1.4%) | `make slvt-share`, c21 and t30 |
 | clock insertion and skew, flat | 590 ps, 100 ps | t30: insertion 563.5 ps to the latest of 94,554 sinks, but skew 102.6 ps, since the home registers that the ECO clocked later reach 563.5 ps; top registers 460.9 to 563.5 ps (450 to 530), slice pins 289.9 to 292.8 ps (260 to 280) and the slices' sinks 172.7 to 240.3 ps after their pin (190 to 240) outside their bands. t27 met both limits (534.4 ps, 75.6 ps) | `make clock-insertion`, t30 and c21 |
 | top timing at global route, revised RTL (estimate) | setup and hold met | setup -8.1 ps at SS after repair (5 endpoints, root-port address inputs into the home hash), hold -13.4 ps at FF; no overflow | t23, on c19's tree-stage views |
@@ -141,29 +145,20 @@ at the top (fe4196e), and the slice's early index free and clock gates by
 unit (bda9174), with the bench's checks for them (d36cf17).
 
 Open, with the next step for each:
-- The changed design (F1 to F4, P22 to P26) has not been signed off. Its
-  `make signoff` (c23, t31; runs/c23_t31_make_signoff.rst) reached the
-  slice's ECO and the top's detailed route before the session stopped it.
-  At the top's global route the root-port address paths into the ports'
-  home registers missed setup by 66.8 ps at SS: the same placement run
-  with the tree-stage script and constraints of d5eb5ec gave the same tree
-  and the same miss, so it comes with this placement (on the changed
-  slice's views), not from the new tree-stage script or the 60 ps limit.
-  The home registers' clock stood 72 ps before the port registers' mean
-  there (48 ps in t27). The ECO's later clock now comes in up to four
-  steps inside the port-skew bound (P23), but no run has reached the ECO
-  with it. Next: one clean `make signoff` started early in a session, then
-  `signoff run --record` on both levels once they pass.
-- Slice: the clean `make signoff` at 2d4e809 (run c21) is SIGNOFF PASS on
-  the RTL before the recall change. The changed slice (c23, signed off by
-  hand on the RTL of 4acc919) is SIGNOFF FAIL on clocks (66.0 ps of clock
-  slew at TT on 14 queue register pins, though 60 ps passed at SS and FF)
-  and record (cell count and timed endpoints grew); 27 checks passed,
-  setup +6.5 ps at SS and hold +8.0 ps. The changed slice has 41,085 cells
-  after synthesis and 56.8% utilization at the floorplan (the floorplan
-  check allows 51 to 57%); in c23 it met setup at the global route
-  (+11.6 ps at SS, hold -6.1 ps at FF) and its ECO's whole reroute was
-  clean after eight passes.
+- The top on the changed design (F1 to F4, P22 to P29) has not been
+  routed or signed off. Run t32 (runs/c24_t32_clock_slew_and_top_fixes.rst)
+  reached global route with setup -2.5 ps at SS (TNS -4.4 ps), hold -6.3 ps
+  at FF on the slot-to-allocator bus paths and no overflow, after the
+  placement's kept buffers were removed (P29) and the repair buffers moved
+  off wires across the slices (P28); its detailed route was stopped with the
+  session after the first pass (25,687 violations). Next: one clean `make
+  signoff` of the current commit, then `signoff run --record` at the top
+  once it passes.
+- Slice: c24 is SIGNOFF PASS on the current design (see the table), but on
+  stages up to the timing ECO reused from c23; a clean `make signoff` will
+  show whether they repeat. The clock slew stage reads register clock pins
+  itself, since OpenSTA holds no pin to the SDC's clock-path limit
+  (doc/constraints.rst, section Design rules).
 - Top t27 (clean run at 2d4e809) failed setup (-6.1 ps) and clock slew
   (60.14 ps at TT). Top t30 (by hand on c21, scripts of b6bff5c) met setup
   (+5.6 ps) and hold (+10.9 ps) and failed electrical (`net37583`, 326.9 ps
@@ -171,13 +166,12 @@ Open, with the next step for each:
   63.98 ps at TT on `u_core_reset_sync.stage2_reg/CLK`) and record. The
   fixes for all three are P22 to P26, not yet through sign-off
   (runs/t29_t30_top_eco_fixes.rst).
-- Record: runs/signoff.csv still holds t25's top figures and c20's slice
-  figures; both need a `--record` run on a design that passes.
-- Surviving control mutants at the top after the recall change: 92, 105
-  and 107 (the next pending recall is picked one cycle later, so returned
-  writes ask again a cycle apart later), 99 (a slice's own clock gate held
-  open) and 109 (the write-back unit's busy inverted). The draw still
-  passes (15 of 20), and none has a better test yet.
+- Record: runs/signoff.csv holds c24's slice figures and still t25's top
+  figures; the top's need a `--record` run on a top that passes.
+- Surviving control mutants at the top: 105 (the next pending recall is
+  picked one cycle later, so returned writes ask again a cycle later), 99
+  (a slice's own clock gate held open) and 109 (the write-back unit's busy
+  inverted). The draw passes (17 of 20), and none has a better test yet.
 - One branch of the recall stash, a stashed recall whose write is released
   while it waits, is not reached by the bench since the recall change.
 - The partial-route stalls are explained (design review row P12): a route
