@@ -9,12 +9,13 @@ mkdir -p "$out"
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 status=0
 
+# A second argument adds the root gate probe; the name clean builds rtl/ unchanged
 build() {
-  local name=$1
+  local name=$1 extra=${2:-}
   local dir=$out/$name
   mkdir -p "$dir"
   cp -r rtl "$dir/rtl"
-  if ! patch -s -d "$dir" -p1 < "tests/cases/tb_$name.patch"; then
+  if [ "$name" != clean ] && ! patch -s -d "$dir" -p1 < "tests/cases/tb_$name.patch"; then
     echo "FAIL  tb_$name.patch no longer applies to rtl/"
     return 1
   fi
@@ -30,7 +31,7 @@ build() {
       -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -j 3 --build-jobs 3 --output-split-cfuncs 1000 \
       -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --Mdir "$dir/obj" --top-module tain_pwo_tb -o bench \
       sim/ICGx1_ASAP7_75t_R.sv sim/fakeram7_64x256.sv sim/fakeram_256x128.sv sim/fakeregfile_64x64.sv \
-      $sources tb/pwo_tb_pkg.sv tb/pwo_tb_ring.sv tb/tain_pwo_tb.sv > "$dir/build.log" 2>&1; then
+      $sources tb/pwo_tb_pkg.sv tb/pwo_tb_ring.sv tb/tain_pwo_tb.sv $extra > "$dir/build.log" 2>&1; then
     echo "FAIL  the bench did not build on tb_$name.patch, see $dir/build.log"
     return 1
   fi
@@ -84,6 +85,37 @@ fi
 if build held_retry_fault; then
   expect held_retry_fault recall "llc5 returned seq [0-9]+ sent no new request" \
     "a returned write that loses its place while it waits for a request credit"
+else
+  status=1
+fi
+# The root gate probe reaches inside the slices, which the sign-off bench may
+# not, so it is checked here on the RTL alone: every run must still pass.
+probe=tb/pwo_tb_gate_probe.sv
+if build clean $probe; then
+  for test in $(python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))'); do
+    log=$out/clean/$test.log
+    timeout 300 "$out/clean/obj/bench" +test="$test" +period_ns=1.176 > "$log" 2>&1
+    if grep -q "^BENCH PASS" "$log" && ! grep -q "^BENCH FAIL" "$log"; then
+      echo "PASS  run $test with the root gate probe: $(grep -c "^root gate probe: slice" "$log") slices probed"
+    else
+      echo "FAIL  run $test fails with the root gate probe on rtl/, see $log"
+      status=1
+    fi
+  done
+else
+  status=1
+fi
+
+if build root_gate_fault $probe; then
+  expect root_gate_fault idle "slice 3 root clock gate open" \
+    "the root gate's own terms stuck at 1 in slice 3"
+else
+  status=1
+fi
+
+if build writeback_busy_fault $probe; then
+  expect writeback_busy_fault idle "slice 4 root clock gate open" \
+    "the write-back's busy held high in slice 4"
 else
   status=1
 fi
