@@ -327,13 +327,14 @@ mutant  change                                          status
 92      slice 1, ``(retry_state_q == HOLD) &            caught in ``recall``, a returned write
         retry_take`` inverted in the recall unit's      waiting for a request credit never asks
         ``pick``                                        again
-99      slice 3, the root gate's own terms stuck at 1   survives, keeps the root gate open
+99      slice 3, the root gate's own terms stuck at 1   survives in sign-off, caught in ``idle``
+                                                        by the root gate probe
 105     slice 7, ``retry_state_q == HOLD`` stuck at 0   survives, later new requests after a
         in ``pick``                                     chain of returns
 107     slice 5, ``retry_take`` inverted in the         caught in ``recall``, as 92
         ``HOLD`` term of ``pick``
-109     slice 4, ``start_q | retry_read_q`` inverted    survives, keeps the root gate open
-        in the write-back's busy term
+109     slice 4, ``start_q | retry_read_q`` inverted    survives in sign-off, caught in ``idle``
+        in the write-back's busy term                   by the root gate probe
 ======  ==============================================  ==========================================
 
 Mutants 92 and 107 let the recall unit pick the next pending write while the
@@ -361,11 +362,21 @@ sends them 6 cycles apart while it holds credits. The mutant therefore stays
 a survivor.
 
 Mutants 99 and 109 only keep a slice's root clock gate open, as 98 and 106 of
-the earlier draw did, and survive for the same reason (see Clock gating and
-the table below). Mutant 109 makes the write-back's busy high in every cycle
-except those in which a start or a recall read is alone in the pipeline. In
-such a cycle the order FIFO's valid or the recall unit's busy holds the gate
-open, so the enable is never lower than the design's.
+the earlier draw did. No port shows them, so they survive sign-off's mutant
+check, and the root gate probe catches both (see Clock gating). Mutant 109
+makes the write-back's busy high in every cycle except those in which a start
+or a recall read is alone in the pipeline. In such a cycle the order FIFO's
+valid or the recall unit's busy holds the gate open, so the enable is never
+lower than the design's.
+
+Sign-off's checks were run again on f0c5864, which adds the probe and leaves
+the RTL and the sign-off bench as they were. At the top, lock, design, bench,
+coverage and mutants passed with 30 of 30 caught and 17 of 20 in control
+logic, with the same survivors 99, 105 and 109. The 12 runs took 7.0 s of
+simulation, coverage read 99.1% of lines and 98.4% of branches, and the
+mutant check took 1,164 s on three cores of a machine shared with a layout
+run. The slice's lock, design, bench and coverage checks passed on the same
+commit, with 99.2% of lines and 98.3% of branches.
 
 The tables below are those of eff6973 and 4308126.
 
@@ -496,14 +507,39 @@ build folder.
 Clock gating
 ------------
 
-Mutants 96 and 104 of run t19's draw, and 98 and 106 of the current one,
-only keep a slice's root clock gate open, so no port of the design shows
-them. A check of the gate against the plan (a slice that
-holds no write closes its root gate within five cycles of its last write-back
-or of reset) was tried with a probe bound to every clock gate cell. Sign-off's
-design check rejects a bench that reaches inside the design (``bench/inside``
-on the ``bind``), so the probe and the check were taken out again, and the
-two mutants stand as survivors.
+A slice's root clock gate shows at no port, so a mutant that only keeps it
+open changes no output of the design. Sign-off's design check rejects a bench
+that reaches inside the design (``bench/inside``), which is why the probe once
+bound in the sign-off bench was taken out again. The gate is now checked by a
+probe outside that bench, ``tb/pwo_tb_gate_probe.sv``.
+``tests/cases/tb_mutant_faults.sh`` binds it into every ``pwo_slice`` of a
+bench build of its own. The probe is not among the bench files of
+``design.json``, so sign-off's bench, gatesim, coverage and mutant checks never
+compile it and are not changed by it. Note that the check runs on the RTL
+only, because it reads the slice's ``core_enable``, a name that no netlist
+keeps.
+
+The probe follows each slice at the slice's own pins. It counts the writes
+that arrive on either bus and those that leave by write-back, and the slice's
+registered reset clears the count. An idle stretch starts in the first cycle
+in which the slice holds no write and sees no arrival, write-back, grant or
+recall. The plan closes the root gate in the cycle after an isolated
+write-back (w + 1), and a grant or a recall holds the enable for one cycle in
+the same way, through the slice's LLC input registers. A slice must therefore
+have its root gate enable low from the second cycle of every idle stretch,
+and the probe fails the run otherwise. With the change of mutant 99, ``idle``
+fails in its 69th cycle with ``slice 3 root clock gate open 2 cycles after
+its last write-back, grant, recall or reset, with no write left``, and with
+that of mutant 109 in the same cycle for slice 4.
+
+On the RTL of f0c5864 the 12 runs pass with the probe, and every slice is
+judged in every run, from 62 idle cycles (``collide``) to 18,437
+(``recall``). The enable was high in the first cycle of an idle stretch and
+never later, in the 12 runs and in seeds 1 to 3 of ``sustained``,
+``quarter``, ``collide``, ``ecc``, ``backpressure``, ``sparse``, ``wrap``,
+``core_reset`` and ``recall``. Of those 27 runs only ``backpressure`` with
+seed 2 failed, on a check of the bench itself (``no write of slice 5 waited
+for the tag of the write 512 before it``).
 
 Results
 -------
@@ -752,15 +788,18 @@ writes decode only address bits 1:0           ``ring``          ``ring_out byte 
 
 ``tests/cases/tb_mutant_faults.sh`` builds the bench on a copy of the RTL with
 the change of each mutant that the current draw's new checks catch, and
-expects the run named to fail on its own check. It runs in ``make function``.
+expects the run named to fail on its own check. It also builds the bench with
+the root gate probe (see Clock gating), first on the unchanged RTL, where all
+12 runs must pass, and then with the changes of mutants 99 and 109. It runs in
+``make function``.
 
 ============================================  ================  ==================================================
 fault (patch in ``tests/cases/``)             run               first failure
 ============================================  ================  ==================================================
 slice mutant 18, ``free_stage_q`` stuck at 0  ``recall``        ``llc0 return of tag 425 without a recall of it``
 (``tb_crossing_recall_fault.patch``)
-slice mutant 22, no second-block term for     ``wrap``          ``seq 3359 of slice 1 written back at cycle``
-block 1 (``tb_second_block_fault.patch``)                       ``6695, seq 3360 of slice 2 at 6699, though``
+slice mutant 22, no second-block term for     ``wrap``          ``seq 3615 of slice 5 written back at cycle``
+block 1 (``tb_second_block_fault.patch``)                       ``7011, seq 3616 of slice 2 at 7015, though``
                                                                 ``one pointer step released both``
 top mutant 104, ``free_stage_q`` read         ``sparse``        ``llc0 request of seq 840 never left, though``
 inverted (``tb_stale_tag_fault.patch``)                         ``seq 328 with its tag was written back long``
@@ -768,12 +807,19 @@ inverted (``tb_stale_tag_fault.patch``)                         ``seq 328 with i
 top mutant 107, ``retry_take`` inverted in    ``recall``        ``llc5 returned seq 1325 sent no new request``
 ``pick``, slice 5 alone                                         ``within 200 cycles of the credits coming back``
 (``tb_held_retry_fault.patch``)
+top mutant 99, the root gate's own terms      ``idle``          ``slice 3 root clock gate open 2 cycles after``
+stuck at 1, slice 3 alone, with the probe                       ``its last write-back, grant, recall or reset,``
+(``tb_root_gate_fault.patch``)                                  ``with no write left``
+top mutant 109, ``start_q | retry_read_q``    ``idle``          ``slice 4 root clock gate open 2 cycles after``
+inverted in the write-back's busy, slice 4                      ``its last write-back, grant, recall or reset,``
+alone, with the probe                                           ``with no write left``
+(``tb_writeback_busy_fault.patch``)
 ============================================  ================  ==================================================
 
-The first three patches put each change in all eight slices. The last one
-changes slice 5 alone, where the draw put it, because the same change in
-slice 0 is caught by the phase's first pass. The instance is chosen by its
-name, which only a simulation copy can do. With flops at zero after
+The first three patches put each change in all eight slices. The other three
+change one slice alone, where the draw put it, and choose the instance by its
+name, which only a simulation copy can do. For mutant 107 the same change in
+slice 0 would be caught by the phase's first pass. With flops at zero after
 power-up the stale tag of mutant 104 is 0, so the first write to slice 0
 already stops and only the watchdog reports it. That run therefore starts
 from all ones (``+verilator+rand+reset+1``), as sign-off's mutant check does.
