@@ -100,7 +100,7 @@ lost their outputs with their machine, and no table figure comes from them.
 |---|---|---|---|
 | sustained writes per 1,000 cycles | at least 1,990 with grants within 104 cycles | 1,997 at 104 cycles on the bench's default seed and 1,992 to 1,998 on seeds 1 to 20; at 108 the default seed gives 1,989; at 48 cycles with WINDOW_DEPTH 128, 1,997 (default seed) and 1,991 to 1,998 (seeds 1 to 10) | bench `sustained`, c5b7abb (the 128 figures at 04b2a1d); the interface, section Throughput and latency |
 | bench runs | 12 pass | 12 pass with the default seeds; each planted fault is caught by its run, among them the recall that waits for another write's credit and the dropped stashed recall (`tests/cases/tb_revision_faults.sh`, `tests/cases/tb_mutant_faults.sh`); at a window depth of 128, `wrap`, `sustained` and `burst` pass and each fails with the slices held at 256 (`tests/cases/tb_window_depth.sh`) | `make function`, 650b8dc |
-| mutants caught, all modules / control | 85% / 70% | current design: top 100% (30 of 30) / 85% (17 of 20); survivors 105 (the next pending recall picked one cycle later, inside the interface's bounds), 99 (a slice's own clock gate held open) and 109 (the write-back's busy inverted), which break nothing the interface states; 92 and 107 are caught by the held-credit recall phase on every slice; before the recall change, slice 96.7% / 95% (doc/verification.rst, section Mutants of the current draw) | `signoff run --only lock,design,bench,coverage,mutants` at 2efb29a; slice draw at 4308126 |
+| mutants caught, all modules / control | 85% / 70% | current design: top 100% (30 of 30) / 85% (17 of 20); survivors 105 (the next pending recall picked one cycle later, inside the interface's bounds), 99 (a slice's own clock gate held open) and 109 (the write-back's busy inverted); 92 and 107 are caught by the held-credit recall phase on every slice. 99 and 109 fail our root clock gate probe (`tb/pwo_tb_gate_probe.sv`, bound into the slices by `tests/cases/tb_mutant_faults.sh` on RTL only, since the sign-off bench may not reach inside the design), so sign-off's draw still counts them as survivors; before the recall change, slice 96.7% / 95% (doc/verification.rst, section Mutants of the current draw) | `signoff run --only lock,design,bench,coverage,mutants` at 2efb29a and f0c5864; slice draw at 4308126 |
 | coverage, lines / branches | 90% / 90% | top 99.1% / 98.4%, slice 99.2% / 98.3% | `make function`, 650b8dc |
 | slice cells after synthesis | 22,000 planned (44,000 ceiling) | 39,639 (11,095 flops, 26 clock gates); 45,140 after the global-route stage | c16 |
 | slice utilization at floorplan, aspect | 54%, 1.4:1 | 55.8% (standard cells without taps and fill, with the SRAMs, over the core), 59.3% after the global-route stage; 1.407:1 | `make floorplan-check`, c16 |
@@ -168,10 +168,15 @@ Open, with the next step for each:
   (runs/t29_t30_top_eco_fixes.rst).
 - Record: runs/signoff.csv holds c24's slice figures and still t25's top
   figures; the top's need a `--record` run on a top that passes.
-- Surviving control mutants at the top: 105 (the next pending recall is
-  picked one cycle later, so returned writes ask again a cycle later), 99
-  (a slice's own clock gate held open) and 109 (the write-back unit's busy
-  inverted). The draw passes (17 of 20), and none has a better test yet.
+- Surviving control mutant at the top: 105 (the next pending recall is
+  picked one cycle later, so returned writes ask again a cycle later). The
+  interface gives no time for a returned write's new request, so no test
+  has a bound to hold it to. 99 and 109 survive sign-off's draw but fail
+  the root clock gate probe outside it.
+- `backpressure` with `+seed=2` fails the bench's own check that its
+  tag-reuse phase happened (no write of slice 5 waited for the tag of the
+  write 512 before it): the seed does not build the case. The default seed
+  passes; the phase has not been made independent of the seed.
 - One branch of the recall stash, a stashed recall whose write is released
   while it waits, is not reached by the bench since the recall change.
 - The partial-route stalls are explained (design review row P12): a route
