@@ -73,10 +73,10 @@ proc skew_late_registers {margin reserve spread} {
   set outputs [get_ports -quiet -filter "direction == output" {rp* llc*}]
   set pins {}
   if {[llength $inputs] > 0} {
-    lappend pins {*}[all_fanout -from $inputs -endpoints_only -flat]
+    lappend pins {*}[get_fanout -from $inputs -endpoints_only -flat]
   }
   if {[llength $outputs] > 0} {
-    lappend pins {*}[all_fanin -to $outputs -startpoints_only -flat]
+    lappend pins {*}[get_fanin -to $outputs -startpoints_only -flat]
   }
   foreach pin $pins {
     set cell [get_cells -quiet -of_objects $pin]
