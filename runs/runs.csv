@@ -63,3 +63,4 @@ c23,pwo_slice,1dfaac9 (make signoff; bench of 1dfaac9; ECO scripts of 650b8dc fr
 t31,tain_pwo,1dfaac9 (as c23),floorplan to detailed route on c23's early views (8 threads); stopped with the session,-66.8 (global route after repair),-663.3,-5.5 (global route FF),289,1 after 9 passes and on,n/a,n/a,root-port address paths into the home registers: their clock 72 ps before the port registers' mean (t27 48 ps); the tree stage on this placement with d5eb5ec's script and constraints gave the same tree and -52.2 ps; u_core_reset_sync.stage2_reg on a leaf; 1887 hold buffers; top registers 479.5 to 580.5 ps at the tree stage
 c24,pwo_slice,0f25561 (stages up to the timing ECO reused from c23),clock slew stage and its hold round (ECO round 3); final; whole sign-off,+6.5 (final SS; sign-off +6.5),0,+7.6/+7.5 (final SS/FF; sign-off +5.4),0,0 after 7 passes (clock slew stage) and 9 (hold round),n/a,7855.7 (cell area at sign-off),4 clock leaves split (30 pins over 55 ps at SS); 90 hold buffers; clock pin slew 51.5 ps at SS and 45.9 ps at TT; SIGNOFF PASS (28 passed) with --record
 t32,tain_pwo,0f25561 (on c23's early views),floorplan to detailed route pass 0 (8 threads); stopped with the session,-2.5 (global route after repair),-4.4,-6.3 (global route FF),0,25687 after the first pass,n/a,n/a,placement's 8750 kept buffers removed; no buffer left over a slice; tree stage setup -7.0 ps (TNS -41.3) and hold +5.1 ps at FF; global route hold misses on the slot-to-allocator bus paths
+c25,pwo_slice,1c81acf (clean make signoff),synthesis to final; GDS and views; whole sign-off (8 threads),+6.5 (final SS; sign-off +6.5),0,+7.6/+7.5 (final SS/FF; sign-off +5.4),0,0 after 8 passes; ECO reroute clean after 8; round 2 clean on retry 2; clock stage 7 and hold round 9 passes,41081 after synthesis,7855.7 (cell area at sign-off),repeats c24 stage by stage; 4 clock leaves split; SIGNOFF PASS (29 passed; record passes)
