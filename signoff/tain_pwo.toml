@@ -101,14 +101,14 @@ reason = "request and acknowledge of the four-phase configuration and status han
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset_sync.stage1_reg"]
-modes = ["func"]
+modes = ["func", "capture"]
 reason = "the core reset enters the core clock domain only through its pwo_sync"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.stage1_reg"]
-modes = ["func"]
+modes = ["func", "capture"]
 reason = "the ring reset enters the ring clock domain only through its pwo_sync"
 
 [[crossing]]
