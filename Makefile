@@ -52,7 +52,7 @@ floorplan-check: build/pwo_slice/4_place.odb
 # if any part failed.
 SIGNOFF_DIR := build/signoff_runs
 SIGNOFF_JOBS ?= 3
-OWN_CHECKS_BUILT := targets targets-negative scan-shift reset-xsim gatesim-negative power-ratio power-negative \
+OWN_CHECKS_BUILT := targets targets-negative scan-input-proof scan-input-proof-negative scan-shift reset-xsim gatesim-negative power-ratio power-negative \
   power-reports power-reports-negative handoff-check
 OWN_CHECKS_RUNS := ir-map ir-map-negative
 .PHONY: signoff-slice-run signoff-top-run own-checks-built

@@ -93,6 +93,17 @@ set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk] -to [get_clocks 
 # are bounded by the shift period instead (run t17 at global route: -181.2 ps).
 set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_in*] -to [get_clocks ring_clk]
 
+# Slice scan inputs on the core clock
+# A slice's scan_in reaches only SI pins whose SE follows scan_en (make
+# scan-input-proof), so with scan_en low nothing captures it. The slice's Liberty
+# view does not show those muxes, and the half-cycle hop from a lockup latch read
+# -16.4 ps there (run t33), so its setup is cut. Shift mode times the hop, and
+# hold stays checked here. Bit 7 opens the ring node's chain, a crossing that keeps
+# the core-to-ring bound above.
+foreach index {0 1 2 3 4 5 6} {
+  set_false_path -setup -to [get_pins "u_slice*/scan_in\[$index\]"]
+}
+
 # The clocks have no phase relation, so hold between them is not checked
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 

@@ -215,7 +215,9 @@ stage lists the five highest clock pin slews in ``6_final_checks.txt``.
 Exceptions
 ----------
 
-The constraints have no multicycle path and no false path inside one clock.
+The constraints have no multicycle path. The one false path inside one clock,
+into the slices' scan inputs at the top, has a proof (``make
+scan-input-proof``).
 
 =========================================  ===========  ==========================================
 exception                                  files        reason
@@ -255,6 +257,16 @@ checked                                    levels       clock, and the functiona
 ``ring_clk`` to ``clk``                    levels       edge, and the functional clocks pair it
                                                         with core edges that shift mode never
                                                         pairs with it
+``set_false_path -setup`` to               top func,    a slice's ``scan_in`` reaches only SI
+``u_slice*/scan_in[0]`` to ``[6]``        top flow     pins whose SE follows ``scan_en``, so
+                                                        with ``scan_en`` low nothing captures
+                                                        it (``make scan-input-proof``, which
+                                                        fails with ``scan_en`` high). The
+                                                        slice's Liberty view hides those muxes.
+                                                        Shift mode times the hop, and its hold
+                                                        stays checked. Bit 7 opens the ring
+                                                        node's chain and keeps the core-to-ring
+                                                        bound
 ``set_false_path -hold`` from              slice flow   its budget counts from the ring tree's
 ``ring_rst_n`` to ``clk``                               mean arrival, 190 ps ahead of the core
                                                         tree's, where shift mode counts from

@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work began
 (rows R1 to R8), and the architecture changes that followed were reviewed the
 same way (rows S1 to S5), as was the revision after the first full pass
 (rows T1 to T5). Rows P1 to P8 are the faults that the first full pass
-through layout showed, and rows P9 to P29 those that the revision's runs
+through layout showed, and rows P9 to P30 those that the revision's runs
 to GDS showed. Rows F1 to F4 are faults of the design and its constraints
 found after the revision had been laid out. Each row is a concrete case that broke the plan,
 with its fix and the test that covers it. The Tain-PWO plan carries every fix.
@@ -525,6 +525,18 @@ with its fix and the test that covers it. The Tain-PWO plan carries every fix.
      - The top removes them after global placement, and design repair
        buffers the placed wires.
      - t32: tree stage setup -7.0 ps, global route -2.5 ps at SS
+   * - P30
+     - The half-cycle hop from a slice's lockup latch at the top into the
+       slice's ``scan_in`` is timed in func mode through the slice's
+       Liberty view, which hides the scan muxes that ``scan_en`` holds
+       there (t33 sign-off: -16.4 ps at SS into ``u_slice6/scan_in[2]``,
+       the latch's leaf 120.8 ps after its branch).
+     - medium
+     - The functional SDC cuts setup into ``u_slice*/scan_in*``, with
+       ``make scan-input-proof`` showing that every SI pin that
+       ``scan_in`` reaches has SE at 0 when ``scan_en`` is low.
+     - t33 with the cut (``--only slack``): setup +6.4 ps at SS; no whole
+       run yet
    * - F1
      - A recall that follows a return waited for the returned write's
        request credit: the recall unit held the new request until the

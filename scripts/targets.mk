@@ -121,3 +121,13 @@ targets-negative-channels:
 	CHANNELS_SOURCE=$(CHANNELS_DATABASE) CHANNELS_COPY=$(TARGETS_NEGATIVE)/moved_slice.odb \
 	  $(TARGET_OPENROAD) tests/cases/targets_moved_slice.tcl > $(TARGETS_NEGATIVE)/moved_slice_copy.log 2>&1
 	$(call target_reject,moved_slice,CHANNELS_DATABASE=$(TARGETS_NEGATIVE)/moved_slice.odb $(TARGET_OPENROAD) scripts/channels.tcl,FAIL  channel u_slice1-u_slice2)
+
+# The functional SDC cuts setup into the slices' scan inputs on this result;
+# the negative case holds scan_en high and must fail
+.PHONY: scan-input-proof scan-input-proof-negative
+scan-input-proof: build/pwo_slice/6_final.odb
+	PROOF_DB=$< LIB_DIR=$(FLOW_LIB_DIR) $(TARGET_OPENROAD) scripts/scan_input_proof.tcl
+
+scan-input-proof-negative: build/pwo_slice/6_final.odb
+	! PROOF_DB=$< LIB_DIR=$(FLOW_LIB_DIR) SCAN_EN_VALUE=1 $(TARGET_OPENROAD) scripts/scan_input_proof.tcl
+	@echo "PASS  the proof fails with scan_en held high"
