@@ -39,7 +39,10 @@ top's ECO stopped at its first step on a command that this OpenROAD lacks,
 and the run went on at 6ee49ef, which changes only that step, in the same
 build folder from the top's routed database. The slice repeated run c24
 stage by stage and to every sign-off figure, and its whole sign-off in the
-run is **SIGNOFF PASS**. The function rows come from `make ci` at c7b14b4 and
+run is **SIGNOFF PASS**. The top's is **SIGNOFF FAIL** on a setup miss of
+16.4 ps on two scan hops into the slices and on an unlisted reset crossing
+in capture mode; the changes that answer both came after the run and have
+not been through a whole run (see Status). The function rows come from `make ci` at c7b14b4 and
 the bench runs that they name. The runs in [runs/runs.csv](runs/runs.csv)
 each have a record in `runs/` and name their commit.
 
@@ -56,10 +59,22 @@ each have a record in `runs/` and name their commit.
 | slice drop | 0.5% | 0.279% on VSS, 0.414% on VDD | c25 sign-off |
 | slice power | (recorded) | 33.61 mW at TT on the sustained run, 23.95 mW of it in the SRAMs (estimate) | c25 sign-off |
 | slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 29 checks pass, record among them; frozen, antenna, rebuilt, levels and faults not applicable | c25 |
-| die area | slice at most 21,300 um2, top at most 272,000 um2 | slice 21,275 um2 (sign-off's goals) | c25 |
+| die area | slice at most 21,300 um2, top at most 272,000 um2 | slice 21,275 um2, top 266,350 um2 (sign-off's goals) | c25 and t33 |
+| channels between slices | at most 12 um | 11.664 um | `make channels`, t33 |
+| SLVT share | at most 32% per level | slice 2.2% (1,001 of 46,107 cells), top 0.8% (373 of 44,557) | `make slvt-share`, c25 and t33 |
 | top timing at global route (estimate) | setup and hold met | setup -2.5 ps at SS after repair (TNS -4.4 ps), hold -6.3 ps at FF on the slot-to-allocator bus paths, left to the ECO's hold repair; no overflow | t33 |
-| top routing | no router violations | route clean after nine passes (25687 5043 3746 131 8 3 2 2 0) | t33 |
-| top sign-off | SIGNOFF PASS | not reached when this landed: the top's ECO was routing | t33 |
+| top routing | no router violations | route clean after nine passes; the ECO's whole reroute clean after nine; its second round's partial route clean after six, with no DRT-1231; no clock pin needed the clock slew stage; sign-off's routing and drc checks pass (0 violations, 0 opens) | t33 |
+| top timing, extracted, with ECO | setup and hold met | sign-off: **setup -16.4 ps at SS in func mode** on 2 of 24,231 endpoints, the half-cycle hops from the lockup latches of slices 6 and 2 into those slices' `scan_in[2]`; every other path meets. Hold +10.5 ps at FF, shift and capture met. With the functional SDC's cut of setup into the slices' scan inputs 0 to 6 (proof: `make scan-input-proof`), `signoff run --only slack` on t33 reads +6.4 ps (`rp0_addr[8]` into `u_port0.second_home[1]_reg`) | t33 |
+| top clocks | port skew 58.8 ps, clock pin slew 60 ps at TT | port skew 24.2 ps at SS (2,848 port registers), clock pin slew at most 33.2 ps at TT | t33 sign-off |
+| top electrical | slew 320 ps, fanout 32 | worst slew 285 ps at SS, fanout 32, no pin over | t33 sign-off |
+| top drop | 1.9% | 1.187% on VSS and 1.117% on VDD, worst under slices 3 and 7 | t33 sign-off |
+| top power | (recorded) | 325.0 mW at TT on the sustained run (SRAMs as estimates) | t33 sign-off |
+| flat timing, both levels | setup and hold met | slow func setup **-46.3 ps** on 9 endpoints, the same lockup hops into the first scan flop's SI pin inside slices 6 and 2, which the script does not hold by scan_en; slow func hold +27.5 ps, fast func hold +8.8 ps, shift and capture met at both corners | `make flat-timing`, t33 and c25 |
+| clock insertion and skew, flat | 590 ps, 100 ps | insertion 582.4 ps to the latest of 96,690 sinks, but **skew 138.4 ps**; top registers 470.8 to 582.4 ps (band 450 to 530), slice pins 279.5 to 297.0 ps (260 to 280) and the slices' sinks 164.4 to 250.3 ps after their pin (190 to 240) outside their bands | `make clock-insertion`, t33 and c25 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 25 checks pass (drc, lvs, routing, ir, power, gatesim, mutants, equiv, levels and goals among them); failed: slack (above), crossings (the two reset inputs in capture mode, unlisted; listed since), and clocks and electrical only on their pending rows, under which nothing failed any more; record open | t33 |
+| four-state reset | no control output unknown | netlists (Icarus, by hand with the check's script): the slice's control outputs known from cycle 3, the top's with eight slices from cycle 6. The RTL run does not compile in Icarus (see Status), so `make reset-xsim` fails | t33 and c25 |
+| scan shift | every chain flushes | slice passes (8 chains, 3,034 cycles); top through the slices in a snake (8 chains, 24,484 cycles) | `make scan-shift`, t33 and c25 |
+| idle and quarter-load power | 15% and 40% of full load | t27 (design before the mends): idle 9.4%, quarter 35.7% of standard-cell power; `make power-ratio` fails on the ports' slot 0 gates, open in idle (doc/reports/power_reports.rst). Not yet measured on t33 | `make power-reports`, t27 on c21 |
 
 ## Status
 
@@ -73,7 +88,8 @@ power reports, the drop maps, the hand-off read-back, the floorplan check
 with the slice's pin plan, and the root clock gate probe. The ring register
 map in the interface is checked register by register at every node by the
 bench's ring runs. The slice is signed off from a clean `make signoff` of
-the current design (c25).
+the current design (c25). The top is routed clean and streamed with its
+ECO (t33), and the hand-off views of both levels are written by `make`.
 
 The design's mends are each named in their commits and in the design review
 (rows F1 to F4 and P22 to P29): a recall's answer does not wait for another
@@ -86,27 +102,48 @@ before its mend (`tests/cases/tb_revision_faults.sh` and
 outside the flow exists; every ECO is a stage of `make`.
 
 Open, with the next step for each:
-- The top on the current design has not been signed off. In run t33 it
-  reached the ECO's whole reroute; its ECO, clock slew stage, final stage,
-  sign-off and our own checks on both levels had not ended when this
-  landed. The top's figures of the design before the mends (t27 and t30,
-  runs/t29_t30_top_eco_fixes.rst) are in those records and in
-  signoff/pending. Next: the rest of t33, then `signoff run --record` at
-  the top once it passes.
-- Clock trees against their budget. At t33's tree stage the slices' sinks
-  sit 222.3 to 297.4 ps after their pin (band 190 to 240), the slice pins
-  at 301.3 to 309.8 ps (260 to 280) and the top's registers at 479.4 to
-  585.2 ps (450 to 530); at the trunk's own width the four hops to the pins
-  cost more than the band allows. `make clock-insertion` judges the flat
-  tree on the extracted netlists (signoff/pending, row insertion_skew, from
-  t30). Next: either tree meets its band, or the budget in the plan is
-  derived again from what the trunk can do.
+- Top sign-off. t33's whole sign-off failed slack on the two lockup hops
+  into slices 6 and 2 (-16.4 and -5.0 ps at SS in func mode), which are
+  dead in func mode because scan_en holds every SI mux that a slice's
+  `scan_in` reaches (`make scan-input-proof` on c25, which fails with
+  scan_en held high). The functional SDC now cuts their setup (design
+  review row P30); with that cut, `signoff run --only
+  slack,exceptions,sdc,constrained` on t33 reads setup +6.4 ps at SS
+  (`rp0_addr[8]` to `u_port0.second_home[1]_reg`), and its exceptions,
+  constrained and sdc checks pass.
+  It failed crossings on the two reset inputs in capture mode, whose
+  entries named func only; with capture listed, `signoff run --only crossings` on t33 passes. Its clocks and
+  electrical checks failed only on their pending rows, which are removed.
+  None of these fixes has been through a whole run, so the top is not
+  signed off. Next: one clean `make signoff`, then `signoff run --record`
+  at the top, whose recorded figures are still t25's (cell area, timed
+  endpoints and power moved by more than 2%).
+- Flat timing (own script) misses slow func setup by 46.3 ps on the same
+  lockup hops, measured to the SI pin inside the slices, since the cell's
+  SI setup check does not depend on scan_en and the script has no cut for
+  it. The lockup latches of slices 6 and 2 hang on a leaf whose
+  buffer drives them 120.8 ps after its branch. Next: the flat script takes
+  the same cut, or the ECO moves those latches to an earlier leaf.
+- Clock trees against their budget. Flat on t33 and c25, insertion is 582.4
+  ps (590) but skew 138.4 ps (100): the top's registers sit at 470.8 to
+  582.4 ps (band 450 to 530), the slice pins at 279.5 to 297.0 ps (260 to
+  280) and the slices' sinks 164.4 to 250.3 ps after their pin (190 to
+  240). At the trunk's own width the four hops to the slice pins cost more
+  than the band allows. Next: either tree meets its band, or the budget in
+  the plan is derived again from what the trunk can do.
 - Power: the ports' slot 0 clock gates stay open in idle, because their
   enable follows the port's ready, so `make power-ratio` fails on 2 of 216
-  gates although idle (9.4%) and quarter load (35.7%) are inside their
-  limits (t27; signoff/pending, row power_ratio). Next: gate those
-  registers on the port's valid, as an RTL change with this report as its
-  reason.
+  gates although idle and quarter load are inside their limits (t27; row
+  power_ratio). Next: gate those registers on the port's valid, as an RTL
+  change with that report as its reason.
+- Four-state reset on RTL: Icarus 13 cannot parse the recall unit's
+  concurrent assertion (`a_pending_set_once`) nor, once that is left out,
+  assign its retry state from a conditional without a cast, so the RTL run
+  of `make reset-xsim` does not compile, make runs neither netlist run, and
+  the negative case fails the same way. The netlist runs pass by hand (see
+  the table). Next: an Icarus-readable form of those two lines, as an RTL
+  change with this check as its reason.
+- The power reports and ratios were not reached on t33 before this landed.
 - Surviving control mutant at the top: 105 (the next pending recall is
   picked one cycle later, so returned writes ask again a cycle later). The
   interface gives no time for a returned write's new request, so no test
@@ -159,7 +196,7 @@ needs matplotlib from PyPI (`python3 -m pip install matplotlib`).
 | `make handoff-check` | reads the hand-off back: the slice's LEF and Liberty must be those that the top's ECO read, and flat timing runs on the handed-off netlists and SPEF |
 | `make signoff` | `make`, `signoff run` at both levels and every own check; the top's stages from floorplan to detailed route run on the slice's early views (from its tree stage, `build/pwo_slice/early`) beside the slice's routing, and its ECO and final stage on the routed slice's views, after a check that both LEFs are the same file; the slice's run starts once the slice is built, beside the top's ECO, and the top's run beside the own checks (`SIGNOFF_JOBS`, 3 by default); the drop maps come last. Each run's exit status is judged at the end. `TOP_PLACE_VIEWS=final` places the top on the routed slice's views instead |
 | `make signoff-preflight` | the first step of `make signoff`: fails at once if a tool or Python module that the run needs is missing |
-| `make targets`, `make scan-shift`, `make reset-xsim`, `make power-ratio` | our own checks; `targets-negative`, `gatesim-negative` and `power-negative` run them on bad inputs |
+| `make targets`, `make scan-shift`, `make reset-xsim`, `make power-ratio`, `make scan-input-proof` | our own checks; `targets-negative`, `gatesim-negative`, `power-negative` and `scan-input-proof-negative` run them on bad inputs |
 | `make power-reports`, `make ir-map` | power of the full, quarter and idle loads in `build/power_reports`, and drop maps of both levels from the sign-off runs in `build/ir_map` (the integration notes, section Power); `power-reports-negative` and `ir-map-negative` run them on bad inputs |
 | `make model` | both Murphi models and their fault runs |
 
