@@ -18,10 +18,10 @@ final stage (`reports/route.png`, scaled down; power nets hidden).
 
 ![Routed top level](doc/images/tain_pwo_routed.png)
 
-The top level of run t30, on the design before the recall and window-depth
-mends (slice c21, scripts of b6bff5c), after its ECO's two rounds with no
-router violation, as drawn by the final stage (`reports/route.png`, scaled
-down); the spine's routing fills the band between the two rows of slices.
+The top level of run t33 on eight copies of that slice, after its ECO's two
+rounds with no router violation, as drawn by the final stage
+(`reports/route.png`, scaled down); the spine's routing fills the band
+between the two rows of slices.
 
 ![Placed top level](doc/images/tain_pwo_placed.png)
 
