@@ -180,6 +180,12 @@ this record was written:
   the slice's control outputs are known from cycle 3 and the top's from
   cycle 6.
 
-The power reports, the power ratio, the hand-off read-back and the drop
-maps had not ended when this record was written, and their results are not
-in it.
+- power ratio: idle 8.8% and quarter load 34.8% of the sustained run's
+  130.8 mW of standard cells, inside 15% and 40%; the check fails on 2 of
+  224 clock gates open in idle (``u_port0.u_slot0_gate`` and its twin in
+  port 1);
+- hand-off: the slice's LEF and slow and fast Liberty are the files that
+  the top's ECO read.
+
+The rest of the hand-off read-back and the drop maps had not ended when
+this record was written, and their results are not in it.

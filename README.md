@@ -74,7 +74,7 @@ each have a record in `runs/` and name their commit.
 | top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 25 checks pass (drc, lvs, routing, ir, power, gatesim, mutants, equiv, levels and goals among them); failed: slack (above), crossings (the two reset inputs in capture mode, unlisted; listed since), and clocks and electrical only on their pending rows, under which nothing failed any more; record open | t33 |
 | four-state reset | no control output unknown | netlists (Icarus, by hand with the check's script): the slice's control outputs known from cycle 3, the top's with eight slices from cycle 6. The RTL run does not compile in Icarus (see Status), so `make reset-xsim` fails | t33 and c25 |
 | scan shift | every chain flushes | slice passes (8 chains, 3,034 cycles); top through the slices in a snake (8 chains, 24,484 cycles) | `make scan-shift`, t33 and c25 |
-| idle and quarter-load power | 15% and 40% of full load | t27 (design before the mends): idle 9.4%, quarter 35.7% of standard-cell power; `make power-ratio` fails on the ports' slot 0 gates, open in idle (doc/reports/power_reports.rst). Not yet measured on t33 | `make power-reports`, t27 on c21 |
+| idle and quarter-load power | 15% and 40% of full load | idle 8.8%, quarter 34.8% of the sustained run's standard-cell power (130.8 mW; SRAMs 50.4 mW as an estimate), flat gate level with extracted parasitics; `make power-ratio` fails on 2 of 224 clock gates open in idle, the ports' slot 0 gates (`u_port0.u_slot0_gate`) | `make power-ratio` and `make power-reports`, t33 on c25 |
 
 ## Status
 
@@ -132,9 +132,9 @@ Open, with the next step for each:
   than the band allows. Next: either tree meets its band, or the budget in
   the plan is derived again from what the trunk can do.
 - Power: the ports' slot 0 clock gates stay open in idle, because their
-  enable follows the port's ready, so `make power-ratio` fails on 2 of 216
-  gates although idle and quarter load are inside their limits (t27; row
-  power_ratio). Next: gate those registers on the port's valid, as an RTL
+  enable follows the port's ready, so `make power-ratio` fails on 2 of 224
+  gates although idle (8.8%) and quarter load (34.8%) are inside their
+  limits (t33; row power_ratio). Next: gate those registers on the port's valid, as an RTL
   change with that report as its reason.
 - Four-state reset on RTL: Icarus 13 cannot parse the recall unit's
   concurrent assertion (`a_pending_set_once`) nor, once that is left out,
@@ -143,7 +143,6 @@ Open, with the next step for each:
   the negative case fails the same way. The netlist runs pass by hand (see
   the table). Next: an Icarus-readable form of those two lines, as an RTL
   change with this check as its reason.
-- The power reports and ratios were not reached on t33 before this landed.
 - Surviving control mutant at the top: 105 (the next pending recall is
   picked one cycle later, so returned writes ask again a cycle later). The
   interface gives no time for a returned write's new request, so no test
