@@ -244,7 +244,11 @@ module pwo_slice_recall
           end
         end
         LOOKUP: begin
-          retry_state_q <= lookup_found ? HOLD : READ;
+          if (lookup_found) begin
+            retry_state_q <= HOLD;
+          end else begin
+            retry_state_q <= READ;
+          end
         end
         READ: begin
           if (read_granted) begin
@@ -301,7 +305,7 @@ module pwo_slice_recall
   end
 
   a_pending_set_once: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
-    returned |-> !pending_q[tag_q[TAG_W-1:0]]
-                 && !(retry_state_q != FREE && retry_tag_q[TAG_W-1:0] == tag_q[TAG_W-1:0]));
+    !returned || (!pending_q[tag_q[TAG_W-1:0]]
+                  && !(retry_state_q != FREE && retry_tag_q[TAG_W-1:0] == tag_q[TAG_W-1:0])));
 
 endmodule
