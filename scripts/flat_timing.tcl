@@ -84,6 +84,25 @@ proc load_flat_design {} {
   set ::clock_tree_built [setting CLOCK_TREE_BUILT 1]
   read_sdc $sdc
 
+  # The top SDC cuts setup into some slice scan inputs with -to on the slice
+  # view's pins (the SDC gives the reason, make scan-input-proof the proof).
+  # Here they are hierarchical pins, not path ends, so the same bits are
+  # cut through them. The proof shows that each such input reaches SI pins
+  # alone, so the two forms cut the same paths.
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  if {[regexp {foreach index \{([0-9 ]+)\} \{\s*set_false_path -setup -to \[get_pins "u_slice\*/scan_in} $text -> bits]} {
+    foreach index $bits {
+      set pins [get_pins -quiet "u_slice*/scan_in\[$index\]"]
+      if {[llength $pins] != 8} {
+        error "scan_in\[$index\] names [llength $pins] slice pins, not 8"
+      }
+      set_false_path -setup -through $pins
+    }
+    result INFO exceptions "setup cut through u_slice*/scan_in bits [join $bits {, }], as the SDC cuts it at the view's pins"
+  }
+
   # The top SDC has no SRAM of its own and so no memory derate. The slices' SRAMs
   # get the 10 % of the slice SDC here.
   set memories [get_lib_cells -quiet {*/fakeram7_64x256 */fakeregfile_64x64 */fakeram_256x128}]
