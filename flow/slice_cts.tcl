@@ -199,7 +199,18 @@ proc leaf_fanout {buffer} {
   }
   return $count
 }
-set leaves [clock_leaves]
+# Distances count from the leaf's output pin, as buffer_far_sinks below
+# counts them. Counted from the buffer's origin, five sinks joined a leaf
+# under 25 um away that stood over 25 um from its pin, and buffer_far_sinks
+# then gave them a buffer a level below that leaf: the slice's five latest
+# sinks, 290.6 to 302.6 ps at the tree stage against 283.3 ps for the rest
+# (run c26a).
+set leaves {}
+foreach leaf [clock_leaves] {
+  lassign $leaf buffer leaf_root
+  lassign [[$buffer findITerm Y] getAvgXY] - leaf_x leaf_y
+  lappend leaves [list $buffer $leaf_root $leaf_x $leaf_y]
+}
 set fanouts [dict create]
 foreach leaf $leaves {
   set buffer [lindex $leaf 0]
@@ -288,8 +299,10 @@ source scripts/clock_insertion.tcl
 # Groups balanced by delay
 # Each gate's registers and the free registers form a group, and their
 # trees differ by up to a level. A group whose mean arrival lies more than
-# 10 ps before the latest group's gets a BUFx2 ahead of its gate or root, one
-# a round.
+# 14 ps before the latest group's gets a BUFx2 ahead of its gate or root, one
+# a round. A BUFx2 adds 24 to 30 ps, so a group nearer than half of that
+# stays: at 10 ps, run c26a's second try gave the root gate's group a second
+# buffer and its SRAM clock pins came 17 ps after the latest register.
 proc group_means {} {
   set arrivals [dict create]
   foreach pin [clock_sinks clk] {
@@ -313,7 +326,7 @@ for {set round 0} {$round < 8} {incr round} {
   set means [group_means]
   set short {}
   dict for {group mean} $means {
-    if {$mean < $target - 10} {
+    if {$mean < $target - 14} {
       lappend short $group
     }
   }
@@ -337,6 +350,65 @@ for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
 }
 puts "cts: $delays delay buffers"
+
+# Early leaves
+# Group means hide single leaves that come well ahead of the rest: a far
+# sink's own leaf (a BUFx6f with one load) and lightly loaded leaves of the
+# builder's trees. In run c26a's tree stages they set the slice's earliest
+# sinks (core_rst_n_reg at 212.1 to 225.5 ps, write-back raw leaves at 232.4
+# to 238.4 ps, against 283 to 300 ps for the latest), and the flat tree's
+# skew counts every slice sink. A leaf whose earliest sink lies more than 45
+# ps before the latest sink gets a BUFx2 ahead of it (24 to 30 ps at SS), if
+# its own latest sink then stays 2 ps before the latest; two rounds.
+set index 0
+for {set round 0} {$round < 2} {incr round} {
+  set sink_arrival [dict create]
+  foreach pin [clock_sinks clk] {
+    set arrival [late_arrival $pin]
+    if {$arrival ne ""} {
+      dict set sink_arrival [sta::sta_to_db_pin $pin] $arrival
+    }
+  }
+  set latest_sink [tcl::mathfunc::max {*}[dict values $sink_arrival]]
+  set early_floor [expr {$latest_sink - 45}]
+  set early_leaves {}
+  foreach leaf [clock_leaves] {
+    set buffer [lindex $leaf 0]
+    set earliest ""
+    set latest ""
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {![dict exists $sink_arrival $iterm]} continue
+      set arrival [dict get $sink_arrival $iterm]
+      if {$earliest eq "" || $arrival < $earliest} {
+        set earliest $arrival
+      }
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+    if {$earliest ne "" && $earliest < $early_floor && $latest + 32 < $latest_sink} {
+      lappend early_leaves [list $buffer $earliest]
+    }
+  }
+  puts [format "cts: early leaves, round %d: latest sink %.1f ps, %d leaves with a sink before %.1f ps" \
+    $round $latest_sink [llength $early_leaves] $early_floor]
+  if {![llength $early_leaves]} break
+  foreach item $early_leaves {
+    lassign $item buffer earliest
+    set input [$buffer findITerm A]
+    set net [$input getNet]
+    lassign [$input getAvgXY] - x y
+    $input disconnect
+    $input connect [clock_buffer clkdelay_leaf_$index BUFx2_ASAP7_75t_L [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}] $net]
+    puts [format "cts: %s earliest sink %.1f ps, delayed" [$buffer getName] $earliest]
+    incr index
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "cts: $index early leaves delayed"
 
 utl::teeFileBegin $reports/5_cts_tree.txt
 report_clock_groups clk
