@@ -151,7 +151,11 @@ set slew_margin [expr {$full_route ? 20 : 10}]
 # the register's outputs keep 45 ps: in run t31's global route the home
 # registers' clock stood 72 ps before that mean and their paths missed by
 # up to 66.8 ps.
+# The same round first brings every leaf of top registers and every slice
+# into a window of 90 ps before the latest sink of either level
+# (balance_clock_window in flow/eco_procs.tcl), for the flat skew of 100 ps.
 if {$full_route && $design eq "tain_pwo"} {
+  balance_clock_window 90 2 30
   for {set pass 0} {$pass < 4} {incr pass} {
     if {[skew_late_registers 15 45 35] == 0} break
   }
