@@ -154,8 +154,12 @@ set slew_margin [expr {$full_route ? 20 : 10}]
 # The same round first brings every leaf of top registers and every slice
 # into a window of 90 ps before the latest sink of either level
 # (balance_clock_window in flow/eco_procs.tcl), for the flat skew of 100 ps.
+# The SDC's port budgets count from the mean clock arrival at the port
+# registers, which the window moves, so the SDC is read again after it.
 if {$full_route && $design eq "tain_pwo"} {
-  balance_clock_window 90 2 30
+  if {[balance_clock_window 90 2 30] > 0} {
+    read_sdc $::env(SDC)
+  }
   for {set pass 0} {$pass < 4} {incr pass} {
     if {[skew_late_registers 15 45 35] == 0} break
   }
