@@ -318,62 +318,64 @@ Both limits match the root ports and LLC banks.
 Clock tree budget
 ~~~~~~~~~~~~~~~~~
 
-The first full pass built each level as fast as it could and balanced only
-the top against the slices. Flat insertion came to 701.4 ps with 170.9 ps of
-skew (top run t19 on slice run c12b): the trunk reached the slice pins at 299
-to 323 ps, the slices added 273 to 332 ps, and the top's registers spread from
-530.5 to 701.4 ps. A budget that caps only the latest arrival does not help,
-because two spreads that each sit under their caps can still add up to more
-than the skew limit. Every level therefore gets a floor as well as a ceiling,
-at SS, measured on the tree stage's database and again on the routed flat
+Two spreads that each sit under a cap on the latest arrival can still add up
+to more than the skew limit, so each level has a budget for its spread, at
+SS, measured on the tree stage's database and again on the routed flat
 design:
 
-==============================  ==============================  =====  =======
-from                            to                              floor  ceiling
-==============================  ==============================  =====  =======
-top clock port                  every slice clock pin           260    280
-slice clock pin                 every flop and SRAM in a slice  190    240
-top clock port                  every top register              450    530
-==============================  ==============================  =====  =======
+==============================  ==============================  ==========
+from                            to                              spread
+==============================  ==============================  ==========
+top clock port                  the first cell behind each      20 ps
+                                slice clock pin
+a slice's first cell            every flop and SRAM in a slice  55 ps
+top clock port                  every top register              90 ps
+==============================  ==============================  ==========
 
-A slice register then sees 260 + 190 = 450 ps at the earliest and
-280 + 240 = 520 ps at the latest, inside the top registers' band. Flat
-insertion is at most 530 ps and skew at most 530 - 450 = 80 ps. This leaves
-60 ps of the insertion limit and 20 ps of the skew limit for routing and for
-a slice view whose clock arcs differ from the routed slice. Note that a
-slice abstract written after its tree stage carries the tree's latency on
+The tree stages balance each level on estimated wires: the slice's groups
+and early leaves by delay buffers (45 ps of spread at its tree stage), and
+the top's register groups and slice pins by delay buffers against aims of
+their own. Routed and extracted, the top's tree came out wider than its
+estimate, so the top's ECO measures every leaf of top registers and every
+slice (its pin's arrival plus its view's clock arcs) and delays those whose
+earliest sink lies more than 90 ps before the latest sink of either level.
+A slice's sinks then spread 75 ps at most inside that window, the top's
+registers 90 ps, and flat skew stays under 100 ps with 10 ps for the
+route after the ECO. Insertion is the latest sink, at most 590 ps. Note that
+a slice abstract written after its tree stage carries the tree's latency on
 placement parasitics, which is not the routed slice's.
 
-The slice's own tree stage measures its sinks from the clock pin, as the
-budget is written. The flat check sees no arrival at a hierarchical pin, so
-it takes a slice clock pin at the earliest cell input that the pin drives,
-and the wire from the slice's edge to its root buffers (49 ps in run c16)
-then counts in the top's level there. The
-root-port slot registers are top registers and stay in the band. They may lead
-the mean of the top registers by up to 35 ps, which covers their input hold
-without buffers. At 60 ps ahead they gave about 102 ps of skew.
+The flat check sees no arrival at a hierarchical pin, so it takes a slice
+clock pin at the earliest cell input that the pin drives, and the wire from
+the slice's edge to its root buffers (49 ps in run c16) counts in the top's
+level there; the slice's own tree stage reports its sinks from the clock pin,
+that wire included. The root-port slot registers are top registers and stay
+inside the window. The tree stage aims them up to 35 ps ahead of the mean of
+the top registers, which covers their input hold without buffers.
 
 The levels are met with fewer and stronger stages rather than with delay. At
 the top the trunk and the H-tree are placed by our own script, four BUFx24
 levels from the port to the column buffers. The top's free registers fall into three clusters along
 the spine and each clock gate into a branch of its own, with the tree
 builder's trees below them, and delay buffers ahead of each group bring its
-mean arrival into the top registers' band. In the slice two BUFx24 roots,
+mean arrival to its aim. In the slice two BUFx24 roots,
 one among the gates of each half, take the clock pin and drive every clock
 gate on the pin alike, and one of them also drives a root buffer for the
 free registers. Below each gate the tree builder grows a tree of its own in
 SLVT buffers, with leaf clusters of up to 30 sinks so that a 707-flop queue
 entry is three levels deep, and delay buffers ahead of the earlier groups
-bring every group's mean to the latest one. A register left far from its
-leaf moves to a nearer leaf of the same tree rather than getting a buffer
-below it. Trunk nets (every clock net that drives another buffer, a gate, an
+bring every group's mean within 14 ps of the latest one; a leaf whose
+earliest sink lies 45 ps before the latest sink then takes a BUFx2. A
+register left far from its leaf moves to a nearer leaf of the same tree, by
+the distance from the leaf's output pin, rather than getting a buffer below
+it. Trunk nets (every clock net that drives another buffer, a gate, an
 SRAM or a slice) are routed on M4 and above with a non-default rule of twice
 the spacing at the layers' own width. Twice the width is not a legal wire in
 the kit (the width tables of M4 and M5 allow 24 nm, or 120 nm and wider), and
 run c16's route stalled on it.
 
-The insertion check (``make clock-insertion``) judges each level against
-its band on the routed flat design, beside the 590 ps and 100 ps limits. The
+The insertion check (``make clock-insertion``) judges each level's spread
+against its budget on the routed flat design, beside the 590 ps and 100 ps limits. The
 tree stage of each level prints the same items into ``reports/5_cts_tree.txt``
 on its own database, with the cells on the longest clock path and each clock
 gate's clock arrival and enable slack, and the stage stops if any of those

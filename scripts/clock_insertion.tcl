@@ -3,12 +3,17 @@
 set insertion_limit 590.0
 set skew_limit 100.0
 
-# Budget of each level at SS, floor and ceiling in ps
-# Slice sinks count from the earliest cell that the slice's clock pin feeds.
+# Budget of each level at SS: the most that its arrivals may spread, in ps
+# The requirement is insertion and skew over all sinks of both levels. The top's
+# ECO brings every top register leaf and every slice within 90 ps of the latest
+# sink, so top registers may spread 90 ps; a slice's sinks, counted from the
+# earliest cell that its clock pin feeds, 55 ps (its tree stage gives 45 ps);
+# those cells across the eight slices, 20 ps. A slice's sinks then spread 75 ps
+# at most, inside the top's window.
 set level_budget {
-  "slice pins" {260 280}
-  "slice sinks" {190 240}
-  "top registers" {450 530}
+  "slice pins" 20
+  "slice sinks" 55
+  "top registers" 90
 }
 
 proc spread {values} {
@@ -20,7 +25,7 @@ proc spread {values} {
 # State and text of one level against its budget
 proc judge_level {level values {name ""}} {
   global level_budget
-  lassign [dict get $level_budget $level] floor ceiling
+  set budget [dict get $level_budget $level]
   if {$name eq ""} {
     set name $level
   }
@@ -29,8 +34,8 @@ proc judge_level {level values {name ""}} {
   }
   set low [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
-  set state [expr {$low >= $floor && $high <= $ceiling ? "PASS" : "FAIL"}]
-  return [list $state $name [format "%s (floor %.0f, ceiling %.0f)" [spread $values] $floor $ceiling]]
+  set state [expr {$high - $low <= $budget ? "PASS" : "FAIL"}]
+  return [list $state $name [format "%s (spread at most %.0f)" [spread $values] $budget]]
 }
 
 proc print_level {state level text} {
