@@ -175,9 +175,10 @@ if {[catch {repair_design -slew_margin $slew_margin -cap_margin $slew_margin {*}
 # A partial round at the top repairs setup with the same margin: its route of
 # the touched nets moved the repaired root-port address paths from +1.0 to
 # -10.3 ps in the flow (run t27; t25 from 0.0 to -3.4 ps), and sign-off read
-# -6.1 ps. The slice's partial round has had no setup endpoint (c20) and
-# keeps none.
-set setup_margin [expr {$full_route || $design eq "tain_pwo" ? 15 : 0}]
+# -6.1 ps. The slice's partial rounds keep 5 ps: in run c26 the second round
+# took u_request.u_send_gate.u_icg/ENA from -4.7 to +0.1 ps, and the clock
+# stage's split and hold round left it at -0.5 ps in the final stage.
+set setup_margin [expr {$full_route || $design eq "tain_pwo" ? 15 : 5}]
 set hold_margin [expr {$full_route ? 20 : 10}]
 # At the top, setup repair keeps the port buffers (run t23d sign-off,
 # electrical: 14 root-port address inputs had lost theirs).
