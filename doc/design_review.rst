@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work began
 (rows R1 to R8), and the architecture changes that followed were reviewed the
 same way (rows S1 to S5), as was the revision after the first full pass
 (rows T1 to T5). Rows P1 to P8 are the faults that the first full pass
-through layout showed, and rows P9 to P30 those that the revision's runs
+through layout showed, and rows P9 to P33 those that the revision's runs
 to GDS showed. Rows F1 to F4 are faults of the design and its constraints
 found after the revision had been laid out. Each row is a concrete case that broke the plan,
 with its fix and the test that covers it. The Tain-PWO plan carries every fix.
@@ -537,6 +537,36 @@ with its fix and the test that covers it. The Tain-PWO plan carries every fix.
        ``scan_in`` reaches has SE at 0 when ``scan_en`` is low.
      - t33 with the cut (``--only slack``): setup +6.4 ps at SS; no whole
        run yet
+   * - P31
+     - The flat clock skew read 138.4 ps against 100 ps (t33 on c25): the
+       slice's sinks spread 85.9 ps after their pin's first cell, from far
+       sinks buffered a level below a leaf and lightly loaded leaves well
+       ahead of the rest, and the routed top tree came out wider than its
+       tree stage's estimate.
+     - high
+     - The slice's tree stage measures far sinks from the leaf's output
+       pin, balances groups only when 14 ps short, and delays leaves 45 ps
+       ahead of the latest sink. The top's ECO delays every leaf of top
+       registers and every slice whose earliest sink lies over 90 ps before
+       the latest one. The level budgets are spreads (20, 55 and 90 ps).
+     - c26 routed: slice sinks 186.0 to 228.8 ps after the first cell
+       (42.8 ps); t34's ECO read 450.1 to 538.7 ps over both levels and
+       delayed nothing; the flat check on t34 not yet run
+   * - P32
+     - The four-state reset check's RTL run did not compile in Icarus 13,
+       which reads neither the recall unit's implication in a concurrent
+       assertion nor an enum assigned from a conditional.
+     - medium
+     - The assertion as a plain expression, the state step as if/else.
+     - ``make reset-xsim-rtl`` passes at both levels; the recall unit of
+       5f6a840 in its place stops with the same syntax error
+   * - P33
+     - The slice's partial ECO rounds repaired setup to 0 ps, and the clock
+       stage's split and hold round took the send gate's enable from +0.1
+       to -0.5 ps (c26 final stage).
+     - medium
+     - The partial rounds repair setup to a 5 ps margin.
+     - not yet run
    * - F1
      - A recall that follows a return waited for the returned write's
        request credit: the recall unit held the new request until the

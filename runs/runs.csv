@@ -65,3 +65,5 @@ c24,pwo_slice,0f25561 (stages up to the timing ECO reused from c23),clock slew s
 t32,tain_pwo,0f25561 (on c23's early views),floorplan to detailed route pass 0 (8 threads); stopped with the session,-2.5 (global route after repair),-4.4,-6.3 (global route FF),0,25687 after the first pass,n/a,n/a,placement's 8750 kept buffers removed; no buffer left over a slice; tree stage setup -7.0 ps (TNS -41.3) and hold +5.1 ps at FF; global route hold misses on the slot-to-allocator bus paths
 c25,pwo_slice,1c81acf (clean make signoff),synthesis to final; GDS and views; whole sign-off (8 threads),+6.5 (final SS; sign-off +6.5),0,+7.6/+7.5 (final SS/FF; sign-off +5.4),0,0 after 8 passes; ECO reroute clean after 8; round 2 clean on retry 2; clock stage 7 and hold round 9 passes,41081 after synthesis,7855.7 (cell area at sign-off),repeats c24 stage by stage; 4 clock leaves split; SIGNOFF PASS (29 passed; record passes)
 t33,tain_pwo,1c81acf and 6ee49ef (clean make signoff; ECO on from the routed database after the late-clock step's fix),floorplan to final; GDS and views; whole sign-off (8 threads; ECO and final 12),+6.4 (sign-off SS with the scan-input cut of a later commit; whole run -16.4),-21.4 (final; flow SDC),+21.6/+8.9 (final SS/FF; sign-off +10.5),0,0 after 9 passes; ECO reroute clean after 9; round 2 clean after 6; no clock leaf split,15752 after synthesis,8979.1 (cell area at sign-off),SIGNOFF FAIL on slack (lockup hops into slices 6 and 2; -16.4 ps) and crossings (reset inputs in capture mode) and on the stale pending rows of clocks and electrical; port skew 24.2 ps; clock pin slew 33.2 ps at TT; drop 1.187/1.117 %; 325.0 mW; 2433 hold buffers; eight trunk nets lost their double spacing in the ECO's global route
+c26,pwo_slice,43aebee and d121127 (clean make signoff),synthesis to final; GDS and views; whole sign-off (8 threads),-0.5 (final SS; sign-off -0.489),-0.5,+10.1/+10.5 (final SS/FF; sign-off +8.6),0,0 after 8 passes; ECO reroute clean after 9; round 2 clean on retry; clock stage 6 and hold round 6 passes,41084 after synthesis,7832.0 (cell area at sign-off),slice tree rebalanced (sinks 186.0 to 228.8 ps after the first cell; c25 164.4 to 250.3); SIGNOFF FAIL on slack only (send gate enable; 1 endpoint); port skew 20.5 ps; clock pin slew 49.9 ps at TT; drop 0.279/0.411 %; 33.58 mW
+t34,tain_pwo,43aebee and d121127 (clean make signoff),floorplan to the ECO's first global route; stopped with the session (8 threads; ECO 12),-2.5 (global route after repair),-2.8,-4.7 (global route FF),0,0 after 7 passes,n/a,n/a,ECO clock window read 450.1 to 538.7 ps over both levels and delayed nothing; 338 slew and 2154 hold buffers; the reroute's global route dropped the double spacing of the slice pin nets as in t33; no final stage

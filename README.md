@@ -12,9 +12,9 @@ correction. The design is two levels in ASAP7 at 850 MHz: the top level
 
 ![Routed home slice](doc/images/pwo_slice_routed.png)
 
-The home slice of run c24 (c25 repeats it to the figure), after the ECO's
-rounds and the clock slew stage with no router violation, as drawn by the
-final stage (`reports/route.png`, scaled down; power nets hidden).
+The home slice of run c26, after the ECO's rounds and the clock slew stage
+with no router violation, as drawn by the final stage (`reports/route.png`,
+scaled down; power nets hidden).
 
 ![Routed top level](doc/images/tain_pwo_routed.png)
 
@@ -32,47 +32,55 @@ channel between slices 1 and 2.
 
 ## Targets and results
 
-The layout figures come from one `make signoff` in a clean checkout, with an
-empty build folder and an empty `HOME`: slice run c25 and top run t33
-(runs/c25_t33_clean_make_signoff.rst). It started at commit 1c81acf. The
-top's ECO stopped at its first step on a command that this OpenROAD lacks,
-and the run went on at 6ee49ef, which changes only that step, in the same
-build folder from the top's routed database. The slice repeated run c24
-stage by stage and to every sign-off figure, and its whole sign-off in the
-run is **SIGNOFF PASS**. The top's is **SIGNOFF FAIL** on a setup miss of
-16.4 ps on two scan hops into the slices and on an unlisted reset crossing
-in capture mode; the changes that answer both came after the run and have
-not been through a whole run (see Status). The function rows come from `make ci` at c7b14b4 and
-the bench runs that they name. The runs in [runs/runs.csv](runs/runs.csv)
-each have a record in `runs/` and name their commit.
+The layout figures come from two `make signoff` runs in a clean checkout,
+each with an empty build folder and an empty `HOME`:
+
+- slice run c26 and top run t34 (runs/c26_t34_clean_make_signoff.rst),
+  started at commit 43aebee and continued at d121127 in the same build
+  folder before any ECO stage had started. The slice went through its
+  whole sign-off: **SIGNOFF FAIL** on one setup endpoint, -0.489 ps at SS
+  on the send gate's enable, with every other check passing. The session
+  had to land while t34's ECO was in its first global route, so the top
+  has no final stage, sign-off or flat check on this design;
+- slice run c25 and top run t33 (runs/c25_t33_clean_make_signoff.rst), at
+  1c81acf and 6ee49ef, the previous design (the slice's tree before
+  43aebee, the recall unit's assertion before 70736da, the top without
+  the ECO's clock window). The rows marked t33 are that run's, and its top
+  sign-off was **SIGNOFF FAIL**; the changes that answer its failures are
+  in t34 and have not reached a top sign-off.
+
+The function rows come from `make ci` at c7b14b4 and the bench runs that
+they name; `make ci` at 3ba48a8 passed again. The runs in
+[runs/runs.csv](runs/runs.csv) each have a record in `runs/` and name their
+commit.
 
 | target | specified | measured | run |
 |---|---|---|---|
 | sustained writes per 1,000 cycles | at least 1,990 with grants within 104 cycles | 1,997 at 104 cycles on the bench's default seed and 1,992 to 1,998 on seeds 1 to 20; at 108 the default seed gives 1,989; at 48 cycles with WINDOW_DEPTH 128, 1,997 (default seed) and 1,991 to 1,998 (seeds 1 to 10) | bench `sustained`, c5b7abb (the 128 figures at 04b2a1d); sign-off's bench at c7b14b4 reads 1,997 |
 | bench runs | 12 pass | 12 pass with the default seeds; each planted fault is caught by its run (`tests/cases/tb_revision_faults.sh`, `tests/cases/tb_mutant_faults.sh`); at a window depth of 128, `wrap`, `sustained` and `burst` pass and each fails with the slices held at 256 (`tests/cases/tb_window_depth.sh`) | `make ci`, c7b14b4 |
-| mutants caught, all modules / control | 85% / 70% | top 100% (30 of 30) / 85% (17 of 20), survivors 99, 105 and 109; 99 and 109 fail the root clock gate probe, which runs outside sign-off (see Status). Slice's own draw passes both groups, survivors 22 and 25 (all modules), 90 and 98 (control) | `make ci`, c7b14b4; slice draw in c25's sign-off |
+| mutants caught, all modules / control | 85% / 70% | top 100% (30 of 30) / 85% (17 of 20), survivors 99, 105 and 109; 99 and 109 fail the root clock gate probe, which runs outside sign-off (see Status). Slice's own draw passes both groups, 28 of 30 and 18 of 20 | `make ci`, c7b14b4; slice draw in c26's sign-off (survivors 22, 25, 90 and 98) |
 | coverage, lines / branches | 90% / 90% | top 99.1% / 98.4%, slice 99.2% / 98.3% | `make ci`, c7b14b4 |
-| slice cells after synthesis | 22,000 planned (44,000 ceiling) | 41,081 | c25 sign-off (size) |
+| slice cells after synthesis | 22,000 planned (44,000 ceiling) | 41,084 | c26 |
 | slice utilization at floorplan, aspect | 54%, 1.4:1 | 56.8% (the floorplan check allows 51 to 57%) | `make ci`, c7b14b4 |
-| slice routing | no router violations | route clean after eight passes; the ECO's whole reroute clean after eight; its second round's partial route clean on the second retry; the clock slew stage's route clean after seven and its hold round's after nine; sign-off's routing and drc checks pass | c25 |
-| slice timing, extracted, with ECO | setup and hold met | final stage (flow SDC): setup +6.5 ps at SS, hold +7.5 ps at FF, register clock pins at most 51.5 ps of slew at SS. Sign-off: setup +6.5 ps at SS, hold +5.4 ps (shift and capture at SS), clock slew at most 45.9 ps at TT, port skew 40.2 ps at SS | c25 |
-| slice drop | 0.5% | 0.279% on VSS, 0.414% on VDD | c25 sign-off |
-| slice power | (recorded) | 33.61 mW at TT on the sustained run, 23.95 mW of it in the SRAMs (estimate) | c25 sign-off |
-| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 29 checks pass, record among them; frozen, antenna, rebuilt, levels and faults not applicable | c25 |
+| slice routing | no router violations | route clean after eight passes; the ECO's whole reroute clean after nine; its second round's partial route clean on its retry; the clock slew stage's route and its hold round's clean after six each; sign-off's routing and drc checks pass | c26 |
+| slice timing, extracted, with ECO | setup and hold met | final stage (flow SDC): **setup -0.5 ps at SS** on `u_request.u_send_gate.u_icg/ENA`, hold +10.1 ps at SS and +10.5 ps at FF. Sign-off: **setup -0.489 ps at SS** on that endpoint alone (1 of 23,496), every other mode and corner met, hold +8.6 ps (shift, SS), clock pin slew at most 49.9 ps at TT, port skew 20.5 ps at SS | c26 |
+| slice drop | 0.5% | 0.279% on VSS, 0.411% on VDD | c26 sign-off |
+| slice power | (recorded) | 33.58 mW at TT on the sustained run (SRAMs as estimates) | c26 sign-off |
+| slice sign-off | SIGNOFF PASS | **SIGNOFF FAIL** on slack alone (above); 28 checks pass, record among them; frozen, antenna, rebuilt, levels and faults not applicable. The previous design's slice (c25) was SIGNOFF PASS | c26 |
 | die area | slice at most 21,300 um2, top at most 272,000 um2 | slice 21,275 um2, top 266,350 um2 (sign-off's goals) | c25 and t33 |
 | channels between slices | at most 12 um | 11.664 um | `make channels`, t33 |
 | SLVT share | at most 32% per level | slice 2.2% (1,001 of 46,107 cells), top 0.8% (373 of 44,557) | `make slvt-share`, c25 and t33 |
-| top timing at global route (estimate) | setup and hold met | setup -2.5 ps at SS after repair (TNS -4.4 ps), hold -6.3 ps at FF on the slot-to-allocator bus paths, left to the ECO's hold repair; no overflow | t33 |
-| top routing | no router violations | route clean after nine passes; the ECO's whole reroute clean after nine; its second round's partial route clean after six, with no DRT-1231; no clock pin needed the clock slew stage; sign-off's routing and drc checks pass (0 violations, 0 opens) | t33 |
+| top timing at global route (estimate) | setup and hold met | setup -2.5 ps at SS after repair (TNS -2.8 ps), hold -4.7 ps at FF, left to the ECO's hold repair; no overflow | t34 |
+| top routing | no router violations | t34: route clean after seven passes; its ECO did not end in the session. t33: the ECO's whole reroute clean after nine, its second round's partial route clean after six; sign-off's routing and drc checks pass (0 violations, 0 opens) | t34, t33 |
 | top timing, extracted, with ECO | setup and hold met | sign-off: **setup -16.4 ps at SS in func mode** on 2 of 24,231 endpoints, the half-cycle hops from the lockup latches of slices 6 and 2 into those slices' `scan_in[2]`; every other path meets. Hold +10.5 ps at FF, shift and capture met. With the functional SDC's cut of setup into the slices' scan inputs 0 to 6 (proof: `make scan-input-proof`), `signoff run --only slack` on t33 reads +6.4 ps (`rp0_addr[8]` into `u_port0.second_home[1]_reg`) | t33 |
 | top clocks | port skew 58.8 ps, clock pin slew 60 ps at TT | port skew 24.2 ps at SS (2,848 port registers), clock pin slew at most 33.2 ps at TT | t33 sign-off |
 | top electrical | slew 320 ps, fanout 32 | worst slew 285 ps at SS, fanout 32, no pin over | t33 sign-off |
 | top drop | 1.9% | 1.187% on VSS and 1.117% on VDD, worst under slices 3 and 7 | t33 sign-off |
 | top power | (recorded) | 325.0 mW at TT on the sustained run (SRAMs as estimates) | t33 sign-off |
-| flat timing, both levels | setup and hold met | slow func setup **-46.3 ps** on 9 endpoints, the same lockup hops into the first scan flop's SI pin inside slices 6 and 2, which the script does not hold by scan_en; slow func hold +27.5 ps, fast func hold +8.8 ps, shift and capture met at both corners | `make flat-timing`, t33 and c25 |
-| clock insertion and skew, flat | 590 ps, 100 ps | insertion 582.4 ps to the latest of 96,690 sinks, but **skew 138.4 ps**; top registers 470.8 to 582.4 ps (band 450 to 530), slice pins 279.5 to 297.0 ps (260 to 280) and the slices' sinks 164.4 to 250.3 ps after their pin (190 to 240) outside their bands | `make clock-insertion`, t33 and c25 |
-| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 25 checks pass (drc, lvs, routing, ir, power, gatesim, mutants, equiv, levels and goals among them); failed: slack (above), crossings (the two reset inputs in capture mode, unlisted; listed since), and clocks and electrical only on their pending rows, under which nothing failed any more; record open | t33 |
-| four-state reset | no control output unknown | netlists (Icarus, by hand with the check's script): the slice's control outputs known from cycle 3, the top's with eight slices from cycle 6. The RTL run does not compile in Icarus (see Status), so `make reset-xsim` fails | t33 and c25 |
+| flat timing, both levels | setup and hold met | t33 on c25: slow func setup **-46.3 ps** on 9 endpoints, the lockup hops into the first scan flop's SI pin inside slices 6 and 2, dead in func mode; slow func hold +27.5 ps, fast func hold +8.8 ps, shift and capture met at both corners. The script applies the top SDC's cut of those hops through the slices' pins since 70736da; not run on t34 | `make flat-timing`, t33 and c25 |
+| clock insertion and skew, flat | 590 ps, 100 ps | t33 on c25: insertion 582.4 ps, **skew 138.4 ps**. On this design: the routed slice's own sinks 186.0 to 228.8 ps after the first cell that its clock pin feeds (42.8 ps, budget 55; c25 164.4 to 250.3 ps), and t34's ECO read the core clock's sinks of both levels at 450.1 to 538.7 ps (88.6 ps) on the top's extraction and the slice's view arcs; the flat check has not run on t34 | `make clock-insertion`, t33 and c25; sta on c26; t34's ECO log |
+| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 25 checks pass (drc, lvs, routing, ir, power, gatesim, mutants, equiv, levels and goals among them); failed: slack (above), crossings (the two reset inputs in capture mode, unlisted; listed since), and clocks and electrical only on their pending rows, under which nothing failed any more; record open | t33 (previous design); none on t34 |
+| four-state reset | no control output unknown | RTL (slice and top) and the slice netlist pass, control outputs known from cycle 3 (slice) and 6 (top); the top netlist run waits for t34's final stage. The negative case is rejected (`llc_req_valid is x`) | `make reset-xsim-rtl reset-xsim-slice gatesim-negative`, c26 |
 | scan shift | every chain flushes | slice passes (8 chains, 3,034 cycles); top through the slices in a snake (8 chains, 24,484 cycles) | `make scan-shift`, t33 and c25 |
 | idle and quarter-load power | 15% and 40% of full load | idle 8.8%, quarter 34.8% of the sustained run's standard-cell power (130.8 mW; SRAMs 50.4 mW as an estimate), flat gate level with extracted parasitics; `make power-ratio` fails on 2 of 224 clock gates open in idle, the ports' slot 0 gates (`u_port0.u_slot0_gate`) | `make power-ratio` and `make power-reports`, t33 on c25 |
 
@@ -87,62 +95,47 @@ channels, scan shift, four-state reset, the power ratios, the three-load
 power reports, the drop maps, the hand-off read-back, the floorplan check
 with the slice's pin plan, and the root clock gate probe. The ring register
 map in the interface is checked register by register at every node by the
-bench's ring runs. The slice is signed off from a clean `make signoff` of
-the current design (c25). The top is routed clean and streamed with its
-ECO (t33), and the hand-off views of both levels are written by `make`.
+bench's ring runs. The hand-off views of both levels are written by `make`.
 
 The design's mends are each named in their commits and in the design review
-(rows F1 to F4 and P22 to P29): a recall's answer does not wait for another
+(rows F1 to F4 and P22 to P33): a recall's answer does not wait for another
 write's request credit, the window depth is one setting of the whole unit,
 register clock pins are held to 60 ps of slew at TT by a clock slew stage
 after the ECO at both levels, and a capture mode times `scan_en` into every
 scan flop and clock gate. Each design fault has a bench test that fails
 before its mend (`tests/cases/tb_revision_faults.sh` and
-`tests/cases/tb_window_depth.sh`). No ECO script or metal-change patch
-outside the flow exists; every ECO is a stage of `make`.
+`tests/cases/tb_window_depth.sh`). The four-state reset check reads the
+recall unit again (its RTL run passes at both levels; with the recall unit
+of 5f6a840 it stops on the same syntax error as before). No ECO script or
+metal-change patch outside the flow exists; every ECO is a stage of `make`.
 
 Open, with the next step for each:
-- Top sign-off. t33's whole sign-off failed slack on the two lockup hops
-  into slices 6 and 2 (-16.4 and -5.0 ps at SS in func mode), which are
-  dead in func mode because scan_en holds every SI mux that a slice's
-  `scan_in` reaches (`make scan-input-proof` on c25, which fails with
-  scan_en held high). The functional SDC now cuts their setup (design
-  review row P30); with that cut, `signoff run --only
-  slack,exceptions,sdc,constrained` on t33 reads setup +6.4 ps at SS
-  (`rp0_addr[8]` to `u_port0.second_home[1]_reg`), and its exceptions,
-  constrained and sdc checks pass.
-  It failed crossings on the two reset inputs in capture mode, whose
-  entries named func only; with capture listed, `signoff run --only crossings` on t33 passes. Its clocks and
-  electrical checks failed only on their pending rows, which are removed.
-  None of these fixes has been through a whole run, so the top is not
-  signed off. Next: one clean `make signoff`, then `signoff run --record`
-  at the top, whose recorded figures are still t25's (cell area, timed
-  endpoints and power moved by more than 2%).
-- Flat timing (own script) misses slow func setup by 46.3 ps on the same
-  lockup hops, measured to the SI pin inside the slices, since the cell's
-  SI setup check does not depend on scan_en and the script has no cut for
-  it. The lockup latches of slices 6 and 2 hang on a leaf whose
-  buffer drives them 120.8 ps after its branch. Next: the flat script takes
-  the same cut, or the ECO moves those latches to an earlier leaf.
-- Clock trees against their budget. Flat on t33 and c25, insertion is 582.4
-  ps (590) but skew 138.4 ps (100): the top's registers sit at 470.8 to
-  582.4 ps (band 450 to 530), the slice pins at 279.5 to 297.0 ps (260 to
-  280) and the slices' sinks 164.4 to 250.3 ps after their pin (190 to
-  240). At the trunk's own width the four hops to the slice pins cost more
-  than the band allows. Next: either tree meets its band, or the budget in
-  the plan is derived again from what the trunk can do.
+- Neither level is signed off on the current design. The slice (c26) fails
+  sign-off's slack on one endpoint by 0.489 ps at SS, the send gate's
+  enable, which the ECO's partial round had repaired to +0.1 ps with no
+  margin; the partial rounds keep 5 ps since dbb8bd1 (design review P33),
+  which no run has had. The top (t34) was in its ECO's first global route
+  when the session had to land. Next: one clean `make signoff` at the
+  current commit, then `signoff run --record` at the top, whose recorded
+  figures are still t25's.
+- Flat clock skew. t33 on c25 read 138.4 ps against 100 ps. The slice's
+  tree now spreads 42.8 ps after its first cell on the routed c26 (85.9 ps
+  on c25), the top's ECO brings every top register leaf and every slice
+  within 90 ps of the latest sink (it read 88.6 ps on t34 and delayed
+  nothing), and the check judges each level's spread (20, 55 and 90 ps)
+  beside the 590 ps and 100 ps. The flat check has not run on this design.
+  As in t33, the ECO's global route dropped the double spacing of the eight
+  slice pin nets, which is where t33's slice pins spread from 279.5 to
+  297.0 ps.
+- Flat timing (own script) missed slow func setup by 46.3 ps on t33, on
+  the lockup hops into the slices that sign-off's SDC now cuts with a
+  proof; the script takes the same cut since 70736da, not yet run on a
+  routed top.
 - Power: the ports' slot 0 clock gates stay open in idle, because their
   enable follows the port's ready, so `make power-ratio` fails on 2 of 224
   gates although idle (8.8%) and quarter load (34.8%) are inside their
-  limits (t33; row power_ratio). Next: gate those registers on the port's valid, as an RTL
-  change with that report as its reason.
-- Four-state reset on RTL: Icarus 13 cannot parse the recall unit's
-  concurrent assertion (`a_pending_set_once`) nor, once that is left out,
-  assign its retry state from a conditional without a cast, so the RTL run
-  of `make reset-xsim` does not compile, make runs neither netlist run, and
-  the negative case fails the same way. The netlist runs pass by hand (see
-  the table). Next: an Icarus-readable form of those two lines, as an RTL
-  change with this check as its reason.
+  limits (t33; row power_ratio). Next: gate those registers on the port's
+  valid, as an RTL change with that report as its reason.
 - Surviving control mutant at the top: 105 (the next pending recall is
   picked one cycle later, so returned writes ask again a cycle later). The
   interface gives no time for a returned write's new request, so no test
@@ -150,8 +143,9 @@ Open, with the next step for each:
   and 109 (the write-back's busy inverted) survive sign-off's draw, since
   its bench may not reach inside the design, and fail the root clock gate
   probe (`tb/pwo_tb_gate_probe.sv`), which `tests/cases/tb_mutant_faults.sh`
-  binds into the slices on RTL only. In the slice's own draw, 22 and 25
-  (all modules) and 90 and 98 (control) survive, with no better test yet.
+  binds into the slices on RTL only. In the slice's own draw on c26, 22
+  and 25 (all modules) and 90 and 98 (control) survive, as on c25, with no
+  better test yet.
 - `backpressure` with `+seed=2` fails the bench's own check that its
   tag-reuse phase happened (no write of slice 5 waited for the tag of the
   write 512 before it): the seed does not build the case. The default seed
