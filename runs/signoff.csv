@@ -17,17 +17,17 @@ pwo_slice,timed_endpoints,84181
 pwo_slice,wire_length_um,528099
 tain_pwo,bench_steady_end_ns,2902.96
 tain_pwo,bench_steady_start_ns,550.956
-tain_pwo,bench_writes_per_kcycle,1996
-tain_pwo,cell_area_um2,6708.24
+tain_pwo,bench_writes_per_kcycle,1997
+tain_pwo,cell_area_um2,9026.89
 tain_pwo,core_area_um2,263795
 tain_pwo,die_area_um2,266350
-tain_pwo,excepted_endpoints,81
-tain_pwo,exceptions,11
-tain_pwo,hold_slack_ns,0.01195
+tain_pwo,excepted_endpoints,141
+tain_pwo,exceptions,14
+tain_pwo,hold_slack_ns,0.002136
 tain_pwo,max_delays_ns,11.176
 tain_pwo,period_ns,1.176
-tain_pwo,power_mw,315.433
-tain_pwo,setup_slack_ns,-0.027926
+tain_pwo,power_mw,324.885
+tain_pwo,setup_slack_ns,0.007123
 tain_pwo,synth_cells,15752
-tain_pwo,timed_endpoints,59986
-tain_pwo,wire_length_um,1.80275e+06
+tain_pwo,timed_endpoints,96150
+tain_pwo,wire_length_um,1.84813e+06
