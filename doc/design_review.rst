@@ -549,24 +549,27 @@ with its fix and the test that covers it. The Tain-PWO plan carries every fix.
        ahead of the latest sink. The top's ECO delays every leaf of top
        registers and every slice whose earliest sink lies over 90 ps before
        the latest one. The level budgets are spreads (20, 55 and 90 ps).
-     - c26 routed: slice sinks 186.0 to 228.8 ps after the first cell
-       (42.8 ps); t34's ECO read 450.1 to 538.7 ps over both levels and
-       delayed nothing; the flat check on t34 not yet run
+     - ``make clock-insertion`` on t35 and c27: skew 72.5 ps, insertion
+       544.4 ps; top registers 471.9 to 544.4 ps, slice pins 289.5 to
+       298.8 ps, each slice's sinks 182.8 to 225.3 ps after the first cell
+       (the top's clock window delayed nothing there)
    * - P32
      - The four-state reset check's RTL run did not compile in Icarus 13,
        which reads neither the recall unit's implication in a concurrent
        assertion nor an enum assigned from a conditional.
      - medium
      - The assertion as a plain expression, the state step as if/else.
-     - ``make reset-xsim-rtl`` passes at both levels; the recall unit of
-       5f6a840 in its place stops with the same syntax error
+     - ``make reset-xsim`` passes on the RTL at both levels and on the
+       netlists of c27 and t35; the recall unit of 5f6a840 in its place
+       stops with the same syntax error
    * - P33
      - The slice's partial ECO rounds repaired setup to 0 ps, and the clock
        stage's split and hold round took the send gate's enable from +0.1
        to -0.5 ps (c26 final stage).
      - medium
      - The partial rounds repair setup to a 5 ps margin.
-     - not yet run
+     - c27: round 2 took the enable from -4.7 to +8.1 ps; sign-off setup
+       +8.7 ps at SS, SIGNOFF PASS
    * - F1
      - A recall that follows a return waited for the returned write's
        request credit: the recall unit held the new request until the

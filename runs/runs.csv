@@ -67,3 +67,5 @@ c25,pwo_slice,1c81acf (clean make signoff),synthesis to final; GDS and views; wh
 t33,tain_pwo,1c81acf and 6ee49ef (clean make signoff; ECO on from the routed database after the late-clock step's fix),floorplan to final; GDS and views; whole sign-off (8 threads; ECO and final 12),+6.4 (sign-off SS with the scan-input cut of a later commit; whole run -16.4),-21.4 (final; flow SDC),+21.6/+8.9 (final SS/FF; sign-off +10.5),0,0 after 9 passes; ECO reroute clean after 9; round 2 clean after 6; no clock leaf split,15752 after synthesis,8979.1 (cell area at sign-off),SIGNOFF FAIL on slack (lockup hops into slices 6 and 2; -16.4 ps) and crossings (reset inputs in capture mode) and on the stale pending rows of clocks and electrical; port skew 24.2 ps; clock pin slew 33.2 ps at TT; drop 1.187/1.117 %; 325.0 mW; 2433 hold buffers; eight trunk nets lost their double spacing in the ECO's global route
 c26,pwo_slice,43aebee and d121127 (clean make signoff),synthesis to final; GDS and views; whole sign-off (8 threads),-0.5 (final SS; sign-off -0.489),-0.5,+10.1/+10.5 (final SS/FF; sign-off +8.6),0,0 after 8 passes; ECO reroute clean after 9; round 2 clean on retry; clock stage 6 and hold round 6 passes,41084 after synthesis,7832.0 (cell area at sign-off),slice tree rebalanced (sinks 186.0 to 228.8 ps after the first cell; c25 164.4 to 250.3); SIGNOFF FAIL on slack only (send gate enable; 1 endpoint); port skew 20.5 ps; clock pin slew 49.9 ps at TT; drop 0.279/0.411 %; 33.58 mW
 t34,tain_pwo,43aebee and d121127 (clean make signoff),floorplan to the ECO's first global route; stopped with the session (8 threads; ECO 12),-2.5 (global route after repair),-2.8,-4.7 (global route FF),0,0 after 7 passes,n/a,n/a,ECO clock window read 450.1 to 538.7 ps over both levels and delayed nothing; 338 slew and 2154 hold buffers; the reroute's global route dropped the double spacing of the slice pin nets as in t33; no final stage
+c27,pwo_slice,af93e30 (make signoff in c26's build folder; stages kept where their inputs' content was unchanged),tree stage (same database as c26) and ECO to final; GDS and views; whole sign-off (8 threads),+8.7 (final SS; sign-off +8.7),0,+10.2/+10.5 (final SS/FF; sign-off +9.0),0,0 (c26's route kept); ECO reroute clean after 9; round 2 clean on retry; clock stage 6 and hold round 6 passes,41084 after synthesis (c26's),7832.1 (cell area at sign-off),partial rounds' 5 ps margin: round 2 -4.7 to +8.1 ps; run's sign-off failed only on the stale pending row pwo_slice:slack; SIGNOFF PASS at 9b330e1 and a98dc37; port skew 20.5 ps; clock pin slew 49.9 ps at TT; drop 0.279/0.411 %; 33.59 mW
+t35,tain_pwo,af93e30 (make signoff in t34's build folder; synthesis to placement kept),tree stage to final; GDS and views; sign-off by --record at a98dc37 and again (8 threads; ECO and final 12),+8.1 (final SS; sign-off +7.1),0,+38.7/+3.2 (final SS/FF; sign-off +2.1 at FF),0,0 after 7 passes; ECO reroute clean after 8; round 2 clean on retry; no clock leaf split,15752 after synthesis,9026.9 (cell area at sign-off),flat skew 72.5 ps and insertion 544.4 ps; flat timing met in every mode (fast func hold +5.3 ps); clock window delayed nothing; 2154 hold buffers; the reroute's global route dropped the double spacing of the eight slice pin nets; port skew 33.7 ps; clock pin slew 34.4 ps at TT; drop 1.186/1.117 %; 324.9 mW

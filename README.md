@@ -12,42 +12,41 @@ correction. The design is two levels in ASAP7 at 850 MHz: the top level
 
 ![Routed home slice](doc/images/pwo_slice_routed.png)
 
-The home slice of run c26, after the ECO's rounds and the clock slew stage
+The home slice of run c27, after the ECO's rounds and the clock slew stage
 with no router violation, as drawn by the final stage (`reports/route.png`,
 scaled down; power nets hidden).
 
 ![Routed top level](doc/images/tain_pwo_routed.png)
 
-The top level of run t33 on eight copies of that slice, after its ECO's two
+The top level of run t35 on eight copies of that slice, after its ECO's two
 rounds with no router violation, as drawn by the final stage
 (`reports/route.png`, scaled down); the spine's routing fills the band
 between the two rows of slices.
 
 ![Placed top level](doc/images/tain_pwo_placed.png)
 
-The top level of run t33 after placement, as drawn by the placement stage
+The top level of run t35 after placement (the placement of t34, which
+t35 kept), as drawn by the placement stage
 (`reports/place.png`, scaled down): the root-port registers fill the spine's
 west end and the broadcast stage is the dense column at its centre, over the
 channel between slices 1 and 2.
 
 ## Targets and results
 
-The layout figures come from two `make signoff` runs in a clean checkout,
-each with an empty build folder and an empty `HOME`:
-
-- slice run c26 and top run t34 (runs/c26_t34_clean_make_signoff.rst),
-  started at commit 43aebee and continued at d121127 in the same build
-  folder before any ECO stage had started. The slice went through its
-  whole sign-off: **SIGNOFF FAIL** on one setup endpoint, -0.489 ps at SS
-  on the send gate's enable, with every other check passing. The session
-  had to land while t34's ECO was in its first global route, so the top
-  has no final stage, sign-off or flat check on this design;
-- slice run c25 and top run t33 (runs/c25_t33_clean_make_signoff.rst), at
-  1c81acf and 6ee49ef, the previous design (the slice's tree before
-  43aebee, the recall unit's assertion before 70736da, the top without
-  the ECO's clock window). The rows marked t33 are that run's, and its top
-  sign-off was **SIGNOFF FAIL**; the changes that answer its failures are
-  in t34 and have not reached a top sign-off.
+The layout figures come from slice run c27 and top run t35
+(runs/c27_t35_make_signoff.rst): one `make signoff` at commit af93e30 with
+an empty `HOME`, in the build folder of the clean run c26/t34
+(runs/c26_t34_clean_make_signoff.rst), so that each stage reran where the
+content of its inputs had changed and was kept where it had not (the
+slice's global and detailed route, and the top's synthesis to placement,
+are c26's and t34's). Its two sign-offs failed only on their pending rows,
+which the results had made stale (the slice's slack row; the top's record
+row, and its levels check, which reads the slice's report). With the slice's
+row removed (9b330e1) the whole slice sign-off on the same build is
+**SIGNOFF PASS**; the top's `signoff run --record` on the same build
+renewed its recorded figures (a98dc37) and failed on levels alone, as it
+read the slice report of the run's own slice sign-off. Both sign-offs were
+then run again on the same build at a98dc37 (below).
 
 The function rows come from `make ci` at c7b14b4 and the bench runs that
 they name; `make ci` at 3ba48a8 passed again. The runs in
@@ -58,30 +57,30 @@ commit.
 |---|---|---|---|
 | sustained writes per 1,000 cycles | at least 1,990 with grants within 104 cycles | 1,997 at 104 cycles on the bench's default seed and 1,992 to 1,998 on seeds 1 to 20; at 108 the default seed gives 1,989; at 48 cycles with WINDOW_DEPTH 128, 1,997 (default seed) and 1,991 to 1,998 (seeds 1 to 10) | bench `sustained`, c5b7abb (the 128 figures at 04b2a1d); sign-off's bench at c7b14b4 reads 1,997 |
 | bench runs | 12 pass | 12 pass with the default seeds; each planted fault is caught by its run (`tests/cases/tb_revision_faults.sh`, `tests/cases/tb_mutant_faults.sh`); at a window depth of 128, `wrap`, `sustained` and `burst` pass and each fails with the slices held at 256 (`tests/cases/tb_window_depth.sh`) | `make ci`, c7b14b4 |
-| mutants caught, all modules / control | 85% / 70% | top 100% (30 of 30) / 85% (17 of 20), survivors 99, 105 and 109; 99 and 109 fail the root clock gate probe, which runs outside sign-off (see Status). Slice's own draw passes both groups, 28 of 30 and 18 of 20 | `make ci`, c7b14b4; slice draw in c26's sign-off (survivors 22, 25, 90 and 98) |
+| mutants caught, all modules / control | 85% / 70% | top 100% (30 of 30) / 85% (17 of 20), survivors 99, 105 and 109; 99 and 109 fail the root clock gate probe, which runs outside sign-off (see Status). Slice's own draw passes both groups, 28 of 30 and 18 of 20 | `make ci`, c7b14b4; t35's sign-off (the same survivors); slice draw in c27's sign-off (survivors 22, 25, 90 and 98) |
 | coverage, lines / branches | 90% / 90% | top 99.1% / 98.4%, slice 99.2% / 98.3% | `make ci`, c7b14b4 |
-| slice cells after synthesis | 22,000 planned (44,000 ceiling) | 41,084 | c26 |
+| slice cells after synthesis | 22,000 planned (44,000 ceiling) | 41,084 | c26's synthesis, which c27 kept |
 | slice utilization at floorplan, aspect | 54%, 1.4:1 | 56.8% (the floorplan check allows 51 to 57%) | `make ci`, c7b14b4 |
-| slice routing | no router violations | route clean after eight passes; the ECO's whole reroute clean after nine; its second round's partial route clean on its retry; the clock slew stage's route and its hold round's clean after six each; sign-off's routing and drc checks pass | c26 |
-| slice timing, extracted, with ECO | setup and hold met | final stage (flow SDC): **setup -0.5 ps at SS** on `u_request.u_send_gate.u_icg/ENA`, hold +10.1 ps at SS and +10.5 ps at FF. Sign-off: **setup -0.489 ps at SS** on that endpoint alone (1 of 23,496), every other mode and corner met, hold +8.6 ps (shift, SS), clock pin slew at most 49.9 ps at TT, port skew 20.5 ps at SS | c26 |
-| slice drop | 0.5% | 0.279% on VSS, 0.411% on VDD | c26 sign-off |
-| slice power | (recorded) | 33.58 mW at TT on the sustained run (SRAMs as estimates) | c26 sign-off |
-| slice sign-off | SIGNOFF PASS | **SIGNOFF FAIL** on slack alone (above); 28 checks pass, record among them; frozen, antenna, rebuilt, levels and faults not applicable. The previous design's slice (c25) was SIGNOFF PASS | c26 |
-| die area | slice at most 21,300 um2, top at most 272,000 um2 | slice 21,275 um2, top 266,350 um2 (sign-off's goals) | c25 and t33 |
-| channels between slices | at most 12 um | 11.664 um | `make channels`, t33 |
-| SLVT share | at most 32% per level | slice 2.2% (1,001 of 46,107 cells), top 0.8% (373 of 44,557) | `make slvt-share`, c25 and t33 |
-| top timing at global route (estimate) | setup and hold met | setup -2.5 ps at SS after repair (TNS -2.8 ps), hold -4.7 ps at FF, left to the ECO's hold repair; no overflow | t34 |
-| top routing | no router violations | t34: route clean after seven passes; its ECO did not end in the session. t33: the ECO's whole reroute clean after nine, its second round's partial route clean after six; sign-off's routing and drc checks pass (0 violations, 0 opens) | t34, t33 |
-| top timing, extracted, with ECO | setup and hold met | sign-off: **setup -16.4 ps at SS in func mode** on 2 of 24,231 endpoints, the half-cycle hops from the lockup latches of slices 6 and 2 into those slices' `scan_in[2]`; every other path meets. Hold +10.5 ps at FF, shift and capture met. With the functional SDC's cut of setup into the slices' scan inputs 0 to 6 (proof: `make scan-input-proof`), `signoff run --only slack` on t33 reads +6.4 ps (`rp0_addr[8]` into `u_port0.second_home[1]_reg`) | t33 |
-| top clocks | port skew 58.8 ps, clock pin slew 60 ps at TT | port skew 24.2 ps at SS (2,848 port registers), clock pin slew at most 33.2 ps at TT | t33 sign-off |
-| top electrical | slew 320 ps, fanout 32 | worst slew 285 ps at SS, fanout 32, no pin over | t33 sign-off |
-| top drop | 1.9% | 1.187% on VSS and 1.117% on VDD, worst under slices 3 and 7 | t33 sign-off |
-| top power | (recorded) | 325.0 mW at TT on the sustained run (SRAMs as estimates) | t33 sign-off |
-| flat timing, both levels | setup and hold met | t33 on c25: slow func setup **-46.3 ps** on 9 endpoints, the lockup hops into the first scan flop's SI pin inside slices 6 and 2, dead in func mode; slow func hold +27.5 ps, fast func hold +8.8 ps, shift and capture met at both corners. The script applies the top SDC's cut of those hops through the slices' pins since 70736da; not run on t34 | `make flat-timing`, t33 and c25 |
-| clock insertion and skew, flat | 590 ps, 100 ps | t33 on c25: insertion 582.4 ps, **skew 138.4 ps**. On this design: the routed slice's own sinks 186.0 to 228.8 ps after the first cell that its clock pin feeds (42.8 ps, budget 55; c25 164.4 to 250.3 ps), and t34's ECO read the core clock's sinks of both levels at 450.1 to 538.7 ps (88.6 ps) on the top's extraction and the slice's view arcs; the flat check has not run on t34 | `make clock-insertion`, t33 and c25; sta on c26; t34's ECO log |
-| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 25 checks pass (drc, lvs, routing, ir, power, gatesim, mutants, equiv, levels and goals among them); failed: slack (above), crossings (the two reset inputs in capture mode, unlisted; listed since), and clocks and electrical only on their pending rows, under which nothing failed any more; record open | t33 (previous design); none on t34 |
-| four-state reset | no control output unknown | RTL (slice and top) and the slice netlist pass, control outputs known from cycle 3 (slice) and 6 (top); the top netlist run waits for t34's final stage. The negative case is rejected (`llc_req_valid is x`) | `make reset-xsim-rtl reset-xsim-slice gatesim-negative`, c26 |
-| scan shift | every chain flushes | slice passes (8 chains, 3,034 cycles); top through the slices in a snake (8 chains, 24,484 cycles) | `make scan-shift`, t33 and c25 |
+| slice routing | no router violations | route clean after eight passes (c26's, which c27 kept); the ECO's whole reroute clean after nine; its second round's partial route clean on its retry; the clock slew stage's route and its hold round's clean after six each; sign-off's routing and drc checks pass | c27 |
+| slice timing, extracted, with ECO | setup and hold met | final stage (flow SDC): setup +8.7 ps at SS, hold +10.2 ps at SS and +10.5 ps at FF. Sign-off: setup +8.7 ps at SS, every mode and corner met, hold +9.0 ps; clock pin slew at most 49.9 ps at TT, port skew 20.5 ps at SS | c27 |
+| slice drop | 0.5% | 0.279% on VSS, 0.411% on VDD | c27 sign-off |
+| slice power | (recorded) | 33.59 mW at TT on the sustained run (SRAMs as estimates) | c27 sign-off |
+| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks pass; frozen, antenna, rebuilt, levels and faults not applicable (the run's own sign-off failed only on its stale slack row, removed in 9b330e1) | c27, sign-off at 9b330e1 and again at a98dc37 |
+| die area | slice at most 21,300 um2, top at most 272,000 um2 | slice 21,275 um2, top 266,350 um2 (sign-off's goals) | c27 and t35 |
+| channels between slices | at most 12 um | 11.664 um | `make channels`, t35 |
+| SLVT share | at most 32% per level | slice 2.5% (1,156 of 45,779 cells), top 1.0% (438 of 44,878) | `make slvt-share`, c27 and t35 |
+| top timing at global route (estimate) | setup and hold met | setup -2.5 ps at SS after repair (TNS -2.8 ps), hold -4.7 ps at FF, left to the ECO's hold repair; no overflow | t35 (the same reports as t34) |
+| top routing | no router violations | route clean after seven passes; the ECO's whole reroute clean after eight, its second round's partial route clean on its retry; sign-off's routing and drc checks pass (0 violations, 0 opens) | t35 |
+| top timing, extracted, with ECO | setup and hold met | final stage (flow SDC): setup +8.1 ps at SS, hold +38.7 ps at SS and +3.2 ps at FF. Sign-off: setup +7.1 ps at SS (`rp1_addr[28]` into `u_port1.second_home[1]_reg`), hold +2.1 ps at FF (`rp1_data[63]` into `u_port1.slot1_write[185]_reg`), every mode and corner met | t35 |
+| top clocks | port skew 58.8 ps, clock pin slew 60 ps at TT | port skew 33.7 ps at SS (2,848 port registers), clock pin slew at most 34.4 ps at TT | t35 sign-off |
+| top electrical | slew 320 ps, fanout 32 | worst slew 286 ps at SS, fanout 32, no pin over | t35 sign-off |
+| top drop | 1.9% | 1.186% on VSS and 1.117% on VDD, worst under slices 3 and 7 | t35 sign-off |
+| top power | (recorded) | 324.9 mW at TT on the sustained run (SRAMs as estimates) | t35 sign-off |
+| flat timing, both levels | setup and hold met | slow func setup +8.7 ps and hold +19.0 ps, fast func hold +5.3 ps; shift and capture met at both corners (with the top SDC's proven cut into slice scan inputs 0 to 6) | `make flat-timing`, t35 on c27 |
+| clock insertion and skew, flat | 590 ps, 100 ps | insertion 544.4 ps to the latest of 96,690 sinks, **skew 72.5 ps**; top registers 471.9 to 544.4 ps (spread 72.5, budget 90), slice clock pins 289.5 to 298.8 ps (9.4, budget 20), each slice's sinks 182.8 to 225.3 ps after its first cell (41.9, budget 55) | `make clock-insertion`, t35 on c27 |
+| top sign-off | SIGNOFF PASS | `signoff run --record` at a98dc37: **SIGNOFF FAIL** on levels alone, which read the failed report of the run's own slice sign-off; 28 checks pass (slack, clocks, electrical, drc, lvs, routing, ir, power, gatesim, mutants, equiv, crossings and goals among them). The whole top sign-off again on the slice's passing report was running when this commit landed | t35 |
+| four-state reset | no control output unknown | RTL (slice and top), slice netlist and top netlist pass, control outputs known from cycle 3 (slice) and 6 (top). The negative cases are rejected (`llc_req_valid is x`, missing netlist) | `make reset-xsim gatesim-negative`, t35 on c27 |
+| scan shift | every chain flushes | slice passes (8 chains, 3,034 cycles); top through the slices in a snake (8 chains, 24,484 cycles) | `make scan-shift`, t35 and c27 |
 | idle and quarter-load power | 15% and 40% of full load | idle 8.8%, quarter 34.8% of the sustained run's standard-cell power (130.8 mW; SRAMs 50.4 mW as an estimate), flat gate level with extracted parasitics; `make power-ratio` fails on 2 of 224 clock gates open in idle, the ports' slot 0 gates (`u_port0.u_slot0_gate`) | `make power-ratio` and `make power-reports`, t33 on c25 |
 
 ## Status
@@ -105,32 +104,28 @@ after the ECO at both levels, and a capture mode times `scan_en` into every
 scan flop and clock gate. Each design fault has a bench test that fails
 before its mend (`tests/cases/tb_revision_faults.sh` and
 `tests/cases/tb_window_depth.sh`). The four-state reset check reads the
-recall unit again (its RTL run passes at both levels; with the recall unit
-of 5f6a840 it stops on the same syntax error as before). No ECO script or
+recall unit again: it passes on the RTL at both levels and on the netlists
+of c27 and t35, and with the recall unit of 5f6a840 its RTL run stops on
+the same syntax error as before. The flat clock skew is 72.5 ps on t35
+with c27 (100 ps). No ECO script or
 metal-change patch outside the flow exists; every ECO is a stage of `make`.
 
 Open, with the next step for each:
-- Neither level is signed off on the current design. The slice (c26) fails
-  sign-off's slack on one endpoint by 0.489 ps at SS, the send gate's
-  enable, which the ECO's partial round had repaired to +0.1 ps with no
-  margin; the partial rounds keep 5 ps since dbb8bd1 (design review P33),
-  which no run has had. The top (t34) was in its ECO's first global route
-  when the session had to land. Next: one clean `make signoff` at the
-  current commit, then `signoff run --record` at the top, whose recorded
-  figures are still t25's.
-- Flat clock skew. t33 on c25 read 138.4 ps against 100 ps. The slice's
-  tree now spreads 42.8 ps after its first cell on the routed c26 (85.9 ps
-  on c25), the top's ECO brings every top register leaf and every slice
-  within 90 ps of the latest sink (it read 88.6 ps on t34 and delayed
-  nothing), and the check judges each level's spread (20, 55 and 90 ps)
-  beside the 590 ps and 100 ps. The flat check has not run on this design.
-  As in t33, the ECO's global route dropped the double spacing of the eight
-  slice pin nets, which is where t33's slice pins spread from 279.5 to
-  297.0 ps.
-- Flat timing (own script) missed slow func setup by 46.3 ps on t33, on
-  the lockup hops into the slices that sign-off's SDC now cuts with a
-  proof; the script takes the same cut since 70736da, not yet run on a
-  routed top.
+- The top's sign-off on this design: its `--record` run failed on levels
+  alone, since it read the report of the run's own slice sign-off, which
+  had failed on its stale pending row. The slice's sign-off at a98dc37 in
+  the folder that levels reads passes; the top's whole sign-off on it was
+  running when this commit landed.
+- Thin margins at the top: hold +2.1 ps at FF at sign-off, from the
+  root-port data input `rp1_data[63]` into `u_port1.slot1_write[185]_reg`,
+  and flat fast func hold +5.3 ps. Both meet; neither has margin for a
+  change of extraction or corner.
+- The ECO's whole reroute at the top still drops the double spacing of the
+  eight slice clock pin nets (GRT-0273, `clknet_far_141855` and seven
+  more), as in t33 and t34. The flat check reads the slice pins within
+  9.4 ps of each other on t35, so the skew is met with it; where the
+  global router found the overflow that made it drop the rule has not
+  been read.
 - Power: the ports' slot 0 clock gates stay open in idle, because their
   enable follows the port's ready, so `make power-ratio` fails on 2 of 224
   gates although idle (8.8%) and quarter load (34.8%) are inside their
@@ -143,9 +138,9 @@ Open, with the next step for each:
   and 109 (the write-back's busy inverted) survive sign-off's draw, since
   its bench may not reach inside the design, and fail the root clock gate
   probe (`tb/pwo_tb_gate_probe.sv`), which `tests/cases/tb_mutant_faults.sh`
-  binds into the slices on RTL only. In the slice's own draw on c26, 22
-  and 25 (all modules) and 90 and 98 (control) survive, as on c25, with no
-  better test yet.
+  binds into the slices on RTL only. In the slice's own draw on c27, 22
+  and 25 (all modules) and 90 and 98 (control) survive, as on c25 and
+  c26, with no better test yet.
 - `backpressure` with `+seed=2` fails the bench's own check that its
   tag-reuse phase happened (no write of slice 5 waited for the tag of the
   write 512 before it): the seed does not build the case. The default seed
@@ -161,7 +156,7 @@ Open, with the next step for each:
   fault assumes the same write-back timing in every slice; and the lone-write
   phase of `wrap` has not been seen failing on its own.
 
-signoff/pending lists every check that the last whole runs failed, with its
+signoff/pending lists every check that the last whole run failed, with its
 figure.
 
 Static drop is judged by the command against the locked shares. The plan's
