@@ -114,6 +114,17 @@ commit named:
   figures it wrote are in runs/signoff.csv (a98dc37).
 - slice at a98dc37 (``--out build/signoff_runs/pwo_slice``, the folder that
   the top's levels check reads): SIGNOFF PASS, 29 passed.
+- top at a98dc37 (``--out build/signoff_runs/tain_pwo``), on that slice
+  report::
+
+      SIGNOFF PASS tain_pwo: 30 passed; not applicable: frozen, antenna,
+      rebuilt, faults
+
+  with the figures of the ``--record`` run (record within 2% of them).
+
+The pending rows insertion_skew, flat_timing and reset_xsim, whose own
+checks pass in this run, were removed after these sign-offs; they name
+none of the command's checks.
 
 Own checks
 ----------
@@ -135,3 +146,10 @@ From the run's log:
   cases are rejected.
 - ``make scan-shift``: slice 8 chains in 3,034 cycles, top 8 chains in
   24,484 cycles; its negative cases are rejected.
+- ``make power-ratio``: idle 8.8% and quarter load 34.9% of the sustained
+  run's 130.5 mW of standard cells (15% and 40%); fails on 2 of 224 clock
+  gates open in idle, ``u_port0.u_slot0_gate`` and
+  ``u_port1.u_slot0_gate`` (row power_ratio). ``make power-reports``
+  passes its checks; its excerpt, written again by
+  ``scripts/power_ratio/report.py`` with this run's name, is
+  doc/reports/power_reports.rst.

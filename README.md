@@ -39,17 +39,20 @@ an empty `HOME`, in the build folder of the clean run c26/t34
 (runs/c26_t34_clean_make_signoff.rst), so that each stage reran where the
 content of its inputs had changed and was kept where it had not (the
 slice's global and detailed route, and the top's synthesis to placement,
-are c26's and t34's). Its two sign-offs failed only on their pending rows,
-which the results had made stale (the slice's slack row; the top's record
-row, and its levels check, which reads the slice's report). With the slice's
-row removed (9b330e1) the whole slice sign-off on the same build is
-**SIGNOFF PASS**; the top's `signoff run --record` on the same build
-renewed its recorded figures (a98dc37) and failed on levels alone, as it
-read the slice report of the run's own slice sign-off. Both sign-offs were
-then run again on the same build at a98dc37 (below).
+are c26's and t34's). Its two sign-offs failed only on pending rows
+that the results had made stale (the slice's slack row; the top's record
+row, and its levels check, which reads the slice's report). On the same
+build, with those rows removed: the slice's sign-off is **SIGNOFF PASS**
+at 9b330e1 and at a98dc37; the top's `signoff run --record` renewed its
+recorded figures (a98dc37) and failed on levels alone, as it read the
+slice report of the run's own slice sign-off; the top's sign-off at
+a98dc37, on the slice's passing report, is **SIGNOFF PASS**. The pending
+rows of own checks that now pass (insertion_skew, flat_timing and
+reset_xsim) were removed after these sign-offs; they name none of the
+command's checks.
 
 The function rows come from `make ci` at c7b14b4 and the bench runs that
-they name; `make ci` at 3ba48a8 passed again. The runs in
+they name; `make ci` passed again at 3ba48a8, and CI at af93e30. The runs in
 [runs/runs.csv](runs/runs.csv) each have a record in `runs/` and name their
 commit.
 
@@ -78,10 +81,10 @@ commit.
 | top power | (recorded) | 324.9 mW at TT on the sustained run (SRAMs as estimates) | t35 sign-off |
 | flat timing, both levels | setup and hold met | slow func setup +8.7 ps and hold +19.0 ps, fast func hold +5.3 ps; shift and capture met at both corners (with the top SDC's proven cut into slice scan inputs 0 to 6) | `make flat-timing`, t35 on c27 |
 | clock insertion and skew, flat | 590 ps, 100 ps | insertion 544.4 ps to the latest of 96,690 sinks, **skew 72.5 ps**; top registers 471.9 to 544.4 ps (spread 72.5, budget 90), slice clock pins 289.5 to 298.8 ps (9.4, budget 20), each slice's sinks 182.8 to 225.3 ps after its first cell (41.9, budget 55) | `make clock-insertion`, t35 on c27 |
-| top sign-off | SIGNOFF PASS | `signoff run --record` at a98dc37: **SIGNOFF FAIL** on levels alone, which read the failed report of the run's own slice sign-off; 28 checks pass (slack, clocks, electrical, drc, lvs, routing, ir, power, gatesim, mutants, equiv, crossings and goals among them). The whole top sign-off again on the slice's passing report was running when this commit landed | t35 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks pass (slack, clocks, electrical, drc, lvs, routing, ir, power, gatesim, mutants, equiv, crossings, levels, record and goals among them); frozen, antenna, rebuilt and faults not applicable | t35, sign-off at a98dc37 on the slice's passing report |
 | four-state reset | no control output unknown | RTL (slice and top), slice netlist and top netlist pass, control outputs known from cycle 3 (slice) and 6 (top). The negative cases are rejected (`llc_req_valid is x`, missing netlist) | `make reset-xsim gatesim-negative`, t35 on c27 |
 | scan shift | every chain flushes | slice passes (8 chains, 3,034 cycles); top through the slices in a snake (8 chains, 24,484 cycles) | `make scan-shift`, t35 and c27 |
-| idle and quarter-load power | 15% and 40% of full load | idle 8.8%, quarter 34.8% of the sustained run's standard-cell power (130.8 mW; SRAMs 50.4 mW as an estimate), flat gate level with extracted parasitics; `make power-ratio` fails on 2 of 224 clock gates open in idle, the ports' slot 0 gates (`u_port0.u_slot0_gate`) | `make power-ratio` and `make power-reports`, t33 on c25 |
+| idle and quarter-load power | 15% and 40% of full load | idle 8.8%, quarter 34.9% of the sustained run's standard-cell power (130.5 mW; SRAMs 50.4 mW as an estimate), flat gate level with extracted parasitics (doc/reports/power_reports.rst); `make power-ratio` fails on 2 of 224 clock gates open in idle, the ports' slot 0 gates (`u_port0.u_slot0_gate`) | `make power-ratio` and `make power-reports`, t35 on c27 |
 
 ## Status
 
@@ -107,15 +110,13 @@ before its mend (`tests/cases/tb_revision_faults.sh` and
 recall unit again: it passes on the RTL at both levels and on the netlists
 of c27 and t35, and with the recall unit of 5f6a840 its RTL run stops on
 the same syntax error as before. The flat clock skew is 72.5 ps on t35
-with c27 (100 ps). No ECO script or
-metal-change patch outside the flow exists; every ECO is a stage of `make`.
+with c27 (100 ps). Every ECO of these
+layouts is a stage of `make`. One metal-change script stays outside the
+build and CI, for slices that this layout no longer uses:
+`flow/regfile_via_eco.tcl` rewrites the register file's bar vias on a
+routed slice of run c12 or earlier, and runs at 747076f (run t19).
 
 Open, with the next step for each:
-- The top's sign-off on this design: its `--record` run failed on levels
-  alone, since it read the report of the run's own slice sign-off, which
-  had failed on its stale pending row. The slice's sign-off at a98dc37 in
-  the folder that levels reads passes; the top's whole sign-off on it was
-  running when this commit landed.
 - Thin margins at the top: hold +2.1 ps at FF at sign-off, from the
   root-port data input `rp1_data[63]` into `u_port1.slot1_write[185]_reg`,
   and flat fast func hold +5.3 ps. Both meet; neither has margin for a
@@ -128,8 +129,8 @@ Open, with the next step for each:
   been read.
 - Power: the ports' slot 0 clock gates stay open in idle, because their
   enable follows the port's ready, so `make power-ratio` fails on 2 of 224
-  gates although idle (8.8%) and quarter load (34.8%) are inside their
-  limits (t33; row power_ratio). Next: gate those registers on the port's
+  gates although idle (8.8%) and quarter load (34.9%) are inside their
+  limits (t35; row power_ratio). Next: gate those registers on the port's
   valid, as an RTL change with that report as its reason.
 - Surviving control mutant at the top: 105 (the next pending recall is
   picked one cycle later, so returned writes ask again a cycle later). The
