@@ -153,3 +153,16 @@ From the run's log:
   passes its checks; its excerpt, written again by
   ``scripts/power_ratio/report.py`` with this run's name, is
   doc/reports/power_reports.rst.
+- ``make handoff-check`` passes: the handed-off slice LEF and Liberty are
+  the views that the top's ECO read, and flat timing on the handed-off
+  netlists and SPEF gives the same slacks as on the build's own in every
+  mode and corner.
+- ``make ir-map``, on the sign-off folders of both levels at a98dc37: the
+  two levels' worst drops add to 1.528% on VDD and 1.465% on VSS at full
+  load, 1.910% and 1.831% at 1.25 times full load (3%); the maps and
+  doc/reports/ir_map.txt are from this run.
+
+The run's ``make signoff`` ended with exit 1: the slice's own sign-off
+(stale row), the top's stopped sign-off (status 143), and ``make
+power-ratio`` among the own checks (row power_ratio); every other own
+check passed, each negative case among them.
